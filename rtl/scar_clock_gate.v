@@ -1,0 +1,16 @@
+// Latch-based clock gate of the kit, transparent while scan_en is high.
+module scar_clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire scan_en,
+  output wire gclk
+);
+
+  sg13g2_slgcp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule
