@@ -1,0 +1,308 @@
+SCAR interface
+==============
+
+SCAR has one sample stream in, one cleaned stream out, two stimulator markers, an APB3 slave with an interrupt, and
+the scan ports. Everything but the APB slave and ``irq`` is synchronous to ``clk``. The behaviour behind these ports is
+in *SCAR specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 128 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``smp_in_data``
+     - in
+     - 128
+     - clk
+     - input beat, lane k in bits 16k+15 to 16k
+   * - ``smp_in_valid``
+     - in
+     - 1
+     - clk
+     - beat valid; the stream has no ready
+   * - ``smp_in_sof``
+     - in
+     - 1
+     - clk
+     - first beat of a frame, qualified by ``smp_in_valid``
+   * - ``cln_out_data``
+     - out
+     - 128
+     - clk
+     - cleaned beat, same lane order
+   * - ``cln_out_valid``
+     - out
+     - 1
+     - clk
+     - output beat valid
+   * - ``cln_out_sof``
+     - out
+     - 1
+     - clk
+     - first beat of a frame
+   * - ``cln_out_ready``
+     - in
+     - 1
+     - clk
+     - sink ready
+   * - ``stim_pulse``
+     - in
+     - 1
+     - clk
+     - pulse marker, one cycle high
+   * - ``stim_train_end``
+     - in
+     - 1
+     - clk
+     - train-end marker, one cycle high
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address; bits 1 and 0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - pclk
+     - transfer complete
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - transfer refused
+   * - ``irq``
+     - out
+     - 1
+     - pclk
+     - high while an enabled sticky STATUS flag is set
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - high in scan modes; the reset pins then drive the internal resets directly
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - chain inputs; chains 0 to 14 on ``clk``, chain 15 on ``pclk``
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - chain outputs; low in the RTL, driven by the chains after layout
+
+In functional use ``test_mode``, ``scan_en`` and ``scan_in`` are held low.
+
+Sample streams
+--------------
+
+A frame is 16 beats. Beat b carries channels 8b to 8b+7, channel 8b+k on lane k. The input beat with ``smp_in_sof``
+starts a frame. Beats may come in consecutive cycles or with gaps, and a frame normally arrives every 4,267 cycles.
+
+The output stream has the same format and order, with ``cln_out_sof`` on the first beat of each frame. A beat transfers
+at a rising edge of ``clk`` where ``cln_out_valid`` and ``cln_out_ready`` are both high. While ``cln_out_valid`` is high
+and the beat has not transferred, ``cln_out_data`` and ``cln_out_sof`` stay unchanged. Every kept frame leaves the block
+as exactly 16 beats in order, none lost or repeated, whatever ``cln_out_ready`` does.
+
+Output beat b of a frame is valid no later than ``4 + 8(8b+7) + 12`` cycles after the cycle of the frame's last input
+beat, and the last output beat no later than 1,040 cycles after it, when ``cln_out_ready`` has been high and the frame
+did not wait for its predecessor. The sample path starts S = 4 cycles after the last input beat, and slot k begins at
+cycle ``S + 8k``.
+
+Overrun and framing
+~~~~~~~~~~~~~~~~~~~
+
+A complete frame that finds both halves of the frame buffer occupied (one being processed, one waiting) is dropped:
+its beats are ignored up to the next ``smp_in_sof``, STATUS.OVERRUN is set and STATUS.DROPPED counts it. A beat without
+``smp_in_sof`` while no frame is open is ignored and sets STATUS.FRAMING. A ``smp_in_sof`` before a frame's 16th beat
+discards that frame (a dropped frame, no output), sets FRAMING and starts the new frame.
+
+Markers
+~~~~~~~
+
+``stim_pulse`` and ``stim_train_end`` are one-cycle pulses. A marker belongs to the frame whose reception ends next:
+markers from the cycle after the previous frame's last beat through the cycle of a frame's last beat belong to that
+frame. Markers also belong to frames that are dropped, and the window offset counts dropped frames. Both markers may
+belong to one frame. The specification's section Windows, trains and refits gives their effect.
+
+Registers
+---------
+
+APB addresses are byte addresses of 32-bit words. Every transfer to a core register takes several ``pclk`` cycles
+(``apb_pready`` low until the core has answered). Unmapped addresses and writes to read-only registers complete with
+``apb_pslverr`` high and change nothing, and a refused read returns 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 62
+
+   * - Offset
+     - Register
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - 0
+     - bit 0 ENABLE (rw)
+   * - 0x004
+     - STATUS
+     - 0
+     - bit 0 REFIT_DONE, 1 OVERRUN, 2 SHORT_GAP, 3 SOLVE_FAULT, 4 PULSE_LIMIT, 5 FRAMING: sticky, write 1 to clear;
+       bit 8 ACTIVE_SET, 9 SET0_VALID, 10 SET1_VALID, 11 REFIT_BUSY: read-only;
+       bits 31 to 16 DROPPED: read-only count of dropped frames, saturating at 65,535, cleared with OVERRUN
+   * - 0x008
+     - IRQ_ENABLE
+     - 0
+     - bits 5 to 0, one for each sticky flag of STATUS
+   * - 0x00C
+     - CONFIG
+     - L
+     - bits 2 to 0 SOLVER_LANES (read-only)
+   * - 0x010
+     - RIDGE
+     - 0x3F800000
+     - λ as FP32; a write of a value that is not positive, finite and normal is refused and the old value kept
+   * - 0x014
+     - WINDOW_LEN
+     - 64
+     - bits 6 to 0, 1 to 64; other values are refused
+   * - 0x018
+     - REFIT_CYCLES
+     - 0
+     - cycles from the start of the last refit to its last coefficient write (read-only)
+   * - 0x100 + 4t
+     - EXP[t], t = 0 to 63
+     - 0
+     - bit 3 EN, bits 2 to 0 SHIFT
+   * - 0x200 + 4c
+     - C2S[c], c = 0 to 127
+     - 0
+     - bit 7 VALID, bits 6 to 0 SITE; writes refused while ENABLE is set
+   * - 0x400 + 4s
+     - S2C[s], s = 0 to 127
+     - 0
+     - bit 7 VALID, bits 6 to 0 CHANNEL; writes refused while ENABLE is set
+   * - 0x800 + 4n
+     - COEF[n], n = 0 to 511
+     -
+     - read-only view of the active set: bits 15 to 0 coefficient 2(n mod 4), bits 31 to 16 coefficient 2(n mod 4)+1,
+       of channel n div 4, in Q3.12; 0 while the active set is not valid
+
+Unused bits read 0 and are ignored on writes. Coefficient i of a channel weights its neighbour x(i+1).
+
+``irq`` rises within four ``pclk`` cycles after a sticky flag with its IRQ_ENABLE bit is set, and falls within four
+``pclk`` cycles after the last such flag is cleared or disabled.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Table write against gather reads
+     - Table writes are accepted only while ENABLE is clear; the gather then reads the tables for frames that are
+       output unchanged, so the order is free.
+   * - Subtraction reads, solver writes and COEF reads on the coefficient RAM
+     - The subtraction reads in fixed cycles of each slot. Solver writes and COEF reads use the other cycles, and every
+       cycle while the sample path is stalled, so neither is held off by a stall. A COEF read returns the active set; a
+       solver write goes to the inactive set, so a COEF read never sees a half-written set.
+   * - Output handshake against the stall
+     - The output register loads on the port handshake. The stall holds the sample path while the next beat is
+       assembled and the output register is still full. No beat is lost or repeated.
+   * - Both markers on one frame
+     - The frame is the window start (t = 0) of the train that it closes.
+   * - A pulse while a refit is pending or running
+     - The window starts and t counts, but the train whose first candidate frame starts processing before the refit's
+       last coefficient write is skipped whole, and STATUS.SHORT_GAP is set.
+   * - A train at least G = 51,600 / L cycles after the previous train's last input beat
+     - Accumulated in full; its first frame is processed with the new coefficients.
+   * - CTRL.ENABLE cleared
+     - A running refit stops, the open train is discarded, both set valid flags clear, and the output equals the input.
+   * - CTRL.ENABLE set
+     - Both valid flags clear; the next train begins with the next pulse.
+   * - A write to RIDGE, WINDOW_LEN or EXP while frames flow
+     - Takes effect for frames whose reception ends after the write completes; a running refit uses the RIDGE value
+       that was set when it started.
+   * - STATUS write-1-to-clear in the cycle a flag is set again
+     - The flag stays set.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` assert asynchronously and release synchronously in their own domain. Each must stay low for
+at least 32 ``clk`` cycles and 8 ``pclk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Event
+     - Outcome
+   * - Core reset (``rst_n`` low)
+     - All core state returns to its reset value: registers, tables, tags, frame buffer, both set valid flags. Input
+       beats and markers are ignored and ``cln_out_valid`` is low. APB accesses complete with PSLVERR and read data 0,
+       including one that was waiting when the reset asserted. After release, input is taken from the next
+       ``smp_in_sof``, and the first APB access after the core has left reset completes normally.
+   * - APB reset (``presetn`` low)
+     - The APB slave returns to idle and ``irq`` is low. The core and its registers keep running; a write that had
+       reached the core before the reset is performed once, and none is performed twice. An access in the first
+       ``pclk`` cycle after release completes normally.
+   * - Both together
+     - Everything returns to reset values.
+
+Port timing
+-----------
+
+The input and output delays of the locked limits apply, counted from the mean clock arrival at the registers:
+sample input 3.1 ns, cleaned output and ``cln_out_ready`` 3.5 ns, stimulator markers 3.9 ns, APB 9 ns in and out, scan
+ports 25% of the period. Each port is driven by sg13g2_buf_4 and loaded with 20 fF.

@@ -1,0 +1,396 @@
+SCAR specification
+==================
+
+SCAR removes stimulation artifacts from the 128 channels of the recording front end.
+Every stimulus pulse couples an artifact into all channels. We model the artifact in each channel as a weighted sum of
+the samples of its up to eight grid neighbours, fit the weights by regularized least squares over a window of frames
+after each pulse of a train, and subtract the weighted sum from every later sample.
+
+The block is one hardened level, ``scar``, in IHP SG13G2 at 128 MHz. Ports and registers are specified in
+*SCAR interface*. The review findings are in *SCAR design review*.
+
+Data flow
+---------
+
+A frame holds one 16-bit sample of each channel and arrives every 4,267 clock cycles (30 kS/s). It comes as 16 beats
+of 128 bits on a valid-only stream. We process one channel every 8 cycles, so a frame takes 1,024 cycles and the
+block is idle for the rest.
+
+.. code-block:: text
+
+   smp_in ──> stream_in ──> frame_buffer ──> gather ──> broadcast ──┬──> 11 Gram lanes + banks ──> sum bus ──> solver lanes
+   stim_* ─┘                                  (C2S, S2C)             │                                             │
+                                                                     └──> subtract ──> cln_out     coefficient RAM <┘
+
+For channel *c* the gather forms the nine-sample vector ``x0..x8``: ``x0 = y`` is the channel's own sample and
+``x1..x8`` are the samples of its grid neighbours, zero where a neighbour is absent.
+In an accumulated frame the Gram lanes add, per channel, the 36 products ``xi·xj`` (1 ≤ i ≤ j ≤ 8) and the 8 products
+``xi·y``, each shifted left by the frame's window exponent. After a train closes, the solver lanes solve
+``(G + λI) w = b`` for every channel and write eight Q3.12 coefficients into the inactive half of the coefficient
+RAM. From the next frame boundary on, the subtraction emits ``y − round(Σ wi·xi)``, saturated to 16 bits.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Contents
+   * - Stream input
+     - ``scar_stream_in``
+     - input registers of the sample stream and the markers at the pins
+   * - Frame buffer
+     - ``scar_frame_buffer``
+     - frame assembly by ``smp_in_sof``, two halves of 128 × 16 bits, swap, overrun and framing checks, marker
+       collection, the slot counter
+   * - Gather
+     - ``scar_gather``
+     - C2S and S2C tables, neighbour index pipeline, nine 16-bit sample selectors, broadcast register
+   * - Gram lane (×11)
+     - ``scar_gram_lane``
+     - one bank, one 16 × 16 multiplier, 0 to 7 shift, 56-bit adder, read-modify-write sequencer
+   * - Refit
+     - ``scar_refit``
+     - sum bus past the banks, hand-out of channels to the solver lanes, collection of results
+   * - Solver lane (×L)
+     - ``scar_solver_lane``
+     - integer to FP32, ridge add, LDLᵀ, substitutions, Q3.12 rounding
+   * - Coefficient store
+     - ``scar_coef_store``
+     - the twelfth RAM, two sets, prefetch for the subtraction, solver writes and register reads
+   * - Subtraction
+     - ``scar_subtract``
+     - eight Q3.12 × 16 products, rounding, subtraction, saturation, beat assembly, output register, stall
+   * - Control
+     - ``scar_control``
+     - window and train state, frame tags, accumulate and skip decisions, refit start, status events
+   * - Registers
+     - ``scar_regs``, ``scar_apb_bridge``
+     - register file in the core, APB slave and handshake in the pclk domain
+   * - Wrappers
+     - ``scar_sram_512x64``, ``scar_clock_gate``, ``scar_sync``, ``scar_reset_sync``
+     - the only places where kit cells and RAM macros are instantiated
+
+Schedule
+--------
+
+Cycle 0 is the cycle in which the last (16th) beat of a frame is on the input pins. The beat is registered at the
+pins in cycle 1 and written into its half in cycle 2. The sample selectors take two pipeline stages, so the broadcast
+register holds channel 0 from cycle 4. We call this start offset S, and **S = 4**.
+
+Slot *k* of a frame is the 8 cycles from ``S + 8k``. During slot *k* the broadcast register holds the vector of channel
+*k*, every Gram lane reads, updates and writes back its four entries of channel *k*, the coefficient store reads the two
+coefficient words of channel *k*, and the subtraction computes its output sample.
+
+.. list-table:: Latency without back-pressure
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Output beat *b* valid
+     - ``S + 8(8b+7) + 12``
+     - the beat's last channel is 8b+7; at most 12 cycles from the first cycle of its slot
+   * - Last beat of a frame
+     - 1,040 cycles after the frame's last input beat
+     - ``4 + 8·127 + 12 = 1,032``, within 1,040
+
+A frame whose predecessor is still being processed when it completes waits in its half and starts a fixed number of
+cycles (at most 4) after the predecessor's last slot. The latency bounds hold for frames that did not wait.
+
+Stall
+-----
+
+The output register loads on the port handshake (``cln_out_valid`` and ``cln_out_ready`` at the clock edge), next to the
+output pins. Beside it an assembly register collects the eight results of the next beat. A full assembly register moves
+into the output register when that is empty or being taken.
+
+The stall is ``asm_full & out_valid``, two registers and one gate. In a stalled cycle every sample-path register holds:
+the frame buffer's read side and the slot counter, the gather pipeline, the broadcast register, all eleven Gram lanes,
+the coefficient prefetch, the subtraction pipeline and the assembly register. A RAM access issued before the stall rose
+would still be performed by the macro and its data lost, so the stall also gates ``A_MEN`` of every bank (for Gram
+lane accesses) and of the coefficient RAM (for subtraction reads) directly at the macro. The RAM keeps its read data
+while it is not enabled. Refit reads of the banks are not gated, and the coefficient store keeps the prefetched words
+in capture registers of their own, so solver writes and register reads may use the coefficient RAM in every stalled
+cycle without disturbing them.
+
+The stall cannot be pipelined: the assembly register can take no further result once it is full, and the next result
+arrives one slot later at the earliest, so the stall must act on every enable in the next cycle.
+
+Stall budget
+~~~~~~~~~~~~
+
+The farthest sample-path enable, at the west end of the north-west band, is about 3.1 mm (Manhattan) from the output
+register, and the farthest RAM enable pin about 2.8 mm. At the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Clock period
+     - 7.8125
+   * - Setup uncertainty
+     - −0.25
+   * - Available
+     - 7.56
+   * - Register clock to output and the AND gate
+     - 0.6
+   * - Repeated wire, 3.1 mm at about 1 ns/mm
+     - 3.1
+   * - Local fan-out to the enables
+     - 0.4
+   * - Enable setup (flop mux) or ``A_MEN`` setup (up to 0.6 at the macro)
+     - 0.6
+   * - 5% derate on the data path
+     - 0.2
+   * - Estimate
+     - 4.9
+
+That leaves about 2.6 ns for clock skew between the output register and the farthest lanes. The project's stall
+report measures the real slack from the routed database at both corners.
+
+Arithmetic
+----------
+
+The reference model in model/ fixes every rule, and the RTL matches it bit
+for bit.
+
+Neighbours
+~~~~~~~~~~
+
+Sites form a 16 × 8 grid, ``site = 16·row + column``. The neighbours of site (r, c) in the order x1 to x8 are
+(r−1, c−1), (r−1, c), (r−1, c+1), (r, c−1), (r, c+1), (r+1, c−1), (r+1, c), (r+1, c+1). Channel *c* has site
+``C2S[c].SITE`` when ``C2S[c].VALID`` is set, and otherwise no neighbour. A neighbour is present when it lies inside the
+grid and ``S2C[site].VALID`` is set, and its sample is that of channel ``S2C[site].CHANNEL``.
+
+Accumulation
+~~~~~~~~~~~~
+
+Entry *g* of a channel lies in bank ``g div 4`` at word ``4·channel + g mod 4``.
+
+* g = 0 to 35: ``G_ij`` for the pairs (1,1), (1,2) … (1,8), (2,2) … (8,8) in that order.
+* g = 36 to 43: ``b_i = Σ xi·y`` for i = 1 to 8.
+
+Products are exact signed 32-bit values, shifted left by the frame's exponent e (0 to 7) and summed exactly in signed
+56 bits, stored sign-extended to 64. A train accumulates at most 2,048 pulses, and a window has at most 64 frames, so
+every sum stays below ``2^30 · 2^7 · 64 · 2^11 = 2^54``. The first accumulated frame of a train writes its products and
+later frames add, so the banks need no clearing pass and their power-up contents never reach a result.
+
+Solver
+~~~~~~
+
+FP32 is IEEE binary32. Every operation rounds to nearest even, subnormal inputs and results are flushed to zero of the
+same sign, and no operation is fused.
+
+#. Each of the 44 sums is converted to FP32 exactly from the integer.
+#. ``A`` is the symmetric 8 × 8 matrix of the G sums. A neighbour whose integer ``G_jj`` is zero is unused and gets
+   ``A_jj = 1.0``, otherwise ``A_jj = G_jj + λ`` in one FP32 add (λ is RIDGE). An unused neighbour's row, column and
+   ``b_j`` are exactly zero, so its coefficient comes out exactly zero and the others solve the smaller system.
+#. Right-looking LDLᵀ, for j = 0 to 7: ``D_j = A_jj``, a fault unless ``D_j`` is positive and finite;
+   ``R_j = 1/D_j`` correctly rounded; ``L_ij = A_ij · R_j`` for i > j; then ``A_ik = A_ik − L_ij · A_kj`` for
+   j < k ≤ i, where ``A_kj`` is the column entry before scaling.
+#. Forward substitution, column by column: ``z_i = z_i − L_ij · z_j`` for i > j, starting from ``z = b``.
+#. Scaling: ``y_j = z_j · R_j``.
+#. Back substitution, column by column from j = 7: ``w_i = w_i − L_ji · w_j`` for i < j.
+#. A fault or a non-finite ``w_i`` makes all eight coefficients zero and sets STATUS.SOLVE_FAULT.
+#. Each ``w_i`` is rounded to Q3.12 (nearest even) and saturated to [−8, 8 − 2⁻¹²].
+
+Independent operations may run in any order, because each result depends only on its named operands.
+
+Subtraction
+~~~~~~~~~~~
+
+``acc = Σ coef_i · x_i`` (35 bits, exact), ``r = (acc + 2^11) >>> 12``, output ``sat16(y − r)``.
+With no valid active set, or with CTRL.ENABLE clear, every coefficient is zero and the output equals the input.
+
+Windows, trains and refits
+--------------------------
+
+Reception
+~~~~~~~~~
+
+A frame begins with a beat that has ``smp_in_sof`` and ends with its 16th beat. After reset, input is taken from the
+next ``smp_in_sof``. A beat without ``smp_in_sof`` while no frame is open is ignored and sets STATUS.FRAMING. A
+``smp_in_sof`` before the 16th beat discards the open frame, which counts as a received and dropped frame, sets FRAMING
+and starts a new frame.
+
+Markers are one-cycle pulses. Those seen from the cycle after the previous frame ended through the cycle of a frame's
+last beat belong to that frame, whether it is kept or dropped.
+
+A completed frame is kept when a half is free for it. While frame F is processed and frame F+1 waits complete in the
+other half, frame F+2 is dropped, its beats are ignored until the next ``smp_in_sof``, STATUS.OVERRUN is set and
+STATUS.DROPPED counts it.
+
+Window offset and trains
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window offset *t* and the markers follow received frames, dropped ones included. A frame with a pulse has t = 0,
+every other frame has the previous t plus one, saturating at 64, and before the first pulse t = 64.
+
+A pulse outside a train opens a train. A train-end marker closes the open train after its frame, so a frame that
+carries both markers is the window start in the train that it closes. A train-end marker outside a train is ignored.
+
+When a frame's reception ends, it is a candidate for accumulation if a train is open (or closes with it),
+``t < WINDOW_LEN``, ``EXP[t].EN`` is set, and the pulse that started its window is not beyond the 2,048th of the train.
+Its shift is ``EXP[t].SHIFT``. Register values at that moment apply. A pulse beyond the 2,048th sets
+STATUS.PULSE_LIMIT. A dropped frame is never accumulated, but a train-end marker in it still closes the train, and the
+train's last kept frame then carries the close.
+
+Processing decisions
+~~~~~~~~~~~~~~~~~~~~
+
+At the start of a kept frame's processing (its slot 0):
+
+#. A finished coefficient set that waits for activation becomes the active set.
+#. If the frame is a candidate and its train has no decision yet, the train is accumulated when no refit is pending or
+   running. Otherwise the whole train is skipped and STATUS.SHORT_GAP is set. A refit is pending from its train's close
+   until its last coefficient is written.
+#. An accumulated frame writes the banks if it is its train's first accumulated frame and adds otherwise.
+
+The refit starts when the last slot of the train's closing frame is done, or at the close if processing has already
+passed the train's last kept frame, provided that the train has at least one accumulated frame. No bank is written while
+a refit is pending or running, so the refit may read the banks at any time, and a finished set is never overwritten
+before it becomes active.
+
+Refit
+~~~~~
+
+The refit reads each channel's 44 sums over a 56-bit sum bus that runs past the banks, one word a cycle, hands channels
+0 to 127 to the first free solver lane, and writes each result as two words into the inactive coefficient set. After
+the last write it sets STATUS.REFIT_DONE, records REFIT_CYCLES and marks the set valid and waiting for activation.
+
+Clearing CTRL.ENABLE stops a running refit, discards the open train and clears both valid flags, so the output equals
+the input until the next refit. Setting it clears both flags again, and the next train begins at the next pulse.
+
+Refit budget
+~~~~~~~~~~~~
+
+We quote a minimum train gap ``G = 51,600 / L`` cycles, with L = SOLVER_LANES (17,200 cycles or 134 µs at L = 3).
+When the first pulse of a train comes at least G cycles after the last input beat of the previous train's last frame,
+the train is accumulated in full and its first frame is processed with the new coefficients.
+
+.. list-table:: Budget at L = 3
+   :header-rows: 1
+
+   * - Item
+     - cycles
+   * - Train gap G
+     - 17,200
+   * - Processing of the last frame
+     - −1,040
+   * - Sum-bus stagger ``(L − 1) · 44``
+     - −88
+   * - Start, result writes, activation
+     - −70
+   * - Left for 43 channels a lane
+     - 16,002, or 372 a channel
+
+The solver lane is designed for at most 330 cycles a channel with the sum load included. A single channel's dependency
+chain through eight reciprocals is longer than that, so each lane interleaves two channels in its pipelines. The
+testbench measures ``refit_cycles`` from the last input beat of a train's last frame to the rise of ``irq`` for
+REFIT_DONE, and the limit ``refit_cycles × L ≤ 51,600`` holds it to the quoted gap.
+
+Memories
+--------
+
+All twelve RAMs are RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 × 191.34 µm) behind ``scar_sram_512x64``, with the bit mask
+all ones, the BIST port inactive and A_DLY tied to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Contents
+     - Address
+   * - Bank k, k = 0 to 10
+     - entries 4k to 4k+3 of every channel
+     - ``4·channel + entry``
+   * - Coefficient RAM
+     - two sets of 128 channels × 8 coefficients, four to a word
+     - ``256·set + 2·channel + half``
+
+Read data appears 6.4 ns after the clock at the slow corner, so it is registered at the macro's pins with no logic in
+between. Inputs need up to 0.85 ns of hold at the slow corner, so they are driven from registers and hold buffers are
+expected.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Domain
+   * - ``clk``
+     - 7.8125 ns
+     - 40 ns
+     - everything but the APB slave
+   * - ``pclk``
+     - 20 ns, asynchronous to clk
+     - 40 ns
+     - APB slave, its half of the handshake, the IRQ output
+
+There are no generated clocks and no clock muxes. Clock gates are ``scar_clock_gate`` around sg13g2_slgcp_1 with
+``scan_en`` on the test enable. The only crossing is the APB bridge: a four-phase request and acknowledge through
+two-flop ``scar_sync`` stages, with address, write flag and data held stable while the request is high, plus the
+IRQ level and the synchronized core-reset flag.
+
+``rst_n`` (core) and ``presetn`` (APB) assert asynchronously and release through ``scar_reset_sync`` in their own
+domain. With ``test_mode`` high the pins control the internal resets directly. Each reset must be held low for at least
+32 clk cycles and 8 pclk cycles, long enough for both synchronizers and the handshake to return to idle. What each
+domain sees when the other resets alone is in *SCAR interface*, section Resets.
+
+Test
+----
+
+Modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high, clk and pclk at 25 MHz). Every flop is
+a scan flop. There are 16 chains: ``scan_in[14:0]`` to ``scan_out[14:0]`` on clk and chain 15 on pclk, so no chain mixes
+clocks and no lockup latch is needed. Flops are swapped after the floorplan and chains are stitched by location after
+global placement. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The RAMs block Metal1 to Metal4, and Metal5, the only signal layer above them, runs horizontally, so a row of RAMs blocks
+all north-south signal routing across it. We place the twelve RAMs in two stacks of three pairs, against the west and
+east core edges, each stack spanning the full core height. In each pair the upper RAM is R0 (pins down) and the lower
+one MX (pins up), facing a horizontal band between them. The band holds the Gram lanes of both RAMs and opens toward
+the centre. Pairs are separated by at least 2 µm under a hard placement blockage, because the RAM's Metal2 shapes end
+0.025 µm from its pinless edge and two such edges abutted break Metal2 spacing. The coefficient RAM is the lower RAM of
+the south-east pair, closest to the subtraction.
+
+The centre column holds everything else. Its south end, under the pins, holds the stream registers, the frame buffer,
+the gather and the subtraction. Its north part holds the solver lanes, and its west side the control and the register
+file near the APB pins. The sum bus runs along the column past the band openings.
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area of the synthesized scan netlist over the core area outside the RAMs, and the
+starting utilization is 62%. The die is 1.7 times as wide as tall and at most 6 mm². With ``A_cells`` the cell area
+and the RAMs at 12 × 0.1501 = 1.801 mm²:
+
+``A_core = A_cells / 0.62 + 1.801 mm²``
+
+With the plan's estimate of 2.0 mm² of cells the core is 5.03 mm² (2,941 × 1,711 µm) and the die 2.98 × 1.75 mm. The
+stack of three pairs needs ``6 × 191.34 + 3 × band + 2 × 2 µm`` of height, so the bands are about 186 µm. The 6 mm²
+limit holds up to about 2.45 mm² of standard cells. The outline is fixed at RTL freeze from the measured area.
+
+Lane count
+~~~~~~~~~~
+
+SOLVER_LANES (1 to 4) is set once, after the first synthesis, to the value whose placed cell count comes nearest
+110,000. The trial counts and the decision are recorded in runs/.
+
+Power
+-----
+
+Vertical TopMetal1 straps and horizontal Metal5 straps form the grid, and the block's supply pins are the TopMetal1
+straps, where the chip's TopMetal2 connects. Over each RAM the Metal5 straps cross its Metal4 supply pins (VDD!,
+VDDARRAY!, VSS!). Static drop stays within 3% per rail at the workload's power.
