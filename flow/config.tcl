@@ -1,0 +1,122 @@
+# KIT
+# Sign-off reads the layout with the flow platform's views of the IHP SG13G2 kit, so the layout
+# is built from the same LEF and Liberty files.
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $kit/lef/sg13g2_tech.lef
+set cell_lef $kit/lef/sg13g2_stdcell.lef
+set ram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set ram_lef $kit/lef/$ram_master.lef
+set corner_libs {
+  slow {lib/sg13g2_stdcell_slow_1p08V_125C.lib lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib}
+  fast {lib/sg13g2_stdcell_fast_1p32V_m40C.lib lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib}
+}
+set site CoreSite
+set row_height 3.78
+
+# Clock gates come only from the wrapper; fill, decap and antenna cells have steps of their own
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+                    sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
+
+# WIRES
+# Resistance and capacitance per um fitted to the kit's extraction; Metal1 carries no routed
+# signal, so its capacitance stays at the fit's least positive value.
+set layer_rc {
+  Metal1 8.54576e-03 1.0e-10
+  Metal2 2.53519e-03 1.69121e-04
+  Metal3 1.54329e-03 1.82832e-04
+  Metal4 6.31424e-04 1.66454e-04
+  Metal5 6.84051e-04 8.57431e-05
+}
+set via_resistance {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3 TopVia2 0.22e-3}
+set signal_wire_layers {Metal2 Metal3}
+set clock_wire_layers {Metal4 Metal5}
+
+# LAYERS
+# Signals may use Metal1 to Metal5; the router starts above the cell pins on Metal2
+set signal_layers {Metal1 Metal5}
+set route_layers {Metal2 Metal5}
+set supply_top_layer TopMetal1
+set tracks {
+  Metal1    {0.0 0.48 0.0 0.42}
+  Metal2    {0.0 0.48 0.0 0.42}
+  Metal3    {0.0 0.48 0.0 0.42}
+  Metal4    {0.0 0.48 0.0 0.42}
+  Metal5    {0.0 0.48 0.0 0.42}
+  TopMetal1 {1.64 2.28 1.64 2.28}
+  TopMetal2 {2.0 4.0 2.0 4.0}
+}
+
+# FLOORPLAN
+# Trial outline from the plan's 2.0 mm2 estimate; at RTL freeze core_height is set from the
+# measured scan netlist at target_utilization (the floorplan report prints that height).
+set core_height 1711.0
+if {[info exists ::env(FLOW_CORE)] && $::env(FLOW_CORE) ne ""} {
+  set core_height [lindex $::env(FLOW_CORE) end]
+}
+set die_aspect 1.7
+set target_utilization 0.62
+# Core margins keep the core corner on the Metal2 track grid and the row grid
+set core_margin_x 19.68
+set core_margin_y 18.9
+set pair_gap_rows 1
+set ram_halo 2.0
+set min_pair_gap 2.0
+
+# RAM places: stack, pair (0 south to 2 north), RAM (upper R0 pins down, lower MX pins up)
+set ram_places {
+  bank0  {west 0 lower}
+  bank1  {west 0 upper}
+  bank2  {west 1 lower}
+  bank3  {west 1 upper}
+  bank4  {west 2 lower}
+  bank5  {west 2 upper}
+  bank6  {east 2 upper}
+  bank7  {east 2 lower}
+  bank8  {east 1 upper}
+  bank9  {east 1 lower}
+  bank10 {east 0 upper}
+  coef   {east 0 lower}
+}
+set bank_name_pattern {gram}
+set coef_name_pattern {coef}
+
+# PINS
+set south_pin_layer Metal2
+set side_pin_layer Metal3
+set south_pin_pitch 5.0
+set side_pin_pitch 1.68
+set west_pin_band 1
+set east_pin_band 1
+
+# POWER
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set top_strap {width 2.2 spacing 4.0 pitch 75.6 offset 13.6}
+set ram_strap {width 1.8 spacing 2.0 pitch 20.0 offset 5.0}
+
+# SCAN
+set scan_chain_count 16
+set scan_clock_chains {clk {0 14} pclk {15 15}}
+set scan_flops {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+# Only the synchronizer wrappers name a register stage1
+set sync_first_stage_pattern {*.stage1*}
+set scan_stripe_height 60.0
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_fanout 8
+set scan_out_buffer sg13g2_buf_2
+
+# PLACEMENT
+# Limits on cell area over free area after placement; repair adds up to ten points to the
+# synthesized netlist's target
+set utilization_limits {core 0.72 band 0.80 centre 0.80}
+set place_density 0.68
+set place_seed 1
+set band_mouth_blockage 0
+set band_mouth_depth 40.0
+set band_mouth_density 50

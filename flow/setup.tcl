@@ -1,0 +1,52 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/config.tcl
+
+set out_dir build/flow
+if {[info exists ::env(FLOW_OUT)]} {
+  set out_dir $::env(FLOW_OUT)
+}
+file mkdir $out_dir/reports
+
+set threads 6
+if {[info exists ::env(FLOW_THREADS)]} {
+  set threads $::env(FLOW_THREADS)
+}
+set_thread_count $threads
+
+# LIBRARIES
+define_corners {*}[dict keys $corner_libs]
+dict for {corner files} $corner_libs {
+  foreach file $files {
+    read_liberty -corner $corner $kit/$file
+  }
+}
+
+# DESIGN
+if {[info exists input_db]} {
+  read_db $out_dir/$input_db
+} else {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $ram_lef
+  read_verilog $::env(FLOW_NETLIST)
+  link_design scar
+}
+read_sdc $::env(FLOW_SDC)
+
+# PARASITIC ESTIMATES
+foreach {layer resistance capacitance} $layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+foreach {via resistance} $via_resistance {
+  set_layer_rc -via $via -resistance $resistance
+}
+set_wire_rc -signal -layers $signal_wire_layers
+set_wire_rc -clock -layers $clock_wire_layers
+
+set_dont_use $dont_use_cells
+if {[info exists input_db]} {
+  set_routing_layers -signal [join $route_layers -]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
