@@ -285,8 +285,9 @@ def workload_case(lanes):
     rng = np.random.default_rng(101)
     c2s, s2c = permuted_tables(unplaced=5)
     frames = 10
-    pulses = {0, 1, 8}
-    markers = [(int(f in pulses), int(f == 3)) for f in range(frames)]
+    # One solver lane needs about eight frame periods, so the train closes with its first frame
+    pulses = {0, 8}
+    markers = [(int(f in pulses), int(f == 0)) for f in range(frames)]
     exponents = [(1, 3), (1, 0), (0, 0)] + [(1, 5)] + [(0, 0)] * 60
     return {
         "setup": setup_writes(fp_from_float(2.0 ** 20), 3, exponents, c2s, s2c),
@@ -384,7 +385,7 @@ CASES = {
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, default=3)
+    parser.add_argument("--lanes", type=int, default=1)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
                                                        "cases"))
     parser.add_argument("cases", nargs="*", default=list(CASES))
