@@ -1,0 +1,128 @@
+# TOOLS
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+SYNTHESIS_VERSION := $(shell $(SYNTHESIS) --version)
+ROUTER_VERSION := $(shell $(ROUTER) -version)
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+RAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+RAM_MODEL := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+STDCELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# SYNTHESIS
+SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SDC_FILES) /opt/signoff/sdc.tcl $(STDCELL_SLOW_LIB) $(RAM_SLOW_LIB)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(SYNTH_INPUTS),lanes $(L) $(RTL_FILES) $(SYNTHESIS_VERSION))
+
+$(SYNTH_DIR)/scar.v: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reference $@
+	mkdir -p $(SYNTH_DIR)/reference
+	$(SYNTHESIS) tools/synth.tcl out $(SYNTH_DIR) lanes $(L) threads $(THREADS) sdc constraints/func.sdc \
+	  sources "$(RTL_FILES)" > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	grep -h '\[FLOW-040\]' $(SYNTH_DIR)/synth.log | sed 's/^/estimate /' >> $(SYNTH_DIR)/cells.txt
+	cat $(SYNTH_DIR)/cells.txt
+
+# LAYOUT
+# Each stage restarts from the database of the stage before, in $(FLOW_DIR).
+FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC_FILES) /opt/signoff/sdc.tcl
+# A stage that stops leaves no database, so that the next call runs it again.
+router_stage = cd $(CURDIR) && rm -f $@ && mkdir -p $(FLOW_DIR)/logs && \
+  FLOW_NETLIST=$(SYNTH_DIR)/scar.v FLOW_SDC=constraints/flow.sdc FLOW_OUT=$(FLOW_DIR) FLOW_THREADS=$(THREADS) $(if $(FLOW_CORE),FLOW_CORE='$(FLOW_CORE)') \
+  $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null \
+  || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+
+$(FLOW_DIR)/1_floorplan.sha256: $(SYNTH_DIR)/scar.v FORCE
+	$(call content_stamp,$@,$(SYNTH_DIR)/scar.v $(FLOW_COMMON) flow/floorplan.tcl flow/regions.tcl flow/pins.tcl flow/scan.tcl,$(FLOW_CORE) $(ROUTER_VERSION))
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sha256
+	$(call router_stage,floorplan)
+
+$(FLOW_DIR)/2_pdn.sha256: $(FLOW_DIR)/1_floorplan.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl,$(ROUTER_VERSION))
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/2_pdn.sha256
+	$(call router_stage,pdn)
+
+$(FLOW_DIR)/3_place.sha256: $(FLOW_DIR)/2_pdn.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/2_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/scan.tcl,$(ROUTER_VERSION))
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.sha256
+	$(call router_stage,place)
+
+$(FLOW_DIR)/4_cts.sha256: $(FLOW_DIR)/3_place.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl,$(ROUTER_VERSION))
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.sha256
+	$(call router_stage,cts)
+
+$(FLOW_DIR)/5_route.sha256: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/4_cts.odb $(FLOW_COMMON) flow/route.tcl,$(ROUTER_VERSION))
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sha256
+	$(call router_stage,route)
+
+# Netlists and DEF written beside the databases
+$(FLOW_DIR)/3_place.v $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb ;
+$(FLOW_DIR)/5_route.v $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_route.odb ;
+
+$(FLOW_DIR)/floorplan_check.txt: $(FLOW_DIR)/3_place.odb FORCE
+	cd $(CURDIR) && FLOW_OUT=$(FLOW_DIR) FLOW_CHECK_DB=$(FLOW_DIR)/3_place.odb $(if $(FLOW_CORE),FLOW_CORE='$(FLOW_CORE)') \
+	  $(ROUTER) -no_splash -exit flow/check_floorplan.tcl > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+# Hand-off views, one corner a session so that each view keeps its own corner's delays
+$(VIEWS_DIR)/scar_%.lib: $(FLOW_DIR)/5_route.odb flow/views.tcl $(FLOW_COMMON)
+	cd $(CURDIR) && mkdir -p $(VIEWS_DIR) && FLOW_OUT=$(FLOW_DIR) FLOW_VIEWS=$(VIEWS_DIR) FLOW_CORNER=$* \
+	  FLOW_SDC=constraints/func.sdc $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/logs/views_$*.log flow/views.tcl > /dev/null
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs beside its job, so each job runs in the real
+# build folder with its inputs copied one folder below.
+EQUIV_ROOT := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equiv
+
+# An x that the RTL leaves (a read past an end) may take any value in the netlist; the job says so only then.
+equiv_job = rm -rf $(1) && mkdir -p $(1)/in && \
+  golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(SYNTH_DIR)/reference/scar.findings && echo dont_care || echo free) && \
+  cp $(SYNTH_DIR)/reference/scar.v $(1)/in/reference.v && \
+  cp $(SYNTH_DIR)/reference/scar.v.boxes $(1)/in/reference.v.boxes && \
+  sed -e 's|@STDCELL_LIB@|$(STDCELL_SLOW_LIB)|' -e 's|@RAM_LIB@|$(RAM_SLOW_LIB)|' -e 's|@THREADS@|$(THREADS)|' \
+    -e 's|@HINTS@|$(3)|' -e 's|@CONSTANTS@|$(2)|' -e "s|@GOLDEN_X@|$$golden_x|" tools/equiv.yaml > $(1)/job.yaml
+
+equiv_run = cd $(1) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
+  grep -h 'Verdict' run.log; test $$status -eq 0 || { tail -20 run.log; exit 1; }
+
+# Synthesized netlist against the RTL, guided by the synthesis stages
+$(EQUIV_ROOT)/synth_L$(L)/passed: $(SYNTH_DIR)/scar.v tools/equiv.yaml
+	$(call equiv_job,$(@D),,'in/stages')
+	cp $(SYNTH_DIR)/scar.v $(@D)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
+	$(call equiv_run,$(@D))
+	touch $@
+
+# Layout netlists in functional mode, with the scan outputs taken off both designs
+$(EQUIV_ROOT)/%_L$(L)/passed: $(FLOW_DIR)/%.v $(SYNTH_DIR)/scar.v tools/equiv.yaml
+	$(call equiv_job,$(@D),constants: {scan_en: 0},'in/stages')
+	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
+	$(SYNTHESIS) ref --top scar --lib $(STDCELL_SLOW_LIB) --lib $(RAM_SLOW_LIB) -G SOLVER_LANES=$(L) \
+	  --remove-port scan_out -o $(@D)/in/reference.v $(RTL_FILES) > $(@D)/reference.log 2>&1
+	python3 tools/drop_output.py $< scan_out $(@D)/in/netlist.v
+	$(call equiv_run,$(@D))
+	touch $@
+
+# SIMULATION
+SIM_DIR := $(BUILD)/sim
+BENCH_TOP = $(call design_field,bench,top)
+BENCH_FILES = $(call design_field,bench,files)
+BENCH_INCLUDES = $(addprefix -I,$(call design_field,bench,inc))
+SIM_LIBRARIES := $(addprefix -v ,$(RAM_MODEL) $(STDCELL_MODELS)) -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# One run for each plusargs entry of the bench, as sign-off runs them
+$(SIM_DIR)/passed: FORCE
+	mkdir -p $(SIM_DIR)
+	$(call design_list,bench,plusargs) | { status=0; while read -r run; do \
+	  name=$$(echo "$$run" | tr -c 'A-Za-z0-9=\n' _); \
+	  $(SIMULATOR) sim $(SIM_LIBRARIES) $(BENCH_INCLUDES) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) -nospecify \
+	    --seed 1 $$run > $(SIM_DIR)/$$name.log 2>&1; result=$$?; \
+	  last=$$(tail -1 $(SIM_DIR)/$$name.log); echo "$$run: $$last"; \
+	  test $$result -eq 0 && test "$$last" = "BENCH PASS" || status=1; \
+	done; exit $$status; }
+	touch $@
