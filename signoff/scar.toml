@@ -1,0 +1,49 @@
+include = "signoff/scar.limits.toml"
+design = "design.json"
+
+[vars]
+layout = "build/flow/5_route.def"
+
+[files]
+synth = "build/synth/scar.v"
+def = "$layout"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside pins, released through the two-flop reset synchronizers of their own domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode hands both pins to every clear directly, and the tester holds them while the clocks shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req_q", "u_regs.ack_q", "u_regs.irq_q", "u_resets.u_core_reset.stage2"]
+reason = "request and acknowledge of the four-phase register handshake, the interrupt level and the core-reset flag, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.addr_q", "u_apb_bridge.write_q", "u_apb_bridge.wdata_q", "u_regs.rdata_q", "u_regs.error_q"]
+reason = "held stable while the request is high and read only behind the synchronised request or acknowledge"
