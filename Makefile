@@ -26,15 +26,17 @@ define content_stamp
 @if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: scan-shift four-state
-scan-shift: $(SCAN_DIR)/shift.passed
-four-state: $(SCAN_DIR)/reset.passed
-
 .PHONY: all synth floorplan pdn place cts route gds picture views signoff ci-flow equiv equiv-place equiv-route sim cases FORCE
 all: synth
 
 include tools/tools.mk
 include tools/sim_scan.mk
+
+# PROJECT SIMULATIONS OF NETLISTS
+.PHONY: scan-shift four-state
+scan-shift: $(SCAN_DIR)/shift.passed
+four-state: $(SCAN_DIR)/reset.passed
+
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/scar.v
