@@ -61,9 +61,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=stalls +seed=2",
+      "+test=gap +seed=3",
+      "+test=short_gap +seed=4",
+      "+test=fault +seed=5",
+      "+test=overrun +seed=6",
+      "+test=enable +seed=7",
+      "+test=resets +seed=8",
+      "+test=regs +seed=9",
+      "+test=framing +seed=10",
+      "+test=pulse_limit +seed=11",
+      "+test=bypass +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
