@@ -55,10 +55,26 @@ $(FLOW_DIR)/4_cts.sha256: $(FLOW_DIR)/3_place.odb FORCE
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.sha256
 	$(call router_stage,cts)
 
-$(FLOW_DIR)/5_route.sha256: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/4_cts.odb $(FLOW_COMMON) flow/route.tcl,$(ROUTER_VERSION))
+$(FLOW_DIR)/5_1_global_route.sha256: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl,$(ROUTER_VERSION))
+$(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/5_1_global_route.sha256
+	$(call router_stage,global_route)
+
+$(FLOW_DIR)/5_route.sha256: $(FLOW_DIR)/5_1_global_route.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/5_1_global_route.odb $(FLOW_COMMON) flow/route.tcl,$(ROUTER_VERSION))
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sha256
 	$(call router_stage,route)
+
+# Clock and stall reports of the routed database
+report_stage = cd $(CURDIR) && mkdir -p $(FLOW_DIR)/logs && FLOW_REPORT_DB=5_route.odb \
+  FLOW_NETLIST=$(SYNTH_DIR)/scar.v FLOW_SDC=constraints/flow.sdc FLOW_OUT=$(FLOW_DIR) FLOW_THREADS=$(THREADS) \
+  $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null \
+  || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+
+$(FLOW_DIR)/reports/clock_5_route.rpt: $(FLOW_DIR)/5_route.odb flow/clock_report.tcl
+	$(call report_stage,clock_report)
+$(FLOW_DIR)/reports/stall_5_route.rpt: $(FLOW_DIR)/5_route.odb flow/stall_report.tcl
+	$(call report_stage,stall_report)
 
 # Netlists and DEF written beside the databases
 $(FLOW_DIR)/3_place.v $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb ;
