@@ -26,6 +26,7 @@ define content_stamp
 @if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
+.PHONY: reports
 .PHONY: all synth floorplan pdn place cts route gds picture views signoff ci-flow equiv equiv-place equiv-route sim cases FORCE
 all: synth
 
@@ -49,11 +50,14 @@ cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 
 gds: $(FLOW_DIR)/6_final.gds
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/5_route.def
-	cd $(CURDIR) && FLOW_OUT=$(FLOW_DIR) python3 flow/gds.py
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/5_route.odb flow/gds.py
+	cd $(CURDIR) && FLOW_OUT=$(FLOW_DIR) klayout -zz -r flow/gds.py > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
 
-picture: $(FLOW_DIR)/3_place.def
-	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen FLOW_OUT=$(FLOW_DIR) openroad -no_splash -exit flow/picture.tcl
+reports: $(FLOW_DIR)/reports/clock_5_route.rpt $(FLOW_DIR)/reports/stall_5_route.rpt
+
+picture: $(FLOW_DIR)/5_route.def
+	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen FLOW_OUT=$(FLOW_DIR) FLOW_PICTURE_DEF=$(FLOW_DIR)/5_route.def \
+	  openroad -no_splash -exit flow/picture.tcl
 
 # HAND-OFF VIEWS
 views: $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/scar_slow.lib $(VIEWS_DIR)/scar_fast.lib
@@ -74,17 +78,23 @@ cases:
 	python3 model/gen_cases.py
 
 # SIGN-OFF
-signoff: gds equiv-route
-	signoff run signoff/scar.toml
+# The command's own run, then the project's scripts for what it does not measure
+signoff: gds equiv-route reports
+	signoff run signoff/scar.toml -j $(THREADS)
+	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route
 
 # CONTINUOUS INTEGRATION
-# The flow at full size as far as its stage scripts go, its constraints held to the limits, and its last netlist proved.
-CI_STAGES := $(foreach stage,floorplan pdn place cts route,$(if $(wildcard flow/$(stage).tcl),$(stage)))
-CI_LAST := $(lastword synth $(CI_STAGES))
-CI_EARLY := $(if $(filter place cts route,$(CI_STAGES)),$(FLOW_DIR)/3_place.def,$(SYNTH_DIR)/scar.v)
-CI_EQUIV := $(if $(filter route,$(CI_STAGES)),equiv-route,$(if $(filter place cts,$(CI_STAGES)),equiv-place,equiv))
-CI_CHECKS := $(if $(and $(filter place,$(CI_STAGES)),$(wildcard flow/check_floorplan.tcl)),$(FLOW_DIR)/floorplan_check.txt)
+# The bench and its mutants on the RTL; then the flow at full size through detailed routing, held to the
+# floorplan and scan targets, to the router's checks and to the slack that signoff/pending allows, its
+# constraints judged early on the placed design, and its last netlist proved equal to the RTL.
+.PHONY: ci ci-function
+ci: ci-function ci-flow
 
-ci-flow: $(CI_LAST) $(CI_CHECKS)
-	signoff run signoff/scar.toml --early $(CI_EARLY)
-	$(MAKE) --no-print-directory $(CI_EQUIV)
+ci-function:
+	signoff run signoff/scar.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
+
+ci-flow: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/floorplan_check.txt
+	python3 flow/check_route.py $(FLOW_DIR)/reports/5_route_checks.rpt
+	python3 flow/check_slack.py $(FLOW_DIR)/reports/5_route_timing.rpt
+	signoff run signoff/scar.toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out $(BUILD)/signoff/ci_early
+	$(MAKE) --no-print-directory equiv-route

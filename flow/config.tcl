@@ -30,6 +30,7 @@ set layer_rc {
 set via_resistance {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3 TopVia2 0.22e-3}
 set signal_wire_layers {Metal2 Metal3}
 set clock_wire_layers {Metal4 Metal5}
+set rc_rules $kit/rcx_patterns.rules
 
 # LAYERS
 # Signals may use Metal1 to Metal5; the router starts above the cell pins on Metal2
@@ -47,9 +48,9 @@ set tracks {
 }
 
 # FLOORPLAN
-# Trial outline from the plan's 2.0 mm2 estimate; at RTL freeze core_height is set from the
-# measured scan netlist at target_utilization (the floorplan report prints that height).
-set core_height 1711.0
+# Outline fixed at RTL freeze: the core height at which the synthesized scan netlist fills 62% of the
+# core outside the RAMs (the floorplan report prints that height)
+set core_height 1661.5
 if {[info exists ::env(FLOW_CORE)] && $::env(FLOW_CORE) ne ""} {
   set core_height [lindex $::env(FLOW_CORE) end]
 }
@@ -83,7 +84,8 @@ set coef_name_pattern {coef}
 # PINS
 set south_pin_layer Metal2
 set side_pin_layer Metal3
-set south_pin_pitch 5.0
+# Ten Metal2 tracks, so that the 261 south pins fit the centre column of the frozen outline
+set south_pin_pitch 4.8
 set side_pin_pitch 1.68
 set west_pin_band 1
 set east_pin_band 1
@@ -109,7 +111,8 @@ set sync_first_stage_pattern {*.stage1*}
 set scan_stripe_height 60.0
 set scan_enable_buffer sg13g2_buf_4
 set scan_enable_fanout 8
-set scan_out_buffer sg13g2_buf_2
+set scan_out_buffer sg13g2_and2_2
+set scan_data_pin SCD
 
 # PLACEMENT
 # Limits on cell area over free area after placement; repair adds up to ten points to the
@@ -120,3 +123,39 @@ set place_seed 1
 set band_mouth_blockage 0
 set band_mouth_depth 40.0
 set band_mouth_density 50
+# Nets of a RAM pin with more pins than this (ties, clock) keep their cells free
+set ram_side_net_pins 4
+set ram_side_density 0.7
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks.
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60.0
+# Slew aim at the register clock pins at the slow corner, about 100 ps at the typical one
+set clock_max_slew 0.16
+set clock_gate_pattern sg13g2_*lgcp_*
+# Registers on port paths stay within 2% of the period or 300 ps, whichever is more, of the mean arrival
+set port_skew_share 0.02
+set port_skew_floor 0.3
+
+# TIMING REPAIR
+set setup_margin 0.05
+set hold_margin 0.02
+# The RAM inputs need up to 1 ns of hold at the slow corner. Their clock pins get the SDC's hold
+# uncertainty of 0.05 ns plus 0.1 ns, so that repair keeps that margin there alone.
+set ram_hold_uncertainty 0.15
+
+# ROUTING
+# Shares of each layer's tracks that global routing leaves free for the detailed router
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set route_iterations 64
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# REPORTS
+# The stall register's output, which reaches every sample-path enable and RAM enable
+set stall_net u_subtract.stall
+set ram_enable_pin A_MEN

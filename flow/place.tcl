@@ -22,6 +22,68 @@ if {$band_mouth_blockage} {
   }
 }
 
+# RAM-SIDE CELLS
+# The cells that take a RAM's read data or drive its inputs are fenced into a strip of the band
+# along its pin edge. Left free, the placer pulls some of them across the RAM into the next band,
+# and the read data, which comes 6.4 ns after the clock, then misses its capture register. A fence
+# keeps other cells out, so the strip is only as deep as its cells need at ram_side_density.
+set regions [floorplan_regions]
+set ram_index 0
+foreach ram [ram_instances] {
+  set ram_box [$ram getBBox]
+  set pins_up [expr {[$ram getOrient] eq "MX"}]
+  set band ""
+  dict for {name box} $regions {
+    lassign $box x1 y1 x2 y2
+    set facing [expr {$pins_up ? $y1 == [$ram_box yMax] : $y2 == [$ram_box yMin]}]
+    if {[string match band_* $name] && $facing && $x1 < [$ram_box xMax] && $x2 > [$ram_box xMin]} {
+      set band $box
+    }
+  }
+  if {$band eq ""} {
+    error "RAM [$ram getName] faces no band"
+  }
+
+  set members {}
+  set member_area 0.0
+  foreach iterm [$ram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $ram_side_net_pins} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $ram && ![[$inst getMaster] isBlock] && ![dict exists $members $inst]} {
+        dict set members $inst 1
+        set member_area [expr {$member_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+      }
+    }
+  }
+
+  lassign $band x1 y1 x2 y2
+  set rows [whole_rows $x1 $y1 $x2 $y2]
+  if {!$pins_up} {
+    set rows [lreverse $rows]
+  }
+  lassign [lindex $rows 0] - - origin site_width
+  set x1 [expr {$origin + int(ceil(double($x1 - $origin) / $site_width)) * $site_width}]
+  set x2 [expr {$origin + int(floor(double($x2 - $origin) / $site_width)) * $site_width}]
+  set row_area [expr {double($x2 - $x1) * ([lindex $rows 0 1] - [lindex $rows 0 0])}]
+  set depth [expr {int(ceil($member_area / $ram_side_density / $row_area))}]
+  set strip [lrange $rows 0 [expr {$depth - 1}]]
+  set y1 [tcl::mathfunc::min {*}[lmap row $strip {lindex $row 0}]]
+  set y2 [tcl::mathfunc::max {*}[lmap row $strip {lindex $row 1}]]
+
+  set region [odb::dbRegion_create $block ram_side_$ram_index]
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region ram_side_$ram_index]
+  foreach inst [dict keys $members] {
+    $group addInst $inst
+  }
+  puts [format "RAM %s: %d cells in %d rows beside its pins" [$ram getName] [dict size $members] $depth]
+  incr ram_index
+}
+
 # FIRST PLACEMENT
 global_placement -density $place_density -random_seed $place_seed
 
@@ -29,6 +91,10 @@ global_placement -density $place_density -random_seed $place_seed
 scan_stitch_chains $out_dir/reports/scan_chains.txt
 scan_enable_tree
 set_dont_touch [get_cells scan_enable_buffer_*]
+
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own beside its pin.
+buffer_ports -inputs -outputs
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed

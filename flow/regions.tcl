@@ -86,6 +86,18 @@ proc floorplan_regions {} {
   return $regions
 }
 
+# Rows within the height of a box that cross it, as {bottom top origin site_width}, from the south
+proc whole_rows {x1 y1 x2 y2} {
+  set rows {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 && [$box yMax] <= $y2 && [$box xMin] < $x2 && [$box xMax] > $x1} {
+      lappend rows [list [$box yMin] [$box yMax] [$box xMin] [[$row getSite] getWidth]]
+    }
+  }
+  return [lsort -integer -index 0 -unique $rows]
+}
+
 proc box_overlap {a b} {
   lassign $a ax1 ay1 ax2 ay2
   lassign $b bx1 by1 bx2 by2

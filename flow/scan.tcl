@@ -193,7 +193,8 @@ proc scan_stitch_chains {report_file} {
       set previous [output_net $inst Q]
     }
 
-    # The RTL ties scan_out low: the port gets a net of its own, driven through a buffer
+    # The RTL ties scan_out low. The chain end reaches the port through an AND with scan_en, so that the
+    # port stays low and known in functional mode, where the last flop of a chain may have no reset.
     set port [find_port "scan_out\[$chain\]"]
     set old_net [$port getNet]
     $port disconnect
@@ -202,6 +203,7 @@ proc scan_stitch_chains {report_file} {
     remove_unloaded $old_net
     set buffer [odb::dbInst_create $::block $scan_out_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
+    [$buffer findITerm B] connect [[find_port scan_en] getNet]
     [$buffer findITerm X] connect $port_net
     lassign [[lindex $flops end] getLocation] x y
     $buffer setLocation $x $y

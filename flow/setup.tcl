@@ -50,3 +50,15 @@ if {[info exists input_db]} {
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+
+# CONSTRAINTS BEHIND THE CLOCK TREE
+# Port budgets count from the mean clock arrival at the registers once the tree stands, so the
+# SDC is read again. The RAM clock pins get a wider hold uncertainty, which makes repair keep the
+# RAM inputs' extra hold margin there alone.
+proc read_constraints_with_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  set rams [get_cells * -filter "ref_name == $::ram_master"]
+  set_clock_uncertainty -hold $::ram_hold_uncertainty [get_pins -of_objects $rams -filter "lib_pin_name == A_CLK"]
+}
