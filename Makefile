@@ -26,7 +26,7 @@ define content_stamp
 @if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: reports
+.PHONY: reports layout-picture
 .PHONY: all synth floorplan pdn place cts route gds picture views signoff ci-flow equiv equiv-place equiv-route sim cases FORCE
 all: synth
 
@@ -52,6 +52,11 @@ route: $(FLOW_DIR)/5_route.odb
 gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/5_route.odb flow/gds.py
 	cd $(CURDIR) && FLOW_OUT=$(FLOW_DIR) klayout -zz -r flow/gds.py > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+
+# The README's picture of the routed block
+layout-picture: $(FLOW_DIR)/5_route.def
+	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen FLOW_OUT=$(FLOW_DIR) FLOW_PICTURE_DEF=$(FLOW_DIR)/5_route.def \
+	  FLOW_PICTURE=doc/scar_layout.png FLOW_PICTURE_WIDTH=720 openroad -no_splash -exit flow/picture.tcl
 
 reports: $(FLOW_DIR)/reports/clock_5_route.rpt $(FLOW_DIR)/reports/stall_5_route.rpt
 
@@ -84,14 +89,14 @@ signoff: gds equiv-route reports
 	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route
 
 # CONTINUOUS INTEGRATION
-# The bench and its mutants on the RTL; then the flow at full size through detailed routing, held to the
+# The bench, its coverage and its mutants on the RTL; then the flow at full size through detailed routing, held to the
 # floorplan and scan targets, to the router's checks and to the slack that signoff/pending allows, its
 # constraints judged early on the placed design, and its last netlist proved equal to the RTL.
 .PHONY: ci ci-function
 ci: ci-function ci-flow
 
 ci-function:
-	signoff run signoff/scar.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
+	signoff run signoff/scar.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
 
 ci-flow: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/floorplan_check.txt
 	python3 flow/check_route.py $(FLOW_DIR)/reports/5_route_checks.rpt

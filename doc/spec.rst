@@ -82,8 +82,24 @@ pins in cycle 1 and written into its half in cycle 2. The sample selectors take 
 register holds channel 0 from cycle 4. We call this start offset S, and **S = 4**.
 
 Slot *k* of a frame is the 8 cycles from ``S + 8k``. During slot *k* the broadcast register holds the vector of channel
-*k*, every Gram lane reads, updates and writes back its four entries of channel *k*, the coefficient store reads the two
-coefficient words of channel *k*, and the subtraction computes its output sample.
+*k*, and the units work on channel *k* in fixed phases of the slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Phases of slot *k*
+   * - Gram lane
+     - channel taken in phase 0, accumulate flags in phase 1, reads of its four entries in phases 2 to 5,
+       write-backs in phases 6 and 7 and in phases 0 and 1 of slot *k* + 1
+   * - Coefficient store
+     - reads word 0 in phase 1 and word 1 in phase 2; the eight coefficients are stable from phase 4 to 7
+   * - Subtraction
+     - two multipliers take one pair of coefficients in each of phases 4 to 7; the result enters the assembly
+       register 11 cycles after the slot's first cycle for the last channel of a beat
+
+A lane's entries of channel *k* are written back before it reads those of channel *k* + 1, which are other words, so
+the read-modify-write never meets itself.
 
 .. list-table:: Latency without back-pressure
    :header-rows: 1
@@ -116,6 +132,10 @@ lane accesses) and of the coefficient RAM (for subtraction reads) directly at th
 while it is not enabled. Refit reads of the banks are not gated, and the coefficient store keeps the prefetched words
 in capture registers of their own, so solver writes and register reads may use the coefficient RAM in every stalled
 cycle without disturbing them.
+
+Because the assembly register fills only when a beat's last result arrives, the stall can begin only in phase 2 of
+the slot after a beat's last channel (or before the slot 0 of a frame that waited); it can end in any cycle. The
+testbench drops ``cln_out_ready`` in every cycle of a slot, so every such case occurs.
 
 The stall cannot be pipelined: the assembly register can take no further result once it is full, and the next result
 arrives one slot later at the earliest, so the stall must act on every enable in the next cycle.
@@ -151,7 +171,10 @@ register, and the farthest RAM enable pin about 2.8 mm. At the slow corner:
      - 4.9
 
 That leaves about 2.6 ns for clock skew between the output register and the farthest lanes. The project's stall
-report measures the real slack from the routed database at both corners.
+report (``make reports``) measures the real slack from the routed database at both corners. In run 04 the stall
+register was placed near the die centre and reached its 3,069 endpoints with at worst +1.458 ns of setup slack at
+the slow corner and +0.298 ns of hold slack at the fast corner; the farthest enable, 2,102 µm away, had +2.395 ns
+and +1.457 ns, and the farthest RAM enable pin +3.601 ns and +0.918 ns.
 
 Arithmetic
 ----------
@@ -289,7 +312,9 @@ the train is accumulated in full and its first frame is processed with the new c
    * - Left for 43 channels a lane
      - 16,002, or 372 a channel
 
-The solver lane is designed for at most 330 cycles a channel with the sum load included. A single channel's dependency
+The solver lane is designed for at most 330 cycles a channel with the sum load included, and it takes 264 on
+average. With the one lane that was chosen (see Lane count), G is 51,600 cycles (403 µs), and the refit takes about
+34,900 cycles from the last input beat of the train's last frame to the rise of ``irq``. A single channel's dependency
 chain through eight reciprocals is longer than that, so each lane interleaves two channels in its pipelines. The
 testbench measures ``refit_cycles`` from the last input beat of a train's last frame to the rise of ``irq`` for
 REFIT_DONE, and the limit ``refit_cycles × L ≤ 51,600`` holds it to the quoted gap.
@@ -378,19 +403,51 @@ and the RAMs at 12 × 0.1501 = 1.801 mm²:
 
 ``A_core = A_cells / 0.62 + 1.801 mm²``
 
-With the plan's estimate of 2.0 mm² of cells the core is 5.03 mm² (2,941 × 1,711 µm) and the die 2.98 × 1.75 mm. The
-stack of three pairs needs ``6 × 191.34 + 3 × band + 2 × 2 µm`` of height, so the bands are about 186 µm. The 6 mm²
-limit holds up to about 2.45 mm² of standard cells. The outline is fixed at RTL freeze from the measured area.
+The stack of three pairs needs ``6 × 191.34 + 3 × band + 2 × gap`` of height. The 6 mm² limit holds up to about
+2.45 mm² of standard cells. With the plan's estimate of 2.0 mm² the core was 2,941 × 1,711 µm.
+
+At RTL freeze the scan netlist of one lane has 1.568 mm² of cells before the scan swap. The floorplan script finds
+the core height at which it fills 62% of the core outside the RAMs, 1,661.5 µm (439 rows), and the width follows
+from the aspect. The outline is fixed there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 2,885.27 × 1,697.22 µm, 4.90 mm², aspect 1.700
+   * - Core
+     - 2,845.44 × 1,659.42 µm
+   * - Bands between the RAMs of a pair
+     - 165.42 µm
+   * - Gap between pairs (hard blockage)
+     - 3.78 µm, one row
+   * - South pin pitch
+     - 4.8 µm (ten Metal2 tracks), so the 261 pins fit within the 1,276 µm centre column
+
+Cells on each RAM's pins are kept in a strip of the band along its pin edge, five rows deep (nine for the
+coefficient RAM), so that the read data registers sit at the macro.
 
 Lane count
 ~~~~~~~~~~
 
 SOLVER_LANES (1 to 4) is set once, after the first synthesis, to the value whose placed cell count comes nearest
-110,000. The trial counts and the decision are recorded in runs/.
+110,000. A lane is about 21,000 cells. Trial synthesis gave 94,356 cells at one lane, 115,499 at two, 136,914 at
+three and 158,660 at four, and placement adds 15% to 16%. One lane places at about 109,500 cells, nearest the
+target, and three lanes need a 6.27 mm² die under the outline rule, over the limit. **SOLVER_LANES is 1.**
 
 Power
 -----
 
-Vertical TopMetal1 straps and horizontal Metal5 straps form the grid, and the block's supply pins are the TopMetal1
-straps, where the chip's TopMetal2 connects. Over each RAM the Metal5 straps cross its Metal4 supply pins (VDD!,
-VDDARRAY!, VSS!). Static drop stays within 3% per rail at the workload's power.
+Vertical TopMetal1 straps form the grid and are the block's supply pins, where the chip's TopMetal2 connects. They
+join the Metal1 rails directly. Over each RAM, Metal5 straps cross its Metal4 supply pins (VDD!, VDDARRAY!, VSS!)
+and join TopMetal1. Over the cell rows there are no Metal5 straps: the grid generator could not join them to the
+rails without via stacks across the whole width that block Metal2 to Metal4. Static drop stays within 3% per rail
+at the workload's power.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that fixed the outline (runs/, run 04). A later RTL change needs a reason from a
+report, a review finding or a failing test, and the outline stays as it is.

@@ -15,7 +15,15 @@ read_lef $cell_lef
 read_lef $ram_lef
 read_def $design
 
-# Cells, RAMs and pins; the supply straps and wires would hide the placement at this size
 set image [file normalize $out_dir/[file rootname [file tail $design]].png]
-save_image -width 1700 -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
+if {[info exists ::env(FLOW_PICTURE)]} {
+  set image [file normalize $::env(FLOW_PICTURE)]
+}
+set width 1700
+if {[info exists ::env(FLOW_PICTURE_WIDTH)]} {
+  set width $::env(FLOW_PICTURE_WIDTH)
+}
+
+# Cells, RAMs and pins; the supply straps and wires would hide the placement at this size
+save_image -width $width -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
   -display_option {Layers/Metal5 false} -display_option {Nets/Power false} -display_option {Nets/Ground false} $image

@@ -47,3 +47,8 @@ reason = "request and acknowledge of the four-phase register handshake, the inte
 scheme = "qualified"
 from = ["u_apb_bridge.addr_q", "u_apb_bridge.write_q", "u_apb_bridge.wdata_q", "u_regs.rdata_q", "u_regs.error_q"]
 reason = "held stable while the request is high and read only behind the synchronised request or acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are byte addresses of 32-bit words, and the interface ignores bits 1 and 0"

@@ -1,0 +1,23 @@
+Runs
+====
+
+One line a run that decided something. WNS and TNS are setup at the slow corner, hold is the worst of both
+corners, overflow is global routing's, and area is the die's.
+
+=====  ==========  ==========  =====  ===============  ========  =======  ========  ========  ========  ========
+Run    Commit      Lanes       Stage  Outline          WNS ns    TNS ns   Hold ns   Overflow  DRC       Area mm²
+=====  ==========  ==========  =====  ===============  ========  =======  ========  ========  ========  ========
+01     ``b067ec9``  1 to 4     synth  none             (1)       (1)      (1)       n/a       n/a       n/a
+02     ``b067ec9``  3          place  trial, 62%       −0.82     −331     −0.68     none      n/a       6.27
+03     ``b067ec9``  1          route  62%              +0.812    0        +0.095    (2)       0         4.90
+04     ``4ced3cb``  1          route  62%, frozen      +0.907    0        +0.075    (2)       0         4.90
+=====  ==========  ==========  =====  ===============  ========  =======  ========  ========  ========  ========
+
+(1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
+(3,237 and 2,939 tracks).
+
+Runs 01 to 03 used the RTL of ``b067ec9`` and the layout scripts as they stood before commit ``4ced3cb``, which
+took in their fixes.
+
+Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_first_route.rst``,
+``04_frozen_outline.rst``, ``05_signoff.rst``.
