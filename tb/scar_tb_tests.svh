@@ -654,6 +654,12 @@ task automatic test_regs();
   reg_write(ADDR_CTRL, 32'h0);
   expect_status(32'hE3F, 32'h0, "after clearing ENABLE");
   wait_output_drain(2000);
+
+  // EVERY EXP WORD
+  for (int t = 0; t < 64; t++)
+    reg_write(ADDR_EXP + 12'(4 * t), 32'hF);
+  for (int t = 0; t < 64; t++)
+    reg_expect(ADDR_EXP + 12'(4 * t), 32'hF, 32'hF);
 endtask
 
 // Framing: stray beats, short frames, a sof without valid, and the markers of a frame cut short.
@@ -901,6 +907,9 @@ task automatic test_resets();
   drive_raw(1'b1, 1'b0);
   wait_irq_level(1'b1, 12);
   reset_in_traffic(1'b0, 1'b1);
+  fork
+    expect_irq_held_low(4, "after presetn rose");
+  join_none
   apb_transfer(1'b1, ADDR_WINDOW_LEN, 32'd11, rdata, slverr, completed, 1'b1);
   if (!completed || slverr)
     fail("apb", $sformatf("write in the first pclk cycle after the APB reset: completed %b, PSLVERR %b", completed,
@@ -959,6 +968,17 @@ task automatic test_resets();
     for (int offset = 0; offset <= transfer_cycles + 2; offset++)
       reset_during_transfer(kind, offset);
   expect_status(32'hFFFF_0F1F, 32'h0, "after the reset sweep");
+endtask
+
+// Called at the falling pclk edge where presetn rises. The flag behind irq stays set through the APB reset, and irq
+// returns only after the two-flop reset synchronizer, the two-flop IRQ synchronizer and the output register.
+task automatic expect_irq_held_low(input int edges, input string when);
+  for (int edge_count = 1; edge_count <= edges; edge_count++) begin
+    @(negedge pclk);
+    if (irq !== 1'b0)
+      fail("irq", $sformatf("irq is %b %0d rising pclk edges %s, before the APB domain has left reset", irq,
+                            edge_count, when));
+  end
 endtask
 
 // kind 0: core reset during a write, 1: APB reset, 2: both, 3: core reset during a read.
