@@ -1,0 +1,80 @@
+SCAR verification
+=================
+
+The testbench ``tb/scar_tb.sv`` was written from *SCAR specification* and *SCAR interface* by an engineer who did not
+write the RTL. It drives the ports only, checks every output beat against the reference model's expected data in
+``tests/cases``, and measures the latency and refit figures from the ports. The sign-off command runs it on the RTL,
+on the synthesized and on the routed netlist, for coverage and for mutants.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - ten frames at 30 kS/s spanning one refit, ``cln_out_ready`` low on a random third of cycles, every beat
+       bit-exact, no beat lost or repeated, STATUS and the COEF view after the refit; gives the activity for power
+   * - ``stalls``
+     - ready low in long stretches starting in every cycle of a slot, COEF reads inside the stretches and during a
+       refit that writes the other set
+   * - ``gap``
+     - trains exactly G apart (accumulated, new set on the first frame) and one just inside G (either outcome,
+       checked against the model for the one taken)
+   * - ``short_gap``
+     - a pulse in the frame after a train end: SHORT_GAP, and the first train's coefficients exact
+   * - ``fault``
+     - D = 0 in three channels: zero coefficients and SOLVE_FAULT; corner, edge and dead neighbours
+   * - ``overrun``
+     - dropped frames with markers in them, DROPPED, a train end in a dropped frame
+   * - ``enable``
+     - ENABLE cleared in mid-refit and in mid-train, tables rewritten, output equal to input
+   * - ``resets``
+     - each reset alone in mid-traffic and both together at the minimum length, swept over every cycle of an APB
+       write, an access in the first cycle after each reset
+   * - ``regs``
+     - first and last word of every block, every EXP word, refusals, IRQ per flag
+   * - ``framing``, ``pulse_limit``, ``bypass``
+     - stray and cut frames, 2,048 and 2,049 pulses in one train, output equal to input with no valid set
+
+All twelve runs take 43 to 46 s of Verilator time on a loaded machine, a little over the 40 s that the sign-off
+command advises.
+
+Project scripts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+     - Seen to fail on
+   * - ``tb/scan/scar_scan_shift_tb.v`` (``make scan-shift``)
+     - a different pattern through each of the 16 chains, delivered after exactly the chain's length
+     - a skipped flop; a flop wired into another chain
+   * - ``tb/scan/scar_reset_x_tb.v`` (``make four-state``)
+     - from all registers at X, no control output unknown after reset
+     - a disconnected reset; the chain ends without reset before ``scan_out`` was gated
+   * - ``flow/check_floorplan.tcl``
+     - utilization by region, pair gaps and blockages, pin sides and order, RAM orientation, chains, layers
+     - swapped pins, a turned RAM, a missing blockage, a cut chain
+   * - ``flow/check_route.py``, ``flow/check_slack.py``
+     - router violations, antenna nets, unrouted nets and negative slack not listed in ``signoff/pending``
+     - made-up reports with violations and with a missing figure
+
+Known weaknesses
+----------------
+
+- Four mutants survive, within the bars. Two (``scar_refit.v`` line 117, and ``coef_write_ready`` stuck at 0 in
+  ``scar_coef_store.v``) cannot reach a port with one solver lane, because one lane cannot deliver a third result
+  while a coefficient write is pending. Two (``~result_q`` in ``scar_refit.v`` and the FINISH state of
+  ``scar_solver_context.v``) only move the refit's end by a few cycles; the specification bounds the refit but does
+  not fix its length, so no test can tell them apart from the design.
+- The check that ``irq`` stays low for four pclk edges after ``presetn`` rises counts the IRQ output register as
+  well as the two synchronizers.
+- ``scar_solver_context.v`` reads past the end of three arrays. Synthesis gives those reads any value, so the
+  equivalence job runs with the reference's X as don't-care.
+- The unit benches in ``tb/unit`` use a behavioural model of the clock-gate cell of their own.
