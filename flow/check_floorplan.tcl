@@ -285,6 +285,13 @@ proc reaches_port {net port} {
         return 1
       }
     }
+    # The chain end passes the gate that holds scan_out low outside shift
+    if {[string match scan_out_buffer_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && [reaches_port $output $port]} {
+        return 1
+      }
+    }
   }
   return 0
 }
