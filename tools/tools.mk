@@ -12,6 +12,11 @@ RAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08
 RAM_MODEL := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 STDCELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTHESIS) $(ROUTER) $(SIMULATOR) $(EQUIVALENCE); do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
+
 # SYNTHESIS
 SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SDC_FILES) /opt/signoff/sdc.tcl $(STDCELL_SLOW_LIB) $(RAM_SLOW_LIB)
 
