@@ -84,8 +84,9 @@ cases:
 
 # SIGN-OFF
 # The command's own run, then the project's scripts for what it does not measure
+# SIGNOFF_ARGS adds options, such as --record
 signoff: gds equiv-route reports
-	signoff run signoff/scar.toml -j $(THREADS)
+	signoff run signoff/scar.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route
 
 # CONTINUOUS INTEGRATION

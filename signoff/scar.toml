@@ -52,3 +52,8 @@ reason = "held stable while the request is high and read only behind the synchro
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB addresses are byte addresses of 32-bit words, and the interface ignores bits 1 and 0"
+
+# The kit's extra DRC rules take hours on this die and are left out, as a release of over 10,000 cells
+# leaves them out; the runs table records where they were run on their own and what they found.
+[decks]
+extra_rules = false
