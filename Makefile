@@ -15,7 +15,9 @@ VIEWS_DIR := $(BUILD)/views
 design_field = $(shell python3 -c 'import json, sys; v = json.load(open("design.json")); [v := v[k] for k in sys.argv[1:]]; print(" ".join(v) if isinstance(v, list) else v)' $(1) $(2))
 design_list = python3 -c 'import json, sys; v = json.load(open("design.json")); [v := v[k] for k in sys.argv[1:]]; print("\n".join(v))' $(1) $(2)
 RTL_FILES := $(call design_field,files)
-SDC_FILES := $(wildcard constraints/*.sdc)
+# The hand-off views' SDC feeds no build stage
+VIEWS_SDC := constraints/views.sdc
+SDC_FILES := $(filter-out $(VIEWS_SDC),$(wildcard constraints/*.sdc))
 
 # CONTENT STAMPS
 # The checkout is laid anew each session, so a stage depends on a stamp holding the sha256 of its inputs,
@@ -65,11 +67,12 @@ picture: $(FLOW_DIR)/5_route.def
 	  openroad -no_splash -exit flow/picture.tcl
 
 # HAND-OFF VIEWS
-views: $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/scar_slow.lib $(VIEWS_DIR)/scar_fast.lib
-	mkdir -p $(VIEWS_DIR)
+# GDS, LEF, slow and fast Liberty, SPEF, netlists with and without supplies, and the SDC by mode
+views: $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/scar.lef $(VIEWS_DIR)/scar_slow.lib $(VIEWS_DIR)/scar_fast.lib
 	cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/scar.gds
-	cp $(FLOW_DIR)/5_route.v $(VIEWS_DIR)/scar.v
-	cp constraints/clocks.sdc constraints/ports.sdc constraints/func.sdc $(VIEWS_DIR)/
+	mkdir -p $(VIEWS_DIR)/constraints
+	cp constraints/clocks.sdc constraints/ports.sdc constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/constraints/
+	ls -l $(VIEWS_DIR)
 
 # EQUIVALENCE
 equiv: $(EQUIV_ROOT)/synth_L$(L)/passed
