@@ -90,10 +90,17 @@ $(FLOW_DIR)/floorplan_check.txt: $(FLOW_DIR)/3_place.odb FORCE
 	  $(ROUTER) -no_splash -exit flow/check_floorplan.tcl > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
 
-# Hand-off views, one corner a session so that each view keeps its own corner's delays
-$(VIEWS_DIR)/scar_%.lib: $(FLOW_DIR)/5_route.odb flow/views.tcl $(FLOW_COMMON)
-	cd $(CURDIR) && mkdir -p $(VIEWS_DIR) && FLOW_OUT=$(FLOW_DIR) FLOW_VIEWS=$(VIEWS_DIR) FLOW_CORNER=$* \
-	  FLOW_SDC=constraints/func.sdc $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/logs/views_$*.log flow/views.tcl > /dev/null
+# Hand-off views: the abstract, parasitics and netlists in one session, then each corner's timing
+# view in a session of its own
+view_session = cd $(CURDIR) && mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs && FLOW_OUT=$(FLOW_DIR) FLOW_VIEWS=$(VIEWS_DIR) \
+  FLOW_VIEW=$(1) FLOW_SDC=$(VIEWS_SDC) FLOW_THREADS=$(THREADS) \
+  $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/logs/views_$(1).log flow/views.tcl > /dev/null \
+  || { tail -30 $(FLOW_DIR)/logs/views_$(1).log; exit 1; }
+
+$(VIEWS_DIR)/scar.lef: $(FLOW_DIR)/5_route.odb flow/views.tcl flow/config.tcl $(VIEWS_SDC) $(SDC_FILES)
+	$(call view_session,abstract)
+$(VIEWS_DIR)/scar_%.lib: $(FLOW_DIR)/5_route.odb flow/views.tcl flow/config.tcl $(VIEWS_SDC) $(SDC_FILES)
+	$(call view_session,$*)
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs beside its job, so each job runs in the real
