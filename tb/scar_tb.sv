@@ -1,4 +1,6 @@
-module scar_tb;
+module scar_tb #(
+  parameter int SOLVER_LANES = 1
+);
 
 // RUN SETTINGS
 string test_name = "bypass";
@@ -40,7 +42,9 @@ wire irq;
 // TEST PORTS
 wire [15:0] scan_out;
 
-scar dut (
+scar #(
+  .SOLVER_LANES(SOLVER_LANES)
+) dut (
   .clk(clk),
   .rst_n(rst_n),
   .pclk(pclk),
@@ -139,6 +143,7 @@ initial begin
   void'($value$plusargs("test=%s", test_name));
   void'($value$plusargs("seed=%d", seed));
   void'($value$plusargs("period_ns=%f", clk_period_ns));
+  void'($value$plusargs("cases=%s", case_root));
   random_state = mix32(seed ^ 32'h5CA7_0001);
   ready_random_state = mix32(seed ^ 32'h5CA7_0002);
   pclk_phase_ns = (mix32(seed ^ 32'h5CA7_0003) % 20000) / 1000.0;

@@ -5,6 +5,7 @@ localparam int CASE_BEATS_MAX = 16 * CASE_FRAMES_MAX;
 localparam int CASE_SETUP_MAX = 1024;
 localparam logic [43:0] CASE_SETUP_END = 44'hFFF_FFFF_FFFF;
 
+string case_root = "tests/cases";
 string case_name = "";
 int case_frame_count = 0;
 int case_kept_count = 0;
@@ -36,7 +37,7 @@ task automatic load_case(input string name);
   int frame;
   int kept;
   int set;
-  folder = {"tests/cases/", name, "/"};
+  folder = {case_root, "/", name, "/"};
   case_name = name;
   case_meta[0] = 32'hFFFF_FFFF;
   $readmemh({folder, "meta.hex"}, case_meta);

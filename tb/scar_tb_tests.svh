@@ -304,9 +304,10 @@ function automatic bit markers_between(input int first, input int last);
 endfunction
 
 // The workload case's first train and the frames up to frame 3, with long stretches of low ready and COEF reads
-// inside them. A second pass replays them while the first set is active, and two more frames run during its
-// refit: the refit writes the same coefficients into the other set while COEF reads, subtraction reads and stalls
-// meet, and every frame must come out with that set. One more frame makes the second set active.
+// inside them. A second pass replays them while the first set is active, and two more frames follow: its refit
+// writes the same coefficients into the other set while COEF reads, subtraction reads and stalls meet, and every
+// frame must come out with that set. One more frame makes the second set active. With more than two solver lanes
+// the refit ends within the replayed frames, so the first set is checked as soon as the train has closed.
 task automatic test_stalls();
   logic [31:0] status;
   int active_set;
@@ -327,11 +328,13 @@ task automatic test_stalls();
 
   case_bounds_apply = 1'b0;
   set_clamp = 1;
-  drive_case(0, last, cycle + 200);
+  drive_case(0, close, cycle + 200);
+  wait_cycle(case_last_cycle[close] + 8);
   read_status(status);
   active_set = int'(status[STATUS_ACTIVE_SET]);
   if (!status[STATUS_SET0_VALID + active_set])
-    fail("status", $sformatf("STATUS 0x%08h after the replayed train: the first set is not active", status));
+    fail("status", $sformatf("STATUS 0x%08h after the replayed train closed: the first set is not active", status));
+  drive_case(close + 1, last, case_last_cycle[close] + case_timing[close + 1]);
   drive_case(last + 1, last + 2, case_last_cycle[last] + case_timing[last + 1]);
   wait_output_drain(6000);
   wait_refit_count(set_count_base + 2, train_gap_cycles(), "replayed train");
