@@ -29,11 +29,12 @@ define content_stamp
 endef
 
 .PHONY: reports layout-picture
-.PHONY: all synth floorplan pdn place cts route gds picture views signoff ci-flow equiv equiv-place equiv-route sim cases FORCE
+.PHONY: all synth floorplan pdn place cts route gds picture views signoff ci-flow equiv equiv-place equiv-route sim sim-lanes cases FORCE
 all: synth
 
 include tools/tools.mk
 include tools/sim_scan.mk
+include tools/sim_lanes.mk
 
 # PROJECT SIMULATIONS OF NETLISTS
 .PHONY: scan-shift four-state
@@ -81,6 +82,7 @@ equiv-route: $(EQUIV_ROOT)/5_route_L$(L)/passed
 
 # SIMULATION AND CASES
 sim: $(SIM_DIR)/passed
+sim-lanes: $(LANES_DIR)/passed
 
 cases:
 	python3 model/gen_cases.py

@@ -43,6 +43,35 @@ Runs
 All twelve runs take 43 to 46 s of Verilator time on a loaded machine, a little over the 40 s that the sign-off
 command advises.
 
+Other lane counts
+-----------------
+
+The design is built with one solver lane, but the RTL accepts 1 to 4, and so does the testbench. Its parameter
+``SOLVER_LANES`` sets the lane count of the design under test (1 by default, as sign-off runs it), and
+``+cases=DIR`` names the folder of model cases (``tests/cases`` by default). ``make sim-lanes`` generates the cases
+for L = 2 and L = 4 in the build folder with ``model/gen_cases.py --lanes L --out DIR`` and runs ``workload``,
+``stalls``, ``gap`` and ``fault`` at both lane counts. Each run must end in the pass line. The eight runs take
+about 100 s on one core. In those four runs the refit stays well inside the quoted gap at each lane count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - Quoted gap G (cycles)
+     - Train's last input beat to ``irq`` (cycles)
+   * - 1
+     - 51,600
+     - 34,548 to 35,140
+   * - 2
+     - 25,800
+     - 17,959 to 18,354
+   * - 4
+     - 12,900
+     - 9,867 to 10,118
+
+With four lanes the refit of the replayed train in ``stalls`` ends within the replayed frames, so that run checks
+that the first set is active as soon as the train has closed.
+
 Project scripts
 ---------------
 
@@ -68,11 +97,16 @@ Project scripts
 Known weaknesses
 ----------------
 
-- Four mutants survive, within the bars. Two (``scar_refit.v`` line 117, and ``coef_write_ready`` stuck at 0 in
-  ``scar_coef_store.v``) cannot reach a port with one solver lane, because one lane cannot deliver a third result
-  while a coefficient write is pending. Two (``~result_q`` in ``scar_refit.v`` and the FINISH state of
-  ``scar_solver_context.v``) only move the refit's end by a few cycles; the specification bounds the refit but does
-  not fix its length, so no test can tell them apart from the design.
+- Four mutants survive, within the bars, and the runs at two and four lanes do not catch them either. The mutant
+  of ``solver_q`` at ``scar_refit.v`` line 117 changes the register only while the sequencer waits for a free lane,
+  and the next hand-out overwrites it before a sum is read, so it is equivalent at every lane count. The other
+  three only move coefficient writes by a few cycles: ``coef_write_ready`` stuck at 0 where the result collector
+  decides whether it has room, ``~result_q`` inverted in the same term, and the FINISH state of
+  ``scar_solver_context.v`` left after one cycle. The inverted ``~result_q`` would lose a result if one lane
+  offered a result while the collector held another and a write was still pending, but the sum bus hands out
+  channels 44 cycles apart, and at two, three and four lanes the cases never bring three results together. The
+  specification bounds the refit by the quoted gap but does not fix its length, so no test can tell these three
+  apart from the design.
 - The check that ``irq`` stays low for four pclk edges after ``presetn`` rises counts the IRQ output register as
   well as the two synchronizers.
 - ``scar_solver_context.v`` reads past the end of three arrays. Synthesis gives those reads any value, so the
