@@ -95,14 +95,16 @@ signoff: gds equiv-route reports
 	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route
 
 # CONTINUOUS INTEGRATION
-# The bench, its coverage and its mutants on the RTL; then the flow at full size through detailed routing, held to the
-# floorplan and scan targets, to the router's checks and to the slack that signoff/pending allows, its
-# constraints judged early on the placed design, and its last netlist proved equal to the RTL.
+# The bench, its coverage and its mutants on the RTL, and the bench at two and four lanes; then the flow at full
+# size through detailed routing, held to the floorplan and scan targets, to the router's checks and to the slack
+# that signoff/pending allows, its constraints judged early on the placed design, and its last netlist proved
+# equal to the RTL.
 .PHONY: ci ci-function
 ci: ci-function ci-flow
 
 ci-function:
 	signoff run signoff/scar.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
+	$(MAKE) --no-print-directory sim-lanes
 
 ci-flow: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/floorplan_check.txt
 	python3 flow/check_route.py $(FLOW_DIR)/reports/5_route_checks.rpt

@@ -104,7 +104,8 @@ Known weaknesses
   decides whether it has room, ``~result_q`` inverted in the same term, and the FINISH state of
   ``scar_solver_context.v`` left after one cycle. The inverted ``~result_q`` would lose a result if one lane
   offered a result while the collector held another and a write was still pending, but the sum bus hands out
-  channels 44 cycles apart, and at two, three and four lanes the cases never bring three results together. The
+  channels 44 cycles apart, and the cases never bring three results together at two or four lanes, nor in a
+  probe of the collector at three. The
   specification bounds the refit by the quoted gap but does not fix its length, so no test can tell these three
   apart from the design.
 - The check that ``irq`` stays low for four pclk edges after ``presetn`` rises counts the IRQ output register as
