@@ -1,0 +1,20 @@
+name,figure,value
+scar,bench_beat_latency_cycles,11
+scar,bench_frame_latency_cycles,1031
+scar,bench_refit_cycles,34894
+scar,bench_solver_lanes,1
+scar,cell_area_um2,2.04043e+06
+scar,core_area_um2,4.72178e+06
+scar,die_area_um2,4.89694e+06
+scar,die_aspect,1.7
+scar,excepted_endpoints,13850
+scar,exceptions,10
+scar,hold_slack_ns,0.070809
+scar,max_delays_ns,47.8125
+scar,period_ns,7.8125
+scar,power_mw,60.1347
+scar,refit_lane_cycles,35445
+scar,setup_slack_ns,0.495692
+scar,synth_cells,94356
+scar,timed_endpoints,83246
+scar,wire_length_um,7.92486e+06
