@@ -1,0 +1,106 @@
+SCAR integration notes
+======================
+
+SCAR is handed over as one hardened block of 2,885.27 × 1,697.22 µm with its supplies on TopMetal1. The chip places it
+with the south edge facing the front-end sequencer and the west edge facing the stimulator and the APB. These notes
+give what the chip needs beyond *SCAR interface*. Figures come from the routed database of run 04 and the sign-off
+run 06 (runs/).
+
+Views
+-----
+
+``make views`` writes the views of the routed block into ``build/views``. They are built, not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``scar.gds``
+     - the merged layout, cells and RAMs included
+   * - ``scar.lef``
+     - abstract with pins, antenna data and obstructions on Metal1 to TopMetal1 over the whole outline
+   * - ``scar_slow.lib``, ``scar_fast.lib``
+     - timing views at 1.08 V, 125 °C and at 1.32 V, −40 °C, each written with its own corner alone loaded
+   * - ``scar.v``, ``scar.pg.v``
+     - the routed netlist without fill cells, without and with supply connections
+   * - ``scar.spef``
+     - parasitics extracted with the kit's rules
+   * - ``constraints/``
+     - the block's SDC for the ``func`` and ``shift`` modes
+
+The timing views are written from the functional clocks and case analysis alone, without the port drivers and
+loads, which the chip's own constraints supply. They leave out the exceptions that end on a clock (the bounded
+crossings between clk and pclk), so they can be stricter than the block. The sign-off command does not compare
+them with the layout.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Edge
+     - Layer
+     - Pitch
+     - Pins, in order
+   * - south
+     - Metal2
+     - 4.8 µm
+     - lanes 0 to 3 west to east, each as ``smp_in_data`` (16 bits) then ``cln_out_data`` (16 bits); then
+       ``smp_in_valid``, ``smp_in_sof``, ``cln_out_valid``, ``cln_out_sof``, ``cln_out_ready``; then lanes 4 to 7
+   * - west
+     - Metal3
+     - 1.68 µm
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, the APB, ``irq``, ``stim_pulse``, ``stim_train_end``
+   * - east
+     - Metal3
+     - 1.68 µm
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+
+The south pins keep the sequencer's order, so the sample buses need no crossing outside the block.
+
+Supplies
+--------
+
+VDD and VSS are vertical TopMetal1 straps, 2.2 µm wide and 75.6 µm apart, over the full core height. The chip's
+grid joins them from TopMetal2, which the block leaves free. The block uses every layer from Metal1 to TopMetal1 over
+its outline, so the chip routes across it on TopMetal2 only.
+
+The workload of the testbench draws 60.1 mW. The block's own static drop is 0.080% (0.955 mV) with the supply fed at
+every strap. The 3% per rail of
+the specification covers the chip's grid and the block together, so the chip's share is what remains.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Insertion at the registers, slow / fast
+     - Skew, slow / fast
+   * - ``clk``
+     - 7.8125 ns
+     - 2.260 / 0.992 ns
+     - 249 / 80 ps
+   * - ``pclk``
+     - 20 ns, asynchronous to clk
+     - 1.029 / 0.447 ns
+     - 29 / 16 ps
+
+The RAM clock pins are reached about 0.8 ns (slow) earlier than the registers. Port budgets count from the mean
+arrival at the registers, and the timing views carry the insertion delay in their arcs, so the chip balances its tree
+to the block's pins with the views, not with an ideal clock.
+
+``rst_n`` and ``presetn`` assert asynchronously and must stay low for at least 32 clk cycles and 8 pclk cycles.
+
+Test
+----
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz. Chains 0 to 14 run on clk, 1,105
+or 1,106 flops each, and chain 15 on pclk with 87 flops. ``scan_out`` is held low while ``scan_en`` is low, so the
+chains are not seen at the outputs in functional mode.
