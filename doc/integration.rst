@@ -70,8 +70,8 @@ grid joins them from TopMetal2, which the block leaves free. The block uses ever
 its outline, so the chip routes across it on TopMetal2 only.
 
 The workload of the testbench draws 60.1 mW. The block's own static drop is 0.080% (0.955 mV) with the supply fed at
-every strap. The 3% per rail of
-the specification covers the chip's grid and the block together, so the chip's share is what remains.
+every strap. The 3% per rail of the specification covers the chip's grid and the block together, so the chip's share
+is what remains.
 
 Clocks and resets
 -----------------
