@@ -93,6 +93,9 @@ Project scripts
    * - ``flow/check_route.py``, ``flow/check_slack.py``
      - router violations, antenna nets, unrouted nets and negative slack not listed in ``signoff/pending``
      - made-up reports with violations and with a missing figure
+   * - ``make sim-lanes``
+     - the bench's ``workload``, ``stalls``, ``gap`` and ``fault`` runs at two and four solver lanes
+     - a copy of the RTL that hands every channel to lane 0 (``BENCH FAIL sets``)
 
 Known weaknesses
 ----------------
