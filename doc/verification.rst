@@ -46,11 +46,11 @@ command advises.
 Other lane counts
 -----------------
 
-The design is built with one solver lane, but the RTL accepts 1 to 4, and so does the testbench. Its parameter
-``SOLVER_LANES`` sets the lane count of the design under test (1 by default, as sign-off runs it), and
-``+cases=DIR`` names the folder of model cases (``tests/cases`` by default). ``make sim-lanes`` generates the cases
-for L = 2 and L = 4 in the build folder with ``model/gen_cases.py --lanes L --out DIR`` and runs ``workload``,
-``stalls``, ``gap`` and ``fault`` at both lane counts. Each run must end in the pass line. The eight runs take
+The design is built with one solver lane, but the RTL accepts 1 to 4, and so does the testbench. The bench
+instantiates the top with its default parameters, as sign-off requires, and ``+cases=DIR`` names the folder of model
+cases (``tests/cases`` by default). ``make sim-lanes`` writes a copy of the top file with ``SOLVER_LANES`` set to 2
+and to 4 into the build folder, generates the cases for each count there with ``model/gen_cases.py --lanes L --out
+DIR``, and runs ``workload``, ``stalls``, ``gap`` and ``fault`` at both lane counts. Each run must end in the pass line. The eight runs take
 about 100 s on one core. In those four runs the refit stays well inside the quoted gap at each lane count:
 
 .. list-table::

@@ -1,6 +1,4 @@
-module scar_tb #(
-  parameter int SOLVER_LANES = 1
-);
+module scar_tb;
 
 // RUN SETTINGS
 string test_name = "bypass";
@@ -42,9 +40,7 @@ wire irq;
 // TEST PORTS
 wire [15:0] scan_out;
 
-scar #(
-  .SOLVER_LANES(SOLVER_LANES)
-) dut (
+scar dut (
   .clk(clk),
   .rst_n(rst_n),
   .pclk(pclk),
