@@ -13,6 +13,7 @@ Run    Commit      Lanes       Stage  Outline          WNS ns    TNS ns   Hold n
 04     ``4ced3cb``  1          route  62%, frozen      +0.907    0        +0.075    (2)       0         4.90
 05     ``4ced3cb``  1          sign.  62%, frozen      (3)       0        (3)       (2)       (4)       4.90
 06     ``4f9e7bb``  1          sign.  62%, frozen      +0.496    0        +0.071    (2)       0         4.90
+07     ``b6e0a17``  1          sign.  62%, frozen      +0.496    0        +0.071    (2)       0         4.90
 =====  ==========  ==========  =====  ===============  ========  =======  ========  ========  ========  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
@@ -23,5 +24,5 @@ Runs 01 to 03 used the RTL of ``b067ec9`` and the layout scripts as they stood b
 took in their fixes.
 
 Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_first_route.rst``,
-``04_frozen_outline.rst``, ``05_signoff.rst``, ``06_signoff.rst``. ``signoff.csv`` holds the main figures of the
+``04_frozen_outline.rst``, ``05_signoff.rst``, ``06_signoff.rst``, ``07_signoff.rst``. ``signoff.csv`` holds the main figures of the
 last whole run, written by the sign-off command's ``--record``.
