@@ -66,7 +66,7 @@ The sign-off slack (+0.496 ns) is 0.41 ns below the flow's own figure (+0.907 ns
 wiring: the command scales the kit's nominal extraction by 1.12 in capacitance at the slow corner, where the flow
 used the nominal rules. We have not traced the path-by-path difference.
 
-What this run did not check: the kit's extra DRC rules, metal density (there is no metal fill in the block), the
+What this run did not check: the kit's extra DRC rules (run on their own, below), metal density (there is no metal fill in the block), the
 inside of the RAMs (black boxes in LVS and DRC), and the IR drop with the chip's real feed points. The ``rtl``
 check proves 53,094 of 53,592 compare points and covers the rest, 498 partial-sum bits of the Gram lanes, with
 20,000 random cycles.
@@ -75,4 +75,15 @@ Extra DRC rules on their own
 ----------------------------
 
 ``signoff run signoff/scar.toml --only drc -j 5 --out build/signoff/drc_extra`` with the configuration of commit
-``5f1ff01``, which still runs the extra rules, on the same GDS.
+``5f1ff01``, which still runs the extra rules, on the same GDS, beside run 06. It ran 862 rules against the 590 of
+the whole runs and found no marker in any part. Its one failure is the stale ``scar:drc`` row of that commit's
+pending list, which run 06 removed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 8293 s
+           fail pending/*: nothing fails under the pending row scar:drc: remove the row
+   deck: ran 862 KLayout rules; markers in .../drc_extra/drc
+   drc_violations = 0
+
+The longest extra part took 7,520 s on one core, and the whole check 2 h 18 min.
