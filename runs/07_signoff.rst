@@ -33,3 +33,8 @@ of the top file with the lane default changed. The restarted run:
 
 Every figure of ``report.json`` equals run 06's but the bench's simulation time (42.4 s against 44.3 s), so
 ``runs/signoff.csv`` is unchanged. The same four mutants survive. What run 06 left unchecked is still unchecked.
+
+A clean clone of ``b6e0a17`` with an empty home folder then ran ``.ci/run`` in 18 minutes and passed. Its flow rebuilt
+the block from synthesis through detailed routing at the default thread count, and wrote a routed netlist
+byte-identical to the one signed off here (sha256 ``43c9108f…``), with the same flow slack (+0.907 ns setup, +0.075 ns
+hold).
