@@ -29,6 +29,10 @@ empty = sorted({layout.cell(inst.cell_index).name for inst in top.each_inst() if
 if empty:
     sys.exit("gds: no layout for " + ", ".join(empty[:10]))
 
+# WRITE
+# Without time stamps the same DEF always streams to the same bytes, so a GDS can be named by its checksum.
 target = os.path.join(out_dir, "6_final.gds")
-layout.write(target)
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(target, save_options)
 print(f"gds: {target}, top cell {top.name}, {top.child_instances()} instances, {layout.cells()} cells")
