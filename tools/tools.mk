@@ -107,13 +107,11 @@ $(VIEWS_DIR)/scar_%.lib: $(FLOW_DIR)/5_route.odb flow/views.tcl flow/config.tcl 
 # build folder with its inputs copied one folder below.
 EQUIV_ROOT := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equiv
 
-# An x that the RTL leaves (a read past an end) may take any value in the netlist; the job says so only then.
 equiv_job = rm -rf $(1) && mkdir -p $(1)/in && \
-  golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(SYNTH_DIR)/reference/scar.findings && echo dont_care || echo free) && \
   cp $(SYNTH_DIR)/reference/scar.v $(1)/in/reference.v && \
   cp $(SYNTH_DIR)/reference/scar.v.boxes $(1)/in/reference.v.boxes && \
   sed -e 's|@STDCELL_LIB@|$(STDCELL_SLOW_LIB)|' -e 's|@RAM_LIB@|$(RAM_SLOW_LIB)|' -e 's|@THREADS@|$(THREADS)|' \
-    -e 's|@HINTS@|$(3)|' -e 's|@CONSTANTS@|$(2)|' -e "s|@GOLDEN_X@|$$golden_x|" tools/equiv.yaml > $(1)/job.yaml
+    -e 's|@HINTS@|$(3)|' -e 's|@CONSTANTS@|$(2)|' tools/equiv.yaml > $(1)/job.yaml
 
 equiv_run = cd $(1) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
   grep -h 'Verdict' run.log; test $$status -eq 0 || { tail -20 run.log; exit 1; }
