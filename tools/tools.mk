@@ -78,8 +78,11 @@ report_stage = cd $(CURDIR) && mkdir -p $(FLOW_DIR)/logs && FLOW_REPORT_DB=5_rou
 
 $(FLOW_DIR)/reports/clock_5_route.rpt: $(FLOW_DIR)/5_route.odb flow/clock_report.tcl
 	$(call report_stage,clock_report)
-$(FLOW_DIR)/reports/stall_5_route.rpt: $(FLOW_DIR)/5_route.odb flow/stall_report.tcl
-	$(call report_stage,stall_report)
+# The stall report times one corner a session, in functional mode
+$(FLOW_DIR)/reports/stall_5_route_%.rpt: $(FLOW_DIR)/5_route.odb flow/stall_report.tcl flow/config.tcl constraints/func.sdc
+	cd $(CURDIR) && mkdir -p $(FLOW_DIR)/logs && FLOW_REPORT_CORNER=$* FLOW_SDC=constraints/func.sdc FLOW_OUT=$(FLOW_DIR) \
+	  FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/logs/stall_report_$*.log \
+	  flow/stall_report.tcl > /dev/null || { tail -30 $(FLOW_DIR)/logs/stall_report_$*.log; exit 1; }
 
 # Netlists and DEF written beside the databases
 $(FLOW_DIR)/3_place.v $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb ;
