@@ -61,7 +61,8 @@ layout-picture: $(FLOW_DIR)/5_route.def
 	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen FLOW_OUT=$(FLOW_DIR) FLOW_PICTURE_DEF=$(FLOW_DIR)/5_route.def \
 	  FLOW_PICTURE=doc/scar_layout.png FLOW_PICTURE_WIDTH=720 openroad -no_splash -exit flow/picture.tcl
 
-reports: $(FLOW_DIR)/reports/clock_5_route.rpt $(FLOW_DIR)/reports/stall_5_route.rpt
+reports: $(FLOW_DIR)/reports/clock_5_route.rpt $(FLOW_DIR)/reports/stall_5_route_slow.rpt \
+  $(FLOW_DIR)/reports/stall_5_route_fast.rpt
 
 picture: $(FLOW_DIR)/5_route.def
 	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen FLOW_OUT=$(FLOW_DIR) FLOW_PICTURE_DEF=$(FLOW_DIR)/5_route.def \

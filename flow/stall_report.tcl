@@ -1,17 +1,27 @@
-set input_db 5_route.odb
-if {[info exists ::env(FLOW_REPORT_DB)]} {
-  set input_db $::env(FLOW_REPORT_DB)
-}
-source [file join [file dirname [file normalize [info script]]] setup.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/config.tcl
 source $flow_dir/regions.tcl
 
-# PARASITICS
-if {[string match 5_* $input_db]} {
-  extract_parasitics -for_timing -ext_model_file $rc_rules
-} else {
-  estimate_parasitics -placement
+set out_dir $::env(FLOW_OUT)
+set corner $::env(FLOW_REPORT_CORNER)
+set_thread_count $::env(FLOW_THREADS)
+
+# ONE CORNER
+# Each corner is timed in a session of its own, as sign-off times it, because with two corners loaded a clock's
+# propagated latency can mix their delays.
+define_corners $corner
+foreach file [dict get $corner_libs $corner] {
+  read_liberty -corner $corner $kit/$file
 }
-read_constraints_with_tree
+read_db $out_dir/5_route.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+extract_parasitics -for_timing -ext_model_file $rc_rules
+
+# Functional mode with the tree built, as sign-off reads it
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # STALL ENDPOINTS
 # Every register, clock gate and RAM input that the stall register reaches in one cycle; the scan
@@ -73,21 +83,19 @@ proc stall_slacks {check corner} {
 }
 
 set checks {}
-foreach corner [dict keys $corner_libs] {
-  foreach {check name} {max setup min hold} {
-    set slacks [stall_slacks $check $corner]
-    lappend checks ${name}_$corner
-    dict for {pin -} $endpoints {
-      if {![dict exists $slacks $pin]} {
-        error "stall_report: no $name path at $corner from the stall register to $pin"
-      }
-      dict set endpoints $pin ${name}_$corner [dict get $slacks $pin]
+foreach {check name} {max setup min hold} {
+  set slacks [stall_slacks $check $corner]
+  lappend checks ${name}_$corner
+  dict for {pin -} $endpoints {
+    if {![dict exists $slacks $pin]} {
+      error "stall_report: no $name path at $corner from the stall register to $pin"
     }
+    dict set endpoints $pin ${name}_$corner [dict get $slacks $pin]
   }
 }
 
 # REPORT
-set lines [list "stall register $stall_name at [format {%.1f %.1f} $stall_x $stall_y] um, $input_db"]
+set lines [list "stall register $stall_name at [format {%.1f %.1f} $stall_x $stall_y] um, 5_route.odb, $corner corner, [file tail $::env(FLOW_SDC)]"]
 set counts {}
 dict for {pin row} $endpoints {
   dict incr counts [dict get $row kind]
@@ -125,7 +133,7 @@ foreach {title kinds count} {
   }
 }
 
-set report_file $out_dir/reports/stall_[file rootname [file tail $input_db]].rpt
+set report_file $out_dir/reports/stall_5_route_$corner.rpt
 set channel [open $report_file w]
 puts $channel [join $lines \n]
 close $channel
