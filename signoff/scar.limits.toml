@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 220000
+cells = 220000                 # ceiling: twice the estimate of about 110,000 placed cells
 
 [limits]
 ir_drop_pct = 3.0
@@ -79,9 +79,11 @@ modes = ["func", "shift"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# Outline frozen at RTL freeze: 2,885.27 x 1,697.22 um at 62% starting utilization, within 6 mm2
 [[goal]]
 figure = "die_area_um2"
-max = 6000000.0
+min = 4892000.0
+max = 4902000.0
 
 [[goal]]
 figure = "die_aspect"
