@@ -1,9 +1,10 @@
 SCAR design review
 =================
 
-The plan was reviewed before design work by readers who had no part in it and worked from the requirements and the
-plan alone. A second reading of the plan against the requirements found five more cases (S1 to S5). Each row gives the
-failing case, its severity, the fix now in *SCAR specification*, and the testbench run or flow run that covers it.
+The plan was read against the requirements before design work, separately from its writing, with the requirements and
+the plan as the only inputs. A second reading of the plan against the requirements found five more cases (S1 to S5).
+Each row gives the failing case, its severity, the fix now in *SCAR specification*, and the testbench run or flow run
+that covers it.
 
 .. list-table::
    :header-rows: 1

@@ -426,16 +426,20 @@ from the aspect. The outline is fixed there:
    * - South pin pitch
      - 4.8 µm (ten Metal2 tracks), so the 261 pins fit within the 1,276 µm centre column
 
+The sign-off limits hold the die area to this outline, between 4.892 and 4.902 mm².
+
 Cells on each RAM's pins are kept in a strip of the band along its pin edge, five rows deep (nine for the
 coefficient RAM), so that the read data registers sit at the macro.
 
 Lane count
 ~~~~~~~~~~
 
-SOLVER_LANES (1 to 4) is set once, after the first synthesis, to the value whose placed cell count comes nearest
-110,000. A lane is about 21,000 cells. Trial synthesis gave 94,356 cells at one lane, 115,499 at two, 136,914 at
-three and 158,660 at four, and placement adds 15% to 16%. One lane places at about 109,500 cells, nearest the
-target, and three lanes need a 6.27 mm² die under the outline rule, over the limit. **SOLVER_LANES is 1.**
+SOLVER_LANES (1 to 4) is set once, after the first synthesis, to the value whose placed cell count comes nearest the
+estimate of about 110,000 placed cells. The sign-off limits plan a ceiling of 220,000 cells, twice the estimate,
+because synthesis settings alone move the count by half. A lane is about 21,000 cells. Trial synthesis gave 94,356
+cells at one lane, 115,499 at two, 136,914 at three and 158,660 at four, and placement adds 15% to 16%. One lane
+places at about 109,500 cells, nearest the target, and three lanes need a 6.27 mm² die under the outline rule, over
+the limit. **SOLVER_LANES is 1.**
 
 Power
 -----

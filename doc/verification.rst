@@ -1,10 +1,10 @@
 SCAR verification
 =================
 
-The testbench ``tb/scar_tb.sv`` was written from *SCAR specification* and *SCAR interface* by an engineer who did not
-write the RTL. It drives the ports only, checks every output beat against the reference model's expected data in
-``tests/cases``, and measures the latency and refit figures from the ports. The sign-off command runs it on the RTL,
-on the synthesized and on the routed netlist, for coverage and for mutants.
+The testbench ``tb/scar_tb.sv`` was written from *SCAR specification* and *SCAR interface*, separately from the RTL.
+It drives the ports only, checks every output beat against the reference model's expected data in ``tests/cases``, and
+measures the latency and refit figures from the ports. The sign-off command runs it on the RTL, on the synthesized and
+on the routed netlist, for coverage and for mutants.
 
 Runs
 ----
@@ -113,6 +113,8 @@ Known weaknesses
   apart from the design.
 - The check that ``irq`` stays low for four pclk edges after ``presetn`` rises counts the IRQ output register as
   well as the two synchronizers.
-- ``scar_solver_context.v`` reads past the end of three arrays. Synthesis gives those reads any value, so the
-  equivalence job runs with the reference's X as don't-care.
+- The refit's ``sum_valid_q`` and ``sum_last_q`` are written at a two-bit lane index, which can name more lanes than
+  there are at one and three lanes. The index is the lane that a channel was handed to, always below
+  ``SOLVER_LANES``, so no write passes the end. Synthesis would drop such a write where some simulators write another
+  bit.
 - The unit benches in ``tb/unit`` use a behavioural model of the clock-gate cell of their own.
