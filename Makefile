@@ -10,6 +10,14 @@ SYNTH_DIR := $(BUILD)/synth_L$(L)
 FLOW_DIR := $(BUILD)/flow_L$(L)
 endif
 VIEWS_DIR := $(BUILD)/views
+VIEWS_DEF := $(FLOW_DIR)/5_route.def
+VIEWS_CHECK_DIR := $(BUILD)/views_check
+# Views named on the command line are read as they are, never rebuilt
+ifeq ($(origin VIEWS_DIR),command line)
+VIEWS_BUILT :=
+else
+VIEWS_BUILT := views
+endif
 
 # DESIGN FILES
 design_field = $(shell python3 -c 'import json, sys; v = json.load(open("design.json")); [v := v[k] for k in sys.argv[1:]]; print(" ".join(v) if isinstance(v, list) else v)' $(1) $(2))
@@ -29,7 +37,7 @@ define content_stamp
 endef
 
 .PHONY: reports layout-picture
-.PHONY: all synth floorplan pdn place cts route gds picture views signoff ci-flow equiv equiv-place equiv-route sim sim-lanes cases FORCE
+.PHONY: all synth floorplan pdn place cts route gds picture views views-check signoff ci-flow equiv equiv-place equiv-route sim sim-lanes cases FORCE
 all: synth
 
 include tools/tools.mk
@@ -75,6 +83,21 @@ views: $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/scar.lef $(VIEWS_DIR)/scar_slow.lib 
 	mkdir -p $(VIEWS_DIR)/constraints
 	cp constraints/clocks.sdc constraints/ports.sdc constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/constraints/
 	ls -l $(VIEWS_DIR)
+
+# VIEW READ-BACK
+# Each view read by the tool that uses it, then its pins and size compared with the LEF and the routed DEF
+views-check: $(addprefix $(VIEWS_CHECK_DIR)/,abstract.txt timing_slow.txt timing_fast.txt timing_netlist.txt \
+  timing_pg_netlist.txt gds.txt)
+	python3 flow/compare_views.py $(VIEWS_CHECK_DIR) $(VIEWS_DIR) $(VIEWS_DEF)
+
+$(VIEWS_CHECK_DIR)/timing_%.txt: FORCE | $(VIEWS_BUILT)
+	cd $(CURDIR) && rm -f $@ && mkdir -p $(@D) && FLOW_VIEWS=$(VIEWS_DIR) FLOW_READ_VIEW=$* FLOW_LISTING=$@ \
+	  sta -no_init -no_splash -threads 1 -exit flow/read_timing.tcl > $(@D)/timing_$*.log 2>&1 \
+	  || { tail -20 $(@D)/timing_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS_CHECK_DIR)/gds.txt: FORCE | $(VIEWS_BUILT)
+	cd $(CURDIR) && rm -f $@ && mkdir -p $(@D) && FLOW_VIEWS=$(VIEWS_DIR) FLOW_LISTING=$@ \
+	  klayout -zz -r flow/read_gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
 
 # EQUIVALENCE
 equiv: $(EQUIV_ROOT)/synth_L$(L)/passed

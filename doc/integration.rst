@@ -35,6 +35,15 @@ loads, which the chip's own constraints supply. They leave out the exceptions th
 crossings between clk and pclk), so they can be stricter than the block. The sign-off command does not compare
 them with the layout.
 
+We read the views back with ``make views-check``, each with the tool that uses it. The router reads the technology
+LEF, ``scar.lef`` and both Liberty views in one session. The static timer links each Liberty view alone as a leaf
+cell of a one-instance netlist, and reads ``scar.v`` and ``scar.pg.v`` on the kit's cells. KLayout reads the GDS. In
+every reading the pins must match the LEF bit by bit, by name and direction. VDD and VSS are expected as supply pins
+of both Liberty views and as inout ports of ``scar.pg.v``, and never in ``scar.v``. Each LEF pin needs a GDS label on
+its metal's text layer inside one of its shapes. The LEF size must equal the die of the routed DEF and the GDS
+bounding box. A difference, a view that can't be read or a listing that doesn't parse fails the target. Timing
+values, the SPEF and the SDC are not compared. The counts go to ``build/views_check/summary.txt``.
+
 Pins
 ----
 
