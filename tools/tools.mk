@@ -105,6 +105,12 @@ $(VIEWS_DIR)/scar.lef: $(FLOW_DIR)/5_route.odb flow/views.tcl flow/config.tcl $(
 $(VIEWS_DIR)/scar_%.lib: $(FLOW_DIR)/5_route.odb flow/views.tcl flow/config.tcl $(VIEWS_SDC) $(SDC_FILES)
 	$(call view_session,$*)
 
+# The abstract and both timing views read back in one router session
+$(VIEWS_CHECK_DIR)/abstract.txt: FORCE | $(VIEWS_BUILT)
+	cd $(CURDIR) && rm -f $@ && mkdir -p $(@D) && FLOW_VIEWS=$(VIEWS_DIR) FLOW_LISTING=$@ \
+	  $(ROUTER) -threads 1 -no_splash -exit -log $(@D)/abstract.log flow/read_abstract.tcl > /dev/null \
+	  || { tail -20 $(@D)/abstract.log; rm -f $@; exit 1; }
+
 # EQUIVALENCE
 # The checker refuses paths through links and inputs beside its job, so each job runs in the real
 # build folder with its inputs copied one folder below.
