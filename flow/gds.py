@@ -24,10 +24,12 @@ layout.read(design, options)
 top = layout.top_cell()
 
 # CHECKS
-# A macro cell left without shapes means a master was not found in the kit's GDS.
+# A macro cell left without shapes means a master was not found in the kit's GDS. KLayout's
+# interpreter ends with status 0 on sys.exit with a message, so the status is given as a number.
 empty = sorted({layout.cell(inst.cell_index).name for inst in top.each_inst() if layout.cell(inst.cell_index).is_empty()})
 if empty:
-    sys.exit("gds: no layout for " + ", ".join(empty[:10]))
+    print("gds: no layout for " + ", ".join(empty[:10]), file=sys.stderr)
+    sys.exit(1)
 
 # WRITE
 # Without time stamps the same DEF always streams to the same bytes, so a GDS can be named by its checksum.
