@@ -101,7 +101,7 @@ dict for {pin row} $endpoints {
   dict incr counts [dict get $row kind]
 }
 lappend lines "[dict size $endpoints] endpoints: [join [lmap {kind count} $counts {list $count $kind}] {, }]" ""
-lappend lines [format "%-12s %9s  %s" check worst_ns endpoint]
+lappend lines [format "%-12s %9s %11s  %s" check worst_ns distance_um endpoint]
 foreach check $checks {
   set worst ""
   dict for {pin row} $endpoints {
@@ -109,7 +109,8 @@ foreach check $checks {
       set worst $pin
     }
   }
-  lappend lines [format "%-12s %9.3f  %s" $check [dict get $endpoints $worst $check] $worst]
+  lappend lines [format "%-12s %9.3f %11.0f  %s" $check [dict get $endpoints $worst $check] \
+    [dict get $endpoints $worst distance] $worst]
 }
 
 set ranked [lsort -real -decreasing -index 1 [lmap {pin row} $endpoints {list $pin [dict get $row distance]}]]
