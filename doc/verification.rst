@@ -43,6 +43,47 @@ Runs
 All twelve runs take 43 to 46 s of Verilator time on a loaded machine, a little over the 40 s that the sign-off
 command advises.
 
+Workload figures
+----------------
+
+The ``workload`` run ends with the figures below, counted from what the testbench drove and compared, not from the
+case's header. The span runs from the case's first input beat to its last output beat compared with the model, and
+``cln_out_ready`` is sampled at the pins in every cycle of it. An expected frame counts as lost when it never comes
+out or stops short of 16 beats, and every loss also fails the run. When an output frame begins with the first beat
+of a later expected frame, the frames before it are counted as lost and skipped, so that the frames after a loss
+are still compared with their own data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - Figure
+     - Counts
+     - Seed 1
+   * - ``workload_frames_checked``
+     - output frames whose 16 beats were compared with the model
+     - 10
+   * - ``workload_beats_checked``
+     - output beats compared with the model
+     - 160
+   * - ``workload_ready_low_cycles``
+     - cycles of the span with ``cln_out_ready`` low
+     - 13,194
+   * - ``workload_measured_cycles``
+     - cycles of the span
+     - 39,450
+   * - ``workload_ready_low_percent``
+     - share of the span with ``cln_out_ready`` low
+     - 33.4
+   * - ``workload_frames_lost``
+     - expected frames that never came out or came out short
+     - 0
+
+The simulator and Verilator print the same values. Copies of the testbench that drove only 15 beats of frame 4 or
+of frame 9 while still expecting it reported one lost frame and failed, and with frame 4 cut the five frames after
+it still matched the model. A copy that held ``cln_out_ready`` low from the ninth beat of the last frame on also
+reported one lost frame and failed. The frame latency figures are not printed for this run, because every frame meets low ready.
+
 Other lane counts
 -----------------
 

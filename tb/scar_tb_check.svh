@@ -60,6 +60,15 @@ int beat_latency_max = -100000;
 int frame_latency_max = -100000;
 int frames_measured = 0;
 
+// Case figures, from the first input beat of the case to its last output beat
+int model_frames_checked = 0;
+int model_beats_checked = 0;
+int frames_lost = 0;
+int span_cycles = 0;
+int span_ready_low_cycles = 0;
+int span_cycles_at_last = 0;
+int span_ready_low_at_last = 0;
+
 localparam int BEAT_LATENCY_LIMIT = 12;
 localparam int FRAME_LATENCY_LIMIT = 1040;
 
@@ -81,17 +90,35 @@ function automatic int case_match_mask(input int kept, input int beat, input log
   return mask;
 endfunction
 
-function automatic bit head_matches(input logic [127:0] data);
-  if (expect_source[0] == SOURCE_CASE)
-    return case_match_mask(expect_kept[0], 0, data) != 0;
-  return input_beat(expect_source[0], expect_frame[0], 0) === data;
+function automatic bit expected_begins_with(input int index, input logic [127:0] data);
+  if (expect_source[index] == SOURCE_CASE)
+    return case_match_mask(expect_kept[index], 0, data) != 0;
+  return input_beat(expect_source[index], expect_frame[index], 0) === data;
 endfunction
 
 function automatic void open_frame(input logic [127:0] data);
   int allowed;
   int below;
-  while (expect_source.size() > 0 && expect_optional[0] && !head_matches(data))
+  int later;
+  while (expect_source.size() > 0 && expect_optional[0] && !expected_begins_with(0, data))
     drop_expected_head();
+
+  // An output frame that begins with the first beat of a later expected frame shows that the frames before it
+  // never came out. They are counted as lost and skipped, so that the frames after a loss are still compared
+  // with their own data.
+  later = -1;
+  if (expect_source.size() > 1 && !expected_begins_with(0, data))
+    for (int index = 1; index < expect_source.size() && later < 0; index++)
+      if (expected_begins_with(index, data))
+        later = index;
+  for (int index = 0; index < later; index++) begin
+    if (!expect_optional[0]) begin
+      frames_lost++;
+      fail("output", $sformatf("frame %0d never came out (its last input beat in cycle %0d)", expect_frame[0],
+                               expect_last_cycle[0]));
+    end
+    drop_expected_head();
+  end
   out_frame_open = 1'b1;
   out_beat = 0;
   out_frame_unexpected = expect_source.size() == 0;
@@ -124,6 +151,9 @@ function automatic void check_beat(input logic [127:0] data);
     return;
   end
   matching = case_match_mask(expect_kept[0], out_beat, data);
+  model_beats_checked++;
+  span_cycles_at_last = span_cycles;
+  span_ready_low_at_last = span_ready_low_cycles;
   if ((matching & out_sets) != 0) begin
     out_sets &= matching;
     return;
@@ -144,6 +174,7 @@ function automatic void close_frame();
   int set;
   if (!out_frame_unexpected) begin
     if (expect_source[0] == SOURCE_CASE) begin
+      model_frames_checked++;
       set = lowest_set(out_sets);
       history_start.push_back(out_last_cycle + 4);
       history_sets.push_back(out_sets);
@@ -189,8 +220,10 @@ function automatic void take_beat(input logic [127:0] data, input bit sof);
     open_frame(data);
   end else if (sof) begin
     fail("output", $sformatf("cln_out_sof on beat %0d of a frame, so beats were lost", out_beat));
-    if (!out_frame_unexpected)
+    if (!out_frame_unexpected) begin
+      frames_lost++;
       drop_expected_head();
+    end
     open_frame(data);
   end
   check_beat(data);
@@ -204,6 +237,12 @@ endfunction
 // A beat that is offered and not taken must stay on the pins unchanged until it is taken. Together with the
 // frame-by-frame comparison this shows that no beat is lost or repeated.
 always @(posedge clk) begin
+  if (case_first_beat_cycle >= 0 && cycle >= case_first_beat_cycle) begin
+    span_cycles++;
+    if (cln_out_ready !== 1'b1)
+      span_ready_low_cycles++;
+  end
+
   if (!rst_n) begin
     reset_edges++;
     if (monitor_armed && reset_edges > 1 && cln_out_valid !== 1'b0)
@@ -248,6 +287,11 @@ task automatic wait_output_drain(input int limit_cycles);
   deadline = cycle + limit_cycles;
   while (cycle < deadline && (out_frame_open || (expect_source.size() > 0 && !all_optional())))
     @(negedge clk);
+
+  // An optional frame that has begun to come out must also finish
+  foreach (expect_optional[index])
+    if (!expect_optional[index] || (index == 0 && out_frame_open && !out_frame_unexpected))
+      frames_lost++;
   if (expect_source.size() > 0 && !all_optional())
     fail("output", $sformatf("%0d expected frames not delivered within %0d cycles (next: frame %0d, last input beat in cycle %0d)",
                              expect_source.size(), limit_cycles, expect_frame[0], expect_last_cycle[0]));
@@ -264,6 +308,28 @@ function automatic bit all_optional();
 endfunction
 
 // FIGURES
+function automatic void clear_case_figures();
+  model_frames_checked = 0;
+  model_beats_checked = 0;
+  frames_lost = 0;
+  case_first_beat_cycle = -1;
+  span_cycles = 0;
+  span_ready_low_cycles = 0;
+  span_cycles_at_last = 0;
+  span_ready_low_at_last = 0;
+endfunction
+
+function automatic void print_case_figures(input string prefix);
+  real share;
+  share = (span_cycles_at_last > 0) ? 100.0 * span_ready_low_at_last / span_cycles_at_last : 0.0;
+  $display("FIGURE %s_frames_checked %0d", prefix, model_frames_checked);
+  $display("FIGURE %s_beats_checked %0d", prefix, model_beats_checked);
+  $display("FIGURE %s_ready_low_cycles %0d", prefix, span_ready_low_at_last);
+  $display("FIGURE %s_measured_cycles %0d", prefix, span_cycles_at_last);
+  $display("FIGURE %s_ready_low_percent %0.1f", prefix, share);
+  $display("FIGURE %s_frames_lost %0d", prefix, frames_lost);
+endfunction
+
 function automatic void print_figures();
   if (frames_measured > 0) begin
     $display("FIGURE beat_latency_cycles %0d", beat_latency_max);

@@ -130,6 +130,7 @@ localparam int EXPECT_EITHER = 2;
 
 int frames_completed = 0;
 int last_beat_cycle = 0;
+int case_first_beat_cycle = -1;
 
 task automatic wait_cycle(input int target);
   while (cycle < target)
@@ -158,6 +159,8 @@ task automatic drive_frame(input int source, input int frame, input int expectat
       resets_at_start = core_reset_count;
       in_reset = !rst_n;
       settled = (cycle - core_release_cycle) >= CORE_SETTLE_CYCLES;
+      if (source == SOURCE_CASE && case_first_beat_cycle < 0)
+        case_first_beat_cycle = cycle;
     end
     stream_claim_cycle = cycle;
     smp_in_valid = 1'b1;

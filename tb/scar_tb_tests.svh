@@ -90,6 +90,7 @@ task automatic start_case(input string name);
     reg_write(case_setup[entry][43:32], case_setup[entry][31:0]);
   set_count_base = refit_rise_cycle.size();
   previous_set = 0;
+  clear_case_figures();
   start_refit_watch();
 endtask
 
@@ -266,6 +267,7 @@ endtask
 task automatic test_workload();
   watchdog_ns = 0.5e6 + 2.0 * train_gap_cycles() * clk_period_ns;
   run_plain_case("workload", 1'b1, 1);
+  print_case_figures("workload");
 endtask
 
 task automatic test_gap();
