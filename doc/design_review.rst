@@ -1,5 +1,5 @@
 SCAR design review
-=================
+==================
 
 The plan was read against the requirements before design work, separately from its writing, with the requirements and
 the plan as the only inputs. A second reading of the plan against the requirements found five more cases (S1 to S5).

@@ -3,8 +3,8 @@ SCAR integration notes
 
 SCAR is handed over as one hardened block of 2,885.27 × 1,697.22 µm with its supplies on TopMetal1. The chip places it
 with the south edge facing the front-end sequencer and the west edge facing the stimulator and the APB. These notes
-give what the chip needs beyond *SCAR interface*. Figures come from the routed database of run 04 and the sign-off
-run 06 (runs/).
+give what the chip needs beyond *SCAR interface*. Figures come from the routed database of run 04 (``make reports``)
+and from the sign-off run 08 on the same layout (runs/).
 
 Views
 -----
@@ -32,8 +32,13 @@ Views
 
 The timing views are written from the functional clocks and case analysis alone, without the port drivers and
 loads, which the chip's own constraints supply. They leave out the exceptions that end on a clock (the bounded
-crossings between clk and pclk), so they can be stricter than the block. The sign-off command does not compare
-them with the layout.
+crossings between clk and pclk), so they can be stricter than the block. ``scan_out`` has no arcs in them, because
+functional mode holds it low. Their cell area, 4.658 mm², is not the die's 4.897 mm²: take the outline from the LEF. The sign-off command does not
+compare them with the layout.
+
+``scar.pg.v`` connects the RAMs' supplies by the names of the RAM's LEF (``VDD!``, ``VDDARRAY!``, ``VSS!``). The
+kit's RAM Liberty names them without the ``!``, and its cell Liberty has no supply pins, so a timer that reads
+``scar.pg.v`` warns on every supply connection. ``scar.v`` has no supply connections and reads without them.
 
 We read the views back with ``make views-check``, each with the tool that uses it. The router reads the technology
 LEF, ``scar.lef`` and both Liberty views in one session. The static timer links each Liberty view alone as a leaf
@@ -78,12 +83,14 @@ VDD and VSS are vertical TopMetal1 straps, 2.2 µm wide and 75.6 µm apart, over
 grid joins them from TopMetal2, which the block leaves free. The block uses every layer from Metal1 to TopMetal1 over
 its outline, so the chip routes across it on TopMetal2 only.
 
-The workload of the testbench draws 60.1 mW. The block's own static drop is 0.080% (0.955 mV) with the supply fed at
+The workload of the testbench draws 60.1 mW (run 08). The block's own static drop is 0.080% (0.955 mV) with the supply fed at
 every strap. The 3% per rail of the specification covers the chip's grid and the block together, so the chip's share
 is what remains.
 
 Clocks and resets
 -----------------
+
+Insertion delay and skew are from ``make reports`` on the run 04 layout.
 
 .. list-table::
    :header-rows: 1

@@ -4,17 +4,18 @@ Runs
 One line a run that decided something. WNS and TNS are setup at the slow corner, hold is the worst of both
 corners, overflow is global routing's, and area is the die's.
 
-=====  ==========  ==========  =====  ===============  ========  =======  ========  ========  ========  ========
-Run    Commit      Lanes       Stage  Outline          WNS ns    TNS ns   Hold ns   Overflow  DRC       Area mm²
-=====  ==========  ==========  =====  ===============  ========  =======  ========  ========  ========  ========
-01     ``b067ec9``  1 to 4     synth  none             (1)       (1)      (1)       n/a       n/a       n/a
-02     ``b067ec9``  3          place  trial, 62%       −0.82     −331     −0.68     none      n/a       6.27
-03     ``b067ec9``  1          route  62%              +0.812    0        +0.095    (2)       0         4.90
-04     ``4ced3cb``  1          route  62%, frozen      +0.907    0        +0.075    (2)       0         4.90
-05     ``4ced3cb``  1          sign.  62%, frozen      (3)       0        (3)       (2)       (4)       4.90
-06     ``4f9e7bb``  1          sign.  62%, frozen      +0.496    0        +0.071    (2)       0         4.90
-07     ``b6e0a17``  1          sign.  62%, frozen      +0.496    0        +0.071    (2)       0         4.90
-=====  ==========  ==========  =====  ===============  ========  =======  ========  ========  ========  ========
+===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
+Run  Commit       Lanes   Stage  Outline      WNS ns  TNS ns  Hold ns  Overflow  DRC  Area mm²
+===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
+01   ``b067ec9``  1 to 4  synth  none         (1)     (1)     (1)      n/a       n/a  n/a
+02   ``b067ec9``  3       place  trial, 62%   −0.82   −331    −0.68    none      n/a  6.27
+03   ``b067ec9``  1       route  62%          +0.812  0       +0.095   (2)       0    4.90
+04   ``4ced3cb``  1       route  62%, frozen  +0.907  0       +0.075   (2)       0    4.90
+05   ``4ced3cb``  1       sign.  62%, frozen  (3)     0       (3)      (2)       (4)  4.90
+06   ``4f9e7bb``  1       sign.  62%, frozen  +0.496  0       +0.071   (2)       0    4.90
+07   ``b6e0a17``  1       sign.  62%, frozen  +0.496  0       +0.071   (2)       0    4.90
+08   ``529a511``  1       sign.  62%, frozen  +0.496  0       +0.071   (2)       0    4.90
+===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
 (3,237 and 2,939 tracks). (3) slack check passed; figures not kept. (4) unfinished. Sign-off rows (sign.) take the
@@ -24,5 +25,6 @@ Runs 01 to 03 used the RTL of ``b067ec9`` and the layout scripts as they stood b
 took in their fixes.
 
 Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_first_route.rst``,
-``04_frozen_outline.rst``, ``05_signoff.rst``, ``06_signoff.rst``, ``07_signoff.rst``. ``signoff.csv`` holds the main figures of the
-last whole run, written by the sign-off command's ``--record``.
+``04_frozen_outline.rst``, ``05_signoff.rst``, ``06_signoff.rst``, ``07_signoff.rst``, ``08_signoff.rst``.
+``signoff.csv`` holds the main figures written by the sign-off command's ``--record`` in run 06, which runs 07 and 08
+reproduced.
