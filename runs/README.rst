@@ -26,5 +26,6 @@ took in their fixes.
 
 Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_first_route.rst``,
 ``04_frozen_outline.rst``, ``05_signoff.rst``, ``06_signoff.rst``, ``07_signoff.rst``, ``08_signoff.rst``.
-``signoff.csv`` holds the main figures written by the sign-off command's ``--record`` in run 06, which runs 07 and 08
-reproduced.
+``signoff.csv`` holds the main figures written by the sign-off command's ``--record``: 21 from run 06, which runs 07
+and 08 reproduced, and the six workload figures of the testbench, added by ``--only bench --record`` on commit
+``328435b`` once the bench printed them (see ``10_release.rst``).

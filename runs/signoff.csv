@@ -3,6 +3,12 @@ scar,bench_beat_latency_cycles,11
 scar,bench_frame_latency_cycles,1031
 scar,bench_refit_cycles,34894
 scar,bench_solver_lanes,1
+scar,bench_workload_beats_checked,160
+scar,bench_workload_frames_checked,10
+scar,bench_workload_frames_lost,0
+scar,bench_workload_measured_cycles,39450
+scar,bench_workload_ready_low_cycles,13194
+scar,bench_workload_ready_low_percent,33.4
 scar,cell_area_um2,2.04043e+06
 scar,core_area_um2,4.72178e+06
 scar,die_area_um2,4.89694e+06
