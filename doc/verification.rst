@@ -40,7 +40,7 @@ Runs
    * - ``framing``, ``pulse_limit``, ``bypass``
      - stray and cut frames, 2,048 and 2,049 pulses in one train, output equal to input with no valid set
 
-All twelve runs take 43 to 46 s of Verilator time on a loaded machine, a little over the 40 s that the sign-off
+All twelve runs take 42 to 47 s of Verilator time on a loaded machine, a little over the 40 s that the sign-off
 command advises.
 
 Workload figures
