@@ -3,8 +3,8 @@ SCAR integration notes
 
 SCAR is handed over as one hardened block of 2,885.27 × 1,697.22 µm with its supplies on TopMetal1. The chip places it
 with the south edge facing the front-end sequencer and the west edge facing the stimulator and the APB. These notes
-give what the chip needs beyond *SCAR interface*. Figures come from the routed database of run 04 (``make reports``)
-and from the sign-off run 08 on the same layout (runs/).
+give what the chip needs beyond *SCAR interface*. Figures come from the release run 10 (runs/), whose clean build
+rebuilt the routed database of run 04 byte for byte.
 
 Views
 -----
@@ -47,7 +47,10 @@ every reading the pins must match the LEF bit by bit, by name and direction. VDD
 of both Liberty views and as inout ports of ``scar.pg.v``, and never in ``scar.v``. Each LEF pin needs a GDS label on
 its metal's text layer inside one of its shapes. The LEF size must equal the die of the routed DEF and the GDS
 bounding box. A difference, a view that can't be read or a listing that doesn't parse fails the target. Timing
-values, the SPEF and the SDC are not compared. The counts go to ``build/views_check/summary.txt``.
+values, the SPEF and the SDC are not compared. The counts go to ``build/views_check/summary.txt``. In run 10 the
+read-back passed: 383 signal pins (202 inputs, 181 outputs) agreed across the LEF and eight readings of the other
+views, 385 GDS labels matched their LEF pins, and the LEF, the DEF die and the GDS box all measure 2,885.27 ×
+1,697.22 µm.
 
 Pins
 ----
@@ -83,14 +86,14 @@ VDD and VSS are vertical TopMetal1 straps, 2.2 µm wide and 75.6 µm apart, over
 grid joins them from TopMetal2, which the block leaves free. The block uses every layer from Metal1 to TopMetal1 over
 its outline, so the chip routes across it on TopMetal2 only.
 
-The workload of the testbench draws 60.1 mW (run 08). The block's own static drop is 0.080% (0.955 mV) with the supply fed at
+The workload of the testbench draws 60.1 mW (run 10). The block's own static drop is 0.080% (0.955 mV) with the supply fed at
 every strap. The 3% per rail of the specification covers the chip's grid and the block together, so the chip's share
 is what remains.
 
 Clocks and resets
 -----------------
 
-Insertion delay and skew are from ``make reports`` on the run 04 layout.
+Insertion delay and skew are from ``make reports`` in run 10.
 
 .. list-table::
    :header-rows: 1

@@ -15,17 +15,21 @@ Run  Commit       Lanes   Stage  Outline      WNS ns  TNS ns  Hold ns  Overflow 
 06   ``4f9e7bb``  1       sign.  62%, frozen  +0.496  0       +0.071   (2)       0    4.90
 07   ``b6e0a17``  1       sign.  62%, frozen  +0.496  0       +0.071   (2)       0    4.90
 08   ``529a511``  1       sign.  62%, frozen  +0.496  0       +0.071   (2)       0    4.90
+09   ``f7c020d``  1       drc    62%, frozen  n/a     n/a     n/a      n/a       0    4.90
+10   ``a8454df``  1       rel.   62%, frozen  +0.496  0       +0.071   (2)       0    4.90
 ===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
 (3,237 and 2,939 tracks). (3) slack check passed; figures not kept. (4) unfinished. Sign-off rows (sign.) take the
-command's slack, with its extraction, on the run 04 layout.
+command's slack, with its extraction, on the run 04 layout. Run 09 is the kit's extra DRC rules alone, and run 10 (rel.)
+the release's whole sign-off with ``--release`` from a clean clone, which rebuilt the run 04 layout byte for byte.
 
 Runs 01 to 03 used the RTL of ``b067ec9`` and the layout scripts as they stood before commit ``4ced3cb``, which
 took in their fixes.
 
 Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_first_route.rst``,
-``04_frozen_outline.rst``, ``05_signoff.rst``, ``06_signoff.rst``, ``07_signoff.rst``, ``08_signoff.rst``.
+``04_frozen_outline.rst``, ``05_signoff.rst``, ``06_signoff.rst``, ``07_signoff.rst``, ``08_signoff.rst``,
+``09_extra_rules.rst``, ``10_release.rst``.
 ``signoff.csv`` holds the main figures written by the sign-off command's ``--record``: 21 from run 06, which runs 07
 and 08 reproduced, and the six workload figures of the testbench, added by ``--only bench --record`` on commit
 ``328435b`` once the bench printed them (see ``10_release.rst``).
