@@ -38,7 +38,10 @@ compare them with the layout.
 
 ``scar.pg.v`` connects the RAMs' supplies by the names of the RAM's LEF (``VDD!``, ``VDDARRAY!``, ``VSS!``). The
 kit's RAM Liberty names them without the ``!``, and its cell Liberty has no supply pins, so a timer that reads
-``scar.pg.v`` warns on every supply connection. ``scar.v`` has no supply connections and reads without them.
+``scar.pg.v`` warns on every supply connection. ``scar.v`` has no supply connections and reads without them. The read-back
+of ``scar.pg.v`` turns that warning off, so it would not show another fault of the same kind there. The router's
+read-back gives three warnings, which are counted and not judged: ``scan_out`` has no arcs in either view, and the
+fast view names the cell that the slow view already holds, since both are read in one session.
 
 We read the views back with ``make views-check``, each with the tool that uses it. The router reads the technology
 LEF, ``scar.lef`` and both Liberty views in one session. The static timer links each Liberty view alone as a leaf

@@ -159,3 +159,10 @@ Known weaknesses
   ``SOLVER_LANES``, so no write passes the end. Synthesis would drop such a write where some simulators write another
   bit.
 - The unit benches in ``tb/unit`` use a behavioural model of the clock-gate cell of their own.
+- The workload figures are printed only when the run reaches its end. A run stopped at 40 errors or by the watchdog
+  prints BENCH FAIL without them. A frame that mismatches still counts in ``workload_frames_checked``, and the run
+  fails on it.
+- A lost frame is found by the first beat of a later frame, so a corrupted frame whose first beat equals the next
+  frame's first beat would be counted as a loss rather than a mismatch. Either way the run fails.
+- The ready-low share is measured and printed, not held to a third. It counts idle cycles between frames too, and
+  no figure counts the cycles in which a beat was actually held back. The figures of seed 1 alone are given.
