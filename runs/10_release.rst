@@ -121,6 +121,23 @@ the netlists with and without supplies, the SPEF and the SDC by mode. ``make vie
 The read-back was seen to fail on a copy of the LEF with a pin renamed and a direction flipped, on a changed SIZE
 and on a cut Liberty file.
 
+Run 11: the same release with the locked limits compared
+--------------------------------------------------------
+
+Because ``lock`` had nothing to compare where the first clone stood, a second clean clone of ``a8454df`` was placed
+where the command finds the locked copy, and ran the same commands (51 minutes). It rebuilt the same routed netlist,
+DEF and GDS, and its stall reports and view read-back equal run 10's:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS scar: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SCAN PASS: 16 chains
+   build/flow/5_route.v: RESET PASS: 21 control outputs known
+   Result: PASS
+
 What was not checked
 --------------------
 

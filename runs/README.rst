@@ -17,12 +17,14 @@ Run  Commit       Lanes   Stage  Outline      WNS ns  TNS ns  Hold ns  Overflow 
 08   ``529a511``  1       sign.  62%, frozen  +0.496  0       +0.071   (2)       0    4.90
 09   ``f7c020d``  1       drc    62%, frozen  n/a     n/a     n/a      n/a       0    4.90
 10   ``a8454df``  1       rel.   62%, frozen  +0.496  0       +0.071   (2)       0    4.90
+11   ``a8454df``  1       rel.   62%, frozen  +0.496  0       +0.071   (2)       0    4.90
 ===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
 (3,237 and 2,939 tracks). (3) slack check passed; figures not kept. (4) unfinished. Sign-off rows (sign.) take the
-command's slack, with its extraction, on the run 04 layout. Run 09 is the kit's extra DRC rules alone, and run 10 (rel.)
-the release's whole sign-off with ``--release`` from a clean clone, which rebuilt the run 04 layout byte for byte.
+command's slack, with its extraction, on the run 04 layout. Run 09 is the kit's extra DRC rules alone. Runs 10 and 11
+(rel.) are the release's whole sign-off with ``--release`` from two clean clones, which rebuilt the run 04 layout byte
+for byte; run 11 also compared the locked limits (both in ``10_release.rst``).
 
 Runs 01 to 03 used the RTL of ``b067ec9`` and the layout scripts as they stood before commit ``4ced3cb``, which
 took in their fixes.
