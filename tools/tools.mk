@@ -18,18 +18,27 @@ check-tools:
 	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
 
 # SYNTHESIS
-SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SDC_FILES) /opt/signoff/sdc.tcl $(STDCELL_SLOW_LIB) $(RAM_SLOW_LIB)
+synth_inputs = tools/synth.tcl $(1) $(SDC_FILES) /opt/signoff/sdc.tcl $(STDCELL_SLOW_LIB) $(RAM_SLOW_LIB)
+
+# Synthesis into folder $(1) of the RTL files $(2)
+synth_run = rm -rf $(1)/stages $(1)/reference $(1)/scar.v && mkdir -p $(1)/reference && \
+  $(SYNTHESIS) tools/synth.tcl out $(1) lanes $(L) threads $(THREADS) sdc constraints/func.sdc \
+  sources "$(2)" > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; rm -f $(1)/scar.v; exit 1; }; \
+  grep -h '\[FLOW-040\]' $(1)/synth.log | sed 's/^/estimate /' >> $(1)/cells.txt; \
+  cat $(1)/cells.txt
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(SYNTH_INPUTS),lanes $(L) $(RTL_FILES) $(SYNTHESIS_VERSION))
+	$(call content_stamp,$@,$(call synth_inputs,$(RTL_FILES)),lanes $(L) $(RTL_FILES) $(SYNTHESIS_VERSION))
 
 $(SYNTH_DIR)/scar.v: $(SYNTH_DIR)/inputs.sha256
-	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reference $@
-	mkdir -p $(SYNTH_DIR)/reference
-	$(SYNTHESIS) tools/synth.tcl out $(SYNTH_DIR) lanes $(L) threads $(THREADS) sdc constraints/func.sdc \
-	  sources "$(RTL_FILES)" > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
-	grep -h '\[FLOW-040\]' $(SYNTH_DIR)/synth.log | sed 's/^/estimate /' >> $(SYNTH_DIR)/cells.txt
-	cat $(SYNTH_DIR)/cells.txt
+	$(call synth_run,$(SYNTH_DIR),$(RTL_FILES))
+
+# The patched RTL of the engineering change
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SOURCES)/design.json FORCE
+	$(call content_stamp,$@,$(call synth_inputs,$(ECO_RTL_FILES)),lanes $(L) $(ECO_RTL_FILES) $(SYNTHESIS_VERSION))
+
+$(ECO_SYNTH_DIR)/scar.v: $(ECO_SYNTH_DIR)/inputs.sha256
+	$(call synth_run,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
 
 # LAYOUT
 # Each stage restarts from the database of the stage before, in $(FLOW_DIR).
@@ -70,19 +79,35 @@ $(FLOW_DIR)/5_route.sha256: $(FLOW_DIR)/5_1_global_route.odb FORCE
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sha256
 	$(call router_stage,route)
 
-# Clock and stall reports of the routed database
-report_stage = cd $(CURDIR) && mkdir -p $(FLOW_DIR)/logs && FLOW_REPORT_DB=5_route.odb \
-  FLOW_NETLIST=$(SYNTH_DIR)/scar.v FLOW_SDC=constraints/flow.sdc FLOW_OUT=$(FLOW_DIR) FLOW_THREADS=$(THREADS) \
-  $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null \
-  || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+# ECO STAGE
+# The change file applied to the routed database of release 1.0, whose DEF must be the one that release
+# signed off; the result keeps the stage names, so that the GDS, reports and views are made from it alike.
+ECO_INPUTS := $(FLOW_DIR)/5_route.odb $(ECO_CHANGES) flow/config.tcl flow/eco.tcl constraints/flow.sdc \
+  constraints/clocks.sdc constraints/ports.sdc /opt/signoff/sdc.tcl
+$(ECO_FLOW_DIR)/eco.sha256: $(FLOW_DIR)/5_route.odb FORCE
+	$(call content_stamp,$@,$(ECO_INPUTS),$(THREADS) $(ROUTER_VERSION))
+$(ECO_FLOW_DIR)/5_route.odb: $(ECO_FLOW_DIR)/eco.sha256 eco/base.sha256
+	sha256sum --check eco/base.sha256
+	cd $(CURDIR) && rm -f $@ && mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports && \
+	  FLOW_BASE=$(FLOW_DIR) FLOW_OUT=$(ECO_FLOW_DIR) FLOW_ECO_CHANGES=$(ECO_CHANGES) FLOW_SDC=constraints/flow.sdc \
+	  FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(ECO_FLOW_DIR)/logs/eco.log \
+	  flow/eco.tcl > /dev/null || { tail -30 $(ECO_FLOW_DIR)/logs/eco.log; rm -f $@; exit 1; }
+	grep -h '^eco: \(timing\|repair\|stage_seconds\)' $(ECO_FLOW_DIR)/logs/eco.log
+$(ECO_FLOW_DIR)/5_route.v $(ECO_FLOW_DIR)/5_route.def: $(ECO_FLOW_DIR)/5_route.odb ;
 
-$(FLOW_DIR)/reports/clock_5_route.rpt: $(FLOW_DIR)/5_route.odb flow/clock_report.tcl
+# Clock and stall reports of the routed database
+report_stage = cd $(CURDIR) && mkdir -p $(LAYOUT_DIR)/logs && FLOW_REPORT_DB=5_route.odb \
+  FLOW_NETLIST=$(SYNTH_DIR)/scar.v FLOW_SDC=constraints/flow.sdc FLOW_OUT=$(LAYOUT_DIR) FLOW_THREADS=$(THREADS) \
+  $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null \
+  || { tail -30 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
+
+$(LAYOUT_DIR)/reports/clock_5_route.rpt: $(LAYOUT_DIR)/5_route.odb flow/clock_report.tcl
 	$(call report_stage,clock_report)
 # The stall report times one corner a session, in functional mode
-$(FLOW_DIR)/reports/stall_5_route_%.rpt: $(FLOW_DIR)/5_route.odb flow/stall_report.tcl flow/config.tcl constraints/func.sdc
-	cd $(CURDIR) && mkdir -p $(FLOW_DIR)/logs && FLOW_REPORT_CORNER=$* FLOW_SDC=constraints/func.sdc FLOW_OUT=$(FLOW_DIR) \
-	  FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/logs/stall_report_$*.log \
-	  flow/stall_report.tcl > /dev/null || { tail -30 $(FLOW_DIR)/logs/stall_report_$*.log; exit 1; }
+$(LAYOUT_DIR)/reports/stall_5_route_%.rpt: $(LAYOUT_DIR)/5_route.odb flow/stall_report.tcl flow/config.tcl constraints/func.sdc
+	cd $(CURDIR) && mkdir -p $(LAYOUT_DIR)/logs && FLOW_REPORT_CORNER=$* FLOW_SDC=constraints/func.sdc FLOW_OUT=$(LAYOUT_DIR) \
+	  FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/logs/stall_report_$*.log \
+	  flow/stall_report.tcl > /dev/null || { tail -30 $(LAYOUT_DIR)/logs/stall_report_$*.log; exit 1; }
 
 # Netlists and DEF written beside the databases
 $(FLOW_DIR)/3_place.v $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb ;
@@ -95,14 +120,14 @@ $(FLOW_DIR)/floorplan_check.txt: $(FLOW_DIR)/3_place.odb FORCE
 
 # Hand-off views: the abstract, parasitics and netlists in one session, then each corner's timing
 # view in a session of its own
-view_session = cd $(CURDIR) && mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs && FLOW_OUT=$(FLOW_DIR) FLOW_VIEWS=$(VIEWS_DIR) \
+view_session = cd $(CURDIR) && mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs && FLOW_OUT=$(LAYOUT_DIR) FLOW_VIEWS=$(VIEWS_DIR) \
   FLOW_VIEW=$(1) FLOW_SDC=$(VIEWS_SDC) FLOW_THREADS=$(THREADS) \
-  $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/logs/views_$(1).log flow/views.tcl > /dev/null \
-  || { tail -30 $(FLOW_DIR)/logs/views_$(1).log; exit 1; }
+  $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/logs/views_$(1).log flow/views.tcl > /dev/null \
+  || { tail -30 $(LAYOUT_DIR)/logs/views_$(1).log; exit 1; }
 
-$(VIEWS_DIR)/scar.lef: $(FLOW_DIR)/5_route.odb flow/views.tcl flow/config.tcl $(VIEWS_SDC) $(SDC_FILES)
+$(VIEWS_DIR)/scar.lef: $(LAYOUT_DIR)/5_route.odb flow/views.tcl flow/config.tcl $(VIEWS_SDC) $(SDC_FILES)
 	$(call view_session,abstract)
-$(VIEWS_DIR)/scar_%.lib: $(FLOW_DIR)/5_route.odb flow/views.tcl flow/config.tcl $(VIEWS_SDC) $(SDC_FILES)
+$(VIEWS_DIR)/scar_%.lib: $(LAYOUT_DIR)/5_route.odb flow/views.tcl flow/config.tcl $(VIEWS_SDC) $(SDC_FILES)
 	$(call view_session,$*)
 
 # The abstract and both timing views read back in one router session
@@ -117,8 +142,8 @@ $(VIEWS_CHECK_DIR)/abstract.txt: FORCE | $(VIEWS_BUILT)
 EQUIV_ROOT := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equiv
 
 equiv_job = rm -rf $(1) && mkdir -p $(1)/in && \
-  cp $(SYNTH_DIR)/reference/scar.v $(1)/in/reference.v && \
-  cp $(SYNTH_DIR)/reference/scar.v.boxes $(1)/in/reference.v.boxes && \
+  cp $(or $(4),$(SYNTH_DIR))/reference/scar.v $(1)/in/reference.v && \
+  cp $(or $(4),$(SYNTH_DIR))/reference/scar.v.boxes $(1)/in/reference.v.boxes && \
   sed -e 's|@STDCELL_LIB@|$(STDCELL_SLOW_LIB)|' -e 's|@RAM_LIB@|$(RAM_SLOW_LIB)|' -e 's|@THREADS@|$(THREADS)|' \
     -e 's|@HINTS@|$(3)|' -e 's|@CONSTANTS@|$(2)|' tools/equiv.yaml > $(1)/job.yaml
 
@@ -139,6 +164,16 @@ $(EQUIV_ROOT)/%_L$(L)/passed: $(FLOW_DIR)/%.v $(SYNTH_DIR)/scar.v tools/equiv.ya
 	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
 	$(SYNTHESIS) ref --top scar --lib $(STDCELL_SLOW_LIB) --lib $(RAM_SLOW_LIB) -G SOLVER_LANES=$(L) \
 	  --remove-port scan_out -o $(@D)/in/reference.v $(RTL_FILES) > $(@D)/reference.log 2>&1
+	python3 tools/drop_output.py $< scan_out $(@D)/in/netlist.v
+	$(call equiv_run,$(@D))
+	touch $@
+
+# The ECO's routed netlist against the patched RTL
+$(EQUIV_ROOT)/eco_L$(L)/passed: $(ECO_FLOW_DIR)/5_route.v $(ECO_SYNTH_DIR)/scar.v tools/equiv.yaml
+	$(call equiv_job,$(@D),constants: {scan_en: 0},'in/stages',$(ECO_SYNTH_DIR))
+	cp -r $(ECO_SYNTH_DIR)/stages $(@D)/in/stages
+	$(SYNTHESIS) ref --top scar --lib $(STDCELL_SLOW_LIB) --lib $(RAM_SLOW_LIB) -G SOLVER_LANES=$(L) \
+	  --remove-port scan_out -o $(@D)/in/reference.v $(ECO_RTL_FILES) > $(@D)/reference.log 2>&1
 	python3 tools/drop_output.py $< scan_out $(@D)/in/netlist.v
 	$(call equiv_run,$(@D))
 	touch $@
