@@ -9,8 +9,27 @@ else
 SYNTH_DIR := $(BUILD)/synth_L$(L)
 FLOW_DIR := $(BUILD)/flow_L$(L)
 endif
+
+# ENGINEERING CHANGE
+# Release 1.1 is release 1.0's routed database changed by the ECO stage. rtl/ and tb/ stay as release 1.0
+# froze them, so that make rebuilds that database; the change to the RTL and the testbench is a patch,
+# applied to a copy in the build folder.
+ECO_DIR := $(BUILD)/eco
+ECO_PATCH := eco/revision.patch
+ECO_CHANGES := eco/revision_changes.txt
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+
+# The release's layout, which the GDS, reports, views and netlist simulations are made from
+ifeq ($(L),1)
+LAYOUT_DIR ?= $(ECO_FLOW_DIR)
+else
+LAYOUT_DIR ?= $(FLOW_DIR)
+endif
+
 VIEWS_DIR := $(BUILD)/views
-VIEWS_DEF := $(FLOW_DIR)/5_route.def
+VIEWS_DEF := $(LAYOUT_DIR)/5_route.def
 VIEWS_CHECK_DIR := $(BUILD)/views_check
 # Views named on the command line are read as they are, never rebuilt
 ifeq ($(origin VIEWS_DIR),command line)
@@ -23,6 +42,7 @@ endif
 design_field = $(shell python3 -c 'import json, sys; v = json.load(open("design.json")); [v := v[k] for k in sys.argv[1:]]; print(" ".join(v) if isinstance(v, list) else v)' $(1) $(2))
 design_list = python3 -c 'import json, sys; v = json.load(open("design.json")); [v := v[k] for k in sys.argv[1:]]; print("\n".join(v))' $(1) $(2)
 RTL_FILES := $(call design_field,files)
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 # The hand-off views' SDC feeds no build stage
 VIEWS_SDC := constraints/views.sdc
 SDC_FILES := $(filter-out $(VIEWS_SDC),$(wildcard constraints/*.sdc))
@@ -60,26 +80,26 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 
-gds: $(FLOW_DIR)/6_final.gds
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/5_route.odb flow/gds.py
-	cd $(CURDIR) && FLOW_OUT=$(FLOW_DIR) klayout -zz -r flow/gds.py > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+gds: $(LAYOUT_DIR)/6_final.gds
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/5_route.odb flow/gds.py
+	cd $(CURDIR) && FLOW_OUT=$(LAYOUT_DIR) klayout -zz -r flow/gds.py > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 
 # The README's picture of the routed block
-layout-picture: $(FLOW_DIR)/5_route.def
-	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen FLOW_OUT=$(FLOW_DIR) FLOW_PICTURE_DEF=$(FLOW_DIR)/5_route.def \
+layout-picture: $(LAYOUT_DIR)/5_route.def
+	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen FLOW_OUT=$(LAYOUT_DIR) FLOW_PICTURE_DEF=$(LAYOUT_DIR)/5_route.def \
 	  FLOW_PICTURE=doc/scar_layout.png FLOW_PICTURE_WIDTH=720 openroad -no_splash -exit flow/picture.tcl
 
-reports: $(FLOW_DIR)/reports/clock_5_route.rpt $(FLOW_DIR)/reports/stall_5_route_slow.rpt \
-  $(FLOW_DIR)/reports/stall_5_route_fast.rpt
+reports: $(LAYOUT_DIR)/reports/clock_5_route.rpt $(LAYOUT_DIR)/reports/stall_5_route_slow.rpt \
+  $(LAYOUT_DIR)/reports/stall_5_route_fast.rpt
 
-picture: $(FLOW_DIR)/5_route.def
-	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen FLOW_OUT=$(FLOW_DIR) FLOW_PICTURE_DEF=$(FLOW_DIR)/5_route.def \
+picture: $(LAYOUT_DIR)/5_route.def
+	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen FLOW_OUT=$(LAYOUT_DIR) FLOW_PICTURE_DEF=$(LAYOUT_DIR)/5_route.def \
 	  openroad -no_splash -exit flow/picture.tcl
 
 # HAND-OFF VIEWS
 # GDS, LEF, slow and fast Liberty, SPEF, netlists with and without supplies, and the SDC by mode
-views: $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/scar.lef $(VIEWS_DIR)/scar_slow.lib $(VIEWS_DIR)/scar_fast.lib
-	cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/scar.gds
+views: $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/scar.lef $(VIEWS_DIR)/scar_slow.lib $(VIEWS_DIR)/scar_fast.lib
+	cp $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/scar.gds
 	mkdir -p $(VIEWS_DIR)/constraints
 	cp constraints/clocks.sdc constraints/ports.sdc constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/constraints/
 	ls -l $(VIEWS_DIR)
@@ -111,27 +131,72 @@ sim-lanes: $(LANES_DIR)/passed
 cases:
 	python3 model/gen_cases.py
 
+# ENGINEERING CHANGE
+.PHONY: eco eco-sources eco-synth eco-check equiv-eco
+eco: $(ECO_FLOW_DIR)/5_route.odb eco-check
+eco-sources: $(ECO_SOURCES)/design.json
+# Synthesis of the patched RTL gives the sign-off and the equivalence checker their reference; the layout
+# keeps release 1.0's netlist with the change file's cells
+eco-synth: $(ECO_SYNTH_DIR)/scar.v
+equiv-eco: $(EQUIV_ROOT)/eco_L$(L)/passed
+
+# The patched copy of the RTL and the testbench, with a copy of design.json that names them
+$(ECO_SOURCES)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(ECO_PATCH) design.json $(sort $(shell find rtl tb -type f)),)
+
+$(ECO_SOURCES)/design.json: $(ECO_SOURCES)/inputs.sha256
+	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $@
+	cp -r rtl tb $(ECO_SOURCES)/
+	cd $(ECO_SOURCES) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH) > patch.log || { cat patch.log; exit 1; }
+	python3 -c 'import json, sys; design = json.load(open("design.json")); copy = sys.argv[1]; \
+	  design["files"] = [copy + "/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = [copy + "/" + name for name in design["bench"]["files"]]; \
+	  design["bench"]["inc"] = [copy + "/" + name for name in design["bench"]["inc"]]; \
+	  json.dump(design, sys.stdout, indent=2)' $(ECO_SOURCES) > $@.new
+	mv $@.new $@
+
+$(ECO_RTL_FILES): $(ECO_SOURCES)/design.json ;
+
+# Every instance and wire of the base that the change file and the repair list do not name is unchanged
+eco-check: $(ECO_FLOW_DIR)/reports/eco_check.txt
+$(ECO_FLOW_DIR)/reports/eco_check.txt: $(ECO_FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.def flow/eco_check.py $(ECO_CHANGES)
+	rm -f $@
+	python3 flow/eco_check.py $(FLOW_DIR)/5_route.def $(ECO_FLOW_DIR)/5_route.def $(ECO_CHANGES) \
+	  $(ECO_FLOW_DIR)/reports/eco_repair.txt $@.new || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
 # SIGN-OFF
-# The command's own run, then the project's scripts for what it does not measure
-# SIGNOFF_ARGS adds options, such as --record
-signoff: gds equiv-route reports
+# The command's own run on the release's layout, then the project's scripts for what it does not measure.
+# SIGNOFF_ARGS adds options, such as --record. signoff-base signs off release 1.0's layout.
+.PHONY: signoff-base
+signoff: gds equiv-eco reports eco-check
+	signoff run signoff/scar_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route \
+	  RESET_NETLISTS="$(ECO_SYNTH_DIR)/scar.v $(LAYOUT_DIR)/5_route.v"
+
+signoff-base:
+	$(MAKE) --no-print-directory gds reports equiv-route LAYOUT_DIR=$(FLOW_DIR)
 	signoff run signoff/scar.toml -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route
+	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route LAYOUT_DIR=$(FLOW_DIR)
 
 # CONTINUOUS INTEGRATION
-# The bench, its coverage and its mutants on the RTL, and the bench at two and four lanes; then the flow at full
-# size through detailed routing, held to the floorplan and scan targets, to the router's checks and to the slack
-# that signoff/pending allows, its constraints judged early on the placed design, and its last netlist proved
-# equal to the RTL.
+# The bench, its coverage and its mutants on the release's RTL, and the bench at two and four lanes; then the
+# flow at full size through detailed routing, held to the floorplan and scan targets, to the router's checks and
+# to the slack that signoff/pending allows, its constraints judged early on the placed design; then the ECO stage
+# on that database, held to the same checks, and its netlist proved equal to the release's RTL.
 .PHONY: ci ci-function
 ci: ci-function ci-flow
 
-ci-function:
-	signoff run signoff/scar.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
-	$(MAKE) --no-print-directory sim-lanes
+ci-function: $(ECO_SOURCES)/design.json
+	signoff run signoff/scar_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
+	$(MAKE) --no-print-directory sim-lanes LANES_RTL="$(ECO_RTL_FILES)" BENCH_FILES="$(addprefix $(ECO_SOURCES)/,$(BENCH_FILES))" \
+	  BENCH_INCLUDES="-I$(ECO_SOURCES)/tb"
 
 ci-flow: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/floorplan_check.txt
 	python3 flow/check_route.py $(FLOW_DIR)/reports/5_route_checks.rpt
 	python3 flow/check_slack.py $(FLOW_DIR)/reports/5_route_timing.rpt
 	signoff run signoff/scar.toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out $(BUILD)/signoff/ci_early
-	$(MAKE) --no-print-directory equiv-route
+	$(MAKE) --no-print-directory eco
+	python3 flow/check_route.py $(ECO_FLOW_DIR)/reports/5_route_checks.rpt
+	python3 flow/check_slack.py $(ECO_FLOW_DIR)/reports/5_route_timing.rpt
+	$(MAKE) --no-print-directory equiv-eco

@@ -203,8 +203,8 @@ APB addresses are byte addresses of 32-bit words. Every transfer to a core regis
      - bits 5 to 0, one for each sticky flag of STATUS
    * - 0x00C
      - CONFIG
-     - L
-     - bits 2 to 0 SOLVER_LANES (read-only)
+     - 0x100 + L
+     - bits 2 to 0 SOLVER_LANES, bits 15 to 8 REVISION (both read-only; see below)
    * - 0x010
      - RIDGE
      - 0x3F800000
@@ -236,6 +236,19 @@ APB addresses are byte addresses of 32-bit words. Every transfer to a core regis
        of channel n div 4, in Q3.12; 0 while the active set is not valid
 
 Unused bits read 0 and are ignored on writes. Coefficient i of a channel weights its neighbour x(i+1).
+
+CONFIG.REVISION tells the block's releases apart. Each release made by an engineering change on the routed database
+raises it by one:
+
+=======  ========  =========================
+Release  REVISION  CONFIG with one lane
+=======  ========  =========================
+1.0      0         0x0000_0001
+1.1      1         0x0000_0101
+=======  ========  =========================
+
+CONFIG reads the same after power-up, after either reset alone and after both. A write to it is refused
+(``apb_pslverr`` high) and changes nothing.
 
 ``irq`` rises within four ``pclk`` cycles after a sticky flag with its IRQ_ENABLE bit is set, and falls within four
 ``pclk`` cycles after the last such flag is cleared or disabled.

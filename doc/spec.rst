@@ -454,4 +454,76 @@ RTL freeze
 ----------
 
 The RTL is frozen from the commit that fixed the outline (runs/, run 04). A later RTL change needs a reason from a
-report, a review finding or a failing test, and the outline stays as it is.
+report, a review finding or a failing test, and the outline stays as it is. After release, a change is made as an
+engineering change on the routed database (see Engineering changes).
+
+Engineering changes
+-------------------
+
+A change after release is made on the routed database of the release before it, so that the signed-off placement,
+clock tree and wiring stay as they are. Release 1.1 is release 1.0's database with CONFIG.REVISION added (see *SCAR
+interface*, Registers).
+
+Base
+~~~~
+
+rtl/, tb/ and the layout scripts stay as release 1.0 froze them at commit ``a8454df``, so ``make route`` rebuilds its
+routed database from the checkout, and ``make signoff-base`` signs it off again. The ECO stage starts only from a
+DEF whose sha256 is the one of release 1.0 (``eco/base.sha256``, the DEF of runs 10 and 11). The RTL and testbench
+lines of a change are a patch in eco/, which make applies to a copy in the build folder. The copy is what synthesis,
+the testbench and the equivalence checker read for the new release. No netlist or DEF of a release is committed.
+
+Change file
+~~~~~~~~~~~
+
+A plain table names each cell that is added, with its master and the register it is placed near, and each pin that
+is connected. A net is named by query on the base netlist: the net on a register's Q pin (``q:``), the net on its D pin
+before the change (``d:``), or a new net (``new:``). Registers are named as in the RTL. Every query is answered
+before the first edit. Release 1.1 adds three cells:
+
+=====================  ==============  ===============================================================
+Cell                   Master          Function
+=====================  ==============  ===============================================================
+eco_revision_exec      sg13g2_nand4_1  low in a CONFIG access's execute cycle (state_q = 2)
+eco_revision_read      sg13g2_nor2_1   high when that access is a read
+eco_revision_bit       sg13g2_or2_1    ORs it into the D input of ``u_regs.rdata_q[8]``
+=====================  ==============  ===============================================================
+
+state_q[0] and state_q[2] reset to 1, so their flops hold the complement, and the three state Q pins all read 1 in
+state 2.
+
+What the stage may change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A new cell goes into the nearest run of abutting fill cells that is wide enough and has no Metal2 wire or via of
+  another net over it. Its pins are then reached without moving a neighbour's wire. Only the fill under the cell is
+  removed, and the gap beside it is filled again.
+- The nets that the change file touches lose their wires and are routed again. Every other wire is loaded as it
+  stands.
+- Timing repair may add a delay cell in front of a hold endpoint, placed in fill as above, or give a driver the next
+  size in place where the fill to its right leaves room. It changes nothing when nothing misses.
+
+No instance of the base moves, changes master or turns unless the repair list names it. Pins, rows, the outline, the
+clock tree and the scan chains stay as they are.
+
+Timing repair
+~~~~~~~~~~~~~
+
+The stage extracts parasitics with the kit's rules and times the layout constraints, in which ``scan_en`` and
+``test_mode`` are free, so that one reading covers the paths of both modes at the functional clocks, at the slow and
+the fast corner. It repairs negative setup or hold slack and the slew, capacitance and fanout limits of the cells'
+pins, in at most three rounds, and fails if a miss remains. The RAM's Liberty states its output capacitance limit in
+farads where its unit is the picofarad, so RAM pins are left to the sign-off's electrical check. Each repair is
+written to the repair list, which reads ``repairs 0`` when nothing was changed.
+
+Checks
+~~~~~~
+
+- The equivalence checker proves the routed netlist equal to the patched RTL, with every x of the reference free.
+- The ECO check compares the base DEF with the new one. It lists the instances added, removed, moved, resized or
+  turned, the nets whose wires or connections changed, and the fill removed and added. It fails on a change that the
+  change file and the repair list do not name, and on a named change that is missing.
+- The sign-off runs on the new layout with the same limits as release 1.0, with its own configuration. Its frozen check
+  holds the ports, clock tree, placement, pins, pin order and outline to release 1.0's DEF, and its goals allow no moved
+  and no resized cell, at most 20 added cells and at most 20 rerouted nets.
+- The patched testbench reads CONFIG after power-up, after each reset and after both, and a refused write.
