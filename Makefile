@@ -57,7 +57,7 @@ define content_stamp
 endef
 
 .PHONY: reports layout-picture
-.PHONY: all synth floorplan pdn place cts route gds picture views views-check signoff ci-flow equiv equiv-place equiv-route sim sim-lanes cases FORCE
+.PHONY: all synth floorplan pdn place cts route gds picture views views-check views-check-sdc signoff ci-flow equiv equiv-place equiv-route sim sim-lanes cases FORCE
 all: synth
 
 include tools/tools.mk
@@ -98,17 +98,24 @@ picture: $(LAYOUT_DIR)/5_route.def
 
 # HAND-OFF VIEWS
 # GDS, LEF, slow and fast Liberty, SPEF, netlists with and without supplies, and the SDC by mode
-views: $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/scar.lef $(VIEWS_DIR)/scar_slow.lib $(VIEWS_DIR)/scar_fast.lib
+SDC_MODES := func shift
+views: $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/scar.lef $(VIEWS_DIR)/scar_slow.lib $(VIEWS_DIR)/scar_fast.lib \
+  $(foreach mode,$(SDC_MODES),$(VIEWS_DIR)/scar_$(mode).sdc)
 	cp $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/scar.gds
-	mkdir -p $(VIEWS_DIR)/constraints
-	cp constraints/clocks.sdc constraints/ports.sdc constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/constraints/
 	ls -l $(VIEWS_DIR)
 
 # VIEW READ-BACK
-# Each view read by the tool that uses it, then its pins and size compared with the LEF and the routed DEF
+# Each view read by the tool that uses it, then its pins and size compared with the LEF and the routed DEF,
+# and each mode's SDC, read at both corners, compared with the block's constraints on the routed database
+SDC_READINGS := $(foreach mode,$(SDC_MODES),$(VIEWS_CHECK_DIR)/timing_$(mode)_slow.txt $(VIEWS_CHECK_DIR)/timing_$(mode)_fast.txt)
+SDC_REFERENCES := $(foreach mode,$(SDC_MODES),$(LAYOUT_DIR)/reports/constraints_$(mode).txt)
 views-check: $(addprefix $(VIEWS_CHECK_DIR)/,abstract.txt timing_slow.txt timing_fast.txt timing_netlist.txt \
-  timing_pg_netlist.txt gds.txt)
-	python3 flow/compare_views.py $(VIEWS_CHECK_DIR) $(VIEWS_DIR) $(VIEWS_DEF)
+  timing_pg_netlist.txt gds.txt) $(SDC_READINGS) $(SDC_REFERENCES)
+	python3 flow/compare_views.py $(VIEWS_CHECK_DIR) $(VIEWS_DIR) $(VIEWS_DEF); status=$$?; \
+	  python3 flow/compare_sdc.py $(VIEWS_CHECK_DIR) $(VIEWS_DIR) $(LAYOUT_DIR)/reports || status=1; exit $$status
+
+views-check-sdc: $(SDC_READINGS) $(SDC_REFERENCES)
+	python3 flow/compare_sdc.py $(VIEWS_CHECK_DIR) $(VIEWS_DIR) $(LAYOUT_DIR)/reports
 
 $(VIEWS_CHECK_DIR)/timing_%.txt: FORCE | $(VIEWS_BUILT)
 	cd $(CURDIR) && rm -f $@ && mkdir -p $(@D) && FLOW_VIEWS=$(VIEWS_DIR) FLOW_READ_VIEW=$* FLOW_LISTING=$@ \

@@ -27,14 +27,21 @@ Views
      - the routed netlist without fill cells, without and with supply connections
    * - ``scar.spef``
      - parasitics extracted with the kit's rules
-   * - ``constraints/``
-     - the block's SDC for the ``func`` and ``shift`` modes
+   * - ``scar_func.sdc``, ``scar_shift.sdc``
+     - the block's constraints of each mode, as the timer holds them on the routed database
 
 The timing views are written from the functional clocks and case analysis alone, without the port drivers and
 loads, which the chip's own constraints supply. They leave out the exceptions that end on a clock (the bounded
 crossings between clk and pclk), so they can be stricter than the block. ``scan_out`` has no arcs in them, because
 functional mode holds it low. Their cell area, 4.658 mm², is not the die's 4.897 mm²: take the outline from the LEF. The sign-off command does not
 compare them with the layout.
+
+The port budgets of the block's constraints count from the mean clock arrival at the registers. In the hand-off
+SDC every ``set_input_delay`` and ``set_output_delay`` states this with ``-reference_pin`` on the clock pin of the
+register nearest that mean at both corners, one pin for clk and one for pclk, so a timer that propagates the clocks
+through ``scar.v`` and ``scar.spef`` counts each budget from that pin's arrival. The files source nothing and need
+only ``scar.v`` and the kit's cell and RAM Liberty to be read. The driving cell of the inputs is named without its
+library, so that the Liberty of either corner serves.
 
 ``scar.pg.v`` connects the RAMs' supplies by the names of the RAM's LEF (``VDD!``, ``VDDARRAY!``, ``VSS!``). The
 kit's RAM Liberty names them without the ``!``, and its cell Liberty has no supply pins, so a timer that reads
@@ -49,11 +56,16 @@ cell of a one-instance netlist, and reads ``scar.v`` and ``scar.pg.v`` on the ki
 every reading the pins must match the LEF bit by bit, by name and direction. VDD and VSS are expected as supply pins
 of both Liberty views and as inout ports of ``scar.pg.v``, and never in ``scar.v``. Each LEF pin needs a GDS label on
 its metal's text layer inside one of its shapes. The LEF size must equal the die of the routed DEF and the GDS
-bounding box. A difference, a view that can't be read or a listing that doesn't parse fails the target. Timing
-values, the SPEF and the SDC are not compared. The counts go to ``build/views_check/summary.txt``. In run 10 the
-read-back passed: 383 signal pins (202 inputs, 181 outputs) agreed across the LEF and eight readings of the other
-views, 385 GDS labels matched their LEF pins, and the LEF, the DEF die and the GDS box all measure 2,885.27 ×
-1,697.22 µm.
+bounding box. The static timer also reads each mode's SDC on ``scar.v``, once with the slow and once with the fast
+cell and RAM Liberty and nothing else. Its clocks, uncertainties and port delays (minimum and maximum, edge, clock and
+reference pin), case values, exceptions, loads, driving cells and derates must equal those of the block's own
+constraints as the router reads them on the routed database with both corners and the tree built. A difference, a
+view that can't be read or a listing that doesn't parse fails the target, and so does an SDC that sources a file,
+uses an unknown command or draws a warning. Timing values and the SPEF are not compared. The counts go to
+``build/views_check/summary.txt`` and ``summary_sdc.txt``, and ``tests/bad_sdc.sh`` reads bad copies of the SDC, each
+of which must fail. In run 10 the read-back passed: 383 signal pins (202 inputs, 181 outputs) agreed across the LEF
+and eight readings of the other views, 385 GDS labels matched their LEF pins, and the LEF, the DEF die and the GDS
+box all measure 2,885.27 × 1,697.22 µm.
 
 Pins
 ----

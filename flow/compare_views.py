@@ -235,7 +235,7 @@ summary = [
     + (f", GDS box {(gds_box[2] - gds_box[0]) / 1000} x {(gds_box[3] - gds_box[1]) / 1000} um" if gds_box else ", no GDS box"),
     "Read warnings: " + ", ".join(f"{log} {count}" for log, count in warnings.items()),
     "Not checked: timing arcs and values, Liberty area, LEF obstructions and antenna data, GDS shapes other "
-    "than pin labels, netlist connectivity below the top ports, the SPEF and the SDC",
+    "than pin labels, netlist connectivity below the top ports and the SPEF (the SDC has a comparison of its own)",
     f"Result: {result}" + (f", {len(problems)} difference{'s' if len(problems) > 1 else ''}:" if problems else ""),
 ]
 summary += [f"  {problem}" for problem in problems]

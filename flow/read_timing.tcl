@@ -59,5 +59,45 @@ if {$view in {netlist pg_netlist}} {
   }
 }
 
+# SDC OF A MODE
+# scar_MODE.sdc on scar.v with one corner's cell and RAM Liberty and nothing else. The SDC must not
+# read another file, and a warning or error while it is read stops the listing.
+if {[regexp {^(func|shift)_(slow|fast)$} $view -> mode corner]} {
+  source [file join [file dirname [file normalize [info script]]] sdc_listing.tcl]
+  foreach file [dict get $corner_libs $corner] {
+    read_liberty $kit/$file
+  }
+  read_verilog $views_dir/scar.v
+  link_design scar
+
+  proc source {args} {
+    error "the SDC sources [lindex $args end]"
+  }
+  rename sta::include_file sta::include_views_file
+  proc sta::include_file {file echo verbose} {
+    if {[info exists ::sdc_reading]} {
+      error "the SDC reads $file"
+    }
+    set ::sdc_reading $file
+    try {
+      sta::include_views_file $file $echo $verbose
+    } finally {
+      unset ::sdc_reading
+    }
+  }
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $views_dir/scar_$mode.sdc} message]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {$failed} {
+    error "scar_$mode.sdc can't be read alone: $message"
+  }
+  set warnings [regexp -all -line {^Warning} $messages]
+  if {$warnings} {
+    error "scar_$mode.sdc gave $warnings warnings"
+  }
+  list_constraints $listing [file rootname $listing_path].sdc
+}
+
 puts $listing end
 close $listing

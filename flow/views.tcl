@@ -7,18 +7,53 @@ set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES
 # A timing view is written with its own corner alone loaded, since with several corners in one
-# session every view gets the slow corner's clock-to-output delays.
-if {$view eq "abstract"} {
-  set libraries [dict get $corner_libs slow]
+# session every view gets the slow corner's clock-to-output delays. A mode's SDC is written with
+# both corners, as the flow reads its constraints, so that each port budget refers to the register
+# nearest the mean clock arrival at both corners.
+if {$view in {func shift}} {
+  define_corners {*}[dict keys $corner_libs]
+  dict for {corner files} $corner_libs {
+    foreach file $files {
+      read_liberty -corner $corner $kit/$file
+    }
+  }
 } else {
-  set libraries [dict get $corner_libs $view]
-}
-foreach file $libraries {
-  read_liberty $kit/$file
+  if {$view eq "abstract"} {
+    set libraries [dict get $corner_libs slow]
+  } else {
+    set libraries [dict get $corner_libs $view]
+  }
+  foreach file $libraries {
+    read_liberty $kit/$file
+  }
 }
 
 # DESIGN
 read_db $out_dir/5_route.odb
+
+# SDC OF A MODE
+# The block's constraints are read behind the built tree on the routed parasitics, so that every
+# port delay carries the reference pin that at_mean_arrival picks, and written with the numbers resolved.
+if {$view in {func shift}} {
+  extract_parasitics -for_timing -ext_model_file $rc_rules
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  set sdc_file $views_dir/scar_$view.sdc
+  write_sdc -digits 6 -no_timestamp $sdc_file
+
+  # write_sdc names the slow library in every set_driving_cell, and a session with the fast Liberty
+  # alone has no such library. Without the name each corner takes sg13g2_buf_4 from its own, as ports.sdc asks.
+  set file [open $sdc_file]
+  set text [read $file]
+  close $file
+  regsub -all { -library \S+} $text "" text
+  set file [open $sdc_file w]
+  puts -nonewline $file $text
+  close $file
+  exit
+}
+
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
