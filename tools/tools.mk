@@ -121,7 +121,7 @@ $(FLOW_DIR)/floorplan_check.txt: $(FLOW_DIR)/3_place.odb FORCE
 # Hand-off views: the abstract, parasitics and netlists in one session, then each corner's timing
 # view in a session of its own
 view_session = cd $(CURDIR) && mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs && FLOW_OUT=$(LAYOUT_DIR) FLOW_VIEWS=$(VIEWS_DIR) \
-  FLOW_VIEW=$(1) FLOW_SDC=$(VIEWS_SDC) FLOW_THREADS=$(THREADS) \
+  FLOW_VIEW=$(1) FLOW_SDC=$(or $(2),$(VIEWS_SDC)) FLOW_THREADS=$(THREADS) \
   $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/logs/views_$(1).log flow/views.tcl > /dev/null \
   || { tail -30 $(LAYOUT_DIR)/logs/views_$(1).log; exit 1; }
 
@@ -129,12 +129,23 @@ $(VIEWS_DIR)/scar.lef: $(LAYOUT_DIR)/5_route.odb flow/views.tcl flow/config.tcl 
 	$(call view_session,abstract)
 $(VIEWS_DIR)/scar_%.lib: $(LAYOUT_DIR)/5_route.odb flow/views.tcl flow/config.tcl $(VIEWS_SDC) $(SDC_FILES)
 	$(call view_session,$*)
+# The SDC of a mode, from the block's constraints with the reference pins resolved
+$(VIEWS_DIR)/scar_%.sdc: $(LAYOUT_DIR)/5_route.odb flow/views.tcl flow/config.tcl $(SDC_FILES) /opt/signoff/sdc.tcl
+	$(call view_session,$*,constraints/$*.sdc)
 
 # The abstract and both timing views read back in one router session
 $(VIEWS_CHECK_DIR)/abstract.txt: FORCE | $(VIEWS_BUILT)
 	cd $(CURDIR) && rm -f $@ && mkdir -p $(@D) && FLOW_VIEWS=$(VIEWS_DIR) FLOW_LISTING=$@ \
 	  $(ROUTER) -threads 1 -no_splash -exit -log $(@D)/abstract.log flow/read_abstract.tcl > /dev/null \
 	  || { tail -20 $(@D)/abstract.log; rm -f $@; exit 1; }
+
+# The block's constraints of each mode read on the routed database, for the SDC read-back
+$(LAYOUT_DIR)/reports/constraints_%.txt: $(LAYOUT_DIR)/5_route.odb flow/read_constraints.tcl flow/sdc_listing.tcl \
+  flow/config.tcl $(SDC_FILES) /opt/signoff/sdc.tcl
+	cd $(CURDIR) && rm -f $@ && mkdir -p $(@D) $(LAYOUT_DIR)/logs && FLOW_OUT=$(LAYOUT_DIR) FLOW_SDC=constraints/$*.sdc \
+	  FLOW_LISTING=$@ FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) -no_splash -exit \
+	  -log $(LAYOUT_DIR)/logs/constraints_$*.log flow/read_constraints.tcl > /dev/null \
+	  || { tail -20 $(LAYOUT_DIR)/logs/constraints_$*.log; rm -f $@; exit 1; }
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs beside its job, so each job runs in the real
