@@ -113,6 +113,22 @@ about 100 s on one core. In those four runs the refit stays well inside the quot
 With four lanes the refit of the replayed train in ``stalls`` ends within the replayed frames, so that run checks
 that the first set is active as soon as the train has closed.
 
+Release 1.1
+-----------
+
+Release 1.1 is verified on the patched copy of the RTL and the testbench (*SCAR specification*, Engineering changes).
+The patch changes the testbench in three places:
+
+- Every run compares the whole CONFIG word after power-up, 0x0000_0101 at one lane, where release 1.0 compared bits
+  2 to 0 alone. Bits 2 to 0 must equal the lane count that the run reads first.
+- ``resets`` reads CONFIG after each core reset alone, after the APB reset alone and after both.
+- ``regs`` writes the complement of CONFIG, expects the error response, and reads the word back unchanged.
+
+The runs on the patched copy were seen to fail on release 1.0's RTL (``CONFIG is 0x00000001, expected
+0x00000101``), with REVISION at 0, with the term left out of the read multiplexer, with the field one bit higher, and
+with a copy that held the field in a register loaded by the refused write. The unit bench of the register block
+takes the new word in its own model.
+
 Project scripts
 ---------------
 
@@ -137,6 +153,16 @@ Project scripts
    * - ``make sim-lanes``
      - the bench's ``workload``, ``stalls``, ``gap`` and ``fault`` runs at two and four solver lanes
      - a copy of the RTL that hands every channel to lane 0 (``BENCH FAIL sets``)
+   * - ``flow/eco_check.py`` (``make eco-check``)
+     - every instance added, removed, moved, resized or turned, and every net whose wires or connections changed,
+       between release 1.0's DEF and the ECO's, against the change file and the repair list
+     - a base cell moved by one site; an untouched net with one segment changed; the base against itself (the named
+       changes missing); a cut DEF; an unparsed repair line (``tests/eco_check_faults.sh``); the repair trial of run
+       12, in which the router moved a neighbour's wire
+   * - ``flow/compare_sdc.py`` (``make views-check``)
+     - each mode's hand-off SDC read alone at both corners, against the block's constraints on the routed database
+     - an SDC that sources the sign-off helper or the block's own files, an unknown command, a changed port delay and
+       a dropped reference pin (``tests/bad_sdc.sh``)
 
 Known weaknesses
 ----------------
@@ -158,7 +184,16 @@ Known weaknesses
   there are at one and three lanes. The index is the lane that a channel was handed to, always below
   ``SOLVER_LANES``, so no write passes the end. Synthesis would drop such a write where some simulators write another
   bit.
-- The unit benches in ``tb/unit`` use a behavioural model of the clock-gate cell of their own.
+- The unit benches in ``tb/unit`` use a behavioural model of the clock-gate cell of their own, and no make target or
+  sign-off check runs them.
+- CONFIG's lane bits are checked against the lane count that the same run reads first, since the bench has no other
+  source for it at the ports. A wrong count is caught only where the model's cases give it, and only when it
+  differs from their lane count.
+- The sweep that asserts a reset in every cycle of an APB write does not read CONFIG afterwards.
+- The ECO stage keeps neighbours' wires by placing new cells where no other net's Metal2 lies over them, but the
+  router may still move a neighbour while it routes the new nets. The ECO check then fails, as it did in the repair
+  trial of run 12. The check compares DEF text, so it does not judge placement legality, and it takes the new cells'
+  supply connections from the DEF's wildcard form.
 - The workload figures are printed only when the run reaches its end. A run stopped at 40 errors or by the watchdog
   prints BENCH FAIL without them. A frame that mismatches still counts in ``workload_frames_checked``, and the run
   fails on it.
