@@ -81,3 +81,9 @@ reason = "APB addresses are byte addresses of 32-bit words, and the interface ig
 # leaves them out; the runs table records where they were run on their own and what they found.
 [decks]
 extra_rules = false
+
+# The sign-off's random draw of mutants need not reach the new term, so one is planted on purpose
+[[fault]]
+name = "revision_zero"
+build = "make eco-sources && sed -i 's/\\(REVISION *= 8.d\\)1;/\\10;/' build/eco/src/rtl/scar_regs.v && grep -q 'REVISION *= 8.d0;' build/eco/src/rtl/scar_regs.v"
+fails = "bench"
