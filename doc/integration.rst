@@ -3,8 +3,9 @@ SCAR integration notes
 
 SCAR is handed over as one hardened block of 2,885.27 × 1,697.22 µm with its supplies on TopMetal1. The chip places it
 with the south edge facing the front-end sequencer and the west edge facing the stimulator and the APB. These notes
-give what the chip needs beyond *SCAR interface*. Figures come from the release run 10 (runs/), whose clean build
-rebuilt the routed database of run 04 byte for byte.
+give what the chip needs beyond *SCAR interface*. Release 1.1 is release 1.0's routed database with three cells added
+by an engineering change (CONFIG.REVISION), so its outline, pins, supplies, clock tree and scan chains are release
+1.0's. Figures come from the release run 14 of release 1.1 (runs/), unless a figure names another run.
 
 Views
 -----
@@ -63,7 +64,7 @@ constraints as the router reads them on the routed database with both corners an
 view that can't be read or a listing that doesn't parse fails the target, and so does an SDC that sources a file,
 uses an unknown command or draws a warning. Timing values and the SPEF are not compared. The counts go to
 ``build/views_check/summary.txt`` and ``summary_sdc.txt``, and ``tests/bad_sdc.sh`` reads bad copies of the SDC, each
-of which must fail. In run 10 the read-back passed: 383 signal pins (202 inputs, 181 outputs) agreed across the LEF
+of which must fail. In run 14 the read-back passed: 383 signal pins (202 inputs, 181 outputs) agreed across the LEF
 and eight readings of the other views, 385 GDS labels matched their LEF pins, and the LEF, the DEF die and the GDS
 box all measure 2,885.27 × 1,697.22 µm.
 
@@ -101,14 +102,15 @@ VDD and VSS are vertical TopMetal1 straps, 2.2 µm wide and 75.6 µm apart, over
 grid joins them from TopMetal2, which the block leaves free. The block uses every layer from Metal1 to TopMetal1 over
 its outline, so the chip routes across it on TopMetal2 only.
 
-The workload of the testbench draws 60.1 mW (run 10). The block's own static drop is 0.080% (0.955 mV) with the supply fed at
+The workload of the testbench draws 60.1 mW (run 14). The block's own static drop is 0.080% (0.955 mV) with the supply fed at
 every strap. The 3% per rail of the specification covers the chip's grid and the block together, so the chip's share
 is what remains.
 
 Clocks and resets
 -----------------
 
-Insertion delay and skew are from ``make reports`` in run 10.
+Insertion delay and skew are from ``make reports`` in run 14. They are release 1.0's, but for one RAM clock pin that
+reads 1 ps later on the ECO layout.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +133,9 @@ arrival at the registers, and the timing views carry the insertion delay in thei
 to the block's pins with the views, not with an ideal clock.
 
 ``rst_n`` and ``presetn`` assert asynchronously and must stay low for at least 32 clk cycles and 8 pclk cycles.
+
+Software tells the releases apart by CONFIG.REVISION (bits 15 to 8), which reads 0 in release 1.0 and 1 in release
+1.1. The two releases have the same pins, outline, supplies and timing views' interface.
 
 Test
 ----

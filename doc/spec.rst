@@ -468,7 +468,7 @@ Base
 ~~~~
 
 rtl/, tb/ and the layout scripts stay as release 1.0 froze them at commit ``a8454df``, so ``make route`` rebuilds its
-routed database from the checkout, and ``make signoff-base`` signs it off again. The ECO stage starts only from a
+routed database from the checkout, and ``make signoff-base`` runs its sign-off configuration. The ECO stage starts only from a
 DEF whose sha256 is the one of release 1.0 (``eco/base.sha256``, the DEF of runs 10 and 11). The RTL and testbench
 lines of a change are a patch in eco/, which make applies to a copy in the build folder. The copy is what synthesis,
 the testbench and the equivalence checker read for the new release. No netlist or DEF of a release is committed.

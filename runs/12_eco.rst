@@ -91,7 +91,8 @@ The stage times the layout constraints with extracted parasitics at both corners
      - 0
 
 The paths through the new cells have at least +2.745 ns of setup slack and +0.311 ns of hold slack. The repair list
-reads ``repairs 0``. The sign-off figures of the same layout are those of run 13.
+reads ``repairs 0``. The sign-off command's slack of the ECO layout (run 13) is release 1.0's: setup +0.496 ns (func,
+slow) and hold +0.071 ns (fast) before and after.
 
 Repair trial
 ------------

@@ -18,20 +18,27 @@ Run  Commit       Lanes   Stage  Outline      WNS ns  TNS ns  Hold ns  Overflow 
 09   ``f7c020d``  1       drc    62%, frozen  n/a     n/a     n/a      n/a       0    4.90
 10   ``a8454df``  1       rel.   62%, frozen  +0.496  0       +0.071   (2)       0    4.90
 11   ``a8454df``  1       rel.   62%, frozen  +0.496  0       +0.071   (2)       0    4.90
+12   ``4042715``  1       eco    62%, frozen  +0.907  0       +0.075   n/a       0    4.90
+13   ``55f6ef6``  1       sign.  62%, frozen  +0.496  0       +0.071   n/a       0    4.90
+14   ``732933c``  1       rel.   62%, frozen  +0.496  0       +0.071   n/a       0    4.90
 ===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
 (3,237 and 2,939 tracks). (3) slack check passed; figures not kept. (4) unfinished. Sign-off rows (sign.) take the
 command's slack, with its extraction, on the run 04 layout. Run 09 is the kit's extra DRC rules alone. Runs 10 and 11
 (rel.) are the release's whole sign-off with ``--release`` from two clean clones, which rebuilt the run 04 layout byte
-for byte; run 11 also compared the locked limits (both in ``10_release.rst``).
+for byte; run 11 also compared the locked limits (both in ``10_release.rst``). Run 12 is the ECO stage of release 1.1
+on release 1.0's routed database, with the stage's own timing of the layout constraints. Run 13 is the sign-off of the
+ECO layout with ``--record``, and run 14 release 1.1's whole sign-off with ``--release`` from a clean clone; their
+global routing is release 1.0's, so overflow does not apply.
 
 Runs 01 to 03 used the RTL of ``b067ec9`` and the layout scripts as they stood before commit ``4ced3cb``, which
 took in their fixes.
 
 Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_first_route.rst``,
 ``04_frozen_outline.rst``, ``05_signoff.rst``, ``06_signoff.rst``, ``07_signoff.rst``, ``08_signoff.rst``,
-``09_extra_rules.rst``, ``10_release.rst``.
+``09_extra_rules.rst``, ``10_release.rst``, ``12_eco.rst``, ``13_signoff.rst``, ``14_release.rst``.
 ``signoff.csv`` holds the main figures written by the sign-off command's ``--record``: 21 from run 06, which runs 07
 and 08 reproduced, and the six workload figures of the testbench, added by ``--only bench --record`` on commit
-``328435b`` once the bench printed them (see ``10_release.rst``).
+``328435b`` once the bench printed them (see ``10_release.rst``). The 25 rows named ``scar-eco`` are release 1.1's,
+written by run 13 and compared by run 14.
