@@ -40,8 +40,8 @@ Runs
    * - ``framing``, ``pulse_limit``, ``bypass``
      - stray and cut frames, 2,048 and 2,049 pulses in one train, output equal to input with no valid set
 
-All twelve runs take 42 to 47 s of Verilator time on a loaded machine, a little over the 40 s that the sign-off
-command advises.
+All twelve runs took 42 to 47 s of Verilator time in release 1.0's sign-off runs on a loaded machine, and 34 s (run
+13) and 46 s (run 14) on release 1.1's patched copy, against the 40 s that the sign-off command advises.
 
 Workload figures
 ----------------
