@@ -18,6 +18,7 @@
     "rtl/scar_regs.v",
     "rtl/scar_reset_sync.v",
     "rtl/scar_resets.v",
+    "rtl/scar_revision.v",
     "rtl/scar_solver_context.v",
     "rtl/scar_solver_lane.v",
     "rtl/scar_sram_512x64.v",

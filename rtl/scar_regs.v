@@ -50,6 +50,15 @@ module scar_regs #(
   localparam [6:0]  WINDOW_RESET = 7'd64;
   localparam [2:0]  LANE_COUNT   = SOLVER_LANES;
 
+  // REVISION
+  wire [7:0] revision;
+
+  scar_revision #(
+    .VALUE (8'd2)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // REQUEST SYNCHRONIZER
   wire req_sync;
 
@@ -311,7 +320,7 @@ module scar_regs #(
   wire [31:0] local_rdata = ({32{is_ctrl_q}} & {31'd0, enable_q})
                           | ({32{is_status_q}} & status_word)
                           | ({32{is_irq_enable_q}} & {26'd0, irq_enable_q})
-                          | ({32{is_config_q}} & {29'd0, LANE_COUNT})
+                          | ({32{is_config_q}} & {16'd0, revision, 5'd0, LANE_COUNT})
                           | ({32{is_ridge_q}} & ridge_q)
                           | ({32{is_window_q}} & {25'd0, window_q})
                           | ({32{is_refit_cycles_q}} & refit_cycles)
