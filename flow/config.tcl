@@ -127,6 +127,43 @@ set band_mouth_density 50
 set ram_side_net_pins 4
 set ram_side_density 0.7
 
+# SPARE CELLS
+# Every row point lies within spare_reach of each kind of spare. The lattice pitch keeps a few
+# micrometres from that reach, less the error of the sampled row points.
+set spare_reach 150.0
+set spare_grid_step 12.0
+set spare_lattice_margin 4.0
+set spare_masters {
+  inv      sg13g2_inv_1
+  nand2    sg13g2_nand2_1
+  nor2     sg13g2_nor2_1
+  and2     sg13g2_and2_1
+  or2      sg13g2_or2_1
+  aoi21    sg13g2_a21oi_1
+  oai21    sg13g2_o21ai_1
+  mux2     sg13g2_mux2_1
+  xor2     sg13g2_xor2_1
+  buf      sg13g2_buf_2
+  delay    sg13g2_dlygate4sd3_1
+  flop     sg13g2_sdfrbpq_1
+  tie_high sg13g2_tiehi
+  tie_low  sg13g2_tielo
+}
+# Three rows a module, south to north
+set spare_rows {
+  {flop 1 mux2 1 delay 1}
+  {flop 1 xor2 1 buf 1 tie_high 1}
+  {inv 2 nand2 1 nor2 1 and2 1 or2 1 aoi21 1 oai21 1 tie_low 3}
+}
+set spare_module_width 25.92
+# The kit's fanout limit of 8 sets four tie cells a module
+set spare_ties {
+  tie_high_1 {nand2_1.A nand2_1.B and2_1.A and2_1.B}
+  tie_low_1  {inv_1.A inv_2.A nor2_1.A nor2_1.B or2_1.A or2_1.B xor2_1.A xor2_1.B}
+  tie_low_2  {aoi21_1.A1 aoi21_1.A2 aoi21_1.B1 oai21_1.A1 oai21_1.A2 oai21_1.B1 buf_1.A delay_1.A}
+  tie_low_3  {mux2_1.A0 mux2_1.A1 mux2_1.S flop_1.D flop_2.D}
+}
+
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks.
 set clock_root_buffer sg13g2_buf_16

@@ -2,6 +2,7 @@ set input_db 2_pdn.odb
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/regions.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 
 # BAND MOUTHS
 # Where the bands congest at their opening, a soft blockage there keeps the density down.
@@ -87,6 +88,11 @@ foreach ram [ram_instances] {
 # FIRST PLACEMENT
 global_placement -density $place_density -random_seed $place_seed
 
+# SPARE CELLS
+# Inserted once the logic has a place, so that their flops join the chains; they stay where they
+# are put through the rest of the flow.
+insert_spares $out_dir/reports/spare_sites.txt
+
 # SCAN CHAINS
 scan_stitch_chains $out_dir/reports/scan_chains.txt
 scan_enable_tree
@@ -100,6 +106,7 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
 
 # REPAIR AND LEGALIZATION
+place_revision_ties
 estimate_parasitics -placement
 repair_design
 detailed_placement
