@@ -1,7 +1,7 @@
 # SCAN AND FOUR-STATE NETLIST SIMULATION
 SCAN_DIR := $(BUILD)/scan
 SCAN_STAGE ?= 3_place
-# A routed netlist is the release layout's; the chains are release 1.0's, which the ECO keeps
+# A routed netlist is the release layout's, whose chains an ECO keeps
 SCAN_NETLIST ?= $(if $(filter 5_route,$(SCAN_STAGE)),$(LAYOUT_DIR),$(FLOW_DIR))/$(SCAN_STAGE).v
 SCAN_CHAINS ?= $(FLOW_DIR)/reports/scan_chains.txt
 RESET_NETLISTS ?= $(SYNTH_DIR)/scar.v $(SCAN_NETLIST)

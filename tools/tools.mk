@@ -80,8 +80,8 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sha256
 	$(call router_stage,route)
 
 # ECO STAGE
-# The change file applied to the routed database of release 1.0, whose DEF must be the one that release
-# signed off; the result keeps the stage names, so that the GDS, reports and views are made from it alike.
+# The change file applied to the release's routed database, whose DEF must be the one that was signed
+# off; the result keeps the stage names, so that the GDS, reports and views can be made from it alike.
 ECO_INPUTS := $(FLOW_DIR)/5_route.odb $(ECO_CHANGES) flow/config.tcl flow/eco.tcl constraints/flow.sdc \
   constraints/clocks.sdc constraints/ports.sdc /opt/signoff/sdc.tcl
 $(ECO_FLOW_DIR)/eco.sha256: $(FLOW_DIR)/5_route.odb FORCE
