@@ -92,6 +92,18 @@ layout-picture: $(LAYOUT_DIR)/5_route.def
 reports: $(LAYOUT_DIR)/reports/clock_5_route.rpt $(LAYOUT_DIR)/reports/stall_5_route_slow.rpt \
   $(LAYOUT_DIR)/reports/stall_5_route_fast.rpt
 
+# SPARE CELLS
+# Distance from every logic cell to the nearest spare of each kind, held to SPARE_DISTANCE um; a failed
+# report is kept as spares_failed.txt
+SPARE_DISTANCE := 150
+SPARE_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+.PHONY: spare-report
+spare-report: $(LAYOUT_DIR)/reports/spares.txt
+$(LAYOUT_DIR)/reports/spares.txt: $(LAYOUT_DIR)/5_route.def flow/spare_report.py
+	mkdir -p $(@D) && rm -f $(@D)/spares_failed.txt
+	python3 flow/spare_report.py $< $(SPARE_DISTANCE) $@.new $(SPARE_LEFS) || { mv -f $@.new $(@D)/spares_failed.txt; exit 1; }
+	mv -f $@.new $@
+
 picture: $(LAYOUT_DIR)/5_route.def
 	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen FLOW_OUT=$(LAYOUT_DIR) FLOW_PICTURE_DEF=$(LAYOUT_DIR)/5_route.def \
 	  openroad -no_splash -exit flow/picture.tcl
