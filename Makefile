@@ -11,22 +11,19 @@ FLOW_DIR := $(BUILD)/flow_L$(L)
 endif
 
 # ENGINEERING CHANGE
-# Release 1.1 is release 1.0's routed database changed by the ECO stage. rtl/ and tb/ stay as release 1.0
-# froze them, so that make rebuilds that database; the change to the RTL and the testbench is a patch,
-# applied to a copy in the build folder.
+# A change after release is made on the release's routed database, whose rtl/ and tb/ stay as they
+# were, so that make still rebuilds that database. The stage takes a change file from eco/, and any
+# change to the RTL or the testbench is a patch there, applied to a copy in the build folder.
+# Release 1.2 has no open change: eco/ holds only the checksum of its routed DEF.
 ECO_DIR := $(BUILD)/eco
-ECO_PATCH := eco/revision.patch
-ECO_CHANGES := eco/revision_changes.txt
+ECO_PATCH := $(wildcard eco/*.patch)
+ECO_CHANGES := $(wildcard eco/*_changes.txt)
 ECO_SOURCES := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 
 # The release's layout, which the GDS, reports, views and netlist simulations are made from
-ifeq ($(L),1)
-LAYOUT_DIR ?= $(ECO_FLOW_DIR)
-else
 LAYOUT_DIR ?= $(FLOW_DIR)
-endif
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_DEF := $(LAYOUT_DIR)/5_route.def
@@ -152,12 +149,19 @@ cases:
 
 # ENGINEERING CHANGE
 .PHONY: eco eco-sources eco-synth eco-check equiv-eco
+ifeq ($(ECO_CHANGES),)
+eco eco-sources eco-synth eco-check equiv-eco:
+	@echo "eco/ holds no change file, so there is no engineering change to build"; exit 1
+else
 eco: $(ECO_FLOW_DIR)/5_route.odb eco-check
 eco-sources: $(ECO_SOURCES)/design.json
 # Synthesis of the patched RTL gives the sign-off and the equivalence checker their reference; the layout
-# keeps release 1.0's netlist with the change file's cells
+# keeps the release's netlist with the change file's cells
 eco-synth: $(ECO_SYNTH_DIR)/scar.v
 equiv-eco: $(EQUIV_ROOT)/eco_L$(L)/passed
+# Every instance and wire of the base that the change file and the repair list do not name is unchanged
+eco-check: $(ECO_FLOW_DIR)/reports/eco_check.txt
+endif
 
 # The patched copy of the RTL and the testbench, with a copy of design.json that names them
 $(ECO_SOURCES)/inputs.sha256: FORCE
@@ -166,7 +170,8 @@ $(ECO_SOURCES)/inputs.sha256: FORCE
 $(ECO_SOURCES)/design.json: $(ECO_SOURCES)/inputs.sha256
 	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $@
 	cp -r rtl tb $(ECO_SOURCES)/
-	cd $(ECO_SOURCES) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH) > patch.log || { cat patch.log; exit 1; }
+	cd $(ECO_SOURCES) && for patch in $(ECO_PATCH); do patch -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch; done > patch.log \
+	  || { cat patch.log; exit 1; }
 	python3 -c 'import json, sys; design = json.load(open("design.json")); copy = sys.argv[1]; \
 	  design["files"] = [copy + "/" + name for name in design["files"]]; \
 	  design["bench"]["files"] = [copy + "/" + name for name in design["bench"]["files"]]; \
@@ -176,8 +181,6 @@ $(ECO_SOURCES)/design.json: $(ECO_SOURCES)/inputs.sha256
 
 $(ECO_RTL_FILES): $(ECO_SOURCES)/design.json ;
 
-# Every instance and wire of the base that the change file and the repair list do not name is unchanged
-eco-check: $(ECO_FLOW_DIR)/reports/eco_check.txt
 $(ECO_FLOW_DIR)/reports/eco_check.txt: $(ECO_FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.def flow/eco_check.py $(ECO_CHANGES)
 	rm -f $@
 	python3 flow/eco_check.py $(FLOW_DIR)/5_route.def $(ECO_FLOW_DIR)/5_route.def $(ECO_CHANGES) \
@@ -186,36 +189,26 @@ $(ECO_FLOW_DIR)/reports/eco_check.txt: $(ECO_FLOW_DIR)/5_route.odb $(FLOW_DIR)/5
 
 # SIGN-OFF
 # The command's own run on the release's layout, then the project's scripts for what it does not measure.
-# SIGNOFF_ARGS adds options, such as --record. signoff-base signs off release 1.0's layout.
-.PHONY: signoff-base
-signoff: gds equiv-eco reports eco-check
-	signoff run signoff/scar_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route \
-	  RESET_NETLISTS="$(ECO_SYNTH_DIR)/scar.v $(LAYOUT_DIR)/5_route.v"
-
-signoff-base:
-	$(MAKE) --no-print-directory gds reports equiv-route LAYOUT_DIR=$(FLOW_DIR)
+# SIGNOFF_ARGS adds options, such as --record.
+signoff: gds equiv-route reports spare-report
 	signoff run signoff/scar.toml -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route LAYOUT_DIR=$(FLOW_DIR)
+	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route
 
 # CONTINUOUS INTEGRATION
-# The bench, its coverage and its mutants on the release's RTL, and the bench at two and four lanes; then the
-# flow at full size through detailed routing, held to the floorplan and scan targets, to the router's checks and
-# to the slack that signoff/pending allows, its constraints judged early on the placed design; then the ECO stage
-# on that database, held to the same checks, and its netlist proved equal to the release's RTL.
+# The bench, its coverage and its mutants on the RTL, and the bench at two and four lanes; then the flow at
+# full size through detailed routing, held to the floorplan, scan and spare-cell targets, to the router's
+# checks and to the slack that signoff/pending allows, its constraints judged early on the placed design,
+# and its routed netlist proved equal to the RTL. The ECO stage is left out while eco/ holds no change file.
 .PHONY: ci ci-function
 ci: ci-function ci-flow
 
-ci-function: $(ECO_SOURCES)/design.json
-	signoff run signoff/scar_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
-	$(MAKE) --no-print-directory sim-lanes LANES_RTL="$(ECO_RTL_FILES)" BENCH_FILES="$(addprefix $(ECO_SOURCES)/,$(BENCH_FILES))" \
-	  BENCH_INCLUDES="-I$(ECO_SOURCES)/tb"
+ci-function:
+	signoff run signoff/scar.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
+	$(MAKE) --no-print-directory sim-lanes
 
 ci-flow: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/floorplan_check.txt
 	python3 flow/check_route.py $(FLOW_DIR)/reports/5_route_checks.rpt
 	python3 flow/check_slack.py $(FLOW_DIR)/reports/5_route_timing.rpt
+	$(MAKE) --no-print-directory spare-report
 	signoff run signoff/scar.toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out $(BUILD)/signoff/ci_early
-	$(MAKE) --no-print-directory eco
-	python3 flow/check_route.py $(ECO_FLOW_DIR)/reports/5_route_checks.rpt
-	python3 flow/check_slack.py $(ECO_FLOW_DIR)/reports/5_route_timing.rpt
-	$(MAKE) --no-print-directory equiv-eco
+	$(MAKE) --no-print-directory equiv-route

@@ -237,15 +237,15 @@ APB addresses are byte addresses of 32-bit words. Every transfer to a core regis
 
 Unused bits read 0 and are ignored on writes. Coefficient i of a channel weights its neighbour x(i+1).
 
-CONFIG.REVISION tells the block's releases apart. Each release made by an engineering change on the routed database
-raises it by one:
+CONFIG.REVISION tells the block's releases apart:
 
-=======  ========  =========================
-Release  REVISION  CONFIG with one lane
-=======  ========  =========================
-1.0      0         0x0000_0001
-1.1      1         0x0000_0101
-=======  ========  =========================
+=======  ===========================  ========  =========================
+Release  Field                        REVISION  CONFIG with one lane
+=======  ===========================  ========  =========================
+1.0      absent                       0         0x0000_0001
+1.1      added by engineering change  1         0x0000_0101
+1.2      tie cells                    2         0x0000_0201
+=======  ===========================  ========  =========================
 
 CONFIG reads the same after power-up, after either reset alone and after both. A write to it is refused
 (``apb_pslverr`` high) and changes nothing.

@@ -57,3 +57,9 @@ reason = "APB addresses are byte addresses of 32-bit words, and the interface ig
 # leaves them out; the runs table records where they were run on their own and what they found.
 [decks]
 extra_rules = false
+
+# The sign-off's random draw of mutants need not reach the revision field, so a wrong value is planted on purpose
+[[fault]]
+name = "revision_one"
+build = "sed -i \"s/\\.VALUE (8'd2)/.VALUE (8'd1)/\" rtl/scar_regs.v && grep -q \"\\.VALUE (8'd1)\" rtl/scar_regs.v"
+fails = "bench"
