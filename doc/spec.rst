@@ -450,6 +450,80 @@ and join TopMetal1. Over the cell rows there are no Metal5 straps: the grid gene
 rails without via stacks across the whole width that block Metal2 to Metal4. Static drop stays within 3% per rail
 at the workload's power.
 
+Changes after release
+---------------------
+
+A chip team most often needs a change once the base masks exist, and such a change must be made in metal alone.
+Release 1.2 is a new implementation of release 1.1's function, through the same floorplan, outline and pin order,
+with two things designed in for that: a revision number that metal can change, and spare cells spread through the
+logic.
+
+Revision number
+~~~~~~~~~~~~~~~
+
+CONFIG.REVISION (*SCAR interface*, Registers) comes from ``scar_revision``, which holds one tie-high and one tie-low
+cell (sg13g2_tiehi, sg13g2_tielo) for each of its eight bits. A bit is wired to the cell that gives its value, and the
+other cell stays unloaded beside it. Synthesis keeps both cells and their output nets, so the read-data logic takes
+the bit from a cell pin and no constant is folded into it. The placement stage puts the two cells of bit i beside
+``u_regs.rdata_q[8+i]`` and holds them with dont_touch.
+
+A metal-only change sets a bit by moving the read logic's input pin from one tie cell to the other. The wire is a
+few micrometres of Metal1 and Metal2 with their vias, and no base layer changes.
+
+Spare cells
+~~~~~~~~~~~
+
+Each spare module holds the cells that a logic or a hold fix needs:
+
+=============  ======================  =====  ====================================================================
+Kind           Master                  Count  Use
+=============  ======================  =====  ====================================================================
+inv            sg13g2_inv_1            2      polarity, the commonest fix
+nand2, nor2    sg13g2_nand2_1, _nor2_1 1 + 1  a new term
+and2, or2      sg13g2_and2_1, _or2_1   1 + 1  a new term without a change of polarity
+aoi21, oai21   sg13g2_a21oi_1, _o21ai_1 1 + 1 a term and its gate in one stage
+mux2           sg13g2_mux2_1           1      a select or a bypass
+xor2           sg13g2_xor2_1           1      an inversion under control, or a compare
+buf            sg13g2_buf_2            1      a split load or a long net
+delay          sg13g2_dlygate4sd3_1    1      a hold fix
+flop           sg13g2_sdfrbpq_1        2      a pipeline stage or a state bit, with reset and scan
+tie_low        sg13g2_tielo            3      the inputs, since the kit allows a fanout of 8
+tie_high       sg13g2_tiehi            1      the other constant, for the fix itself
+=============  ======================  =====  ====================================================================
+
+The 18 cells take 73.0 µm of row (276 µm²) and are packed into three abutting rows, 25.9 µm wide. Gate inputs are
+tied to the module's own tie cells, outputs are left open, and dont_touch keeps the gates and tie nets from repair.
+Every instance is named ``spare_<module>_<kind>_<n>``, so a later change finds spares by name, master and place. The
+placement stage lists each module's site in ``reports/spare_sites.txt``.
+
+The flops are left free, so that the tree builder clocks them. Their clock pin is on the clk root, their clear on
+the core reset (the clear net that most flops share, behind the core reset synchronizer) and their scan enable on
+``scan_en``. Their D input is tied low. They are stitched by location into chains 0 to 14 like every other flop, so the
+block stays full scan (16,935 scan flops). A fix that uses a spare flop moves its D and Q connections and leaves it in
+its chain.
+
+The modules are inserted after the first global placement, so that the logic already has its place, and before the
+chains are stitched. They stay where they are put for the rest of the flow.
+
+Every logic cell must have a spare of each kind within 150 µm, Manhattan, centre to centre. A kind sits at the same
+offset from the site in every module, so on a lattice of sites each kind reaches as far as the lattice does, away from
+the region edges. The sites are checked on row points sampled every third row and every 12 µm, at the four corners of
+a module, so the reach is 150 − 6 − 3.78 = 140.2 µm. The lattice pitch keeps 4 µm more, 136.2 µm.
+
+- Each band is 165 to 173 µm tall and 784.5 µm long. A line of modules runs along its middle, so a point at the band's
+  edge lies half the band height and a row from the line. Modules along the line are at most
+  2 × (136.2 − 86.5 − 3.78) = 92 µm apart, which gives 8 or 9 modules a band.
+- The centre column (1,276 × 1,659 µm) gets every second point of a square lattice of pitch 136.2 µm, a checkerboard,
+  with the points beyond its edges moved inside. The register block, near the APB pins on the column's west side, is
+  covered by that lattice.
+- Each site moves to the nearest place where a whole module fits in the free rows, outside the RAM-side strips.
+  A point that is then missed gets a module at the nearest place, and a module that no point needs is dropped.
+
+This gives 131 modules (53 in the bands, 78 in the centre) and 2,358 cells, 2.0% of the logic cells and 1.7% of the
+cell area. The bands need a module every 92 µm of their length, which is why the count lies near the top of the 1%
+to 2% we aimed for. The spare report (``make spare-report``) measures each kind's count, its share of the area and its
+largest distance from any logic cell, from the routed DEF.
+
 RTL freeze
 ----------
 
@@ -460,18 +534,20 @@ engineering change on the routed database (see Engineering changes).
 Engineering changes
 -------------------
 
-A change after release is made on the routed database of the release before it, so that the signed-off placement,
-clock tree and wiring stay as they are. Release 1.1 is release 1.0's database with CONFIG.REVISION added (see *SCAR
-interface*, Registers).
+A change after release is made as an engineering change on the release's routed database, so that the signed-off
+placement, clock tree and wiring stay as they are. Release 1.1 was made that way on release 1.0's database, adding
+CONFIG.REVISION with three cells; its patch, change file and sign-off configuration are in commit ``732933c``.
+Release 1.2 is the base for the next change.
 
 Base
 ~~~~
 
-rtl/, tb/ and the layout scripts stay as release 1.0 froze them at commit ``a8454df``, so ``make route`` rebuilds its
-routed database from the checkout, and ``make signoff-base`` runs its sign-off configuration. The ECO stage starts only from a
-DEF whose sha256 is the one of release 1.0 (``eco/base.sha256``, the DEF of runs 10 and 11). The RTL and testbench
-lines of a change are a patch in eco/, which make applies to a copy in the build folder. The copy is what synthesis,
-the testbench and the equivalence checker read for the new release. No netlist or DEF of a release is committed.
+rtl/, tb/ and the layout scripts stay as the release froze them, so ``make route`` rebuilds its routed database from
+the checkout. The ECO stage starts only from a DEF whose sha256 is the release's (``eco/base.sha256``). The RTL and
+testbench lines of a change are a patch in eco/, which make applies to a copy in the build folder, and the copy is
+what synthesis, the testbench and the equivalence checker read for the new release. No netlist or DEF of a release is
+committed. While eco/ holds no change file, ``make eco`` and its checks stop with a note, and neither CI nor
+``make signoff`` runs them.
 
 Change file
 ~~~~~~~~~~~
@@ -479,7 +555,7 @@ Change file
 A plain table names each cell that is added, with its master and the register it is placed near, and each pin that
 is connected. A net is named by query on the base netlist: the net on a register's Q pin (``q:``), the net on its D pin
 before the change (``d:``), or a new net (``new:``). Registers are named as in the RTL. Every query is answered
-before the first edit. Release 1.1 adds three cells:
+before the first edit. Release 1.1 added three cells:
 
 =====================  ==============  ===============================================================
 Cell                   Master          Function
@@ -506,6 +582,10 @@ What the stage may change
 No instance of the base moves, changes master or turns unless the repair list names it. Pins, rows, the outline, the
 clock tree and the scan chains stay as they are.
 
+The stage as written adds cells in fill and connects pins of new cells and of registers. A metal-only change must
+instead reconnect spare cells and the revision tie cells by name, and the change file has no line for that yet. It is
+left to the release that makes the first such change.
+
 Timing repair
 ~~~~~~~~~~~~~
 
@@ -523,7 +603,7 @@ Checks
 - The ECO check compares the base DEF with the new one. It lists the instances added, removed, moved, resized or
   turned, the nets whose wires or connections changed, and the fill removed and added. It fails on a change that the
   change file and the repair list do not name, and on a named change that is missing.
-- The sign-off runs on the new layout with the same limits as release 1.0, with its own configuration. Its frozen check
-  holds the ports, clock tree, placement, pins, pin order and outline to release 1.0's DEF, and its goals allow no moved
+- The sign-off runs on the new layout with the same limits as the base, with its own configuration. Its frozen check
+  holds the ports, clock tree, placement, pins, pin order and outline to the base DEF, and its goals allow no moved
   and no resized cell, at most 20 added cells and at most 20 rerouted nets.
-- The patched testbench reads CONFIG after power-up, after each reset and after both, and a refused write.
+- The testbench, patched where the change needs it, must fail on a planted copy of the old behaviour.
