@@ -129,11 +129,14 @@ $(VIEWS_DIR)/scar.lef: $(LAYOUT_DIR)/5_route.odb flow/views.tcl flow/config.tcl 
 	$(call view_session,abstract)
 $(VIEWS_DIR)/scar_%.lib: $(LAYOUT_DIR)/5_route.odb flow/views.tcl flow/config.tcl $(VIEWS_SDC) $(SDC_FILES)
 	$(call view_session,$*)
+# Shift mode's view of each corner, from its own SDC
+$(VIEWS_DIR)/scar_shift_%.lib: $(LAYOUT_DIR)/5_route.odb flow/views.tcl flow/config.tcl $(VIEWS_SHIFT_SDC) $(SDC_FILES)
+	$(call view_session,shift_$*,$(VIEWS_SHIFT_SDC))
 # The SDC of a mode, from the block's constraints with the reference pins resolved
 $(VIEWS_DIR)/scar_%.sdc: $(LAYOUT_DIR)/5_route.odb flow/views.tcl flow/config.tcl $(SDC_FILES) /opt/signoff/sdc.tcl
 	$(call view_session,$*,constraints/$*.sdc)
 
-# The abstract and both timing views read back in one router session
+# The abstract and every timing view read back in one router session
 $(VIEWS_CHECK_DIR)/abstract.txt: FORCE | $(VIEWS_BUILT)
 	cd $(CURDIR) && rm -f $@ && mkdir -p $(@D) && FLOW_VIEWS=$(VIEWS_DIR) FLOW_LISTING=$@ \
 	  $(ROUTER) -threads 1 -no_splash -exit -log $(@D)/abstract.log flow/read_abstract.tcl > /dev/null \
