@@ -45,7 +45,8 @@ RTL_FILES := $(call design_field,files)
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 # The hand-off views' SDC feeds no build stage
 VIEWS_SDC := constraints/views.sdc
-SDC_FILES := $(filter-out $(VIEWS_SDC),$(wildcard constraints/*.sdc))
+VIEWS_SHIFT_SDC := constraints/views_shift.sdc
+SDC_FILES := $(filter-out $(VIEWS_SDC) $(VIEWS_SHIFT_SDC),$(wildcard constraints/*.sdc))
 
 # CONTENT STAMPS
 # The checkout is laid anew each session, so a stage depends on a stamp holding the sha256 of its inputs,
@@ -97,19 +98,22 @@ picture: $(LAYOUT_DIR)/5_route.def
 	  openroad -no_splash -exit flow/picture.tcl
 
 # HAND-OFF VIEWS
-# GDS, LEF, slow and fast Liberty, SPEF, netlists with and without supplies, and the SDC by mode
+# GDS, LEF, slow and fast Liberty of functional and of shift mode, SPEF, netlists with and without supplies,
+# and the SDC by mode
 SDC_MODES := func shift
-views: $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/scar.lef $(VIEWS_DIR)/scar_slow.lib $(VIEWS_DIR)/scar_fast.lib \
+TIMING_VIEWS := slow fast shift_slow shift_fast
+views: $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/scar.lef $(foreach view,$(TIMING_VIEWS),$(VIEWS_DIR)/scar_$(view).lib) \
   $(foreach mode,$(SDC_MODES),$(VIEWS_DIR)/scar_$(mode).sdc)
 	cp $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/scar.gds
 	ls -l $(VIEWS_DIR)
 
 # VIEW READ-BACK
-# Each view read by the tool that uses it, then its pins and size compared with the LEF and the routed DEF,
-# and each mode's SDC, read at both corners, compared with the block's constraints on the routed database
-SDC_READINGS := $(foreach mode,$(SDC_MODES),$(VIEWS_CHECK_DIR)/timing_$(mode)_slow.txt $(VIEWS_CHECK_DIR)/timing_$(mode)_fast.txt)
+# Each view read by the tool that uses it, then its pins and size compared with the LEF and the routed DEF and
+# the timing views' scan arcs with their mode, and each mode's SDC, read at both corners, compared with the
+# block's constraints on the routed database
+SDC_READINGS := $(foreach mode,$(SDC_MODES),$(VIEWS_CHECK_DIR)/timing_sdc_$(mode)_slow.txt $(VIEWS_CHECK_DIR)/timing_sdc_$(mode)_fast.txt)
 SDC_REFERENCES := $(foreach mode,$(SDC_MODES),$(LAYOUT_DIR)/reports/constraints_$(mode).txt)
-views-check: $(addprefix $(VIEWS_CHECK_DIR)/,abstract.txt timing_slow.txt timing_fast.txt timing_netlist.txt \
+views-check: $(addprefix $(VIEWS_CHECK_DIR)/,abstract.txt $(foreach view,$(TIMING_VIEWS),timing_$(view).txt) timing_netlist.txt \
   timing_pg_netlist.txt gds.txt) $(SDC_READINGS) $(SDC_REFERENCES)
 	python3 flow/compare_views.py $(VIEWS_CHECK_DIR) $(VIEWS_DIR) $(VIEWS_DEF); status=$$?; \
 	  python3 flow/compare_sdc.py $(VIEWS_CHECK_DIR) $(VIEWS_DIR) $(LAYOUT_DIR)/reports || status=1; exit $$status

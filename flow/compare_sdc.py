@@ -86,7 +86,7 @@ for mode in modes:
     for key, (pin, *_) in delays.items():
         references.setdefault(key[4], set()).add(pin)
     for corner in corners:
-        reading = read_listing(os.path.join(check_dir, f"timing_{mode}_{corner}.txt"), "the static timer")
+        reading = read_listing(os.path.join(check_dir, f"timing_sdc_{mode}_{corner}.txt"), "the static timer")
         if reading is not None:
             compare(f"scar_{mode}.sdc at {corner}", reference, reading)
     ports = {key[1] for key in delays}

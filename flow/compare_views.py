@@ -6,10 +6,11 @@ check_dir, views_dir, def_path = sys.argv[1:4]
 
 # LISTINGS
 # Each listing holds only the records named here, with a fixed field count, and ends with "end".
+timing_views = ("slow", "fast", "shift_slow", "shift_fast")
 listings = {
     "abstract": ("the router", {"macro": 7, "pin": 3, "shape": 6, "cell": 2, "lib_pin": 3, "lib_supply": 3}),
-    "timing_slow": ("the static timer", {"cell": 2, "lib_pin": 3, "lib_supply": 3, "instance_pin": 3}),
-    "timing_fast": ("the static timer", {"cell": 2, "lib_pin": 3, "lib_supply": 3, "instance_pin": 3}),
+    **{f"timing_{view}": ("the static timer", {"cell": 2, "lib_pin": 3, "lib_supply": 3, "instance_pin": 3, "arc": 4})
+       for view in timing_views},
     "timing_netlist": ("the static timer", {"module": 3, "port": 3}),
     "timing_pg_netlist": ("the static timer", {"module": 3, "port": 3}),
     "gds": ("KLayout", {"top": 6, "label": 4}),
@@ -101,14 +102,14 @@ for pin in signals.keys() | lef_supplies.keys():
 
 # CELL NAMES
 names = [("LEF macro", macro)]
-for corner in ("slow", "fast"):
-    names += [(f"{corner} Liberty cell (router)", row[1]) for row in abstract["cell"] if row[0] == corner]
-    names += [(f"{corner} Liberty cell (timer)", row[1]) for row in records[f"timing_{corner}"]["cell"]]
+for view in timing_views:
+    names += [(f"{view} Liberty cell (router)", row[1]) for row in abstract["cell"] if row[0] == view]
+    names += [(f"{view} Liberty cell (timer)", row[1]) for row in records[f"timing_{view}"]["cell"]]
 for view in ("netlist", "pg_netlist"):
     names += [(f"{view} top module", row[1]) for row in records[f"timing_{view}"]["module"]]
 names += [("GDS top cell", row[0]) for row in records["gds"]["top"]]
-for source in ("LEF macro", "slow Liberty cell (router)", "fast Liberty cell (router)", "slow Liberty cell (timer)",
-               "fast Liberty cell (timer)", "netlist top module", "pg_netlist top module", "GDS top cell"):
+for source in ["LEF macro"] + [f"{view} Liberty cell ({reader})" for view in timing_views for reader in ("router", "timer")] \
+        + ["netlist top module", "pg_netlist top module", "GDS top cell"]:
     count = sum(1 for label, _ in names if label == source)
     if count != 1:
         problems.append(f"{source}: {count} found, expected exactly one")
@@ -119,10 +120,10 @@ for source, name in names:
 # SIGNAL PINS
 # Every view must list the LEF's signal pins bit by bit with the same direction
 views = {}
-for corner in ("slow", "fast"):
-    views[f"{corner} Liberty (router)"] = [row[1:] for row in abstract["lib_pin"] if row[0] == corner]
-    views[f"{corner} Liberty (timer)"] = [row[1:] for row in records[f"timing_{corner}"]["lib_pin"]]
-    views[f"{corner} Liberty linked in a netlist (timer)"] = [row[1:] for row in records[f"timing_{corner}"]["instance_pin"]]
+for view in timing_views:
+    views[f"{view} Liberty (router)"] = [row[1:] for row in abstract["lib_pin"] if row[0] == view]
+    views[f"{view} Liberty (timer)"] = [row[1:] for row in records[f"timing_{view}"]["lib_pin"]]
+    views[f"{view} Liberty linked in a netlist (timer)"] = [row[1:] for row in records[f"timing_{view}"]["instance_pin"]]
 views["scar.v (timer)"] = [row[1:] for row in records["timing_netlist"]["port"]]
 views["scar.pg.v (timer)"] = [row[1:] for row in records["timing_pg_netlist"]["port"] if row[1] not in lef_supplies]
 
@@ -141,18 +142,70 @@ for source, rows in views.items():
         problems.append(f"{source}: {len(flipped) - 8} more pins with another direction")
 
 # SUPPLY PINS
-# Both Liberty views carry VDD and VSS as supply pins, scar.v has no supply port and scar.pg.v
+# Every Liberty view carries VDD and VSS as supply pins, scar.v has no supply port and scar.pg.v
 # has each as an inout port.
-for corner in ("slow", "fast"):
-    for reader, rows in (("router", [row[1:] for row in abstract["lib_supply"] if row[0] == corner]),
-                         ("timer", [row[1:] for row in records[f"timing_{corner}"]["lib_supply"]])):
+for view in timing_views:
+    for reader, rows in (("router", [row[1:] for row in abstract["lib_supply"] if row[0] == view]),
+                         ("timer", [row[1:] for row in records[f"timing_{view}"]["lib_supply"]])):
         found = dict(rows)
         if found != lef_supplies:
-            problems.append(f"{corner} Liberty ({reader}): supply pins {found}, the LEF has {lef_supplies}")
+            problems.append(f"{view} Liberty ({reader}): supply pins {found}, the LEF has {lef_supplies}")
 pg_supplies = {pin: direction_of("scar.pg.v", direction) for _, pin, direction in records["timing_pg_netlist"]["port"]
                if pin in lef_supplies}
 if pg_supplies != {pin: "inout" for pin in lef_supplies}:
     problems.append(f"scar.pg.v: supply ports {pg_supplies}, expected {sorted(lef_supplies)} as inout")
+
+# SCAN ARCS
+# A shift view times every chain at the pins: each scan_out bit has a clock-to-output arc, and its chain's
+# scan_in bit has setup and hold on that same clock, as has scan_en. Functional mode holds scan_out, scan_en
+# and test_mode constant, so the functional views have no arc at them.
+def bit_index(pin):
+    return int(pin[pin.index("[") + 1:-1])
+
+
+scan_outs = sorted((pin for pin in signals if re.fullmatch(r"scan_out\[\d+\]", pin)), key=bit_index)
+scan_ins = sorted((pin for pin in signals if re.fullmatch(r"scan_in\[\d+\]", pin)), key=bit_index)
+if not scan_outs or list(map(bit_index, scan_outs)) != list(map(bit_index, scan_ins)):
+    problems.append(f"LEF: scan_out bits {short(scan_outs)} and scan_in bits {short(scan_ins)}, expected a scan_in "
+                    f"bit for each scan_out bit")
+if "scan_en" not in signals:
+    problems.append("LEF: no scan_en pin")
+held = set(scan_outs) | {"scan_en", "test_mode"}
+chain_clocks = {}
+arc_counts = {}
+for view in timing_views:
+    arcs = records[f"timing_{view}"]["arc"]
+    arc_counts[view] = len(arcs)
+    starts = {}
+    for _, start, end, role in arcs:
+        starts.setdefault((end, role), set()).add(start)
+    if not arcs:
+        problems.append(f"{view} Liberty (timer): no timing arcs")
+    elif view.startswith("shift_"):
+        for scan_out, scan_in in zip(scan_outs, scan_ins):
+            clocks = starts.get((scan_out, "Reg_Clk_to_Q"), set())
+            if not clocks:
+                problems.append(f"{view} Liberty (timer): {scan_out} has no clock-to-output arc")
+            clock_name = "+".join(sorted(clocks)) or "none"
+            chain_clocks.setdefault(view, {}).setdefault(clock_name, 0)
+            chain_clocks[view][clock_name] += 1
+            for role in ("setup", "hold"):
+                found = starts.get((scan_in, role), set())
+                if not found:
+                    problems.append(f"{view} Liberty (timer): {scan_in} has no {role} arc")
+                elif clocks and found != clocks:
+                    problems.append(f"{view} Liberty (timer): {scan_in} has {role} on {' '.join(sorted(found))}, "
+                                    f"{scan_out} leaves on {' '.join(sorted(clocks))}")
+        for role in ("setup", "hold"):
+            if not starts.get(("scan_en", role)):
+                problems.append(f"{view} Liberty (timer): scan_en has no {role} arc")
+    else:
+        touched = {pin for _, start, end, _ in arcs for pin in (start, end) if pin in held}
+        if touched:
+            problems.append(f"{view} Liberty (timer): arcs at {short(touched)}, which functional mode holds constant")
+scan_en_clocks = sorted({row[1] for view in timing_views for row in records[f"timing_{view}"]["arc"]
+                         if view.startswith("shift_") and row[2] == "scan_en" and row[3] in ("setup", "hold")})
+
 
 # ROUTED DIE
 # Only the header is read, up to the die area
@@ -223,19 +276,27 @@ bits = sum(1 for pin in signals if "[" in pin)
 result = "FAIL" if problems else "PASS"
 summary = [
     f"Views read back from {views_dir}, die from {def_path}",
-    f"Cell name: {macro} in the LEF, both Liberty views, scar.v, scar.pg.v and the GDS",
+    f"Cell name: {macro} in the LEF, the {len(timing_views)} Liberty views, scar.v, scar.pg.v and the GDS",
     f"Signal pins: {len(signals)} ({counts}), "
     f"{bits} of them bits of {len(buses)} buses, compared by name and direction between the LEF and "
     f"{len(views)} other readings: {', '.join(views)}",
     f"Supply pins: {', '.join(f'{pin} ({use})' for pin, use in sorted(lef_supplies.items()))} in the LEF, expected "
-    f"as supply pins of both Liberty views and inout ports of scar.pg.v, and absent from scar.v",
+    f"as supply pins of every Liberty view and inout ports of scar.pg.v, and absent from scar.v",
+    "Arcs: " + ", ".join(f"{view} {count}" for view, count in arc_counts.items()),
+    f"Scan arcs: in the shift views each of {len(scan_outs)} chains needs a clock-to-output arc on scan_out and "
+    f"setup and hold on scan_in from that clock, and scan_en setup and hold; chains by clock "
+    + ", ".join(f"{view} " + " ".join(f"{clock} {count}" for clock, count in sorted(counts.items()))
+                for view, counts in chain_clocks.items())
+    + f", scan_en on {', '.join(scan_en_clocks) or 'no clock'}. The functional views must have no arc at scan_out, "
+    f"scan_en and test_mode.",
     f"GDS labels: {len(records['gds']['label'])} compared with the LEF pins by name, text layer and position",
     f"Sizes: LEF {lef_size[0] / 1000} x {lef_size[1] / 1000} um"
     + (f", DEF die {die_size[0] / 1000} x {die_size[1] / 1000} um" if die else ", no DEF die")
     + (f", GDS box {(gds_box[2] - gds_box[0]) / 1000} x {(gds_box[3] - gds_box[1]) / 1000} um" if gds_box else ", no GDS box"),
     "Read warnings: " + ", ".join(f"{log} {count}" for log, count in warnings.items()),
-    "Not checked: timing arcs and values, Liberty area, LEF obstructions and antenna data, GDS shapes other "
-    "than pin labels, netlist connectivity below the top ports and the SPEF (the SDC has a comparison of its own)",
+    "Not checked: timing values and the arcs at other pins, Liberty area, LEF obstructions and antenna data, GDS "
+    "shapes other than pin labels, netlist connectivity below the top ports and the SPEF (the SDC has a comparison of "
+    "its own)",
     f"Result: {result}" + (f", {len(problems)} difference{'s' if len(problems) > 1 else ''}:" if problems else ""),
 ]
 summary += [f"  {problem}" for problem in problems]

@@ -27,29 +27,29 @@ foreach library [$db getLibs] {
 }
 
 # TIMING VIEWS
-# Both corners go into one session, as for a multi-corner run
-set corners {slow fast}
-foreach corner $corners {
-  read_liberty $views_dir/scar_$corner.lib
+# Both corners of both modes go into one session, as for a multi-corner run
+set views {slow fast shift_slow shift_fast}
+foreach view $views {
+  read_liberty $views_dir/scar_$view.lib
 }
 
-foreach corner $corners {
-  foreach cell [get_lib_cells scar_$corner/*] {
-    puts $listing "cell $corner [get_name $cell]"
+foreach view $views {
+  foreach cell [get_lib_cells scar_$view/*] {
+    puts $listing "cell $view [get_name $cell]"
     set ports [$cell liberty_port_iterator]
     while {[$ports has_next]} {
       set port [$ports next]
       if {[$port is_pwr_gnd]} {
-        puts $listing "lib_supply $corner [$port name] [get_property $port direction]"
+        puts $listing "lib_supply $view [$port name] [get_property $port direction]"
       } elseif {[$port is_bus]} {
         set bits [$port member_iterator]
         while {[$bits has_next]} {
           set bit [$bits next]
-          puts $listing "lib_pin $corner [$bit name] [get_property $bit direction]"
+          puts $listing "lib_pin $view [$bit name] [get_property $bit direction]"
         }
         $bits finish
       } else {
-        puts $listing "lib_pin $corner [$port name] [get_property $port direction]"
+        puts $listing "lib_pin $view [$port name] [get_property $port direction]"
       }
     }
     $ports finish

@@ -7,7 +7,7 @@ set listing [open $listing_path w]
 
 # TIMING VIEW IN A WRAPPER
 # The block is linked as a leaf cell of a one-instance netlist, as the chip links it
-if {$view in {slow fast}} {
+if {[regexp {^(shift_)?(slow|fast)$} $view]} {
   read_liberty $views_dir/scar_$view.lib
   set wrapper [file join [file dirname $listing_path] scar_wrapper.v]
   set file [open $wrapper w]
@@ -35,6 +35,15 @@ if {$view in {slow fast}} {
       }
     }
     $ports finish
+
+    # Arcs by end pins and role, the clock tree paths without a start pin
+    foreach arc_set [$cell timing_arc_sets] {
+      set from -
+      if {[$arc_set from] ne "NULL"} {
+        set from [get_name [$arc_set from]]
+      }
+      puts $listing "arc $view $from [get_name [$arc_set to]] [string map {" " _} [$arc_set role]]"
+    }
   }
   foreach pin [get_pins block/*] {
     puts $listing "instance_pin $view [get_name $pin] [get_property $pin direction]"
@@ -62,7 +71,7 @@ if {$view in {netlist pg_netlist}} {
 # SDC OF A MODE
 # scar_MODE.sdc on scar.v with one corner's cell and RAM Liberty and nothing else. The SDC must not
 # read another file, and a warning or error while it is read stops the listing.
-if {[regexp {^(func|shift)_(slow|fast)$} $view -> mode corner]} {
+if {[regexp {^sdc_(func|shift)_(slow|fast)$} $view -> mode corner]} {
   source [file join [file dirname [file normalize [info script]]] sdc_listing.tcl]
   foreach file [dict get $corner_libs $corner] {
     read_liberty $kit/$file

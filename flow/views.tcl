@@ -6,10 +6,10 @@ set view $::env(FLOW_VIEW)
 set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES
-# A timing view is written with its own corner alone loaded, since with several corners in one
-# session every view gets the slow corner's clock-to-output delays. A mode's SDC is written with
-# both corners, as the flow reads its constraints, so that each port budget refers to the register
-# nearest the mean clock arrival at both corners.
+# A timing view (slow, fast, shift_slow, shift_fast) is written with its own corner alone loaded, since
+# with several corners in one session every view gets the slow corner's clock-to-output delays. A mode's
+# SDC is written with both corners, as the flow reads its constraints, so that each port budget refers
+# to the register nearest the mean clock arrival at both corners.
 if {$view in {func shift}} {
   define_corners {*}[dict keys $corner_libs]
   dict for {corner files} $corner_libs {
@@ -18,11 +18,11 @@ if {$view in {func shift}} {
     }
   }
 } else {
-  if {$view eq "abstract"} {
-    set libraries [dict get $corner_libs slow]
-  } else {
-    set libraries [dict get $corner_libs $view]
+  set corner slow
+  if {$view ne "abstract" && ![regexp {^(?:shift_)?(slow|fast)$} $view -> corner]} {
+    error "unknown view $view"
   }
+  set libraries [dict get $corner_libs $corner]
   foreach file $libraries {
     read_liberty $kit/$file
   }
@@ -68,6 +68,7 @@ if {$view eq "abstract"} {
 }
 
 # TIMING VIEW
-# The view leaves out exceptions with -to, so it can be stricter than the block itself
+# The mode is that of FLOW_SDC. The view leaves out exceptions with -to, so it can be stricter than
+# the block itself.
 extract_parasitics -for_timing -ext_model_file $rc_rules
 write_timing_model -library_name scar_$view -cell_name scar $views_dir/scar_$view.lib
