@@ -23,7 +23,9 @@ Views
    * - ``scar.lef``
      - abstract with pins, antenna data and obstructions on Metal1 to TopMetal1 over the whole outline
    * - ``scar_slow.lib``, ``scar_fast.lib``
-     - timing views at 1.08 V, 125 °C and at 1.32 V, −40 °C, each written with its own corner alone loaded
+     - functional timing views at 1.08 V, 125 °C and at 1.32 V, −40 °C, each written with its own corner alone loaded
+   * - ``scar_shift_slow.lib``, ``scar_shift_fast.lib``
+     - shift timing views at the same two corners, each written in a session of its own
    * - ``scar.v``, ``scar.pg.v``
      - the routed netlist without fill cells, without and with supply connections
    * - ``scar.spef``
@@ -31,11 +33,41 @@ Views
    * - ``scar_func.sdc``, ``scar_shift.sdc``
      - the block's constraints of each mode, as the timer holds them on the routed database
 
-The timing views are written from the functional clocks and case analysis alone, without the port drivers and
-loads, which the chip's own constraints supply. They leave out the exceptions that end on a clock (the bounded
-crossings between clk and pclk), so they can be stricter than the block. ``scan_out`` has no arcs in them, because
-functional mode holds it low. Their cell area, 4.658 mm², is not the die's 4.897 mm²: take the outline from the LEF. The sign-off command does not
-compare them with the layout.
+Each timing view is written from its mode's clocks and case values alone, without the port drivers and loads, which
+the chip's own constraints supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``scar_slow.lib``, ``scar_fast.lib``
+     - functional
+     - clk 128 MHz, pclk 50 MHz
+     - ``scan_en`` and ``test_mode`` low
+   * - ``scar_shift_slow.lib``, ``scar_shift_fast.lib``
+     - scan shift
+     - clk and pclk 25 MHz
+     - ``test_mode`` high
+
+The views leave out the exceptions that end on a clock (the bounded crossings between clk and pclk), so they can be
+stricter than the block. ``scan_out`` has no arcs in the functional views, because functional mode holds it low. They
+keep setup and hold on ``scan_in``, since the kit's scan flops check their scan input in either mode. Their cell area,
+4.658 mm², is not the die's 4.897 mm²: take the outline from the LEF. The sign-off command does not compare them with
+the layout.
+
+The shift views let the chip time scan through the block. Every ``scan_out`` bit has a clock-to-output arc and every
+``scan_in`` bit setup and hold, on clk for chains 0 to 14 and on pclk for chain 15, and ``scan_en`` has setup and hold
+on both clocks. ``scan_en`` is left free in these views, because a case value would take its own arcs off the pin.
+Besides shift mode's arcs they therefore hold an arc from ``scan_en`` to each ``scan_out`` bit, and the chip's own
+case value on ``scan_en`` removes that arc and the setup and hold again in its shift timing. The shift views leave
+out:
+
+- ``test_mode``, which has no arcs. The chip must hold it static through test.
+- The chains inside the block. The block's own sign-off times them in shift mode.
+- Capture with ``test_mode`` high and ``scan_en`` low, for which no view is written.
 
 The port budgets of the block's constraints count from the mean clock arrival at the registers. In the hand-off
 SDC every ``set_input_delay`` and ``set_output_delay`` states this with ``-reference_pin`` on the clock pin of the
@@ -48,25 +80,28 @@ library, so that the Liberty of either corner serves.
 kit's RAM Liberty names them without the ``!``, and its cell Liberty has no supply pins, so a timer that reads
 ``scar.pg.v`` warns on every supply connection. ``scar.v`` has no supply connections and reads without them. The read-back
 of ``scar.pg.v`` turns that warning off, so it would not show another fault of the same kind there. The router's
-read-back gives three warnings, which are counted and not judged: ``scan_out`` has no arcs in either view, and the
-fast view names the cell that the slow view already holds, since both are read in one session.
+read-back gives five warnings, which are counted and not judged: ``scan_out`` has no arcs in either functional view,
+and each later view names the cell that ``scar_slow.lib`` already holds, since all four are read in one session.
 
 We read the views back with ``make views-check``, each with the tool that uses it. The router reads the technology
-LEF, ``scar.lef`` and both Liberty views in one session. The static timer links each Liberty view alone as a leaf
+LEF, ``scar.lef`` and the four Liberty views in one session. The static timer links each Liberty view alone as a leaf
 cell of a one-instance netlist, and reads ``scar.v`` and ``scar.pg.v`` on the kit's cells. KLayout reads the GDS. In
 every reading the pins must match the LEF bit by bit, by name and direction. VDD and VSS are expected as supply pins
-of both Liberty views and as inout ports of ``scar.pg.v``, and never in ``scar.v``. Each LEF pin needs a GDS label on
+of every Liberty view and as inout ports of ``scar.pg.v``, and never in ``scar.v``. Each LEF pin needs a GDS label on
 its metal's text layer inside one of its shapes. The LEF size must equal the die of the routed DEF and the GDS
-bounding box. The static timer also reads each mode's SDC on ``scar.v``, once with the slow and once with the fast
-cell and RAM Liberty and nothing else. Its clocks, uncertainties and port delays (minimum and maximum, edge, clock and
-reference pin), case values, exceptions, loads, driving cells and derates must equal those of the block's own
-constraints as the router reads them on the routed database with both corners and the tree built. A difference, a
-view that can't be read or a listing that doesn't parse fails the target, and so does an SDC that sources a file,
-uses an unknown command or draws a warning. Timing values and the SPEF are not compared. The counts go to
-``build/views_check/summary.txt`` and ``summary_sdc.txt``, and ``tests/bad_sdc.sh`` reads bad copies of the SDC, each
-of which must fail. In run 14 the read-back passed: 383 signal pins (202 inputs, 181 outputs) agreed across the LEF
-and eight readings of the other views, 385 GDS labels matched their LEF pins, and the LEF, the DEF die and the GDS
-box all measure 2,885.27 × 1,697.22 µm.
+bounding box. Each shift view must hold the scan arcs above, with each chain's ``scan_in`` on the clock of its
+``scan_out``, and the functional views no arc at ``scan_out``, ``scan_en`` or ``test_mode``. The static timer also
+reads each mode's SDC on ``scar.v``, once with the slow and once with the fast cell and RAM Liberty and nothing else.
+Its clocks, uncertainties and port delays (minimum and maximum, edge, clock and reference pin), case values,
+exceptions, loads, driving cells and derates must equal those of the block's own constraints as the router reads them
+on the routed database with both corners and the tree built. A difference, a view that can't be read or a listing
+that doesn't parse fails the target, and so does an SDC that sources a file, uses an unknown command or draws a
+warning. Timing values and the SPEF are not compared. The counts go to ``build/views_check/summary.txt`` and
+``summary_sdc.txt``. ``tests/bad_sdc.sh`` reads bad copies of the SDC and ``tests/bad_timing_views.sh`` bad copies of
+the timing views, each of which must fail. In run 14 the read-back passed: 383 signal pins (202 inputs, 181 outputs)
+agreed across the LEF and eight readings of the other views, 385 GDS labels matched their LEF pins, and the LEF, the
+DEF die and the GDS box all measure 2,885.27 × 1,697.22 µm. The shift views came after run 14. Built from the same
+routed database, they read back with the same 383 pins and the scan arcs of all 16 chains at both corners.
 
 Pins
 ----

@@ -163,6 +163,12 @@ Project scripts
      - each mode's hand-off SDC read alone at both corners, against the block's constraints on the routed database
      - an SDC that sources the sign-off helper or the block's own files, an unknown command, a changed port delay and
        a dropped reference pin (``tests/bad_sdc.sh``)
+   * - ``flow/compare_views.py`` (``make views-check``)
+     - every view's pins against the LEF, the sizes against the routed DEF, and the scan arcs of each timing view
+       against its mode
+     - a shift view without its ``scan_out`` arcs, one without its ``scan_en`` arcs, a chain's ``scan_in`` moved to
+       the other clock, the shift view handed over as the functional one and a missing shift view
+       (``tests/bad_timing_views.sh``)
 
 Known weaknesses
 ----------------
