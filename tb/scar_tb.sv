@@ -140,11 +140,14 @@ initial begin
   void'($value$plusargs("seed=%d", seed));
   void'($value$plusargs("period_ns=%f", clk_period_ns));
   void'($value$plusargs("cases=%s", case_root));
+  void'($value$plusargs("lanes=%d", solver_lanes));
   random_state = mix32(seed ^ 32'h5CA7_0001);
   ready_random_state = mix32(seed ^ 32'h5CA7_0002);
   pclk_phase_ns = (mix32(seed ^ 32'h5CA7_0003) % 20000) / 1000.0;
-  $display("scar_tb: test %s, seed %0d, clk %0.4f ns, pclk %0.1f ns with phase %0.3f ns",
-           test_name, seed, clk_period_ns, pclk_period_ns, pclk_phase_ns);
+  $display("scar_tb: test %s, seed %0d, %0d solver lanes, clk %0.4f ns, pclk %0.1f ns with phase %0.3f ns",
+           test_name, seed, solver_lanes, clk_period_ns, pclk_period_ns, pclk_phase_ns);
+  if (solver_lanes < 1 || solver_lanes > 4)
+    fail("plusargs", $sformatf("+lanes=%0d is outside 1 to 4", solver_lanes));
   fork
     run_clk();
     run_pclk();

@@ -23,8 +23,10 @@ localparam int STATUS_SET1_VALID = 10;
 localparam int STATUS_REFIT_BUSY = 11;
 
 localparam logic [31:0] RIDGE_ONE = 32'h3F80_0000;
+localparam logic [7:0] REVISION = 8'd2;  // release 1.2
 
-int solver_lanes = 0;
+// Lane count that the top was built with, from +lanes. CONFIG and the model's cases are held to it.
+int solver_lanes = 1;
 
 // APB MASTER
 // The master drives at falling pclk edges. apb_done_q and the data beside it hold what the slave presented at the
@@ -159,12 +161,20 @@ task automatic read_status(output logic [31:0] status);
   reg_read(ADDR_STATUS, status);
 endtask
 
-task automatic read_config();
+// CONFIG
+function automatic logic [31:0] config_word();
+  return {16'h0, REVISION, 5'h0, 3'(solver_lanes)};
+endfunction
+
+task automatic expect_config(input string when);
   logic [31:0] data;
   reg_read(ADDR_CONFIG, data);
-  solver_lanes = int'(data[2:0]);
-  if (solver_lanes < 1 || solver_lanes > 4)
-    fail("register", $sformatf("CONFIG.SOLVER_LANES is %0d, outside 1 to 4", solver_lanes));
+  if (data !== config_word())
+    fail("register", $sformatf("%s: CONFIG is 0x%08h, expected 0x%08h", when, data, config_word()));
+endtask
+
+task automatic read_config();
+  expect_config("after power-up");
   $display("FIGURE solver_lanes %0d", solver_lanes);
 endtask
 

@@ -61,8 +61,8 @@ task automatic load_case(input string name);
     return;
   end
   if (case_lanes != solver_lanes)
-    fail("case", $sformatf("%s was generated for %0d solver lanes but CONFIG reports %0d, so its timing does not apply",
-                           name, case_lanes, solver_lanes));
+    fail("case", $sformatf("%s was generated for %0d solver lanes but the bench runs at %0d (+lanes)", name,
+                           case_lanes, solver_lanes));
 
   case_setup[0] = CASE_SETUP_END;
   $readmemh({folder, "setup.hex"}, case_setup);

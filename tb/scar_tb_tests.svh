@@ -472,7 +472,6 @@ endtask
 // Registers: reset values, first and last word of each block, refusals, read-only words, unmapped words, and the
 // interrupt of each sticky flag that a short run can raise.
 task automatic test_regs();
-  logic [31:0] value;
   logic [31:0] status;
   logic [31:0] ridge_good [0:3] = '{32'h4000_0000, 32'h0080_0000, 32'h7F7F_FFFF, 32'h3A83_126F};
   logic [31:0] ridge_bad [0:10] = '{32'h0000_0000, 32'h8000_0000, 32'hBF80_0000, 32'h8080_0000, 32'h0000_0001,
@@ -552,9 +551,8 @@ task automatic test_regs();
   reg_write(ADDR_WINDOW_LEN, 32'd64);
 
   // READ-ONLY AND UNMAPPED WORDS
-  reg_read(ADDR_CONFIG, value);
-  reg_write_refused(ADDR_CONFIG, ~value);
-  reg_expect(ADDR_CONFIG, 32'h7, value);
+  reg_write_refused(ADDR_CONFIG, ~config_word());
+  expect_config("after a refused write");
   reg_write_refused(ADDR_REFIT_CYCLES, 32'h1234);
   reg_expect(ADDR_REFIT_CYCLES, 32'hFFFF_FFFF, 32'h0);
   reg_write_refused(ADDR_COEF, 32'h1234_5678);
@@ -809,6 +807,7 @@ task automatic expect_reset_values(input string when);
   reg_expect(ADDR_EXP + 12'd12, 32'hF, 32'h0);
   reg_expect(ADDR_C2S + 12'd20, 32'hFF, 32'h0);
   reg_expect(ADDR_IRQ_ENABLE, 32'h3F, 32'h0);
+  expect_config(when);
   expect_status(32'hFFFF_0F1F, 32'h0, when);
 endtask
 
@@ -891,6 +890,7 @@ task automatic test_resets();
   idle(4);
   reg_read_refused(ADDR_CTRL);
   reg_read_refused(ADDR_RIDGE);
+  reg_read_refused(ADDR_CONFIG);
   reg_read_refused(ADDR_COEF);
   reg_read_refused(12'h01C);
   reg_write_refused(ADDR_CTRL, 32'h1);
@@ -929,6 +929,7 @@ task automatic test_resets();
   reg_expect(ADDR_EXP + 12'd12, 32'hF, 32'hB);
   reg_expect(ADDR_C2S + 12'd20, 32'hFF, 32'h85);
   reg_expect(ADDR_IRQ_ENABLE, 32'h3F, 32'h1 << FLAG_FRAMING);
+  expect_config("after an APB reset in traffic");
   idle(1100);
   wait_output_drain(1000);
 
@@ -962,6 +963,7 @@ task automatic test_resets();
   idle(8);
   expect_status(32'hFFFF_0F3F, 32'h0, "after a core reset during a refit");
   reg_expect(ADDR_EXP, 32'hF, 32'h0);
+  expect_config("after a core reset during a refit");
 
   // ASSERTION IN EACH CYCLE OF A TRANSFER
   @(negedge pclk);
@@ -1046,5 +1048,6 @@ task automatic reset_during_transfer(input int kind, input int offset);
     fail("register", $sformatf("%s: RIDGE is 0x%08h", what, rdata));
   if (!core && completed && !slverr && rdata !== value)
     fail("register", $sformatf("%s: a write completed before the reset is lost", what));
+  expect_config(what);
   reg_write(ADDR_WINDOW_LEN, 32'd64);
 endtask

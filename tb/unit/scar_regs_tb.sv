@@ -3,6 +3,7 @@
 module scar_regs_tb;
 
   localparam int LANES = 3;
+  localparam logic [7:0] REVISION = 8'd2;
   localparam real CLK_HALF = 3.90625;
   localparam real PCLK_HALF = 10.0;
   localparam real PCLK_PERIOD = 20.0;
@@ -392,7 +393,7 @@ module scar_regs_tb;
       else rdata = {26'd0, model_irq_enable};
     end else if (word == 3) begin
       if (write) error = 1'b1;
-      else rdata = LANES;
+      else rdata = {16'd0, REVISION, 5'd0, 3'(LANES)};
     end else if (word == 4) begin
       if (write && ridge_acceptable(wdata)) model_ridge = wdata;
       else if (write) error = 1'b1;
