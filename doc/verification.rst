@@ -34,14 +34,63 @@ Runs
      - ENABLE cleared in mid-refit and in mid-train, tables rewritten, output equal to input
    * - ``resets``
      - each reset alone in mid-traffic and both together at the minimum length, swept over every cycle of an APB
-       write, an access in the first cycle after each reset
+       write, an access in the first cycle after each reset, CONFIG after each reset
    * - ``regs``
-     - first and last word of every block, every EXP word, refusals, IRQ per flag
+     - first and last word of every block, every EXP word, refusals (a write to CONFIG included), IRQ per flag
    * - ``framing``, ``pulse_limit``, ``bypass``
      - stray and cut frames, 2,048 and 2,049 pulses in one train, output equal to input with no valid set
 
+Every run compares the whole CONFIG word after power-up with REVISION 2 and the lane count that the bench was built
+for, which ``+lanes=L`` gives (1 by default, the specification's count). The field read is never taken as the
+expected count. ``resets`` expects the same word after each reset alone and both together, wherever it checks reset
+values, in its sweep too, and ``regs`` after a refused write. A model case generated for another lane count than
+``+lanes`` fails the run. Copies of the RTL with a bad CONFIG made the bench fail as below (``tests/config_faults.sh``,
+on one lane unless noted). The copies that lose CONFIG after a reset count reset edges in simulation code, so that
+the word is still right after power-up. The unit bench of the register block, which expects the same word at three
+lanes, failed on the first three copies and on the one that loses CONFIG after a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Copy
+     - Runs that fail
+     - First failure
+   * - REVISION 1 (``VALUE`` 8'd1)
+     - all twelve
+     - ``after power-up: CONFIG is 0x00000101, expected 0x00000201``
+   * - REVISION 0
+     - all twelve
+     - ``after power-up: CONFIG is 0x00000001, expected 0x00000201``
+   * - lane field tied to 2
+     - all twelve
+     - ``after power-up: CONFIG is 0x00000202, expected 0x00000201``
+   * - CONFIG reads 0 after any core reset that follows power-up
+     - ``resets``
+     - ``after a core reset in traffic: CONFIG is 0x00000000, ...``
+   * - CONFIG reads 0 after an APB reset that follows power-up
+     - ``resets``
+     - ``after an APB reset in traffic: CONFIG is 0x00000000, ...``
+   * - CONFIG reads 0 from the fifth core reset on, which comes in the sweep
+     - ``resets``
+     - ``core reset 0 cycles into a write: CONFIG is 0x00000000, ...``
+   * - CONFIG reads 0 after a write to it
+     - ``regs``
+     - ``after a refused write: CONFIG is 0x00000000, ...``
+   * - lane field tied to 1, at two and four lanes
+     - ``workload``
+     - ``after power-up: CONFIG is 0x00000201, expected 0x00000202`` (and ``0x00000204``)
+   * - ``+lanes=1`` at two and four lanes
+     - ``workload``
+     - ``after power-up: CONFIG is 0x00000202, expected 0x00000201``
+   * - cases of four lanes run at two
+     - ``workload``
+     - ``case: workload was generated for 4 solver lanes but the bench runs at 2 (+lanes)``
+
 All twelve runs took 42 to 47 s of Verilator time in release 1.0's sign-off runs on a loaded machine, and 34 s (run
-13) and 46 s (run 14) on release 1.1's patched copy, against the 40 s that the sign-off command advises.
+13) and 46 s (run 14) on release 1.1's patched copy, against the 40 s that the sign-off command advises. With release
+1.2's CONFIG checks they took 45 s. The added reads lengthen ``resets`` by about a sixth of its simulated time and
+leave the other runs as they were.
 
 Workload figures
 ----------------
@@ -91,7 +140,7 @@ The design is built with one solver lane, but the RTL accepts 1 to 4, and so doe
 instantiates the top with its default parameters, as sign-off requires, and ``+cases=DIR`` names the folder of model
 cases (``tests/cases`` by default). ``make sim-lanes`` writes a copy of the top file with ``SOLVER_LANES`` set to 2
 and to 4 into the build folder, generates the cases for each count there with ``model/gen_cases.py --lanes L --out
-DIR``, and runs ``workload``, ``stalls``, ``gap`` and ``fault`` at both lane counts. Each run must end in the pass line. The eight runs take
+DIR``, and runs ``workload``, ``stalls``, ``gap`` and ``fault`` at both lane counts with ``+lanes=L``. Each run must end in the pass line. The eight runs take
 about 100 s on one core. In those four runs the refit stays well inside the quoted gap at each lane count:
 
 .. list-table::
@@ -186,10 +235,10 @@ Known weaknesses
   bit.
 - The unit benches in ``tb/unit`` use a behavioural model of the clock-gate cell of their own, and no make target or
   sign-off check runs them.
-- CONFIG's lane bits are checked against the lane count that the same run reads first, since the bench has no other
-  source for it at the ports. A wrong count is caught only where the model's cases give it, and only when it
-  differs from their lane count.
-- The sweep that asserts a reset in every cycle of an APB write does not read CONFIG afterwards.
+- At two and four lanes CONFIG is checked after power-up alone, since ``make sim-lanes`` runs neither ``resets`` nor
+  ``regs``.
+- The unit bench of the register block holds its own copy of the expected REVISION beside the testbench's constant,
+  so a release that changes the field must change both.
 - The ECO stage keeps neighbours' wires by placing new cells where no other net's Metal2 lies over them, but the
   router may still move a neighbour while it routes the new nets. The ECO check then fails, as it did in the repair
   trial of run 12. The check compares DEF text, so it does not judge placement legality, and it takes the new cells'
