@@ -1,1 +1,1 @@
-e8973896753f59a849eecea665110d1f2d95769cf651a42a05dd30d3cbd58156  build/flow/5_route.def
+a56d03928562cd62b4776d6185e244f21b4515ec78b0ca230f6f098f2c7ab1e7  build/flow/5_route.def
