@@ -162,21 +162,14 @@ about 100 s on one core. In those four runs the refit stays well inside the quot
 With four lanes the refit of the replayed train in ``stalls`` ends within the replayed frames, so that run checks
 that the first set is active as soon as the train has closed.
 
-Release 1.1
------------
+Earlier releases
+----------------
 
-Release 1.1 is verified on the patched copy of the RTL and the testbench (*SCAR specification*, Engineering changes).
-The patch changes the testbench in three places:
-
-- Every run compares the whole CONFIG word after power-up, 0x0000_0101 at one lane, where release 1.0 compared bits
-  2 to 0 alone. Bits 2 to 0 must equal the lane count that the run reads first.
-- ``resets`` reads CONFIG after each core reset alone, after the APB reset alone and after both.
-- ``regs`` writes the complement of CONFIG, expects the error response, and reads the word back unchanged.
-
-The runs on the patched copy were seen to fail on release 1.0's RTL (``CONFIG is 0x00000001, expected
-0x00000101``), with REVISION at 0, with the term left out of the read multiplexer, with the field one bit higher, and
-with a copy that held the field in a register loaded by the refused write. The unit bench of the register block
-takes the new word in its own model.
+Release 1.1 was verified on a patched copy of the RTL and the testbench (commit ``732933c``). Its bench compared the
+whole CONFIG word, 0x0000_0101 at one lane, after power-up, after each reset and after a refused write, with the lane
+bits held to the count that the run read first. Release 1.2's bench carries those checks in ``tb/`` itself, with the
+lane count given to the bench and the reset sweep included (see above). The sign-off configuration plants REVISION
+at 1 as a fault that the bench must catch, since the random draw of mutants need not reach the field.
 
 Project scripts
 ---------------
@@ -204,7 +197,7 @@ Project scripts
      - a copy of the RTL that hands every channel to lane 0 (``BENCH FAIL sets``)
    * - ``flow/eco_check.py`` (``make eco-check``)
      - every instance added, removed, moved, resized or turned, and every net whose wires or connections changed,
-       between release 1.0's DEF and the ECO's, against the change file and the repair list
+       between the base DEF and the ECO's, against the change file and the repair list
      - a base cell moved by one site; an untouched net with one segment changed; the base against itself (the named
        changes missing); a cut DEF; an unparsed repair line (``tests/eco_check_faults.sh``); the repair trial of run
        12, in which the router moved a neighbour's wire
@@ -218,6 +211,13 @@ Project scripts
      - a shift view without its ``scan_out`` arcs, one without its ``scan_en`` arcs, a chain's ``scan_in`` moved to
        the other clock, the shift view handed over as the functional one and a missing shift view
        (``tests/bad_timing_views.sh``)
+
+   * - ``flow/spare_report.py`` (``make spare-report``)
+     - from the routed DEF, each kind of spare's count, area share and largest Manhattan distance from any logic
+       cell, held to 150 µm; every module must hold every kind
+     - the module whose loss uncovers the most logic removed (2,281 cells uncovered, as its own loss table
+       predicts); one kind removed from one module and from every module; a DEF with no logic cell, one cut in its
+       components and one cut at its end; an unparsed component line; a missing DEF (``tests/spare_faults.sh``)
 
 Known weaknesses
 ----------------
@@ -245,6 +245,11 @@ Known weaknesses
   ``regs``.
 - The unit bench of the register block holds its own copy of the expected REVISION beside the testbench's constant,
   so a release that changes the field must change both.
+- The spare report measures centre to centre and ignores blockages and wiring, so a spare that is within 150 µm may
+  still be hard to reach in metal. It counts a spare as free whatever a later change has used, and it knows the kinds
+  by name only.
+- The ECO stage connects pins of new cells and of registers only. The metal-only change that the spare cells and the
+  revision tie cells are built for needs change-file lines that name them, which the stage does not read yet.
 - The ECO stage keeps neighbours' wires by placing new cells where no other net's Metal2 lies over them, but the
   router may still move a neighbour while it routes the new nets. The ECO check then fails, as it did in the repair
   trial of run 12. The check compares DEF text, so it does not judge placement legality, and it takes the new cells'
