@@ -475,21 +475,57 @@ Spare cells
 
 Each spare module holds the cells that a logic or a hold fix needs:
 
-=============  ======================  =====  ====================================================================
-Kind           Master                  Count  Use
-=============  ======================  =====  ====================================================================
-inv            sg13g2_inv_1            2      polarity, the commonest fix
-nand2, nor2    sg13g2_nand2_1, _nor2_1 1 + 1  a new term
-and2, or2      sg13g2_and2_1, _or2_1   1 + 1  a new term without a change of polarity
-aoi21, oai21   sg13g2_a21oi_1, _o21ai_1 1 + 1 a term and its gate in one stage
-mux2           sg13g2_mux2_1           1      a select or a bypass
-xor2           sg13g2_xor2_1           1      an inversion under control, or a compare
-buf            sg13g2_buf_2            1      a split load or a long net
-delay          sg13g2_dlygate4sd3_1    1      a hold fix
-flop           sg13g2_sdfrbpq_1        2      a pipeline stage or a state bit, with reset and scan
-tie_low        sg13g2_tielo            3      the inputs, since the kit allows a fanout of 8
-tie_high       sg13g2_tiehi            1      the other constant, for the fix itself
-=============  ======================  =====  ====================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Count
+     - Use
+   * - inv
+     - sg13g2_inv_1
+     - 2
+     - polarity, the commonest fix
+   * - nand2, nor2
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - 1 each
+     - a new term
+   * - and2, or2
+     - sg13g2_and2_1, sg13g2_or2_1
+     - 1 each
+     - a new term without a change of polarity
+   * - aoi21, oai21
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - a term and its gate in one stage
+   * - mux2
+     - sg13g2_mux2_1
+     - 1
+     - a select or a bypass
+   * - xor2
+     - sg13g2_xor2_1
+     - 1
+     - an inversion under control, or a compare
+   * - buf
+     - sg13g2_buf_2
+     - 1
+     - a split load or a long net
+   * - delay
+     - sg13g2_dlygate4sd3_1
+     - 1
+     - a hold fix
+   * - flop
+     - sg13g2_sdfrbpq_1
+     - 2
+     - a pipeline stage or a state bit, with reset and scan
+   * - tie_low
+     - sg13g2_tielo
+     - 3
+     - the other inputs, three cells since the kit allows a fanout of 8
+   * - tie_high
+     - sg13g2_tiehi
+     - 1
+     - the NAND2 and AND2 inputs, and the other constant for a fix
 
 The 18 cells take 73.0 µm of row (276 µm²) and are packed into three abutting rows, 25.9 µm wide. Gate inputs are
 tied to the module's own tie cells, outputs are left open, and dont_touch keeps the gates and tie nets from repair.

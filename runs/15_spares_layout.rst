@@ -1,5 +1,5 @@
 Run 15: release 1.2's layout with spare cells
-============================================
+=============================================
 
 ``make route gds THREADS=8`` on commit ``da4012c``, from synthesis of the release 1.2 RTL (CONFIG.REVISION from tie
 cells) through the same floorplan, outline, pins and power grid as release 1.0. The placement stage inserted the spare

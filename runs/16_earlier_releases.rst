@@ -1,5 +1,5 @@
 Run 16: releases 1.0 and 1.1 rebuilt from their commit
-=====================================================
+======================================================
 
 A clean clone of commit ``732933c`` (release 1.1) in its own build folder, ``make eco THREADS=8``, beside run 17. It
 rebuilt release 1.0's layout from synthesis through routing and then the ECO stage of release 1.1 on it, in 4 min
