@@ -98,6 +98,8 @@ proc spare_sites {} {
     }
   }
 
+  set ::spare_candidates $candidates
+
   # Lattice by region
   set pitch [expr {$reach - [um $::spare_lattice_margin]}]
   set seeds {}
@@ -264,9 +266,9 @@ proc box_hits_any {box boxes} {
 # SPARE MODULES
 # A module is packed into three abutting rows around its site, in the order of spare_rows. Gates
 # get their inputs from the module's own tie cells and keep their outputs open, and dont_touch
-# holds them through repair. The flops take the core clock and reset and are stitched into the
-# chains like any other flop, so they stay free for the tree builder.
-proc insert_spare_module {index site} {
+# holds them through repair. The flops take their domain's clock and clear and are stitched into
+# the chains like any other flop, so they stay free for the tree builder.
+proc insert_spare_module {index site clock_net reset_net} {
   lassign $site cx cy
   set name [format "spare_%02d" $index]
 
@@ -319,12 +321,12 @@ proc insert_spare_module {index site} {
     $net setDoNotTouch 1
   }
 
-  # Flops on the core clock, reset and scan enable; gates held
+  # Flops on their domain's clock and clear and on the scan enable; gates held
   dict for {key inst} $cells {
     if {[string match flop_* $key]} {
-      [$inst findITerm CLK] connect $::spare_clock_net
-      [$inst findITerm RESET_B] connect $::spare_reset_net
-      [$inst findITerm SCE] connect $::spare_scan_enable_net
+      [$inst findITerm CLK] connect $clock_net
+      [$inst findITerm RESET_B] connect $reset_net
+      [$inst findITerm SCE] connect [[find_port scan_en] getNet]
     } else {
       $inst setDoNotTouch 1
     }
@@ -350,15 +352,15 @@ proc spare_output_pin {inst} {
   error "spares: [$inst getName] has no output"
 }
 
-# The core reset is the clear net that the most flops share
-proc core_reset_net {} {
+# A domain's reset is the clear net that most of its flops share, leaving out the tie-high nets of the
+# flops that have no reset
+proc shared_clear {flops} {
   set counts {}
-  foreach inst [$::block getInsts] {
-    set iterm [$inst findITerm RESET_B]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
+  foreach inst $flops {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net ne "NULL" && ![tie_net $net]} {
+      dict incr counts $net
     }
-    dict incr counts [$iterm getNet]
   }
   set best ""
   set best_count 0
@@ -368,26 +370,96 @@ proc core_reset_net {} {
       set best_count $count
     }
   }
-  puts "spares: core reset [$best getName], $best_count flops"
+  if {$best eq ""} {
+    error "spares: no clear net among [llength $flops] flops"
+  }
+  return [list $best $best_count]
+}
+
+proc tie_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The place nearest a point where a module fits and no module stands yet
+proc free_module_place {x y sites} {
+  set width [um [expr {$::spare_module_width + 1.0}]]
+  set height [expr {3 * [um $::row_height]}]
+  set best ""
+  set best_distance 0
+  foreach place $::spare_candidates {
+    lassign $place px py
+    set taken 0
+    foreach site $sites {
+      lassign $site sx sy
+      if {abs($px - $sx) < $width && abs($py - $sy) < $height} {
+        set taken 1
+        break
+      }
+    }
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {!$taken && ($best eq "" || $distance < $best_distance)} {
+      set best $place
+      set best_distance $distance
+    }
+  }
   return $best
 }
 
 proc insert_spares {report_file} {
-  set ::spare_clock_net [[find_port clk] getNet]
-  set ::spare_reset_net [core_reset_net]
-  set ::spare_scan_enable_net [[find_port scan_en] getNet]
+  set domains {}
+  set ports {}
+  foreach inst [scan_flop_instances] {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {![dict exists $ports $clock_net]} {
+      dict set ports $clock_net [clock_source_port $clock_net]
+    }
+    dict lappend domains [dict get $ports $clock_net] $inst
+  }
+  set clear {}
+  foreach port {clk pclk} {
+    lassign [shared_clear [dict get $domains $port]] net count
+    dict set clear $port $net
+    puts "spares: $port clear [$net getName], $count of [llength [dict get $domains $port]] flops"
+  }
 
   set report [open $report_file w]
-  set index 0
+  set sites [spare_sites]
+  set domain_of {}
+  foreach site $sites {
+    lappend domain_of clk
+  }
+
+  # The APB side runs on pclk with a clear of its own, so one more module sits at the centre of the
+  # pclk flops with its flops in that domain and in its chain.
+  set x 0
+  set y 0
+  set pclk_flops [dict get $domains pclk]
+  foreach inst $pclk_flops {
+    lassign [$inst getLocation] flop_x flop_y
+    incr x $flop_x
+    incr y $flop_y
+  }
+  set place [free_module_place [expr {$x / [llength $pclk_flops]}] [expr {$y / [llength $pclk_flops]}] $sites]
+  if {$place eq ""} {
+    error "spares: no place for the pclk module"
+  }
+  lappend sites $place
+  lappend domain_of pclk
+
   set cell_count 0
-  foreach site [spare_sites] {
-    set cells [insert_spare_module $index $site]
+  foreach site $sites port $domain_of index [lsearch -all $sites *] {
+    set cells [insert_spare_module $index $site [[find_port $port] getNet] [dict get $clear $port]]
     incr cell_count [llength $cells]
-    puts $report [format "spare_%02d %.2f %.2f %d" $index [to_um [lindex $site 0]] [to_um [lindex $site 1]] [llength $cells]]
-    incr index
+    puts $report [format "spare_%02d %.2f %.2f %d %s" $index [to_um [lindex $site 0]] [to_um [lindex $site 1]] \
+      [llength $cells] $port]
   }
   close $report
-  puts "spares: $index modules, $cell_count cells"
+  puts "spares: [llength $sites] modules, $cell_count cells, the last on pclk"
 }
 
 # REVISION TIE CELLS
