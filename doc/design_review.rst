@@ -93,3 +93,73 @@ that covers it.
      - t and markers follow received frames, dropped ones included; a train end in a dropped frame still closes the
        train.
      - bench run ``overrun``
+
+Release 1.2
+-----------
+
+Release 1.2's plan (*SCAR specification*, Changes after release and Engineering changes) was read the same way, by a
+reader who had no part in it and got only the requirements and the plan. It found eight cases (E1 to E8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Three tie-low cells for 25 tied inputs put nine loads on one tie net, over the kit's fanout limit of 8, and
+       dont_touch keeps repair off it.
+     - high
+     - None needed in the layout: the module has a fourth tie cell, the tie-high, which takes the NAND2 and AND2
+       inputs, so the tie nets carry 4, 8, 8 and 5 loads. The plan's table now says which inputs it takes.
+     - sign-off electrical check (fanout); the spare netlist check holds each tie net to 8 loads
+   * - E2
+     - A metal-only change cannot be written: the change file names only a register's Q or D net or a new net, not a
+       tie net or a spare's pin, and nothing holds such a change to metal alone. Moving a spare flop's Q would also
+       break its scan chain.
+     - high
+     - The plan now keeps a used spare flop's Q on its scan load. Change-file lines that reconnect named spare and
+       tie pins, and goals of no added or resized cell, are left to the release that makes the first metal-only
+       change; listed as open.
+     - none yet
+   * - E3
+     - Every spare flop is on clk with the core reset, so a fix in the pclk domain (APB side, interrupt) would need a
+       clock tree change, the wrong reset and a chain that mixes clocks.
+     - medium
+     - One more module at the centre of the pclk flops, with its flops on pclk, cleared by the APB reset and in chain
+       15.
+     - placement log and floorplan check (chain 15 of 89 flops); the spare netlist check
+   * - E4
+     - The checkerboard misses 150 µm by a few micrometres at the centre column's edges for some lattice origins, and
+       the check at a module's corners can miss it.
+     - medium
+     - The corner check only guides the choice of sites. The spare report measures every kind from every logic cell on
+       the routed DEF and fails above 150 µm; the worst kind reads 145.3 µm.
+     - ``make spare-report`` in CI and ``make signoff``; ``tests/spare_faults.sh``
+   * - E5
+     - If synthesis folded a revision bit's constant, or a module lost a cell or a tie connection, the function is the
+       same, so the equivalence check and the benches still pass and the fault shows only at the first metal change.
+     - medium
+     - A netlist check of the revision tie cells (one loaded output each, its load in the fan-in of its read-data
+       register, the values spelling REVISION) and of every spare module's cells and connections.
+     - ``make spare-check`` in CI and ``make signoff``; ``tests/spare_netlist_faults.sh``
+   * - E6
+     - Six RAMs, three bands and two gaps fill 1,651.86 µm of the 1,659.42 µm core, leaving 7.56 µm unaccounted.
+     - low
+     - The north pair's band is 172.98 µm tall and takes the two rows; the plan now says so.
+     - floorplan check
+   * - E7
+     - The plan's 2.0% and 1.7% do not follow from its own cell counts.
+     - low
+     - The plan gives the denominators: the placed logic cells (every standard cell but fill, antenna cells and
+       spares) and their area.
+     - spare report
+   * - E8
+     - Each point has one module of each kind within 150 µm, so two hold fixes or two new flops at one place cannot
+       both use a near spare.
+     - low
+     - None. The plan states the capacity; a second fix takes a spare from a module farther away.
+     - none

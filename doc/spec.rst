@@ -532,11 +532,12 @@ tied to the module's own tie cells, outputs are left open, and dont_touch keeps 
 Every instance is named ``spare_<module>_<kind>_<n>``, so a later change finds spares by name, master and place. The
 placement stage lists each module's site in ``reports/spare_sites.txt``.
 
-The flops are left free, so that the tree builder clocks them. Their clock pin is on the clk root, their clear on
-the core reset (the clear net that most flops share, behind the core reset synchronizer) and their scan enable on
-``scan_en``. Their D input is tied low. They are stitched by location into chains 0 to 14 like every other flop, so the
-block stays full scan (16,935 scan flops). A fix that uses a spare flop moves its D and Q connections and leaves it in
-its chain.
+The flops are left free, so that the tree builder clocks them. Their clock pin is on the root of their domain's
+clock, their clear on that domain's reset (the clear net that most of its flops share, leaving out the tie-high
+nets of the flops without reset) and their scan enable on ``scan_en``. Their D input is tied low. They are stitched
+by location into the chains of their clock like every other flop, so the block stays full scan (16,937 scan flops).
+A fix that uses a spare flop connects its D to the new logic and adds its loads to Q. Q also feeds the next flop's
+scan input, so it keeps that load and the flop stays in its chain.
 
 The modules are inserted after the first global placement, so that the logic already has its place, and before the
 chains are stitched. They stay where they are put for the rest of the flow.
@@ -546,19 +547,28 @@ offset from the site in every module, so on a lattice of sites each kind reaches
 the region edges. The sites are checked on row points sampled every third row and every 12 µm, at the four corners of
 a module, so the reach is 150 − 6 − 3.78 = 140.2 µm. The lattice pitch keeps 4 µm more, 136.2 µm.
 
-- Each band is 165 to 173 µm tall and 784.5 µm long. A line of modules runs along its middle, so a point at the band's
-  edge lies half the band height and a row from the line. Modules along the line are at most
-  2 × (136.2 − 86.5 − 3.78) = 92 µm apart, which gives 8 or 9 modules a band.
+- Each band is 784.5 µm long and 165.42 µm tall (172.98 µm for the north pair's, which takes the two rows that the
+  stacks leave over). A line of modules runs along its middle, so a point at the band's edge lies half the band
+  height and a row from the line. Modules along the line are at most 2 × (136.2 − 86.5 − 3.78) = 92 µm apart, which
+  gives 8 or 9 modules a band.
 - The centre column (1,276 × 1,659 µm) gets every second point of a square lattice of pitch 136.2 µm, a checkerboard,
-  with the points beyond its edges moved inside. The register block, near the APB pins on the column's west side, is
-  covered by that lattice.
+  with the points beyond its edges moved inside. The register block, on the column's west side near the APB pins,
+  is covered by that lattice.
 - Each site moves to the nearest place where a whole module fits in the free rows, outside the RAM-side strips.
   A point that is then missed gets a module at the nearest place, and a module that no point needs is dropped.
+- The APB side runs on pclk with a reset of its own, so one more module stands at the centre of the pclk flops, with
+  its flops on pclk, cleared by the APB reset and in chain 15.
 
-This gives 131 modules (53 in the bands, 78 in the centre) and 2,358 cells, 2.0% of the logic cells and 1.7% of the
-cell area. The bands need a module every 92 µm of their length, which is why the count lies near the top of the 1%
-to 2% we aimed for. The spare report (``make spare-report``) measures each kind's count, its share of the area and its
-largest distance from any logic cell, from the routed DEF.
+The corner check is a guide for choosing sites. The spare report (``make spare-report``) is the measure: from the
+routed DEF it gives each kind's count, its share of the area and its largest distance from any logic cell, and it
+fails above 150 µm. Release 1.2 has 132 modules (53 in the bands, 78 over the centre, one on pclk) and 2,376 cells.
+That is 2.0% of the 118,540 placed logic cells (every standard cell but fill, antenna cells and spares) and 1.8% of
+their area. The bands need a module every 92 µm of their length, which is why the count lies at the top of the 1% to
+2% we aimed for.
+
+Each point has one module of each kind within 150 µm. In the centre the nearest modules stand 272 µm apart
+(Manhattan, on the checkerboard of pitch 136.2 µm), and along the bands 92 µm, so a fix that needs two delay cells or two multiplexers at one place, such as a hold fix on two
+bits of a bus, takes the second from a module farther away.
 
 RTL freeze
 ----------
