@@ -1,1 +1,1 @@
-a56d03928562cd62b4776d6185e244f21b4515ec78b0ca230f6f098f2c7ab1e7  build/flow/5_route.def
+0caee900adcbd2e99c7d7ad86b92cd3e59641ce17e6aa2f11922395cbbaa0ae1  build/flow/5_route.def
