@@ -180,6 +180,10 @@ set port_skew_floor 0.3
 # TIMING REPAIR
 set setup_margin 0.05
 set hold_margin 0.02
+# The sign-off's extraction of a routed net reads a few percent more than the estimate on global
+# routes (313 fF against the limit of 300 fF on one read-data flop in the first release 1.2 layout),
+# so repair on global routes keeps a tenth of each capacitance limit in hand.
+set cap_margin 10
 # The RAM inputs need up to 1 ns of hold at the slow corner. Their clock pins get the SDC's hold
 # uncertainty of 0.05 ns plus 0.1 ns, so that repair keeps that margin there alone.
 set ram_hold_uncertainty 0.15
