@@ -1,1 +1,1 @@
-0caee900adcbd2e99c7d7ad86b92cd3e59641ce17e6aa2f11922395cbbaa0ae1  build/flow/5_route.def
+e7a01e77d8367c720c07766c4e75513ec3d18eb803d714d8dbd9e0119081f14e  build/flow/5_route.def
