@@ -102,6 +102,19 @@ $(LAYOUT_DIR)/reports/spares.txt: $(LAYOUT_DIR)/5_route.def flow/spare_report.py
 	python3 flow/spare_report.py $< $(SPARE_DISTANCE) $@.new $(SPARE_LEFS) || { mv -f $@.new $(@D)/spares_failed.txt; exit 1; }
 	mv -f $@.new $@
 
+# Revision tie cells and spare modules in the routed netlist, against the revision that the RTL sets; a
+# failed check is kept as spare_check_failed.txt
+REVISION := $(shell sed -n "s/^ *\.VALUE *(8'd\([0-9]*\)).*/\1/p" rtl/scar_regs.v)
+SPARE_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lib/,sg13g2_stdcell_slow_1p08V_125C.lib \
+  RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib)
+.PHONY: spare-check
+spare-check: $(LAYOUT_DIR)/reports/spare_check.txt
+$(LAYOUT_DIR)/reports/spare_check.txt: $(LAYOUT_DIR)/5_route.v flow/check_spare_netlist.py flow/config.tcl rtl/scar_regs.v
+	mkdir -p $(@D) && rm -f $(@D)/spare_check_failed.txt
+	python3 flow/check_spare_netlist.py $< $(or $(REVISION),unknown) $@.new $(SPARE_LIBERTY) || \
+	  { mv -f $@.new $(@D)/spare_check_failed.txt; exit 1; }
+	mv -f $@.new $@
+
 picture: $(LAYOUT_DIR)/5_route.def
 	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen FLOW_OUT=$(LAYOUT_DIR) FLOW_PICTURE_DEF=$(LAYOUT_DIR)/5_route.def \
 	  openroad -no_splash -exit flow/picture.tcl
