@@ -218,6 +218,18 @@ Project scripts
      - the module whose loss uncovers the most logic removed (2,281 cells uncovered, as its own loss table
        predicts); one kind removed from one module and from every module; a DEF with no logic cell, one cut in its
        components and one cut at its end; an unparsed component line; a missing DEF (``tests/spare_faults.sh``)
+   * - ``flow/check_spare_netlist.py`` (``make spare-check``)
+     - from the routed netlist, that each REVISION bit has exactly one loaded tie cell, with one load in the
+       combinational fan-in of its read-data register's D pin, and that the bits spell the revision that the RTL
+       sets; that every spare module holds the configured cells, its gates take inputs from its own ties alone and
+       drive nothing, and its flops have D tied low, a clock, clear and scan enable that no tie cell holds, and Q
+       in a chain
+     - a revision bit folded onto a net that nothing drives and onto the block's shared tie-high; bit 0 moved to
+       its tie-high (the copy passes against revision 3); a spare NAND2 removed; a gate input on another module's
+       tie; a flop whose Q drives nothing; a flop clear on its tie-high; an unknown master; an ``assign`` line; a
+       netlist cut in half and one without ``endmodule``; a missing netlist (``tests/spare_netlist_faults.sh``);
+       the first routed netlist of release 1.2 (run 15), whose 262 spare flops had their clear on the tie-high of
+       the flops without reset
 
 Known weaknesses
 ----------------
