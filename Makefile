@@ -207,7 +207,7 @@ $(ECO_FLOW_DIR)/reports/eco_check.txt: $(ECO_FLOW_DIR)/5_route.odb $(FLOW_DIR)/5
 # SIGN-OFF
 # The command's own run on the release's layout, then the project's scripts for what it does not measure.
 # SIGNOFF_ARGS adds options, such as --record.
-signoff: gds equiv-route reports spare-report
+signoff: gds equiv-route reports spare-report spare-check
 	signoff run signoff/scar.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route
 
@@ -226,6 +226,6 @@ ci-function:
 ci-flow: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/floorplan_check.txt
 	python3 flow/check_route.py $(FLOW_DIR)/reports/5_route_checks.rpt
 	python3 flow/check_slack.py $(FLOW_DIR)/reports/5_route_timing.rpt
-	$(MAKE) --no-print-directory spare-report
+	$(MAKE) --no-print-directory spare-report spare-check
 	signoff run signoff/scar.toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out $(BUILD)/signoff/ci_early
 	$(MAKE) --no-print-directory equiv-route
