@@ -562,7 +562,7 @@ a module, so the reach is 150 − 6 − 3.78 = 140.2 µm. The lattice pitch keep
 The corner check is a guide for choosing sites. The spare report (``make spare-report``) is the measure: from the
 routed DEF it gives each kind's count, its share of the area and its largest distance from any logic cell, and it
 fails above 150 µm. Release 1.2 has 132 modules (53 in the bands, 78 over the centre, one on pclk) and 2,376 cells.
-That is 2.0% of the 118,540 placed logic cells (every standard cell but fill, antenna cells and spares) and 1.8% of
+That is 2.0% of the 118,573 placed logic cells (every standard cell but fill, antenna cells and spares) and 1.8% of
 their area. The bands need a module every 92 µm of their length, which is why the count lies at the top of the 1% to
 2% we aimed for.
 
