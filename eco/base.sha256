@@ -1,1 +1,1 @@
-e7a01e77d8367c720c07766c4e75513ec3d18eb803d714d8dbd9e0119081f14e  build/flow/5_route.def
+c6f4d140e6a2911d27ae500ad55e0d896242a8966738744eecd6bbab00fad616  build/flow/5_route.def

@@ -309,10 +309,10 @@ proc insert_spare_module {index site clock_net reset_net} {
     incr y [um $::row_height]
   }
 
-  # Tie nets
+  # Tie nets, named apart from their cells, since a netlist reader may not give a net and a cell one name
   foreach {tie loads} $::spare_ties {
     set tie_inst [dict get $cells $tie]
-    set net [odb::dbNet_create $::block ${name}_$tie]
+    set net [odb::dbNet_create $::block ${name}_${tie}_net]
     [$tie_inst findITerm [spare_output_pin $tie_inst]] connect $net
     foreach load $loads {
       lassign [split $load .] cell pin

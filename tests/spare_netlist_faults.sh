@@ -116,8 +116,8 @@ run_case cell_removed "$folder/cell_removed.v" 1 "module $first differs from"
 rm -f "$folder/cell_removed.v"
 
 # SPARE GATE INPUT ON ANOTHER MODULE'S TIE
-edit_copy foreign_tie "$good" "(spare_${first}_tie_low_1)" "(spare_${second}_tie_low_1)" " spare_${first}_inv_1 "
-run_case foreign_tie "$folder/foreign_tie.v" 1 "input A of spare_${first}_inv_1 is on spare_${second}_tie_low_1"
+edit_copy foreign_tie "$good" "(spare_${first}_tie_low_1_net)" "(spare_${second}_tie_low_1_net)" " spare_${first}_inv_1 "
+run_case foreign_tie "$folder/foreign_tie.v" 1 "input A of spare_${first}_inv_1 is on spare_${second}_tie_low_1_net"
 rm -f "$folder/foreign_tie.v"
 
 # SPARE FLOP OUT OF ITS CHAIN
@@ -127,7 +127,7 @@ run_case flop_open "$folder/flop_open.v" 1 "Q of spare_${first}_flop_2 reaches n
 rm -f "$folder/flop_open.v"
 
 # SPARE FLOP CLEAR ON A TIE
-awk -v cell="spare_${first}_flop_1" -v tie="spare_${first}_tie_high_1" '
+awk -v cell="spare_${first}_flop_1" -v tie="spare_${first}_tie_high_1_net" '
   $2 == cell { inside = 1 }
   inside && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B(" tie ")") }
   inside && /\);$/ { inside = 0 }
@@ -136,7 +136,7 @@ if cmp -s "$good" "$folder/clear_tied.v"; then
   echo "FAULT CASE clear_tied: no RESET_B of spare_${first}_flop_1 to move"
   failed=1
 fi
-run_case clear_tied "$folder/clear_tied.v" 1 "RESET_B of spare_${first}_flop_1 is on spare_${first}_tie_high_1, held"
+run_case clear_tied "$folder/clear_tied.v" 1 "RESET_B of spare_${first}_flop_1 is on spare_${first}_tie_high_1_net, held"
 rm -f "$folder/clear_tied.v"
 
 # UNKNOWN MASTER
