@@ -3,9 +3,10 @@ SCAR integration notes
 
 SCAR is handed over as one hardened block of 2,885.27 × 1,697.22 µm with its supplies on TopMetal1. The chip places it
 with the south edge facing the front-end sequencer and the west edge facing the stimulator and the APB. These notes
-give what the chip needs beyond *SCAR interface*. Release 1.1 is release 1.0's routed database with three cells added
-by an engineering change (CONFIG.REVISION), so its outline, pins, supplies, clock tree and scan chains are release
-1.0's. Figures come from the release run 14 of release 1.1 (runs/), unless a figure names another run.
+give what the chip needs beyond *SCAR interface*. Release 1.2 is a new layout of release 1.1's function with spare
+cells and a revision number that metal can change. Its outline, pins, pin order and supply straps are those of
+releases 1.0 and 1.1; its placement, clock tree and scan chains are its own. Figures come from run 17 of
+release 1.2 (runs/), unless a figure names another run.
 
 Views
 -----
@@ -98,10 +99,10 @@ on the routed database with both corners and the tree built. A difference, a vie
 that doesn't parse fails the target, and so does an SDC that sources a file, uses an unknown command or draws a
 warning. Timing values and the SPEF are not compared. The counts go to ``build/views_check/summary.txt`` and
 ``summary_sdc.txt``. ``tests/bad_sdc.sh`` reads bad copies of the SDC and ``tests/bad_timing_views.sh`` bad copies of
-the timing views, each of which must fail. In run 14 the read-back passed: 383 signal pins (202 inputs, 181 outputs)
-agreed across the LEF and eight readings of the other views, 385 GDS labels matched their LEF pins, and the LEF, the
-DEF die and the GDS box all measure 2,885.27 × 1,697.22 µm. The shift views came after run 14. Built from the same
-routed database, they read back with the same 383 pins and the scan arcs of all 16 chains at both corners.
+the timing views, each of which must fail. On the layout of run 15a the read-back passed: 383 signal pins (202 inputs, 181 outputs)
+agreed across the LEF and 14 readings of the other views, the shift views held the scan arcs of all 16 chains at both
+corners, 385 GDS labels matched their LEF pins, and the LEF, the DEF die and the GDS box all measure
+2,885.27 × 1,697.22 µm.
 
 Pins
 ----
@@ -137,15 +138,14 @@ VDD and VSS are vertical TopMetal1 straps, 2.2 µm wide and 75.6 µm apart, over
 grid joins them from TopMetal2, which the block leaves free. The block uses every layer from Metal1 to TopMetal1 over
 its outline, so the chip routes across it on TopMetal2 only.
 
-The workload of the testbench draws 60.1 mW (run 14). The block's own static drop is 0.080% (0.955 mV) with the supply fed at
+The workload of the testbench draws 62.6 mW (run 17). The block's own static drop is 0.095% (1.14 mV) with the supply fed at
 every strap. The 3% per rail of the specification covers the chip's grid and the block together, so the chip's share
 is what remains.
 
 Clocks and resets
 -----------------
 
-Insertion delay and skew are from ``make reports`` in run 14. They are release 1.0's, but for one RAM clock pin that
-reads 1 ps later on the ECO layout.
+Insertion delay and skew are from ``make reports`` in run 17.
 
 .. list-table::
    :header-rows: 1
@@ -156,12 +156,12 @@ reads 1 ps later on the ECO layout.
      - Skew, slow / fast
    * - ``clk``
      - 7.8125 ns
-     - 2.260 / 0.992 ns
-     - 249 / 80 ps
+     - 2.264 / 0.986 ns
+     - 418 / 238 ps
    * - ``pclk``
      - 20 ns, asynchronous to clk
-     - 1.029 / 0.447 ns
-     - 29 / 16 ps
+     - 1.107 / 0.489 ns
+     - 27 / 6 ps
 
 The RAM clock pins are reached about 0.8 ns (slow) earlier than the registers. Port budgets count from the mean
 arrival at the registers, and the timing views carry the insertion delay in their arcs, so the chip balances its tree
@@ -169,12 +169,26 @@ to the block's pins with the views, not with an ideal clock.
 
 ``rst_n`` and ``presetn`` assert asynchronously and must stay low for at least 32 clk cycles and 8 pclk cycles.
 
-Software tells the releases apart by CONFIG.REVISION (bits 15 to 8), which reads 0 in release 1.0 and 1 in release
-1.1. The two releases have the same pins, outline, supplies and timing views' interface.
+Software tells the releases apart by CONFIG.REVISION (bits 15 to 8), which reads 0 in release 1.0, 1 in release 1.1
+and 2 in release 1.2. The three releases have the same pins, outline, supplies and timing views' interface.
 
 Test
 ----
 
-In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz. Chains 0 to 14 run on clk, 1,105
-or 1,106 flops each, and chain 15 on pclk with 87 flops. ``scan_out`` is held low while ``scan_en`` is low, so the
+In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz. Chains 0 to 14 run on clk, 1,123
+or 1,124 flops each, and chain 15 on pclk with 89 flops. The chains hold the 264 spare flops too. ``scan_out`` is held low while ``scan_en`` is low, so the
 chains are not seen at the outputs in functional mode.
+
+Changes after tape-out
+----------------------
+
+The block carries 132 spare modules and a revision number built from tie cells, so that a fix after the base masks
+exist can be made in metal (*SCAR specification*, Changes after release).
+
+- Spare cells are named ``spare_<module>_<kind>_<n>``; ``reports/spare_sites.txt`` of the placement stage lists
+  each module's site and clock. Gates are tied to their module's tie cells with open outputs, and the flops are in
+  the scan chains. Every logic cell has a spare of each kind within 150 µm (``make spare-report``).
+- The 16 tie cells of CONFIG.REVISION sit beside ``u_regs.rdata_q[15:8]``. A new revision moves each changed bit's
+  read-logic pin from one tie cell to the other.
+- The ECO stage of the flow takes the release's routed DEF as its base and checks its sha256 first. It cannot yet
+  reconnect spare cells by name, which the first metal-only change will need.

@@ -91,7 +91,8 @@ Results
 
 Global routing of 15a left 3,761 tracks over the adjusted capacity on 1,070 gcell edges, 7 of them short of real
 tracks, at the band mouths (for example x = 2,074 to 2,081 µm, y = 922 to 929 µm, where ``band_east_1`` opens on the
-centre column). The detailed router finished them with no violation, in each layout. Hold is about 0.03 ns lower than
+centre column), and 15c left 4,288 tracks on 1,265 edges, 30 of them short. The detailed router finished them with
+no violation, in each layout. Hold is about 0.03 ns lower than
 in release 1.1, still over the flow's margin of 0.02 ns.
 
 On 15c the equivalence checker proved the routed netlist equal to the RTL with every x of the reference free
