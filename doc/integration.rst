@@ -5,8 +5,8 @@ SCAR is handed over as one hardened block of 2,885.27 × 1,697.22 µm with its s
 with the south edge facing the front-end sequencer and the west edge facing the stimulator and the APB. These notes
 give what the chip needs beyond *SCAR interface*. Release 1.2 is a new layout of release 1.1's function with spare
 cells and a revision number that metal can change. Its outline, pins, pin order and supply straps are those of
-releases 1.0 and 1.1; its placement, clock tree and scan chains are its own. Figures come from run 17 of
-release 1.2 (runs/), unless a figure names another run.
+releases 1.0 and 1.1; its placement, clock tree and scan chains are its own. Figures come from the release run 19
+of release 1.2 (runs/), unless a figure names another run.
 
 Views
 -----
@@ -99,7 +99,7 @@ on the routed database with both corners and the tree built. A difference, a vie
 that doesn't parse fails the target, and so does an SDC that sources a file, uses an unknown command or draws a
 warning. Timing values and the SPEF are not compared. The counts go to ``build/views_check/summary.txt`` and
 ``summary_sdc.txt``. ``tests/bad_sdc.sh`` reads bad copies of the SDC and ``tests/bad_timing_views.sh`` bad copies of
-the timing views, each of which must fail. On the layout of run 15a the read-back passed: 383 signal pins (202 inputs, 181 outputs)
+the timing views, each of which must fail. In run 19 the read-back passed: 383 signal pins (202 inputs, 181 outputs)
 agreed across the LEF and 14 readings of the other views, the shift views held the scan arcs of all 16 chains at both
 corners, 385 GDS labels matched their LEF pins, and the LEF, the DEF die and the GDS box all measure
 2,885.27 × 1,697.22 µm.
@@ -138,14 +138,14 @@ VDD and VSS are vertical TopMetal1 straps, 2.2 µm wide and 75.6 µm apart, over
 grid joins them from TopMetal2, which the block leaves free. The block uses every layer from Metal1 to TopMetal1 over
 its outline, so the chip routes across it on TopMetal2 only.
 
-The workload of the testbench draws 62.6 mW (run 17). The block's own static drop is 0.095% (1.14 mV) with the supply fed at
+The workload of the testbench draws 62.6 mW (run 19). The block's own static drop is 0.095% (1.14 mV) with the supply fed at
 every strap. The 3% per rail of the specification covers the chip's grid and the block together, so the chip's share
 is what remains.
 
 Clocks and resets
 -----------------
 
-Insertion delay and skew are from ``make reports`` in run 17.
+Insertion delay and skew are from ``make reports`` in run 19.
 
 .. list-table::
    :header-rows: 1

@@ -89,7 +89,7 @@ lanes, failed on the first three copies and on the one that loses CONFIG after a
 
 All twelve runs took 42 to 47 s of Verilator time in release 1.0's sign-off runs on a loaded machine, and 34 s (run
 13) and 46 s (run 14) on release 1.1's patched copy, against the 40 s that the sign-off command advises. With release
-1.2's CONFIG checks they took 45 s. The added reads lengthen ``resets`` by about a sixth of its simulated time and
+1.2's CONFIG checks they took 45 s (run 17) and 37 s (run 19). The added reads lengthen ``resets`` by about a sixth of its simulated time and
 leave the other runs as they were.
 
 Workload figures

@@ -26,6 +26,8 @@ Run  Commit       Lanes   Stage  Outline      WNS ns  TNS ns  Hold ns  Overflow 
 15c  ``d46ed55``  1       route  62%, frozen  +0.574  0       +0.047   (5)       0    4.90
 16   ``732933c``  1       eco    62%, frozen  n/a     n/a     n/a      n/a       n/a  4.90
 17   ``f104ae8``  1       sign.  62%, frozen  +0.386  0       +0.042   (5)       0    4.90
+18   ``f104ae8``  1       drc    62%, frozen  n/a     n/a     n/a      n/a       0    4.90
+19   ``a3d1e20``  1       rel.   62%, frozen  +0.386  0       +0.042   (5)       0    4.90
 ===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
@@ -37,7 +39,8 @@ on release 1.0's routed database, with the stage's own timing of the layout cons
 ECO layout with ``--record``, and run 14 release 1.1's whole sign-off with ``--release`` from a clean clone; their
 global routing is release 1.0's, so overflow does not apply. Runs 15a to 15c are release 1.2's layouts with the
 flow's own timing; 15c is the release's (with its tie nets renamed in ``f104ae8``, which left the layout otherwise the
-same). Run 16 rebuilt releases 1.0 and 1.1 from ``732933c``. Run 17 is release 1.2's sign-off with ``--record``. (5) tracks over the
+same). Run 16 rebuilt releases 1.0 and 1.1 from ``732933c``. Run 17 is release 1.2's sign-off with ``--record``, run 18
+the kit's extra DRC rules on its GDS, and run 19 its whole sign-off with ``--release`` from a clean clone. (5) tracks over the
 adjusted capacity, with some edges short of real tracks at the band mouths (3,761 tracks and 7 short edges in 15a,
 4,288 and 30 in 15c), which detailed routing finished clean.
 
@@ -47,7 +50,8 @@ took in their fixes.
 Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_first_route.rst``,
 ``04_frozen_outline.rst``, ``05_signoff.rst``, ``06_signoff.rst``, ``07_signoff.rst``, ``08_signoff.rst``,
 ``09_extra_rules.rst``, ``10_release.rst``, ``12_eco.rst``, ``13_signoff.rst``, ``14_release.rst``,
-``15_spares_layout.rst``, ``16_earlier_releases.rst``, ``17_signoff.rst``.
+``15_spares_layout.rst``, ``16_earlier_releases.rst``, ``17_signoff.rst``, ``18_extra_rules.rst``,
+``19_release.rst``.
 ``signoff.csv`` holds the main figures written by the sign-off command's ``--record``. The 25 rows named ``scar-eco`` are release 1.1's,
-written by run 13 and compared by run 14. The rows named ``scar`` are release 1.2's, written by run 17; release
-1.0's are in its commit.
+written by run 13 and compared by run 14. The rows named ``scar`` are release 1.2's, written by run 17 and compared
+by run 19; release 1.0's are in its commit.
