@@ -14,7 +14,7 @@ endif
 # A change after release is made on the release's routed database, whose rtl/ and tb/ stay as they
 # were, so that make still rebuilds that database. The stage takes a change file from eco/, and any
 # change to the RTL or the testbench is a patch there, applied to a copy in the build folder.
-# Release 1.2 has no open change: eco/ holds only the checksum of its routed DEF.
+# Release 1.3 is such a change on release 1.2's routed database.
 ECO_DIR := $(BUILD)/eco
 ECO_PATCH := $(wildcard eco/*.patch)
 ECO_CHANGES := $(wildcard eco/*_changes.txt)
@@ -166,27 +166,32 @@ cases:
 
 # ENGINEERING CHANGE
 .PHONY: eco eco-sources eco-synth eco-check equiv-eco
+ifeq ($(ECO_PATCH),)
+eco-sources eco-synth:
+	@echo "eco/ holds no patch, so there is no changed RTL to build"; exit 1
+else
+eco-sources: $(ECO_SOURCES)/design.json
+# Synthesis of the patched RTL gives the sign-off and the equivalence checker their reference; the layout
+# keeps the release's netlist with the change file's reconnections
+eco-synth: $(ECO_SYNTH_DIR)/scar.v
+endif
 ifeq ($(ECO_CHANGES),)
-eco eco-sources eco-synth eco-check equiv-eco:
+eco eco-check equiv-eco:
 	@echo "eco/ holds no change file, so there is no engineering change to build"; exit 1
 else
 eco: $(ECO_FLOW_DIR)/5_route.odb eco-check
-eco-sources: $(ECO_SOURCES)/design.json
-# Synthesis of the patched RTL gives the sign-off and the equivalence checker their reference; the layout
-# keeps the release's netlist with the change file's cells
-eco-synth: $(ECO_SYNTH_DIR)/scar.v
 equiv-eco: $(EQUIV_ROOT)/eco_L$(L)/passed
-# Every instance and wire of the base that the change file and the repair list do not name is unchanged
+# Every instance and wire of the base that the change file does not name is unchanged
 eco-check: $(ECO_FLOW_DIR)/reports/eco_check.txt
 endif
 
 # The patched copy of the RTL and the testbench, with a copy of design.json that names them
 $(ECO_SOURCES)/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(ECO_PATCH) design.json $(sort $(shell find rtl tb -type f)),)
+	$(call content_stamp,$@,$(ECO_PATCH) design.json $(sort $(shell find rtl tb model -type f -not -name "*.pyc")),)
 
 $(ECO_SOURCES)/design.json: $(ECO_SOURCES)/inputs.sha256
-	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $@
-	cp -r rtl tb $(ECO_SOURCES)/
+	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/model $@
+	cp -r rtl tb model $(ECO_SOURCES)/
 	cd $(ECO_SOURCES) && for patch in $(ECO_PATCH); do patch -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch; done > patch.log \
 	  || { cat patch.log; exit 1; }
 	python3 -c 'import json, sys; design = json.load(open("design.json")); copy = sys.argv[1]; \
