@@ -21,6 +21,10 @@ ECO_CHANGES := $(wildcard eco/*_changes.txt)
 ECO_SOURCES := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_FLOW_DIR := $(ECO_DIR)/flow
+# The unit benches run on the patched copy while eco/ holds a patch, so that they test the change.
+# UNIT_SOURCES=. runs them on the checkout's own rtl/ and tb/.
+UNIT_SOURCES ?= $(if $(ECO_PATCH),$(ECO_SOURCES),.)
+UNIT_COPY := $(if $(filter $(ECO_SOURCES),$(UNIT_SOURCES)),$(ECO_SOURCES)/design.json)
 
 # The release's layout, which the GDS, reports, views and netlist simulations are made from
 LAYOUT_DIR ?= $(FLOW_DIR)
@@ -55,12 +59,13 @@ define content_stamp
 endef
 
 .PHONY: reports layout-picture
-.PHONY: all synth floorplan pdn place cts route gds picture views views-check views-check-sdc signoff ci-flow equiv equiv-place equiv-route sim sim-lanes cases FORCE
+.PHONY: all synth floorplan pdn place cts route gds picture views views-check views-check-sdc signoff ci-flow equiv equiv-place equiv-route sim sim-lanes unit cases FORCE
 all: synth
 
 include tools/tools.mk
 include tools/sim_scan.mk
 include tools/sim_lanes.mk
+include tools/sim_unit.mk
 
 # PROJECT SIMULATIONS OF NETLISTS
 .PHONY: scan-shift four-state
@@ -160,6 +165,7 @@ equiv-route: $(EQUIV_ROOT)/5_route_L$(L)/passed
 # SIMULATION AND CASES
 sim: $(SIM_DIR)/passed
 sim-lanes: $(LANES_DIR)/passed
+unit: $(UNIT_DIR)/passed
 
 cases:
 	python3 model/gen_cases.py
@@ -217,16 +223,17 @@ signoff: gds equiv-route reports spare-report spare-check
 	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route
 
 # CONTINUOUS INTEGRATION
-# The bench, its coverage and its mutants on the RTL, and the bench at two and four lanes; then the flow at
-# full size through detailed routing, held to the floorplan, scan and spare-cell targets, to the router's
-# checks and to the slack that signoff/pending allows, its constraints judged early on the placed design,
-# and its routed netlist proved equal to the RTL. The ECO stage is left out while eco/ holds no change file.
+# The bench, its coverage and its mutants on the RTL, the bench at two and four lanes, and the unit benches;
+# then the flow at full size through detailed routing, held to the floorplan, scan and spare-cell targets, to
+# the router's checks and to the slack that signoff/pending allows, its constraints judged early on the placed
+# design, and its routed netlist proved equal to the RTL. The ECO stage is left out while eco/ holds no change file.
 .PHONY: ci ci-function
 ci: ci-function ci-flow
 
 ci-function:
 	signoff run signoff/scar.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) --no-print-directory sim-lanes
+	$(MAKE) --no-print-directory unit
 
 ci-flow: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/floorplan_check.txt
 	python3 flow/check_route.py $(FLOW_DIR)/reports/5_route_checks.rpt

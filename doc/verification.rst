@@ -195,6 +195,11 @@ Project scripts
    * - ``make sim-lanes``
      - the bench's ``workload``, ``stalls``, ``gap`` and ``fault`` runs at two and four solver lanes
      - a copy of the RTL that hands every channel to lane 0 (``BENCH FAIL sets``)
+   * - ``make unit``
+     - every test of every unit bench in ``tb/unit`` ends with exit 0 and the line ``BENCH PASS``, on the patched copy
+       while ``eco/`` holds a patch
+     - a gather table entry that resets to 1 (``sample_path``); a solver lane bench without its pass line, which exits
+       0; a register bench that does not compile; release 1.3's RTL against release 1.2's register bench
    * - ``flow/eco_check.py`` (``make eco-check``)
      - every instance added, removed, moved, resized or turned, and every net whose wires or connections changed,
        between the base DEF and the ECO's, against the change file and the repair list
@@ -251,8 +256,11 @@ Known weaknesses
   there are at one and three lanes. The index is the lane that a channel was handed to, always below
   ``SOLVER_LANES``, so no write passes the end. Synthesis would drop such a write where some simulators write another
   bit.
-- The unit benches in ``tb/unit`` use a behavioural model of the clock-gate cell of their own, and no make target or
-  sign-off check runs them.
+- ``make unit`` runs the unit benches with the kit's cell models, as ``make sim`` does, so their own model of the
+  clock-gate cell (``tb/unit/sg13g2_slgcp_1.v``) is read by no target. No sign-off check runs the unit benches.
+- On release 1.2's sources the sample path bench fails its 256 table reads after reset in a four-state simulator.
+  Its ``rst_n`` starts low and never falls, so the table registers, whose clock gates are closed, never see the
+  reset. Release 1.3's patch lowers ``rst_n`` at 1 ns, before the first clock edge.
 - At two and four lanes CONFIG is checked after power-up alone, since ``make sim-lanes`` runs neither ``resets`` nor
   ``regs``.
 - The unit bench of the register block holds its own copy of the expected REVISION beside the testbench's constant,
