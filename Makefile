@@ -26,8 +26,15 @@ ECO_FLOW_DIR := $(ECO_DIR)/flow
 UNIT_SOURCES ?= $(if $(ECO_PATCH),$(ECO_SOURCES),.)
 UNIT_COPY := $(if $(filter $(ECO_SOURCES),$(UNIT_SOURCES)),$(ECO_SOURCES)/design.json)
 
-# The release's layout, which the GDS, reports, views and netlist simulations are made from
+# The release's layout, which the GDS, reports, views and netlist simulations are made from: the change's,
+# while eco/ holds one
+ifeq ($(ECO_CHANGES)$(L),1)
 LAYOUT_DIR ?= $(FLOW_DIR)
+else ifeq ($(L),1)
+LAYOUT_DIR ?= $(ECO_FLOW_DIR)
+else
+LAYOUT_DIR ?= $(FLOW_DIR)
+endif
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_DEF := $(LAYOUT_DIR)/5_route.def
@@ -109,7 +116,11 @@ $(LAYOUT_DIR)/reports/spares.txt: $(LAYOUT_DIR)/5_route.def flow/spare_report.py
 
 # Revision tie cells and spare modules in the routed netlist, against the revision that the RTL sets; a
 # failed check is kept as spare_check_failed.txt
+ifeq ($(LAYOUT_DIR),$(ECO_FLOW_DIR))
+REVISION := $(shell sed -n "s/^+ *\.VALUE *(8'd\([0-9]*\)).*/\1/p" $(ECO_PATCH))
+else
 REVISION := $(shell sed -n "s/^ *\.VALUE *(8'd\([0-9]*\)).*/\1/p" rtl/scar_regs.v)
+endif
 SPARE_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lib/,sg13g2_stdcell_slow_1p08V_125C.lib \
   RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib)
 .PHONY: spare-check
@@ -217,27 +228,60 @@ $(ECO_FLOW_DIR)/reports/eco_check.txt: $(ECO_FLOW_DIR)/5_route.odb $(FLOW_DIR)/5
 
 # SIGN-OFF
 # The command's own run on the release's layout, then the project's scripts for what it does not measure.
-# SIGNOFF_ARGS adds options, such as --record.
+# SIGNOFF_ARGS adds options, such as --record. Release 1.3 is release 1.2's layout with the change of eco/;
+# signoff-base signs off release 1.2's layout alone.
+.PHONY: signoff-base eco-timing
+ifeq ($(ECO_CHANGES),)
 signoff: gds equiv-route reports spare-report spare-check
 	signoff run signoff/scar.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route
+else
+signoff: gds equiv-eco reports spare-report spare-check eco-check eco-timing
+	signoff run signoff/scar_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route \
+	  RESET_NETLISTS="$(ECO_SYNTH_DIR)/scar.v $(LAYOUT_DIR)/5_route.v"
+endif
+
+signoff-base:
+	$(MAKE) --no-print-directory gds reports equiv-route spare-report spare-check LAYOUT_DIR=$(FLOW_DIR)
+	signoff run signoff/scar.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route LAYOUT_DIR=$(FLOW_DIR)
+
+# Slack through the changed nets and the spares that the change used, on release 1.2's layout and on the change's
+eco-timing: $(ECO_FLOW_DIR)/reports/eco_timing_base.txt $(ECO_FLOW_DIR)/reports/eco_timing_eco.txt
 
 # CONTINUOUS INTEGRATION
-# The bench, its coverage and its mutants on the RTL, the bench at two and four lanes, and the unit benches;
-# then the flow at full size through detailed routing, held to the floorplan, scan and spare-cell targets, to
-# the router's checks and to the slack that signoff/pending allows, its constraints judged early on the placed
-# design, and its routed netlist proved equal to the RTL. The ECO stage is left out while eco/ holds no change file.
+# The bench, its coverage and its mutants on the release's RTL (the patched copy while eco/ holds a change),
+# the bench at two and four lanes, and the unit benches; then the flow at full size through detailed routing,
+# held to the floorplan, scan and spare-cell targets, to the router's checks and to the slack that
+# signoff/pending allows, its constraints judged early on the placed design, and its routed netlist proved
+# equal to the RTL; then the ECO stage on that database, held to the ECO check and the spare checks, and its
+# netlist proved equal to the patched RTL.
 .PHONY: ci ci-function
 ci: ci-function ci-flow
 
+ifeq ($(ECO_CHANGES),)
 ci-function:
 	signoff run signoff/scar.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) --no-print-directory sim-lanes
 	$(MAKE) --no-print-directory unit
+else
+ci-function: $(ECO_SOURCES)/design.json
+	signoff run signoff/scar_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
+	$(MAKE) --no-print-directory sim-lanes LANES_RTL="$(ECO_RTL_FILES)" BENCH_FILES="$(addprefix $(ECO_SOURCES)/,$(BENCH_FILES))" \
+	  BENCH_INCLUDES="-I$(ECO_SOURCES)/tb"
+	$(MAKE) --no-print-directory unit
+endif
 
 ci-flow: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/floorplan_check.txt
 	python3 flow/check_route.py $(FLOW_DIR)/reports/5_route_checks.rpt
 	python3 flow/check_slack.py $(FLOW_DIR)/reports/5_route_timing.rpt
-	$(MAKE) --no-print-directory spare-report spare-check
+	$(MAKE) --no-print-directory spare-report spare-check LAYOUT_DIR=$(FLOW_DIR)
 	signoff run signoff/scar.toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out $(BUILD)/signoff/ci_early
 	$(MAKE) --no-print-directory equiv-route
+ifneq ($(ECO_CHANGES),)
+	$(MAKE) --no-print-directory eco
+	python3 flow/check_route.py $(ECO_FLOW_DIR)/reports/5_route_checks.rpt
+	python3 flow/check_slack.py $(ECO_FLOW_DIR)/reports/5_route_timing.rpt
+	$(MAKE) --no-print-directory spare-report spare-check equiv-eco
+endif

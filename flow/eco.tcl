@@ -1,3 +1,7 @@
+# ECO, step 1 of 3: reconnection on the release's routed database
+# Reads the change file, chooses each spare by query, moves the pins and takes the wires off every net
+# whose set of pins changes. Writes the reconnected layout as DEF for the routing step, and the spares
+# and nets it changed.
 source [file join [file dirname [file normalize [info script]]] config.tcl]
 
 set base_dir $::env(FLOW_BASE)
@@ -6,114 +10,23 @@ set change_file $::env(FLOW_ECO_CHANGES)
 file mkdir $out_dir/reports
 set_thread_count $::env(FLOW_THREADS)
 
-# LIBRARIES
-define_corners {*}[dict keys $corner_libs]
-dict for {corner files} $corner_libs {
-  foreach file $files {
-    read_liberty -corner $corner $kit/$file
-  }
-}
+# A Via1 onto a pin: its cut (um), and the longer side of its Metal2 pad
+set pin_access_cut 0.19
+set pin_access_pad 0.29
 
-# BASE DATABASE
-set stage_start [clock seconds]
 read_db $base_dir/5_route.odb
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDefUnits]
-foreach {layer resistance capacitance} $layer_rc {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-}
-foreach {via resistance} $via_resistance {
-  set_layer_rc -via $via -resistance $resistance
-}
-set_wire_rc -signal -layers $signal_wire_layers
-set_wire_rc -clock -layers $clock_wire_layers
-set_dont_use $dont_use_cells
-set_routing_layers -signal [join $route_layers -]
 
-set change_log [open $out_dir/reports/eco_changes.txt w]
-proc log_change {args} {
-  puts $::change_log [join $args "  "]
-  puts "eco: [join $args {  }]"
-}
-
-# TIMING
-# The layout constraints leave scan_en and test_mode free, so one reading times the paths of both
-# modes at the functional clocks, at the slow and the fast corner.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-
-# Limits count on the cells' pins. The RAM's Liberty gives its outputs a capacitance limit in farads
-# where its unit is the picofarad, so its pins are left to the sign-off's electrical check.
-proc limit_violations {} {
-  set report_path $::out_dir/reports/eco_limits.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_path
-  set report [open $report_path]
-  set pins {}
-  foreach line [split [read $report] "\n"] {
-    if {![string match "*(VIOLATED)*" $line]} {
-      continue
-    }
-    set pin [get_pins [lindex $line 0]]
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getType] eq "CORE"} {
-      lappend pins $pin
-    }
-  }
-  close $report
-  return $pins
-}
-
-proc timing_figures {} {
-  extract_parasitics -for_timing -ext_model_file $::rc_rules
-  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-            [llength [limit_violations]]]
-}
-
-proc report_timing_figures {label figures} {
-  lassign $figures setup hold limits
-  log_change timing $label [format "setup %.3f ns, hold %.3f ns, slew, capacitance and fanout misses on cells %d" \
-    $setup $hold $limits]
-}
-
-# QUERIES
-# Registers are named as in the RTL. Their instances carry the synthesis suffix after '$' and
-# escaped brackets.
-set register_instances [dict create]
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  set dollar [string first {$} $name]
-  if {$dollar > 0} {
-    dict lappend register_instances [string range $name 0 [expr {$dollar - 1}]] $inst
-  }
-}
-
-proc register_instance {name} {
-  if {![dict exists $::register_instances $name]} {
-    error "eco: no register $name in the base netlist"
-  }
-  set found [dict get $::register_instances $name]
-  if {[llength $found] != 1} {
-    error "eco: register $name matches [llength $found] instances"
-  }
-  return [lindex $found 0]
-}
-
-proc pin_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "eco: [$inst getName] has no pin $pin"
-  }
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    error "eco: [$inst getName]/$pin is unconnected"
-  }
-  return $net
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
 }
 
 # CHANGE FILE
-set new_cells {}
-set connections {}
+set spares {}
+set edits {}
+set registers {}
+set listed_nets {}
 set source [open $change_file]
 foreach line [split [read $source] "\n"] {
   set line [string trim [regsub {#.*} $line {}]]
@@ -121,18 +34,38 @@ foreach line [split [read $source] "\n"] {
     continue
   }
   set fields [regexp -all -inline {\S+} $line]
+  set rest [lrange $fields 1 end]
   switch -- [lindex $fields 0] {
-    cell {
-      if {[llength $fields] != 4} {
+    spare {
+      if {[llength $rest] == 2} {
+        lappend spares [list {*}$rest {} {}]
+      } elseif {[llength $rest] == 6 && [lindex $rest 2] eq "clock" && [lindex $rest 4] eq "clear"} {
+        lappend spares [list {*}[lrange $rest 0 1] [lindex $rest 3] [lindex $rest 5]]
+      } else {
         error "eco: unparsed change line '$line'"
       }
-      lappend new_cells [lrange $fields 1 3]
     }
-    connect {
-      if {[llength $fields] != 3} {
+    input -
+    move {
+      if {[llength $rest] != 2} {
         error "eco: unparsed change line '$line'"
       }
-      lappend connections [lrange $fields 1 2]
+      lappend edits [list [lindex $fields 0] {*}$rest]
+    }
+    output {
+      if {[llength $rest] < 2} {
+        error "eco: unparsed change line '$line'"
+      }
+      lappend edits [list output [lindex $rest 0] [lindex $rest 1] [lrange $rest 2 end]]
+    }
+    register {
+      if {[llength $rest] != 2} {
+        error "eco: unparsed change line '$line'"
+      }
+      lappend registers $rest
+    }
+    nets {
+      lappend listed_nets {*}$rest
     }
     default {
       error "eco: unparsed change line '$line'"
@@ -140,412 +73,537 @@ foreach line [split [read $source] "\n"] {
   }
 }
 close $source
+set labels [lmap spare $spares {lindex $spare 0}]
 
-# Every query is answered on the base netlist before the first edit
-set new_names [lmap cell $new_cells {lindex $cell 0}]
-set resolved {}
-foreach connection $connections {
-  lassign $connection pin source
-  lassign [split $pin /] owner pin_name
-  if {$owner ni $new_names} {
-    set owner [register_instance $owner]
+# NAMES
+# Registers go by their RTL name, the part of the instance name before the synthesis suffix '$'
+set register_instances [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set dollar [string first {$} $name]
+  if {$dollar > 0} {
+    dict lappend register_instances [string map {\\ {}} [string range $name 0 [expr {$dollar - 1}]]] $inst
   }
-  lassign [split $source :] kind object
-  switch -- $kind {
-    q {
-      set net [pin_net [register_instance $object] Q]
-    }
-    d {
-      set net [pin_net [register_instance $object] D]
-    }
-    new {
-      set net $object
-    }
-    default {
-      error "eco: unknown source '$source'"
-    }
-  }
-  lappend resolved [list $owner $pin_name $kind $net]
 }
 
-# FILL SITES
-# A new cell goes into the fill cells nearest its register, in a run of abutting fill wide enough
-# for it. Only the fill under the cell is removed; the gap beside it is filled again at the end.
-set fill_masters {}
-foreach name $fill_cells {
-  lappend fill_masters [$db findMaster $name]
+proc find_instance {name} {
+  set inst [$::block findInst $name]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  if {[dict exists $::register_instances $name]} {
+    set found [dict get $::register_instances $name]
+    if {[llength $found] == 1} {
+      return [lindex $found 0]
+    }
+  }
+  error "eco: no instance or register $name"
 }
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-proc fill_runs_near {x y window} {
-  set runs [dict create]
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+
+proc inst_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco: net [$net getName] has no driving cell"
+}
+
+# SPARE CELLS
+# A spare is free while each input sits on a tie net of its own module and, for a gate, its output
+# drives nothing; a flop's output drives only its scan successor.
+proc tie_net_of {net module} {
+  return [expr {$net ne "NULL" && [string match ${module}_tie_*_net [$net getName]]}]
+}
+
+proc spare_is_free {inst module kind} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$mterm getName]
+    if {$kind eq "flop"} {
+      if {$pin eq "D" && ![tie_net_of $net $module]} {
+        return 0
+      }
+      if {$pin eq "Q" && $net ne "NULL"} {
+        foreach load [$net getITerms] {
+          if {$load ne $iterm && [[$load getMTerm] getName] ne "SCD"} {
+            return 0
+          }
+        }
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        return 0
+      }
+    } elseif {![tie_net_of $net $module]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The net's root through buffers and inverters, with the number of inversions, as {driver parity};
+# a port gives {port:NAME parity}
+proc net_root {net} {
+  set parity 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port:[$bterm getName] $parity]
+      }
+    }
+    set driver [net_driver $net]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master - kind]} {
+      if {$kind eq "inv"} {
+        set parity [expr {1 - $parity}]
+      }
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    return [list [$inst getName]/[[$driver getMTerm] getName] $parity]
+  }
+  error "eco: net [$net getName] has a buffer chain over 64 deep"
+}
+
+set spare_kinds [dict keys $spare_masters]
+proc spare_candidates {kind} {
+  set found {}
   foreach inst [$::block getInsts] {
-    if {[$inst getMaster] ni $::fill_masters} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {abs([$box xMin] - $x) > $window || abs([$box yMin] - $y) > $window} {
-      continue
-    }
-    dict lappend runs [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set result {}
-  dict for {row_y cells} $runs {
-    set cells [lsort -integer -index 0 $cells]
-    set start {}
-    foreach cell $cells {
-      lassign $cell x_min x_max inst
-      if {$start ne "" && $x_min == $end} {
-        set end $x_max
-        lappend members $inst
-        continue
+    if {[regexp "^(spare_\\d+)_${kind}_\\d+\$" [$inst getName] - module]} {
+      if {[[$inst getMaster] getName] ne [dict get $::spare_masters $kind]} {
+        error "eco: [$inst getName] is not a [dict get $::spare_masters $kind]"
       }
-      if {$start ne ""} {
-        lappend result [list $row_y $start $end $members]
-      }
-      set start $x_min
-      set end $x_max
-      set members [list $inst]
-    }
-    if {$start ne ""} {
-      lappend result [list $row_y $start $end $members]
+      lappend found [list $inst $module]
     }
   }
-  return $result
+  return $found
 }
 
-# Metal2 and via shapes of routed nets within a window. A new cell goes only where none of them
-# lies over it, so that its pins are reached without moving a neighbour's wire.
-proc wire_obstacles {x y window} {
-  set obstacles {}
+# The pins that a spare joins: for an input, the driver of the net it reads (or the spare that drives
+# it, once chosen); for an output, its loads (or the spares that read it, once chosen)
+proc joined_points {label} {
+  set points {}
+  foreach edit $::edits {
+    lassign $edit kind pin target loads
+    lassign [split $pin /] owner
+    if {$kind eq "input" && $owner eq $label} {
+      if {[string first / $target] > 0} {
+        lassign [split $target /] source_label
+        if {[dict exists $::chosen $source_label]} {
+          lappend points [centre [dict get $::chosen $source_label]]
+        }
+      } else {
+        lappend points [centre [[net_driver [find_net $target]] getInst]]
+      }
+    } elseif {$kind eq "input" && [string first / $target] > 0 && [lindex [split $target /] 0] eq $label} {
+      if {[dict exists $::chosen $owner]} {
+        lappend points [centre [dict get $::chosen $owner]]
+      }
+    } elseif {$kind eq "output" && $owner eq $label} {
+      foreach load $loads {
+        lassign [split $load /] load_inst
+        lappend points [centre [find_instance $load_inst]]
+      }
+    }
+  }
+  return $points
+}
+
+# PIN ACCESS
+# A spare pin that another net's Metal2 wire covers can only be reached through that wire, and the
+# routing step holds every other wire. A candidate is taken only if each pin that the change uses has a
+# point where a Via1 lands with Metal2 spacing to every other net's Metal2 shape.
+set wire_boxes {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set box [$wire getBBox]
+    lappend wire_boxes [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set via_reach [expr {round(($pin_access_pad / 2.0) * $dbu) + [$metal2 getSpacing]}]
+
+proc metal2_near {inst own_nets} {
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $::dbu}]
+  set y1 [expr {[$box yMin] - $::dbu}]
+  set x2 [expr {[$box xMax] + $::dbu}]
+  set y2 [expr {[$box yMax] + $::dbu}]
+  set found {}
   set shape [odb::dbShape]
   set shapes [odb::dbWireShapeItr]
-  foreach net [$::block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+  foreach entry $::wire_boxes {
+    lassign $entry net wx1 wy1 wx2 wy2
+    if {$wx2 < $x1 || $wx1 > $x2 || $wy2 < $y1 || $wy1 > $y2 || $net in $own_nets} {
       continue
     }
-    set box [$wire getBBox]
-    if {[$box xMax] < $x - $window || [$box xMin] > $x + $window
-        || [$box yMax] < $y - $window || [$box yMin] > $y + $window} {
-      continue
-    }
-    $shapes begin $wire
+    $shapes begin [$net getWire]
     while {[$shapes next $shape]} {
-      set layer [$shape getTechLayer]
-      if {![$shape isVia] && [$layer getName] ni {Metal1 Metal2}} {
-        continue
+      set boxes {}
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set via_box [$via getBBox]
+        set shape_box [$shape getBox]
+        set ox [expr {[$shape_box xMin] - [$via_box xMin]}]
+        set oy [expr {[$shape_box yMin] - [$via_box yMin]}]
+        foreach via_shape [$via getBoxes] {
+          if {[$via_shape getTechLayer] eq $::metal2} {
+            lappend found [list [expr {$ox + [$via_shape xMin]}] [expr {$oy + [$via_shape yMin]}] \
+              [expr {$ox + [$via_shape xMax]}] [expr {$oy + [$via_shape yMax]}]]
+          }
+        }
+      } elseif {[$shape getTechLayer] eq $::metal2} {
+        set shape_box [$shape getBox]
+        lappend found [list [$shape_box xMin] [$shape_box yMin] [$shape_box xMax] [$shape_box yMax]]
       }
-      set box [$shape getBox]
-      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  return $obstacles
+  return $found
 }
 
-proc overlaps_any {x_min y_min x_max y_max obstacles} {
-  foreach obstacle $obstacles {
-    lassign $obstacle ox_min oy_min ox_max oy_max
-    if {$ox_max > $x_min && $ox_min < $x_max && $oy_max > $y_min && $oy_min < $y_max} {
-      return 1
+# Pin boxes on Metal1 in the layout, for the N and FS rows of the spare modules
+proc pin_boxes {inst pin} {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set height [$master getHeight]
+  set boxes {}
+  foreach mpin [[$master findMTerm $pin] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {[[$geometry getTechLayer] getName] ne "Metal1"} {
+        continue
+      }
+      set gx1 [$geometry xMin]
+      set gx2 [$geometry xMax]
+      set gy1 [$geometry yMin]
+      set gy2 [$geometry yMax]
+      switch -- [$inst getOrient] {
+        R0 {
+          lappend boxes [list [expr {[$box xMin] + $gx1}] [expr {[$box yMin] + $gy1}] \
+            [expr {[$box xMin] + $gx2}] [expr {[$box yMin] + $gy2}]]
+        }
+        MX {
+          lappend boxes [list [expr {[$box xMin] + $gx1}] [expr {[$box yMin] + $height - $gy2}] \
+            [expr {[$box xMin] + $gx2}] [expr {[$box yMin] + $height - $gy1}]]
+        }
+        default {
+          error "eco: [$inst getName] stands in orientation [$inst getOrient]"
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc pin_reachable {inst pin obstacles} {
+  set step [expr {$::dbu / 20}]
+  set half [expr {round($::pin_access_cut / 2.0 * $::dbu)}]
+  foreach box [pin_boxes $inst $pin] {
+    lassign $box x1 y1 x2 y2
+    for {set x [expr {$x1 + $half}]} {$x <= $x2 - $half} {incr x $step} {
+      for {set y [expr {$y1 + $half}]} {$y <= $y2 - $half} {incr y $step} {
+        set clear 1
+        foreach obstacle $obstacles {
+          lassign $obstacle ox1 oy1 ox2 oy2
+          if {$ox2 > $x - $::via_reach && $ox1 < $x + $::via_reach && $oy2 > $y - $::via_reach && $oy1 < $y + $::via_reach} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          return 1
+        }
+      }
     }
   }
   return 0
 }
 
-proc place_in_fill {inst near_x near_y} {
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  set clearance [expr {$::site_width / 2}]
-  set best {}
-  foreach window [list [expr {20 * $::dbu}] [expr {60 * $::dbu}] [expr {200 * $::dbu}]] {
-    set obstacles [wire_obstacles $near_x $near_y $window]
-    foreach run [fill_runs_near $near_x $near_y $window] {
-      lassign $run row_y start end members
-      for {set x $start} {$x + $width <= $end} {incr x $::site_width} {
-        if {[overlaps_any [expr {$x - $clearance}] $row_y [expr {$x + $width + $clearance}] \
-               [expr {$row_y + $height}] $obstacles]} {
-          continue
-        }
-        set distance [expr {abs($x + $width / 2 - $near_x) + abs($row_y - $near_y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $x $row_y $members]
-        }
+# The pins of a spare that the change joins
+proc used_pins {label} {
+  set pins {}
+  foreach edit $::edits {
+    lassign $edit kind pin target loads
+    lassign [split $pin /] owner pin_name
+    if {$owner eq $label} {
+      lappend pins $pin_name
+    }
+    if {$kind eq "input" && [string first / $target] > 0} {
+      lassign [split $target /] source_label source_pin
+      if {$source_label eq $label} {
+        lappend pins $source_pin
       }
     }
-    if {$best ne ""} {
+  }
+  return [lsort -unique $pins]
+}
+
+set chosen [dict create]
+set spare_report [open $out_dir/reports/eco_spares.txt w]
+puts $spare_report "# label kind instance master x_um y_um distance_um (cell origin; distance from its centre to the centroid of the pins it joins)"
+foreach spare $spares {
+  lassign $spare label kind clock_port clear_register
+  if {$kind ni $spare_kinds} {
+    error "eco: $label: no spare kind $kind"
+  }
+  set points [joined_points $label]
+  if {$points eq ""} {
+    error "eco: $label joins no pin of a placed cell"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    lassign $point x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set target_x [expr {$sum_x / [llength $points]}]
+  set target_y [expr {$sum_y / [llength $points]}]
+  if {$clear_register ne ""} {
+    set clear_root [net_root [[inst_pin [find_instance $clear_register] RESET_B] getNet]]
+  }
+  set best ""
+  set ranked {}
+  set refused {}
+  foreach candidate [lsort -index 1 [spare_candidates $kind]] {
+    lassign $candidate inst module
+    if {$inst in [dict values $chosen] || ![spare_is_free $inst $module $kind]} {
+      continue
+    }
+    if {$clock_port ne ""} {
+      set clock_root [net_root [[inst_pin $inst CLK] getNet]]
+      if {$clock_root ne [list port:$clock_port 0] || [net_root [[inst_pin $inst RESET_B] getNet]] ne $clear_root} {
+        lappend refused [$inst getName]
+        continue
+      }
+    }
+    lassign [centre $inst] x y
+    lappend ranked [list [expr {abs($x - $target_x) + abs($y - $target_y)}] $inst]
+  }
+  set blocked {}
+  foreach entry [lsort -real -index 0 $ranked] {
+    lassign $entry distance inst
+    set own_nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in [used_pins $label]} {
+        lappend own_nets [$iterm getNet]
+      }
+    }
+    set obstacles [metal2_near $inst $own_nets]
+    set reachable 1
+    foreach pin [used_pins $label] {
+      if {![pin_reachable $inst $pin $obstacles]} {
+        set reachable 0
+        lappend blocked [$inst getName]/$pin
+        break
+      }
+    }
+    if {$reachable} {
+      set best $entry
       break
     }
   }
+  if {$blocked ne ""} {
+    puts "eco: $label: nearer spares left out, a pin under another net's Metal2: [join $blocked { }]"
+  }
   if {$best eq ""} {
-    error "eco: no free fill run wide enough for [$inst getName] near ($near_x, $near_y)"
+    error "eco: no free spare $kind for $label"
   }
-  lassign $best distance x row_y members
-  set orient R0
-  foreach member $members {
-    set box [$member getBBox]
-    if {[$box xMax] > $x && [$box xMin] < $x + $width} {
-      set orient [$member getOrient]
-      log_change fill_removed [$member getName] [[$member getMaster] getName]
-      odb::dbInst_destroy $member
-    }
+  lassign $best distance inst
+  dict set chosen $label $inst
+  set origin [$inst getLocation]
+  puts $spare_report [format "%s %s %s %s %.2f %.2f %.1f" $label $kind [$inst getName] [[$inst getMaster] getName] \
+    [um [lindex $origin 0]] [um [lindex $origin 1]] [um $distance]]
+  puts "eco: $label = [$inst getName], [format %.1f [um $distance]] um from the pins it joins"
+  if {$refused ne ""} {
+    puts "eco: $label: [llength $refused] free flops on another clock or clear left out: [join $refused { }]"
   }
-  $inst setOrient $orient
-  $inst setLocation $x $row_y
-  $inst setPlacementStatus PLACED
-  log_change placed [$inst getName] [[$inst getMaster] getName] \
-    [format "%.2f %.2f" [expr {double($x) / $::dbu}] [expr {double($row_y) / $::dbu}]] $orient
+}
+close $spare_report
+
+# RECONNECTION
+proc pin_ref {ref} {
+  lassign [split $ref /] owner pin
+  if {[dict exists $::chosen $owner]} {
+    return [inst_pin [dict get $::chosen $owner] $pin]
+  }
+  return [inst_pin [find_instance $owner] $pin]
 }
 
-# ROUTING OF THE TOUCHED NETS
-# Only the nets that lose their wires are routed again. Wires already in the design are loaded as
-# they stand, and the cells' free places keep the router from moving them.
-proc route_touched {nets} {
-  foreach net [lsort -unique $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    log_change rerouted [$net getName]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
-  global_route -end_incremental
-  filler_placement -prefix ECO_FILL_ $::fill_cells
-  check_placement -verbose
-  lassign $::route_layers bottom_layer top_layer
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $::out_dir/reports/5_route_drc.rpt -droute_end_iter $::route_iterations -verbose 1
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
 }
 
-set before [timing_figures]
-report_timing_figures base $before
-
-# NEW CELLS
-global_route -start_incremental
-foreach cell $new_cells {
-  lassign $cell name master_name near
-  set master [$db findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "eco: no master $master_name"
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL" && ![dict exists $::touched [$net getName]]} {
+    dict set ::touched [$net getName] [list $net [net_pins $net]]
   }
-  set inst [odb::dbInst_create $block $master $name]
-  log_change added $name $master_name
-  set anchor [[register_instance $near] getBBox]
-  place_in_fill $inst [expr {([$anchor xMin] + [$anchor xMax]) / 2}] [$anchor yMin]
 }
 
-# CONNECTIONS
-set touched_nets {}
-foreach connection $resolved {
-  lassign $connection owner pin_name kind net
-  if {$kind eq "new"} {
-    set name $net
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block $name]
-      log_change net_created $name
+# Spare gates and tie nets are dont_touch, so that no repair uses them: lifted for the edit alone
+proc move_pin {iterm net} {
+  touch [$iterm getNet]
+  touch $net
+  set held {}
+  foreach object [list [$iterm getInst] [$iterm getNet] $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
     }
   }
-  if {$owner in $new_names} {
-    set owner [$block findInst $owner]
-  }
-  set iterm [$owner findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    error "eco: [$owner getName] has no pin $pin_name"
-  }
-  set old_net [$iterm getNet]
-  if {$old_net ne "NULL"} {
+  if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
-    lappend touched_nets $old_net
   }
   $iterm connect $net
-  lappend touched_nets $net
-  log_change connected [$owner getName]/$pin_name [$net getName]
-}
-global_connect
-route_touched $touched_nets
-set after_change [timing_figures]
-report_timing_figures change $after_change
-
-# TIMING REPAIR
-# Hold misses get a delay cell in front of the endpoint, placed in fill beside it. Setup, slew and
-# capacitance misses get the driver one size up in place, where the fill to its right leaves room.
-set repair_list {}
-set repair_cell_count 0
-set delay_master [$db findMaster sg13g2_dlygate4sd1_1]
-
-proc next_size {master} {
-  if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> stem drive]} {
-    return NULL
+  foreach object $held {
+    $object setDoNotTouch 1
   }
-  foreach larger {2 4 8 16} {
-    if {$larger > $drive} {
-      set candidate [$::db findMaster $stem$larger]
-      if {$candidate ne "NULL"} {
-        return $candidate
+}
+
+foreach edit $edits {
+  lassign $edit kind pin target loads
+  set iterm [pin_ref $pin]
+  switch -- $kind {
+    input {
+      if {[string first / $target] > 0} {
+        set net [[pin_ref $target] getNet]
+        if {$net eq "NULL"} {
+          error "eco: $target has no net for $pin"
+        }
+      } else {
+        set net [find_net $target]
+      }
+      move_pin $iterm $net
+    }
+    output {
+      if {[$block findNet $target] ne "NULL"} {
+        error "eco: net $target exists already"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        error "eco: $pin drives [[$iterm getNet] getName] already"
+      }
+      set net [odb::dbNet_create $block $target]
+      dict set touched $target [list $net {}]
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm connect $net
+      $inst setDoNotTouch $held
+      foreach load $loads {
+        move_pin [pin_ref $load] $net
       }
     }
+    move {
+      move_pin $iterm [find_net $target]
+    }
   }
-  return NULL
 }
 
-proc resize_in_place {inst} {
-  set master [$inst getMaster]
-  set larger [next_size $master]
-  if {$larger eq "NULL"} {
+# Every net whose set of pins changed, against the change file's list
+# Names as the change file gives them, without the escapes of the database
+set changed {}
+dict for {name entry} $touched {
+  lassign $entry net before
+  if {[net_pins $net] ne $before} {
+    lappend changed [string map {\\ {}} $name]
+    dict set touched [string map {\\ {}} $name] $entry
+  }
+}
+set missing [lsort [lmap name $changed {expr {$name in $listed_nets ? [continue] : $name}}]]
+set extra [lsort [lmap name $listed_nets {expr {$name in $changed ? [continue] : $name}}]]
+if {$missing ne "" || $extra ne ""} {
+  error "eco: nets whose pins change but are not listed: {$missing}; listed but unchanged: {$extra}"
+}
+foreach register $registers {
+  lassign $register label name
+  if {![dict exists $chosen $label]} {
+    error "eco: register $name names no spare $label"
+  }
+}
+
+# Layers of a net's wire, from its shapes
+proc wire_layers {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
     return {}
   }
-  set box [$inst getBBox]
-  set grow [expr {[$larger getWidth] - [$master getWidth]}]
-  set freed {}
-  if {$grow > 0} {
-    set end [$box xMax]
-    foreach run [fill_runs_near [$box xMax] [$box yMin] [expr {10 * $::dbu}]] {
-      lassign $run row_y start run_end members
-      if {$row_y == [$box yMin] && $start == [$box xMax] && $run_end - $start >= $grow} {
-        set freed $members
+  set layers {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
       }
-    }
-    if {$freed eq ""} {
-      return {}
-    }
-    foreach member $freed {
-      set member_box [$member getBBox]
-      if {[$member_box xMin] < [$box xMax] + $grow} {
-        log_change fill_removed [$member getName] [[$member getMaster] getName]
-        odb::dbInst_destroy $member
+      foreach box [$via getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
       }
+    } else {
+      lappend layers [[$shape getTechLayer] getName]
     }
   }
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  lappend ::repair_list "resized [$inst getName] [$master getName] [$larger getName]"
-  $inst swapMaster $larger
-  return $nets
+  return [lsort -unique $layers]
 }
 
-proc insert_delay {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  set inst [$iterm getInst]
-  set net [$iterm getNet]
-  incr ::repair_cell_count
-  set name eco_hold_$::repair_cell_count
-  set delay [odb::dbInst_create $::block $::delay_master $name]
-  set box [$inst getBBox]
-  place_in_fill $delay [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
-  set delayed [odb::dbNet_create $::block eco_delayed_$::repair_cell_count]
-  $iterm disconnect
-  $iterm connect $delayed
-  [$delay findITerm A] connect $net
-  [$delay findITerm X] connect $delayed
-  lappend ::repair_list "added $name [$::delay_master getName]"
-  return [list $net $delayed]
+set net_report [open $out_dir/reports/eco_nets.txt w]
+puts $net_report "# net pins_before pins_after layers_before (the release's wire, taken off for routing)"
+foreach name [lsort $changed] {
+  lassign [dict get $touched $name] net before
+  set layers [wire_layers $net]
+  puts $net_report [format "%s %d %d %s" $name [llength $before] [llength [net_pins $net]] \
+    [expr {$layers eq "" ? "-" : [join $layers ,]}]]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: $name: [llength $before] pins before, [llength [net_pins $net]] after, wire taken off ([join $layers ,])"
 }
+close $net_report
 
-# Margins above zero only serve to try the repair on a layout that meets timing
-set setup_margin 0.0
-set hold_margin 0.0
-if {[info exists ::env(FLOW_ECO_MARGINS)]} {
-  lassign $::env(FLOW_ECO_MARGINS) setup_margin hold_margin
+set map_report [open $out_dir/reports/eco_registers.txt w]
+foreach register $registers {
+  lassign $register label name
+  puts $map_report "[[dict get $chosen $label] getName] $name"
 }
-set figures $after_change
-for {set round 1} {$round <= 3} {incr round} {
-  lassign $figures setup hold limits
-  if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0} {
-    break
-  }
-  global_route -start_incremental
-  set repaired {}
-  if {$hold < $hold_margin} {
-    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
-      lappend repaired {*}[insert_delay [get_property $path endpoint]]
-    }
-  }
-  if {$setup < $setup_margin} {
-    foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output"} {
-          lappend repaired {*}[resize_in_place [[sta::sta_to_db_pin $pin] getInst]]
-        }
-      }
-    }
-  }
-  foreach pin [limit_violations] {
-    lappend repaired {*}[resize_in_place [[sta::sta_to_db_pin $pin] getInst]]
-  }
-  if {$repaired eq ""} {
-    error "eco: round $round found misses that neither a delay cell nor a larger size can repair"
-  }
-  global_connect
-  foreach net [lsort -unique $repaired] {
-    lappend repair_list "rerouted [$net getName]"
-  }
-  route_touched $repaired
-  set figures [timing_figures]
-  report_timing_figures "repair round $round" $figures
-}
-lassign $figures setup hold limits
-if {$setup < $setup_margin || $hold < $hold_margin || $limits > 0} {
-  error "eco: timing still misses after repair"
-}
+close $map_report
 
-set repair_file [open $out_dir/reports/eco_repair.txt w]
-puts $repair_file "repairs [llength $repair_list]"
-foreach line $repair_list {
-  puts $repair_file $line
-}
-close $repair_file
-if {$repair_list eq ""} {
-  log_change repair "nothing to repair, no cell changed"
-}
-
-# CHECKS
-set antenna_nets [check_antennas -report_file $out_dir/reports/5_route_antennas.rpt]
-detailed_route -check_only -output_drc $out_dir/reports/5_route_drc_final.rpt
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-set drc_file [open $out_dir/reports/5_route_drc_final.rpt]
-set router_violations [regexp -all -line {^\s*violation type} [read $drc_file]]
-close $drc_file
-set check_report [open $out_dir/reports/5_route_checks.rpt w]
-puts $check_report "router violations $router_violations"
-puts $check_report "antenna nets $antenna_nets"
-puts $check_report "unrouted nets [llength $unrouted]"
-foreach name $unrouted {
-  puts $check_report "  $name"
-}
-close $check_report
-
-# OUTPUTS
-write_db $out_dir/5_route.odb
-write_def $out_dir/5_route.def
-write_verilog -remove_cells $fill_cells $out_dir/5_route.v
-report_timing_figures final $figures
-log_change stage_seconds [expr {[clock seconds] - $stage_start}]
-close $change_log
-
-# REPORTS
-set timing_report $out_dir/reports/5_route_timing.rpt
-report_worst_slack -max -digits 3 > $timing_report
-report_tns -digits 3 >> $timing_report
-report_worst_slack -min -digits 3 >> $timing_report
-report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -format end >> $timing_report
-report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 5 -format end >> $timing_report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
-foreach name $new_names {
-  report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells $name]] -digits 3 >> $timing_report
-  report_checks -path_delay min -corner fast -through [get_pins -of_objects [get_cells $name]] -digits 3 >> $timing_report
-}
+write_def $out_dir/5_eco_connect.def
