@@ -81,19 +81,48 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sha256
 
 # ECO STAGE
 # The change file applied to the release's routed database, whose DEF must be the one that was signed
-# off; the result keeps the stage names, so that the GDS, reports and views can be made from it alike.
-ECO_INPUTS := $(FLOW_DIR)/5_route.odb $(ECO_CHANGES) flow/config.tcl flow/eco.tcl constraints/flow.sdc \
-  constraints/clocks.sdc constraints/ports.sdc /opt/signoff/sdc.tcl
-$(ECO_FLOW_DIR)/eco.sha256: $(FLOW_DIR)/5_route.odb FORCE
-	$(call content_stamp,$@,$(ECO_INPUTS),$(THREADS) $(ROUTER_VERSION))
-$(ECO_FLOW_DIR)/5_route.odb: $(ECO_FLOW_DIR)/eco.sha256 eco/base.sha256
+# off, in three router sessions: reconnection, routing of the changed nets alone in a scratch session,
+# and the spliced result read back. The result keeps the stage names, so that the GDS, reports and
+# views are made from it alike.
+eco_session = cd $(CURDIR) && mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports && \
+  FLOW_BASE=$(FLOW_DIR) FLOW_OUT=$(ECO_FLOW_DIR) FLOW_ECO_CHANGES=$(ECO_CHANGES) FLOW_SDC=constraints/flow.sdc \
+  FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(ECO_FLOW_DIR)/logs/$(1).log \
+  flow/$(1).tcl > /dev/null || { tail -30 $(ECO_FLOW_DIR)/logs/$(1).log; rm -f $(2); exit 1; }
+
+$(ECO_FLOW_DIR)/connect.sha256: $(FLOW_DIR)/5_route.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/5_route.odb $(ECO_CHANGES) flow/config.tcl flow/eco.tcl,$(THREADS) $(ROUTER_VERSION))
+$(ECO_FLOW_DIR)/5_eco_connect.def: $(ECO_FLOW_DIR)/connect.sha256 eco/base.sha256
 	sha256sum --check eco/base.sha256
-	cd $(CURDIR) && rm -f $@ && mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports && \
-	  FLOW_BASE=$(FLOW_DIR) FLOW_OUT=$(ECO_FLOW_DIR) FLOW_ECO_CHANGES=$(ECO_CHANGES) FLOW_SDC=constraints/flow.sdc \
-	  FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(ECO_FLOW_DIR)/logs/eco.log \
-	  flow/eco.tcl > /dev/null || { tail -30 $(ECO_FLOW_DIR)/logs/eco.log; rm -f $@; exit 1; }
-	grep -h '^eco: \(timing\|repair\|stage_seconds\)' $(ECO_FLOW_DIR)/logs/eco.log
+	rm -f $@
+	$(call eco_session,eco,$@)
+	grep -h '^eco: ' $(ECO_FLOW_DIR)/logs/eco.log
+
+$(ECO_FLOW_DIR)/route.sha256: $(ECO_FLOW_DIR)/5_eco_connect.def FORCE
+	$(call content_stamp,$@,$(ECO_FLOW_DIR)/5_eco_connect.def flow/config.tcl flow/eco_route.tcl,$(THREADS) $(ROUTER_VERSION))
+$(ECO_FLOW_DIR)/5_eco_routed.def: $(ECO_FLOW_DIR)/route.sha256
+	rm -f $@
+	$(call eco_session,eco_route,$@)
+	grep -h '^eco: \|DRVs\|Number of violations' $(ECO_FLOW_DIR)/logs/eco_route.log | tail -8
+
+$(ECO_FLOW_DIR)/5_eco_spliced.def: $(ECO_FLOW_DIR)/5_eco_routed.def flow/eco_splice.py
+	python3 flow/eco_splice.py $(ECO_FLOW_DIR)/5_eco_connect.def $< $(ECO_FLOW_DIR)/reports/eco_nets.txt $@.new
+	mv $@.new $@
+
+$(ECO_FLOW_DIR)/final.sha256: $(ECO_FLOW_DIR)/5_eco_spliced.def FORCE
+	$(call content_stamp,$@,$(ECO_FLOW_DIR)/5_eco_spliced.def flow/config.tcl flow/eco_final.tcl $(FLOW_COMMON),$(THREADS) $(ROUTER_VERSION))
+$(ECO_FLOW_DIR)/5_route.odb: $(ECO_FLOW_DIR)/final.sha256
+	rm -f $@
+	$(call eco_session,eco_final,$@)
+	grep -h '^eco: ' $(ECO_FLOW_DIR)/logs/eco_final.log
 $(ECO_FLOW_DIR)/5_route.v $(ECO_FLOW_DIR)/5_route.def: $(ECO_FLOW_DIR)/5_route.odb ;
+
+# Slack through the changed nets and the used spares, before (release's database) and after
+$(ECO_FLOW_DIR)/reports/eco_timing_%.txt: $(ECO_FLOW_DIR)/5_route.odb flow/eco_timing.tcl
+	cd $(CURDIR) && FLOW_OUT=$(if $(filter base,$*),$(FLOW_DIR),$(ECO_FLOW_DIR)) FLOW_ECO_REPORTS=$(ECO_FLOW_DIR)/reports \
+	  FLOW_ECO_TIMING=$@.new FLOW_SDC=constraints/flow.sdc FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) -no_splash \
+	  -exit -log $(ECO_FLOW_DIR)/logs/eco_timing_$*.log flow/eco_timing.tcl > /dev/null \
+	  || { tail -30 $(ECO_FLOW_DIR)/logs/eco_timing_$*.log; exit 1; }
+	mv $@.new $@
 
 # Clock and stall reports of the routed database
 report_stage = cd $(CURDIR) && mkdir -p $(LAYOUT_DIR)/logs && FLOW_REPORT_DB=5_route.odb \
