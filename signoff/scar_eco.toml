@@ -92,10 +92,10 @@ extra_rules = false
 # Each planted in the patch of the change, whose copy make then renews
 [[fault]]
 name = "revision_two"
-build = "sed -i \"s/^+    .VALUE (8'd3)/+    .VALUE (8'd2)/\" eco/release_1_3.patch && grep -q \"^+    .VALUE (8'd2)\" eco/release_1_3.patch && make eco-sources"
+build = "sed -i \"s/^+    \\.VALUE (8'd3)/+    .VALUE (8'd2)/\" eco/release_1_3.patch && grep -q \"^+    \\.VALUE (8'd2)\" eco/release_1_3.patch && make eco-sources"
 fails = "bench"
 
 [[fault]]
-name = "irq_force_cut"
-build = "sed -i 's/^+      irq_q <= (|(sticky_q \\& irq_enable_q)) | irq_force_q;/+      irq_q <= |(sticky_q \\& irq_enable_q);/' eco/release_1_3.patch && grep -q '^+      irq_q <= |(sticky_q & irq_enable_q);' eco/release_1_3.patch && make eco-sources"
+name = "irq_force_dropped"
+build = "sed -i 's/^\\(+      irq_q <= .*\\) | irq_force_q;/\\1;/' eco/release_1_3.patch && grep -qF '+      irq_q <= (|(sticky_q & irq_enable_q));' eco/release_1_3.patch && make eco-sources"
 fails = "bench"
