@@ -34,10 +34,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The change file lists 16 nets whose pins change, the tie nets among them
+# The change file lists 15 nets whose pins change, the tie nets among them
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 15
 
 [[mode]]
 name = "func"
