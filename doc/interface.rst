@@ -116,7 +116,7 @@ Ports
      - out
      - 1
      - pclk
-     - high while an enabled sticky STATUS flag is set
+     - high while an enabled sticky STATUS flag or CTRL.IRQ_FORCE is set
    * - ``test_mode``
      - in
      - 1
@@ -190,7 +190,7 @@ APB addresses are byte addresses of 32-bit words. Every transfer to a core regis
    * - 0x000
      - CTRL
      - 0
-     - bit 0 ENABLE (rw)
+     - bit 0 ENABLE (rw), bit 1 IRQ_FORCE (rw)
    * - 0x004
      - STATUS
      - 0
@@ -245,13 +245,46 @@ Release  Field                        REVISION  CONFIG with one lane
 1.0      absent                       0         0x0000_0001
 1.1      added by engineering change  1         0x0000_0101
 1.2      tie cells                    2         0x0000_0201
+1.3      tie cells, bit 0 rewired     3         0x0000_0301
 =======  ===========================  ========  =========================
 
 CONFIG reads the same after power-up, after either reset alone and after both. A write to it is refused
 (``apb_pslverr`` high) and changes nothing.
 
-``irq`` rises within four ``pclk`` cycles after a sticky flag with its IRQ_ENABLE bit is set, and falls within four
-``pclk`` cycles after the last such flag is cleared or disabled.
+Interrupt
+~~~~~~~~~
+
+``irq`` is high while a sticky STATUS flag with its IRQ_ENABLE bit is set, or while CTRL.IRQ_FORCE is set. IRQ_FORCE
+lets software test the interrupt line. It changes neither STATUS nor IRQ_ENABLE, and it is a core register like
+ENABLE: the core reset clears it and the APB reset leaves it as it is.
+
+A write to CTRL sets both bits. Software that sets or clears IRQ_FORCE while the block runs must write ENABLE's
+present value into bit 0 (read, modify, write), for example 0x3 to raise ``irq`` with ENABLE kept. Writing 0x2 clears
+ENABLE and stops the block as any clearing of ENABLE does.
+
+``irq`` is registered on ``pclk`` and follows its sources within the bounds below, counted in ``pclk`` cycles. A
+register write completes no earlier than the fourth rising ``pclk`` edge after the core performs it, because the
+acknowledge crosses back through a synchronizer and the ``apb_pready`` register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - ``irq``
+   * - A sticky flag set with its IRQ_ENABLE bit set
+     - high within four cycles
+   * - The last enabled flag cleared or disabled, IRQ_FORCE clear
+     - low within four cycles
+   * - A CTRL write that changes IRQ_FORCE
+     - takes the level that IRQ_FORCE and the flags now give within four cycles after the core performs the
+       write, and so by the rising edge at which the write completes
+   * - ``rst_n`` falls
+     - low within four cycles, and low while ``rst_n`` stays low
+   * - ``presetn`` low
+     - low
+   * - ``presetn`` rises, IRQ_FORCE or an enabled flag set
+     - low at the first four rising edges, high again from the fifth
 
 Where requests meet
 -------------------
@@ -288,6 +321,8 @@ Where requests meet
        that was set when it started.
    * - STATUS write-1-to-clear in the cycle a flag is set again
      - The flag stays set.
+   * - IRQ_FORCE and enabled flags on ``irq``
+     - ``irq`` is their OR, so clearing one leaves it high while another holds it, and the order is free.
 
 Resets
 ------
@@ -304,14 +339,17 @@ at least 32 ``clk`` cycles and 8 ``pclk`` cycles.
    * - Core reset (``rst_n`` low)
      - All core state returns to its reset value: registers, tables, tags, frame buffer, both set valid flags. Input
        beats and markers are ignored and ``cln_out_valid`` is low. APB accesses complete with PSLVERR and read data 0,
-       including one that was waiting when the reset asserted. After release, input is taken from the next
-       ``smp_in_sof``, and the first APB access after the core has left reset completes normally.
+       including one that was waiting when the reset asserted. CTRL.IRQ_FORCE clears, and ``irq`` falls as given
+       under Interrupt. After release, input is taken from the next ``smp_in_sof``, and the first APB access after
+       the core has left reset completes normally. The APB side learns that the core has left reset through a
+       two-flop synchronizer, so an access in the first ``pclk`` cycle after ``rst_n`` rises is still refused.
    * - APB reset (``presetn`` low)
-     - The APB slave returns to idle and ``irq`` is low. The core and its registers keep running; a write that had
+     - The APB slave returns to idle and ``irq`` is low. The core and its registers keep running, CTRL.IRQ_FORCE
+       included, so ``irq`` returns after release when IRQ_FORCE or an enabled flag is set. A write that had
        reached the core before the reset is performed once, and none is performed twice. An access in the first
        ``pclk`` cycle after release completes normally.
    * - Both together
-     - Everything returns to reset values.
+     - Everything returns to reset values, IRQ_FORCE included, and ``irq`` stays low.
 
 Port timing
 -----------
