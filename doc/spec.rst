@@ -371,6 +371,47 @@ domain. With ``test_mode`` high the pins control the internal resets directly. E
 32 clk cycles and 8 pclk cycles, long enough for both synchronizers and the handshake to return to idle. What each
 domain sees when the other resets alone is in *SCAR interface*, section Resets.
 
+Registers
+---------
+
+The register file ``scar_regs`` runs on clk and holds every register of *SCAR interface*, section Registers.
+``scar_apb_bridge`` runs on pclk. It holds a transfer's address, write flag and data and raises a request, which the
+core takes through a two-flop synchronizer. The core performs the access in its execute cycle, registers the read data
+and error, and raises the acknowledge, which crosses back the same way and completes the transfer.
+
+CTRL has two bits, and every accepted CTRL write loads both: ENABLE (bit 0) and, from release 1.3, IRQ_FORCE (bit 1).
+IRQ_FORCE is ORed into the next value of the core's interrupt register beside the enabled flags:
+
+``irq_q <= |(sticky & IRQ_ENABLE) | IRQ_FORCE``
+
+``irq_q`` crosses to pclk through a two-flop synchronizer and the bridge's output register, which drives ``irq``. A
+flag and IRQ_FORCE take the same path: one clk cycle into ``irq_q``, two pclk edges in the synchronizer and one in
+the output register. A clk cycle (7.8125 ns) is shorter than a pclk cycle (20 ns), so ``irq`` has its new level by
+the fourth rising pclk edge after the clk edge that loads CTRL. The acknowledge of that write needs the same four
+edges before the transfer completes, so software finds ``irq`` changed when its CTRL write completes.
+
+IRQ_FORCE and ENABLE are core registers, cleared by the core reset alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - IRQ_FORCE
+     - ``irq``
+   * - Core alone
+     - cleared, with ``irq_q``
+     - falls within four pclk cycles after ``rst_n`` falls, as the low ``irq_q`` passes the synchronizer and the
+       output register, and stays low while ``rst_n`` is low
+   * - APB alone
+     - kept
+     - low at once, because the APB reset clears the synchronizer and the output register. After release the reset
+       synchronizer takes two edges, and the level of ``irq_q`` then passes the synchronizer and the output register,
+       so ``irq`` is back at the fifth rising pclk edge when IRQ_FORCE or an enabled flag is set.
+   * - Both
+     - cleared
+     - low, until a flag or a CTRL write sets it again
+
 Test
 ----
 
@@ -456,7 +497,7 @@ Changes after release
 A chip team most often needs a change once the base masks exist, and such a change must be made in metal alone.
 Release 1.2 is a new implementation of release 1.1's function, through the same floorplan, outline and pin order,
 with two things designed in for that: a revision number that metal can change, and spare cells spread through the
-logic.
+logic. Release 1.3 is the first change made with them (see Engineering changes).
 
 Revision number
 ~~~~~~~~~~~~~~~
@@ -468,7 +509,7 @@ the bit from a cell pin and no constant is folded into it. The placement stage p
 ``u_regs.rdata_q[8+i]`` and holds them with dont_touch.
 
 A metal-only change sets a bit by moving the read logic's input pin from one tie cell to the other. The wire is a
-few micrometres of Metal1 and Metal2 with their vias, and no base layer changes.
+few micrometres of metal with its vias, and no base layer changes. Release 1.3 sets bit 0 in this way.
 
 Spare cells
 ~~~~~~~~~~~
@@ -580,76 +621,156 @@ engineering change on the routed database (see Engineering changes).
 Engineering changes
 -------------------
 
-A change after release is made as an engineering change on the release's routed database, so that the signed-off
-placement, clock tree and wiring stay as they are. Release 1.1 was made that way on release 1.0's database, adding
-CONFIG.REVISION with three cells; its patch, change file and sign-off configuration are in commit ``732933c``.
-Release 1.2 is the base for the next change.
+A change after release is made on the release's routed database, so that the signed-off placement, clock tree and
+wiring stay as they are. Release 1.1 was made that way on release 1.0's database by an earlier form of the stage,
+which placed three new gates in fill to add CONFIG.REVISION. That stage, with its patch, change file and sign-off
+configuration, is in commit ``732933c``. Release 1.3 is the first metal-only change, made on release 1.2's database.
+It adds CTRL.IRQ_FORCE from spare cells and sets REVISION to 3 by moving one pin from a tie-low to a tie-high cell.
+No cell is added, removed, moved or resized.
 
 Base
 ~~~~
 
-rtl/, tb/ and the layout scripts stay as the release froze them, so ``make route`` rebuilds its routed database from
-the checkout. The ECO stage starts only from a DEF whose sha256 is the release's (``eco/base.sha256``). The RTL and
-testbench lines of a change are a patch in eco/, which make applies to a copy in the build folder, and the copy is
-what synthesis, the testbench and the equivalence checker read for the new release. No netlist or DEF of a release is
-committed. While eco/ holds no change file, ``make eco`` and its checks stop with a note, and neither CI nor
-``make signoff`` runs them.
+rtl/, tb/ and the layout scripts stay as release 1.2 froze them, so ``make route`` rebuilds its routed database from
+the checkout. The stage starts only from a DEF whose sha256 is the release's (``eco/base.sha256``), because the
+change file names nets that synthesis and the router generated (``_040750_``, ``net18095``), and a database rebuilt
+with other names would have the wrong nets under those names. The RTL, model and testbench lines of a change are a
+patch in eco/, which make applies to a copy in the build folder. Synthesis, the testbench, the unit benches and the
+equivalence checker read that copy. No netlist or DEF of a release is committed.
+
+While eco/ holds a change file, CI runs the stage on the database that it has just routed, and ``make signoff``
+signs off the change's layout. ``make signoff-base`` signs off release 1.2's layout alone.
 
 Change file
 ~~~~~~~~~~~
 
-A plain table names each cell that is added, with its master and the register it is placed near, and each pin that
-is connected. A net is named by query on the base netlist: the net on a register's Q pin (``q:``), the net on its D pin
-before the change (``d:``), or a new net (``new:``). Registers are named as in the RTL. Every query is answered
-before the first edit. Release 1.1 added three cells:
+The change file names spares by kind and by what they do, never by instance, and the stage chooses each one by
+query. Instances are named as in the routed DEF, and a register by its RTL name (``u_regs.irq_q`` for the instance
+``u_regs.irq_q$_DFF_PP0_``). It has these lines:
 
-=====================  ==============  ===============================================================
-Cell                   Master          Function
-=====================  ==============  ===============================================================
-eco_revision_exec      sg13g2_nand4_1  low in a CONFIG access's execute cycle (state_q = 2)
-eco_revision_read      sg13g2_nor2_1   high when that access is a read
-eco_revision_bit       sg13g2_or2_1    ORs it into the D input of ``u_regs.rdata_q[8]``
-=====================  ==============  ===============================================================
+- ``spare LABEL KIND``, a spare of one of the kinds in the spare modules. A flop adds ``clock PORT clear REGISTER``.
+- ``input LABEL/PIN NET``, where the spare's input leaves its tie net for an existing net, or for the net on
+  another spare's pin (``LABEL/PIN``).
+- ``output LABEL/PIN NEWNET LOAD/PIN ...``, where the spare's output drives a new net and each load pin leaves its
+  net for it.
+- ``move INST/PIN NET``, where a pin leaves its net for another existing net.
+- ``register LABEL NAME``, the register of the patched RTL that a spare flop holds.
+- ``nets NAME ...``, every net whose set of pins changes.
 
-state_q[0] and state_q[2] reset to 1, so their flops hold the complement, and the three state Q pins all read 1 in
-state 2.
+The stage derives the nets whose pins change and stops unless they are exactly the listed ones. A net that loses a
+pin, such as a spare's tie net, is then never left with its old wire.
 
-What the stage may change
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Spare query
+~~~~~~~~~~~
 
-- A new cell goes into the nearest run of abutting fill cells that is wide enough and has no Metal2 wire or via of
-  another net over it. Its pins are then reached without moving a neighbour's wire. Only the fill under the cell is
-  removed, and the gap beside it is filled again.
-- The nets that the change file touches lose their wires and are routed again. Every other wire is loaded as it
-  stands.
-- Timing repair may add a delay cell in front of a hold endpoint, placed in fill as above, or give a driver the next
-  size in place where the fill to its right leaves room. It changes nothing when nothing misses.
+Each spare is the nearest free spare of its kind, by Manhattan distance from its centre to the centroid of the pins
+that it joins: for an input, the driver of the net it reads, and for an output, the loads it will drive. Spares are
+chosen in the order of the change file. A spare chosen earlier counts at its place, and one not chosen yet is left
+out, so the result is fixed for a given base and change file.
 
-No instance of the base moves, changes master or turns unless the repair list names it. Pins, rows, the outline, the
-clock tree and the scan chains stay as they are.
+- A gate is free while each input is on a tie net of its own module and its output drives nothing. A flop is free
+  while its D is on a tie net and its Q drives only its scan successor.
+- A flop is taken only if its clock traces through buffers and inverters, with no inversion, to the named clock
+  port, and its clear traces to the same driver, with the same polarity, as the named register's clear. A clock gate
+  ends the trace, so a flop on a gated leaf is refused. The flops of the pclk module (``spare_131``) fail on both
+  counts, and the stage lists the flops it refused.
+- A spare is taken only if each pin that the change uses has a point where a Via1 can land with Metal2 spacing to
+  every other net's Metal2 shape. The routing step holds every other wire, so a pin under another net's Metal2 could
+  be reached only by moving that wire. Without this rule the query chose ``spare_86_mux2_1``, whose X pin lies under
+  another net's Metal2, and the router left one short there.
 
-The stage as written adds cells in fill and connects pins of new cells and of registers. A metal-only change must
-instead reconnect spare cells and the revision tie cells by name, and the change file has no line for that yet. It is
-left to the release that makes the first such change.
+Routing and held wiring
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Timing repair
-~~~~~~~~~~~~~
+The stage runs in three router sessions, with a splice between the second and the third:
 
-The stage extracts parasitics with the kit's rules and times the layout constraints, in which ``scan_en`` and
-``test_mode`` are free, so that one reading covers the paths of both modes at the functional clocks, at the slow and
-the fast corner. It repairs negative setup or hold slack and the slew, capacitance and fanout limits of the cells'
-pins, in at most three rounds, and fails if a miss remains. The RAM's Liberty states its output capacitance limit in
-farads where its unit is the picofarad, so RAM pins are left to the sign-off's electrical check. Each repair is
-written to the repair list, which reads ``repairs 0`` when nothing was changed.
+#. Reconnection. On release 1.2's database the stage answers the queries, moves the pins, takes the wires off every
+   net whose pins change, and writes the reconnected layout as DEF with those nets unrouted. It reports the spares
+   it chose (``reports/eco_spares.txt``), the changed nets with their pin counts and former layers
+   (``reports/eco_nets.txt``), and the register map (``reports/eco_registers.txt``).
+#. Routing. A scratch session reads that DEF and makes every other signal net special, so that neither global nor
+   detailed routing touches it. Their shapes within 20 µm of the box around the cells on the changed nets become
+   fixed obstructions. The changed nets are routed on Metal2 to Metal4 and written out.
+#. Splice. Only the changed nets' entries, and the vias that they use, are taken from the routing session's DEF
+   into the reconnected DEF. Every other byte of that DEF stays as it was.
+#. Read-back. The spliced DEF is read, checked for router violations, antenna nets and unrouted nets, timed at both
+   corners and written as the change's routed database, DEF and netlist.
+
+Release 1.2's wires of the changed nets use Metal1 to Metal4 and Via1 to Via3, and the new wires Metal2 to Metal4
+with Via1 down to the cell pins. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 therefore keep their masks,
+and the change's sign-off configuration names them as frozen layers. The layout has no metal fill, so none has to
+be removed or added. The stage repairs nothing. A timing, DRC or antenna miss fails it and is fixed by routing the
+wire again (an antenna miss by a change of its layers), never by a diode or a new cell.
+
+Release 1.3
+~~~~~~~~~~~
+
+The patch adds ``irq_force_q`` to ``scar_regs``, cleared by the core reset and loaded from ``wdata_q[1]`` on an
+accepted CTRL write. It is ORed into the next value of ``irq_q`` and read back in bit 1 of CTRL, as given under
+Registers, and ``scar_revision`` holds 3. In the layout these cells do the same:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 18 60
+
+   * - Label
+     - Kind
+     - Instance
+     - Connections
+   * - irq_next
+     - or2
+     - spare_91_or2_1
+     - A on ``_040750_``, the OR of the enabled flags that fed ``u_regs.irq_q``'s D; B on IRQ_FORCE; X drives
+       ``u_regs.irq_q``'s D
+   * - ctrl_read_n
+     - aoi21
+     - spare_91_aoi21_1
+     - A1 on ``u_regs.is_ctrl_q``, A2 on IRQ_FORCE, B1 on ``_041566_``, bit 1 of the local read-data OR
+   * - ctrl_read
+     - inv
+     - spare_91_inv_1
+     - A on the aoi21's output; Y drives A1 of ``_118991_``, the a22oi that gates the read data with execute and
+       read ahead of ``u_regs.rdata_q[1]``, in place of ``_041566_``
+   * - force_next
+     - mux2
+     - spare_91_mux2_1
+     - S on ``_040476_``, the inverted accepted CTRL write that selects ENABLE's load; A0 on ``net18095``, a buffered
+       copy of ``u_regs.wdata_q[1]``; A1 on IRQ_FORCE; X drives the flop's D
+   * - irq_force
+     - flop
+     - spare_91_flop_2
+     - D from the mux; Q to the or2, the aoi21, the mux and its scan successor; clock, clear and scan enable as
+       release 1.2 placed them (a clk tree leaf and ENABLE's clear)
+
+All five come from the module ``spare_91``, between 7 and 157 µm from the pins they join. REVISION bit 0 is set by
+moving pin B1 of its read gate ``_094729_`` from ``u_regs.u_revision.bits[0].low`` to
+``u_regs.u_revision.bits[0].high``. The tie-low net keeps only its tie cell and no wire, because its old wire to B1
+would join the two tie cells.
+
+Fifteen nets change pins: the four new nets, ``_040750_``, ``_041566_``, ``_040476_``, ``net18095``,
+``u_regs.is_ctrl_q``, the Q net of ``spare_91_flop_2``, the module's three tie-low nets, and the two tie nets of
+REVISION bit 0. The fourteen that keep more than one pin are routed again. The read-back found no router violation,
+no antenna net and no unrouted net.
+
+The change keeps every instance name, so the register ``u_regs.irq_force_q`` of the patched RTL is the instance
+``spare_91_flop_2`` in the netlist, and the stage writes that pair into its register map. The sign-off's equivalence
+and rtl checks and the project's equivalence run match renamed registers by their function, so none of them is given
+the pair. A tool that matches registers by name needs it.
 
 Checks
 ~~~~~~
 
-- The equivalence checker proves the routed netlist equal to the patched RTL, with every x of the reference free.
-- The ECO check compares the base DEF with the new one. It lists the instances added, removed, moved, resized or
-  turned, the nets whose wires or connections changed, and the fill removed and added. It fails on a change that the
-  change file and the repair list do not name, and on a named change that is missing.
-- The sign-off runs on the new layout with the same limits as the base, with its own configuration. Its frozen check
-  holds the ports, clock tree, placement, pins, pin order and outline to the base DEF, and its goals allow no moved
-  and no resized cell, at most 20 added cells and at most 20 rerouted nets.
-- The testbench, patched where the change needs it, must fail on a planted copy of the old behaviour.
+- The equivalence checker proves the change's routed netlist equal to the patched RTL in functional mode, with
+  every x of the reference free.
+- The ECO check compares release 1.2's DEF with the change's. It fails on any instance added, removed, moved,
+  resized or turned, and on any net whose pins or wires changed that the change file does not list.
+- CI holds the read-back to the router's checks and to the slack that signoff/pending allows. ``make eco-timing``
+  gives the worst setup slack at the slow corner and the worst hold slack at the fast corner through each changed
+  net and each used spare, on release 1.2's database and on the change's.
+- The sign-off runs on the change's layout with the same locked limits as release 1.2 and a configuration of its
+  own. Its frozen check holds the ports, clock tree, placement, base layers, pins, pin order and outline to release
+  1.2's routed DEF, and the wires and vias on the held layers too. Its goals allow no cell added, removed, moved or resized and
+  no more rerouted nets than the change file lists.
+- The testbench and the unit benches run on the patched copy. Two faults planted in the patch, REVISION back at 2
+  and IRQ_FORCE dropped from the next value of ``irq_q``, must each fail the testbench. The scan shift and
+  four-state benches run on the change's netlist.
