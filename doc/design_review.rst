@@ -123,8 +123,9 @@ reader who had no part in it and got only the requirements and the plan. It foun
      - high
      - The plan now keeps a used spare flop's Q on its scan load. Change-file lines that reconnect named spare and
        tie pins, and goals of no added or resized cell, are left to the release that makes the first metal-only
-       change; listed as open.
-     - none yet
+       change; listed as open. Now closed by release 1.3's ECO stage: its change file names spares by kind and moves
+       pins, and its sign-off goals allow no cell added, removed, moved or resized (see Release 1.3).
+     - none in release 1.2; in release 1.3 the ECO check, the sign-off's frozen check and its goals
    * - E3
      - Every spare flop is on clk with the core reset, so a fix in the pclk domain (APB side, interrupt) would need a
        clock tree change, the wrong reset and a chain that mixes clocks.
@@ -163,3 +164,163 @@ reader who had no part in it and got only the requirements and the plan. It foun
      - low
      - None. The plan states the capacity; a second fix takes a spare from a module farther away.
      - none
+
+Release 1.3
+-----------
+
+Release 1.3's plan, a metal-only change on release 1.2's database (*SCAR specification*, Registers and Engineering
+changes), was read the same way, by a reader who had no part in it and got only the requirements and the plan. It
+found fifteen cases (M1 to M15). Four more cases that the plan had to settle stand as M16 to M19. Where a check
+belongs to the release's sign-off run, its result is in the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The spare flop query matched the clear of ``u_regs.irq_q``, while IRQ_FORCE is specified like ENABLE, cleared
+       by the core reset alone. Had ``irq_q``'s clear been joined with the APB reset, the chosen flop would lose
+       IRQ_FORCE at an APB reset.
+     - medium
+     - The query matches the clear of ``u_regs.enable_q``: the same driver, with the same polarity, through buffers
+       and inverters.
+     - bench run ``resets`` (an APB reset in traffic keeps IRQ_FORCE) on the RTL, and on the change's netlist in the
+       sign-off's bench check; equivalence of the change's netlist with the patched RTL
+   * - M2
+     - The query could take a flop on a gated clock leaf, so that IRQ_FORCE would load only while that gate is open,
+       for example only while ENABLE is set.
+     - medium
+     - The clock is traced through buffers and inverters, with no inversion, to the ``clk`` port. A clock gate ends
+       the trace and the flop is refused.
+     - equivalence of the change's netlist; bench run ``regs`` writes CTRL = 0x2 with ENABLE clear and reads it back
+   * - M3
+     - New paths between the register file and the APB side could be crossings that no constraint covers.
+     - low
+     - None needed. Every new path starts and ends at clk registers: from ``u_regs.wdata_q``, the register block's
+       decode and state registers and the IRQ_FORCE flop, to that flop, ``u_regs.irq_q`` and ``u_regs.rdata_q[1]``.
+       The crossing of ``irq_q`` to pclk is release 1.2's.
+     - sign-off crossings and constrained checks on the change's netlist (release run)
+   * - M4
+     - The plan counted pclk edges from ``irq_q``, but a CTRL write reaches ``irq_q`` one clk cycle after the write,
+       so at some phases ``irq`` changes one pclk edge later than the plan's bound.
+     - medium
+     - *SCAR interface* bounds ``irq`` at four pclk cycles after the core performs the write, which is no later than
+       the end of the CTRL write, and the bench now requires the new level when each CTRL write completes. The
+       phase between the clocks is not swept; the writes fall where the runs put them.
+     - bench runs ``regs`` and ``resets``; the register block's unit bench (``core_irq`` high one clk cycle after a
+       write that sets IRQ_FORCE)
+   * - M5
+     - The plan tested no reset against the new bit: ``presetn`` in each cycle of a CTRL write, ``rst_n`` in each
+       cycle of the ``irq_q`` crossing, both together, and ``irq`` during an APB reset with IRQ_FORCE set.
+     - medium
+     - The bench sets IRQ_FORCE before a core reset in traffic (``irq`` low within four pclk cycles), before an APB
+       reset in traffic (``irq`` low during it and back within five pclk cycles after ``presetn`` rises), and before
+       a CTRL write in the first pclk cycle after each reset alone and both. The reset sweeps of release 1.2 remain:
+       each reset in every cycle of a RIDGE write in the testbench, and over five kinds of access in the register
+       block's unit bench. Neither sweep uses a CTRL write, since IRQ_FORCE loads at the same execute edge and from
+       the same held request as every other register.
+     - bench run ``resets``; the register block's unit bench (IRQ_FORCE set before each of its 24 quiet resets, and
+       ``irq`` checked after)
+   * - M6
+     - The change file names generated nets (``_040750_``, ``net18095``). A database rebuilt with other names would
+       have other nets under them.
+     - high
+     - The stage stops unless the base DEF's sha256 is release 1.2's.
+     - the sha256 check at the start of the stage, in CI and ``make signoff``; runs 16 and 19 rebuilt releases 1.0,
+       1.1 and 1.2 byte for byte
+   * - M7
+     - Held wires become obstructions only within a window, so a new wire routed outside it could cross a held wire
+       that the routing session does not see.
+     - high
+     - The window is the box around the cells on all changed nets together, widened by 20 µm, and the read-back runs
+       the router's DRC check on the whole spliced layout.
+     - read-back DRC check (no violation on release 1.3's change); sign-off DRC and LVS on the change's GDS (release
+       run)
+   * - M8
+     - Metal fill would have to be removed and drawn again where the new wires run, and its density checked.
+     - low
+     - None needed in the layout, which has no metal fill. Metal density is checked neither by the project nor in
+       the sign-off configuration, and stays open.
+     - none
+   * - M9
+     - IRQ_FORCE's Q drives three gate inputs and its scan load from an sdfrbpq_1, over a few hundred micrometres in
+       the plan.
+     - low
+     - All five spares come from one module, ``spare_91``, so the gates on Q stand beside the flop.
+     - sign-off slew and capacitance checks at the slow corner (release run)
+   * - M10
+     - The setup margin of the two longer paths, to ``u_regs.irq_q`` and ``u_regs.rdata_q[1]``, was estimated, not
+       shown.
+     - medium
+     - ``make eco-timing`` reports the worst setup and hold slack through each changed net and each used spare on
+       release 1.2's database and on the change's. CI holds the change's timing to signoff/pending.
+     - ``make eco-timing``; CI slack check on the change's layout; sign-off slack at both corners (release run)
+   * - M11
+     - Reused nets keep their other loads (``net18095`` feeds IRQ_ENABLE[1], ``_040476_`` selects ENABLE's load), so
+       a wrong pin on them would change another register.
+     - medium
+     - The stage reports every net whose pins change with its pin counts before and after, and stops unless that set
+       is the change file's.
+     - equivalence of the change's netlist with the patched RTL (CI and ``make signoff``); the stage's net report
+   * - M12
+     - The query is circular: where a spare goes depends on where its partners went.
+     - low
+     - Spares are chosen in the change file's order, and partners not yet chosen are left out, so the result is
+       fixed for a base and a change file.
+     - the stage's spare report, in CI on every landing
+   * - M13
+     - A read-back of 0x1 alone would not find the two CTRL bits swapped, and a CTRL write that sets IRQ_FORCE
+       clears ENABLE unless software writes it back.
+     - medium
+     - The bench writes nine CTRL values (0x3, 0x1, 0x3, 0x2, 0x0, all ones, 0x1, 0xFFFF_FFFC, 0x0) and reads both
+       bits, with ENABLE also seen through the table writes that it refuses. *SCAR interface* states that a CTRL
+       write sets both bits, so software reads, modifies and writes to keep ENABLE.
+     - bench run ``regs``; the register block's unit bench (random CTRL data 0 to 3)
+   * - M14
+     - The frozen base layers cover cells and their places, not wires, and a DEF written and read again could change
+       other nets' wires unseen.
+     - medium
+     - The splice keeps every byte of the reconnected DEF but the changed nets' entries and the vias that they add,
+       and the ECO check compares every net's wiring between release 1.2's DEF and the change's.
+     - the ECO check (CI and ``make signoff``); the sign-off's frozen check with the held layers (release run)
+   * - M15
+     - Hand-off views built from release 1.2's database would lack IRQ_FORCE, and a chip flow that matches
+       registers by name would not find ``u_regs.irq_force_q``.
+     - medium
+     - make builds the views from the change's database while eco/ holds a change file, and *SCAR integration notes*
+       give the instance map.
+     - ``make views-check`` on the change's views (release run)
+   * - M16
+     - The pclk module ``spare_131`` has free flops by the APB side. By distance alone the query could put IRQ_FORCE
+       on pclk with the APB reset.
+     - high
+     - The query refuses ``spare_131``'s flops, whose clock and clear both differ, and the stage lists the flops it
+       refused.
+     - the stage's log; equivalence of the change's netlist; bench run ``resets``
+   * - M17
+     - Tie nets lose pins: ``spare_91``'s three tie-low nets lose ten inputs, and REVISION bit 0's tie-low net its
+       only load. A tie net left with its old wire would still touch the pins that moved.
+     - high
+     - The tie nets are in the change file's list and are routed again whole. Bit 0's tie-low net, left with its tie
+       cell alone, keeps no wire, so the two tie cells are not shorted.
+     - the stage's check of the listed nets; read-back DRC and unrouted-net checks; sign-off LVS (release run)
+   * - M18
+     - The register block's unit bench expects CTRL bit 1 to read 0 and REVISION 2, so it fails on the patched RTL,
+       and left as it was it would not test the change.
+     - medium
+     - The patch changes the unit bench too: REVISION 3, IRQ_FORCE in its model, and a monitor that ``core_irq`` is
+       high one clk cycle after a write sets IRQ_FORCE. ``make unit`` runs the unit benches on the patched copy.
+     - ``make unit`` in CI
+   * - M19
+     - The held layers must be known before the change is routed. Too few would let the change reach a mask that
+       should stay, and too many would fail the sign-off.
+     - medium
+     - Derived from release 1.2's wires of the changed nets (Metal1 to Metal4, Via1 to Via3, nothing on Via4 or
+       Metal5) and the new routing on Metal2 to Metal4: Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
+       the frozen layers of the change's sign-off configuration. The stage reports each changed net's former layers.
+     - the sign-off's frozen check (release run); the stage's net report
