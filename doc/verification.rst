@@ -4,7 +4,8 @@ SCAR verification
 The testbench ``tb/scar_tb.sv`` was written from *SCAR specification* and *SCAR interface*, separately from the RTL.
 It drives the ports only, checks every output beat against the reference model's expected data in ``tests/cases``, and
 measures the latency and refit figures from the ports. The sign-off command runs it on the RTL, on the synthesized and
-on the routed netlist, for coverage and for mutants.
+on the routed netlist, for coverage and for mutants. Release 1.3's lines of the testbench and the unit benches are in
+the change's patch, which make applies to a copy of tb/ beside the patched RTL, and CI and the sign-off run that copy.
 
 Runs
 ----
@@ -34,20 +35,28 @@ Runs
      - ENABLE cleared in mid-refit and in mid-train, tables rewritten, output equal to input
    * - ``resets``
      - each reset alone in mid-traffic and both together at the minimum length, swept over every cycle of an APB
-       write, an access in the first cycle after each reset, CONFIG after each reset
+       write, an access in the first cycle after each reset, CONFIG after each reset; IRQ_FORCE set before a core
+       reset in traffic (cleared, ``irq`` low within four pclk cycles of ``rst_n`` falling) and before an APB reset
+       in traffic (kept, ``irq`` low during the reset and back at the fifth pclk edge after it); a CTRL write in the
+       first pclk cycle after each reset alone and both, with IRQ_FORCE set before the reset
    * - ``regs``
-     - first and last word of every block, every EXP word, refusals (a write to CONFIG included), IRQ per flag
+     - first and last word of every block, every EXP word, refusals (a write to CONFIG included), IRQ per flag;
+       IRQ_FORCE set and cleared with every flag clear and IRQ_ENABLE 0, then beside a flag that is not enabled and
+       one that is; nine CTRL writes with both bits read back and ENABLE also seen through refused table writes;
+       ``irq`` checked when each CTRL write completes and for four pclk cycles after
    * - ``framing``, ``pulse_limit``, ``bypass``
      - stray and cut frames, 2,048 and 2,049 pulses in one train, output equal to input with no valid set
 
-Every run compares the whole CONFIG word after power-up with REVISION 2 and the lane count that the bench was built
-for, which ``+lanes=L`` gives (1 by default, the specification's count). The field read is never taken as the
-expected count. ``resets`` expects the same word after each reset alone and both together, wherever it checks reset
-values, in its sweep too, and ``regs`` after a refused write. A model case generated for another lane count than
-``+lanes`` fails the run. Copies of the RTL with a bad CONFIG made the bench fail as below (``tests/config_faults.sh``,
-on one lane unless noted). The copies that lose CONFIG after a reset count reset edges in simulation code, so that
-the word is still right after power-up. The unit bench of the register block, which expects the same word at three
-lanes, failed on the first three copies and on the one that loses CONFIG after a write.
+Every run compares the whole CONFIG word after power-up with the bench's REVISION and the lane count that the bench
+was built for, which ``+lanes=L`` gives (1 by default, the specification's count). REVISION is 3 in release 1.3's
+patched copy, so CONFIG must read 0x0000_0301, and 2 in tb/ as release 1.2 left it. The field read is never taken as
+the expected count. ``resets`` expects the same word after each reset alone and both together, wherever it checks
+reset values, in its sweep too, and ``regs`` after a refused write. A model case generated for another lane count
+than ``+lanes`` fails the run. On release 1.2's sources, copies of the RTL with a bad CONFIG made the bench fail as
+below (``tests/config_faults.sh``, on one lane unless noted). The copies that lose CONFIG after a reset count reset
+edges in simulation code, so that the word is still right after power-up. The unit bench of the register block,
+which expects the same word at three lanes, failed on the first three copies and on the one that loses CONFIG after
+a write.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +100,29 @@ All twelve runs took 42 to 47 s of Verilator time in release 1.0's sign-off runs
 13) and 46 s (run 14) on release 1.1's patched copy, against the 40 s that the sign-off command advises. With release
 1.2's CONFIG checks they took 45 s (run 17) and 37 s (run 19). The added reads lengthen ``resets`` by about a sixth of its simulated time and
 leave the other runs as they were.
+
+Release 1.3
+-----------
+
+The bench requires ``irq`` to show IRQ_FORCE (ORed with the enabled flags) when a CTRL write completes, and to keep
+it for four pclk cycles. On the patched RTL, over twelve seeds, ``irq`` took its new level at the fourth rising pclk
+edge after the core performed the write in 129 of 132 CTRL writes and at the third in the other 3. The register
+block's unit bench also holds ``core_irq`` high from the clk cycle after a CTRL write sets IRQ_FORCE, and sets
+IRQ_FORCE before each of its 24 quiet resets so that ``irq`` shows whether the reset kept it.
+
+The change's sign-off configuration plants two faults in the patch, and each must fail the bench. Their outcome in
+the release run is in the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Fault
+     - Copy of the patch
+   * - ``revision_two``
+     - ``scar_revision`` keeps the value 2, so CONFIG reads 0x0000_0201
+   * - ``irq_force_dropped``
+     - ``irq_q``'s next value leaves out IRQ_FORCE, so IRQ_FORCE reads back but never reaches ``irq``
 
 Workload figures
 ----------------
@@ -168,8 +200,9 @@ Earlier releases
 Release 1.1 was verified on a patched copy of the RTL and the testbench (commit ``732933c``). Its bench compared the
 whole CONFIG word, 0x0000_0101 at one lane, after power-up, after each reset and after a refused write, with the lane
 bits held to the count that the run read first. Release 1.2's bench carries those checks in ``tb/`` itself, with the
-lane count given to the bench and the reset sweep included (see above). The sign-off configuration plants REVISION
-at 1 as a fault that the bench must catch, since the random draw of mutants need not reach the field.
+lane count given to the bench and the reset sweep included (see above). Release 1.2's sign-off configuration plants
+REVISION at 1 as a fault that the bench must catch, since the random draw of mutants need not reach the field, and
+release 1.3's plants REVISION at 2 for the same reason.
 
 Project scripts
 ---------------
@@ -268,12 +301,19 @@ Known weaknesses
 - The spare report measures centre to centre and ignores blockages and wiring, so a spare that is within 150 µm may
   still be hard to reach in metal. It counts a spare as free whatever a later change has used, and it knows the kinds
   by name only.
-- The ECO stage connects pins of new cells and of registers only. The metal-only change that the spare cells and the
-  revision tie cells are built for needs change-file lines that name them, which the stage does not read yet.
-- The ECO stage keeps neighbours' wires by placing new cells where no other net's Metal2 lies over them, but the
-  router may still move a neighbour while it routes the new nets. The ECO check then fails, as it did in the repair
-  trial of run 12. The check compares DEF text, so it does not judge placement legality, and it takes the new cells'
-  supply connections from the DEF's wildcard form.
+- One extra clk cycle on the path to ``irq`` passes the testbench, because a CTRL write completes no earlier than
+  the fourth pclk edge and ``irq`` may take up to that edge. Only the register block's unit bench, whose monitor
+  wants ``core_irq`` high one clk cycle after the write, catches it.
+- An APB reset that clears IRQ_FORCE cannot be planted in the RTL, because the register block has no APB reset
+  to clear it with, so the check that the APB reset keeps IRQ_FORCE has not been seen to fail on a bad input.
+- After a core reset alone the first CTRL write is refused, as *SCAR interface* specifies, so the test of a CTRL
+  write in the first pclk cycle after that reset shows the refusal and not a write that takes effect. After both
+  resets the bench takes either outcome.
+- The reset sweeps run over a RIDGE write (testbench) and five kinds of access (the register block's unit bench),
+  not over a CTRL write. A reset in each cycle of a write that sets IRQ_FORCE is not tested.
+- The ECO stage's routing session holds every other net as special and only the changed nets are spliced back, so
+  the router cannot move a neighbour's wire. The ECO check compares DEF text, so it does not judge placement
+  legality.
 - The workload figures are printed only when the run reaches its end. A run stopped at 40 errors or by the watchdog
   prints BENCH FAIL without them. A frame that mismatches still counts in ``workload_frames_checked``, and the run
   fails on it.
