@@ -8,7 +8,7 @@ cells and a revision number that metal can change. Its outline, pins, pin order 
 releases 1.0 and 1.1; its placement, clock tree and scan chains are its own. Release 1.3 is release 1.2's layout
 changed in metal alone: it adds CTRL.IRQ_FORCE from spare cells and reads REVISION 3 (see Changes after tape-out).
 The figures below are release 1.2's, from its release run 19 (runs/), unless a figure names another run. Release
-1.3's figures are in the runs table and the README.
+1.3's figures are in the runs table (runs/).
 
 Views
 -----
