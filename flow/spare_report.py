@@ -4,6 +4,8 @@ import sys
 import textwrap
 import time
 
+import eco_changes
+
 # SPARE KINDS
 # The kind comes from the instance name, so that a change of master needs no change here. Tie cells
 # feed the module's own inputs and are not held to the distance limit.
@@ -17,6 +19,7 @@ ROTATED = {"E", "W", "FE", "FW"}
 ONE_LINE = re.compile(r"\s*- (\S+) (\S+)(?: \+ SOURCE [A-Z]+)? \+ (?:PLACED|FIXED|COVER) "
                       r"\( (-?\d+) (-?\d+) \) (N|S|E|W|FN|FS|FE|FW) ;\s*")
 CHUNK = 4096
+PIN_PAIR = re.compile(r"\( (\S+) (\S+) \)")
 
 
 class ReportError(Exception):
@@ -32,6 +35,8 @@ def read_library(paths):
         except OSError as error:
             raise ReportError(f"cannot open {path}: {error.strerror}")
         macro = None
+        pin = None
+        supplies = set()
         definitions = False
         with source:
             for number, line in enumerate(source, 1):
@@ -42,12 +47,24 @@ def read_library(paths):
                     definitions = words != ["END", "PROPERTYDEFINITIONS"]
                 elif words[0] == "MACRO" and macro is None:
                     macro = words[1]
-                    masters[macro] = {"class": None, "size": None}
+                    masters[macro] = {"class": None, "size": None, "pins": {}}
+                    pin = None
+                    supplies = set()
                 elif macro is None:
                     continue
+                elif words[0] == "PIN" and len(words) == 2:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin is not None:
+                    masters[macro]["pins"][pin] = words[1]
+                elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
+                    supplies.add(pin)
+                elif words[0] == "END" and words[1:] == [pin]:
+                    pin = None
                 elif words[0] == "END" and words[1:] == [macro]:
                     if masters[macro]["class"] is None or masters[macro]["size"] is None:
                         raise ReportError(f"{path}:{number}: macro {macro} has no CLASS or SIZE")
+                    for supply in supplies:
+                        masters[macro]["pins"].pop(supply, None)
                     macro = None
                 elif words[0] == "CLASS" and masters[macro]["class"] is None:
                     masters[macro]["class"] = " ".join(word for word in words[1:] if word != ";")
@@ -156,6 +173,7 @@ def read_layout(path):
     die = None
     components = []
     declared = None
+    connections = None
     with open(path, encoding="utf-8") as source:
         lines = enumerate(source, 1)
         for number, line in lines:
@@ -184,9 +202,13 @@ def read_layout(path):
                     raise ReportError(f"{path}:{number}: unparsed COMPONENTS line: {line.strip()}")
                 declared = int(words[1])
                 components = read_components(lines, path)
+            elif words[0] == "NETS" and declared is not None:
+                connections = read_spare_nets(lines, path)
                 break
     if declared is None:
         raise ReportError(f"{path}: no COMPONENTS section")
+    if connections is None:
+        raise ReportError(f"{path}: no NETS section after COMPONENTS")
     if len(components) != declared:
         raise ReportError(f"{path}: COMPONENTS declares {declared} components and holds {len(components)}")
     if units is None or die is None:
@@ -198,7 +220,48 @@ def read_layout(path):
         tail = source.read().decode("utf-8", "replace").split()
     if tail[-2:] != ["END", "DESIGN"]:
         raise ReportError(f"{path}: no END DESIGN at the end (file cut short?)")
-    return units, die, components
+    return units, die, components, connections
+
+
+# Pins of the spare cells and the full pin lists of their nets. Only the net headers are read, and
+# only those that name a spare are split into pins.
+def read_spare_nets(lines, path):
+    pin_nets = {}
+    members = {}
+    header = None
+
+    def finish(text):
+        words = text.split()
+        if len(words) < 2 or words[0] != "-":
+            raise ReportError(f"{path}: unparsed net header: {text[:100]}")
+        pins = set(PIN_PAIR.findall(text))
+        members[words[1]] = pins
+        for instance, pin in pins:
+            if instance.startswith("spare_"):
+                pin_nets.setdefault(instance, {})[pin] = words[1]
+
+    for number, line in lines:
+        stripped = line.lstrip()
+        if header is not None:
+            if stripped.startswith("("):
+                header += " " + stripped
+                if not stripped.rstrip().endswith(";"):
+                    continue
+                stripped = ""
+            if "spare_" in header:
+                finish(header)
+            header = None
+        if stripped.startswith("- "):
+            header = stripped
+            if stripped.rstrip().endswith(";"):
+                if "spare_" in header:
+                    finish(header)
+                header = None
+        elif stripped.startswith("END "):
+            if stripped.split() != ["END", "NETS"]:
+                raise ReportError(f"{path}:{number}: unparsed line in NETS: {stripped.strip()[:100]}")
+            return pin_nets, members
+    raise ReportError(f"{path}: file ends inside NETS")
 
 
 # NEAREST SPARES
@@ -225,7 +288,7 @@ def nearest(numpy, logic_x, logic_y, spare_x, spare_y, spare_module):
     return best, module, other
 
 
-def report(def_path, limit, lef_paths):
+def report(def_path, limit, lef_paths, choices_path):
     # The distances use no BLAS, so its thread pool is held to one thread
     os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
     try:
@@ -234,7 +297,8 @@ def report(def_path, limit, lef_paths):
         raise ReportError("numpy is not installed")
 
     masters = read_library(lef_paths)
-    units, die, components = read_layout(def_path)
+    units, die, components, (pin_nets, members) = read_layout(def_path)
+    choices = eco_changes.read_choices(choices_path) if choices_path else None
     limit_half = round(limit * units * 2)
 
     # Split the components
@@ -273,7 +337,7 @@ def report(def_path, limit, lef_paths):
                 raise ReportError(f"{name} has kind {kind}, which is none of {', '.join(KINDS)}")
             if group != "logic":
                 raise ReportError(f"{name} is a {master}, which is no logic cell")
-            spares.append((module, kind, centre_x, centre_y))
+            spares.append((module, kind, centre_x, centre_y, name, x, y))
             spare_area[kind] += area
             kind_masters[kind][master] = kind_masters[kind].get(master, 0) + 1
             continue
@@ -286,9 +350,33 @@ def report(def_path, limit, lef_paths):
     if not logic:
         raise ReportError(f"{def_path} holds no logic cell")
 
+    # Spares that a change has used
+    master_of = {name: master for name, master, x, y, orient in components}.get
+    directions = {master: masters[master]["pins"] for master in shapes}
+    used = eco_changes.spare_use({spare[4]: (spare[0], spare[1]) for spare in spares}, pin_nets, members,
+                                 directions, master_of)
+    free = [spare for spare in spares if spare[4] not in used]
+    failures = []
+    if choices is not None:
+        places = {spare[4]: spare for spare in spares}
+        listed = {choice.instance: choice for choice in choices.values()}
+        for name in sorted(set(used) - set(listed)):
+            failures.append(f"{name} is used ({'; '.join(used[name])}) and is not in {choices_path}")
+        for name in sorted(set(listed) - set(used)):
+            choice = listed[name]
+            failures.append(f"{name} ({choice.label}) is in {choices_path} and is connected as a free spare"
+                            if name in places else f"{name} ({choice.label}) of {choices_path} is no spare in the DEF")
+        for name in sorted(set(listed) & set(places)):
+            choice = listed[name]
+            module, kind, centre_x, centre_y, name, x, y = places[name]
+            if choice.kind != kind:
+                failures.append(f"{name} is a {kind}, where {choices_path} gives {choice.kind}")
+            if abs(choice.x * units - x) > units / 100 or abs(choice.y * units - y) > units / 100:
+                failures.append(f"{name} is at ({x / units:.2f}, {y / units:.2f}), where {choices_path} gives "
+                                f"({choice.x:.2f}, {choice.y:.2f})")
+
     # Distances in half database units fit 32 bits on any die below 500 mm at 1000 units a micron
     coordinate = numpy.int32 if 4 * max(map(abs, die)) < 2 ** 31 else numpy.int64
-    failures = []
     logic_x = numpy.array([cell[1] for cell in logic], coordinate)
     logic_y = numpy.array([cell[2] for cell in logic], coordinate)
 
@@ -296,8 +384,8 @@ def report(def_path, limit, lef_paths):
     modules = sorted({spare[0] for spare in spares}, key=int)
     module_row = {module: row for row, module in enumerate(modules)}
     contents = {module: dict.fromkeys(KINDS, 0) for module in modules}
-    for module, kind, x, y in spares:
-        contents[module][kind] += 1
+    for spare in spares:
+        contents[spare[0]][spare[1]] += 1
     for kind in KINDS:
         counts = [contents[module][kind] for module in modules]
         holders = sum(1 for count in counts if count)
@@ -311,29 +399,35 @@ def report(def_path, limit, lef_paths):
             elif count != usual:
                 failures.append(f"module {module} has {count} {kind}, where {counts.count(usual)} modules have {usual}")
 
-    # Distances by kind
+    # Distances by kind, over the free spares
+    # Once a change has used spares, a logic cell beyond the limit is a figure of the report. Before
+    # any use it fails, since the placement alone sets it.
     rows = []
     lost = [numpy.zeros(0, numpy.int64)]
     beyond_any = numpy.zeros(len(logic), bool)
+    beyond_lines = []
+    used_kinds = {kind: sum(1 for spare in spares if spare[1] == kind and spare[4] in used) for kind in KINDS}
     for kind in KINDS:
-        chosen = [spare for spare in spares if spare[1] == kind]
-        if not chosen:
-            rows.append((kind, 0, "-", spare_area[kind], None, None))
+        of_kind = [spare for spare in free if spare[1] == kind]
+        if not of_kind:
+            rows.append((kind, 0, used_kinds[kind], "-", spare_area[kind], None, None))
+            if used_kinds[kind]:
+                beyond_lines.append(f"no free spare of kind {kind}")
             continue
-        spare_x = numpy.array([spare[2] for spare in chosen], coordinate)
-        spare_y = numpy.array([spare[3] for spare in chosen], coordinate)
-        spare_module = numpy.array([module_row[spare[0]] for spare in chosen], numpy.int64)
+        spare_x = numpy.array([spare[2] for spare in of_kind], coordinate)
+        spare_y = numpy.array([spare[3] for spare in of_kind], coordinate)
+        spare_module = numpy.array([module_row[spare[0]] for spare in of_kind], numpy.int64)
         best, module, other = nearest(numpy, logic_x, logic_y, spare_x, spare_y, spare_module)
         worst = int(best.argmax())
         beyond = int((best > limit_half).sum())
-        rows.append((kind, len(chosen), ", ".join(sorted(kind_masters[kind])), spare_area[kind], worst,
-                     best[worst] / (2 * units)))
+        rows.append((kind, len(of_kind), used_kinds[kind], ", ".join(sorted(kind_masters[kind])), spare_area[kind],
+                     worst, best[worst] / (2 * units)))
         if kind in UNLIMITED_KINDS:
             continue
         if beyond:
             beyond_any |= best > limit_half
-            failures.append(f"{beyond} logic cells have no {kind} within {limit:.2f} um, the farthest "
-                            f"{logic[worst][0]} at {best[worst] / (2 * units):.2f} um")
+            beyond_lines.append(f"{beyond} logic cells have no {'free ' if used else ''}{kind} within {limit:.2f} um, "
+                                f"the farthest {logic[worst][0]} at {best[worst] / (2 * units):.2f} um")
         losing = numpy.nonzero((best <= limit_half) & (other > limit_half))[0]
         lost.append(module[losing] * len(logic) + losing)
 
@@ -342,22 +436,36 @@ def report(def_path, limit, lef_paths):
     area = {"standard": standard_area, "spare": sum(spare_area.values())}
     out.append(f"Spare cells of {def_path}")
     out.append(f"Die {(die[2] - die[0]) / units:.2f} x {(die[3] - die[1]) / units:.2f} um, "
-               f"limit {limit:.2f} um Manhattan from every logic cell to the nearest spare of each kind, "
+               f"limit {limit:.2f} um Manhattan from every logic cell to the nearest free spare of each kind, "
                "centre to centre")
+    if used:
+        out.append(f"spares used {len(used)}, so a distance beyond the limit is reported and does not fail")
     out.append(f"Logic cells {len(logic):,}, standard-cell area without fill {area['standard']:,.1f} um2")
     out.append("")
     out.append("KINDS")
-    out.append(f"{'kind':9} {'cells':>6} {'area %':>7} {'farthest um':>12}  {'logic cell at um':>22}  "
+    out.append(f"{'kind':9} {'free':>6} {'used':>5} {'area %':>7} {'farthest um':>12}  {'logic cell at um':>22}  "
                f"{'masters':22} logic cell")
-    for kind, count, kind_master, kind_area, worst, distance in rows:
+    for kind, count, used_count, kind_master, kind_area, worst, distance in rows:
         share = 100 * kind_area / area["standard"] if area["standard"] else 0
         if worst is None:
-            out.append(f"{kind:9} {count:6} {share:7.3f} {'-':>12}  {'-':>22}  {kind_master:22} missing")
+            out.append(f"{kind:9} {count:6} {used_count:5} {share:7.3f} {'-':>12}  {'-':>22}  {kind_master:22} missing")
             continue
         name, x, y = logic[worst]
         location = f"({x / (2 * units):.2f}, {y / (2 * units):.2f})"
         note = "  (tie cells are not held to the limit)" if kind in UNLIMITED_KINDS else ""
-        out.append(f"{kind:9} {count:6} {share:7.3f} {distance:12.2f}  {location:>22}  {kind_master:22} {name}{note}")
+        out.append(f"{kind:9} {count:6} {used_count:5} {share:7.3f} {distance:12.2f}  {location:>22}  "
+                   f"{kind_master:22} {name}{note}")
+    out.append("")
+
+    out.append("USED SPARES")
+    if choices is not None:
+        out.append(f"cross-checked against {choices_path}")
+    out.append(f"{'spare':22} {'kind':6} {'origin um':>20}  connections off the module's ties")
+    for spare in sorted(spares, key=lambda spare: spare[4]):
+        if spare[4] in used:
+            origin = f"({spare[5] / units:.2f}, {spare[6] / units:.2f})"
+            out.append(f"{spare[4]:22} {spare[1]:6} {origin:>20}  {'; '.join(used[spare[4]])}")
+    out.append(f"spares used {len(used)}, free {len(spares) - len(used)} (tie cells counted free)")
     out.append("")
     out.append("TOTALS")
     out.append(f"modules {len(modules)}")
@@ -365,18 +473,24 @@ def report(def_path, limit, lef_paths):
     share = 100 * area["spare"] / area["standard"] if area["standard"] else 0
     out.append(f"spare area {area['spare']:,.1f} um2, {share:.3f} % of the standard-cell area")
     out.append(f"logic cells beyond the limit for some kind {int(beyond_any.sum())}")
+    for line in beyond_lines:
+        out.append(line)
+    if used:
+        out.append("(reported figures, since spares are used)")
+    else:
+        failures.extend(beyond_lines)
     out.append("")
 
     # A module whose loss leaves cells uncovered has no neighbour to stand in for it
     out.append("MODULE LOSS")
-    out.append("Logic cells left without some kind within the limit when every spare of one module is removed")
+    out.append("Logic cells left without some kind within the limit when every free spare of one module is removed")
     out.append(f"{'module':6} {'cells':>7}  {'module centre um':>22}")
     loss = numpy.bincount(numpy.unique(numpy.concatenate(lost)) // len(logic), minlength=len(modules))
     order = sorted(range(len(modules)), key=lambda row: (-int(loss[row]), int(modules[row])))
     for row in order[:5]:
-        members = [spare for spare in spares if spare[0] == modules[row]]
-        x = sum(spare[2] for spare in members) / len(members) / (2 * units)
-        y = sum(spare[3] for spare in members) / len(members) / (2 * units)
+        held = [spare for spare in spares if spare[0] == modules[row]]
+        x = sum(spare[2] for spare in held) / len(held) / (2 * units)
+        y = sum(spare[3] for spare in held) / len(held) / (2 * units)
         out.append(f"{modules[row]:6} {int(loss[row]):7}  {f'({x:.2f}, {y:.2f})':>22}")
     if modules:
         out.append(f"modules whose loss leaves some cell uncovered {int((loss > 0).sum())} of {len(modules)}")
@@ -397,8 +511,12 @@ def report(def_path, limit, lef_paths):
 
 def main(arguments):
     started = time.time()
+    choices_path = None
+    if arguments[:1] == ["--used"] and len(arguments) > 1:
+        choices_path = arguments[1]
+        arguments = arguments[2:]
     if len(arguments) < 4:
-        print("usage: spare_report.py ROUTE.def LIMIT_UM REPORT.txt CELLS.lef [MACROS.lef ...]")
+        print("usage: spare_report.py [--used ECO_SPARES.txt] ROUTE.def LIMIT_UM REPORT.txt CELLS.lef [MACROS.lef ...]")
         print("SPARE CELLS FAIL")
         return 1
     def_path, limit_text, report_path = arguments[:3]
@@ -411,8 +529,8 @@ def main(arguments):
             raise ReportError(f"limit {limit_text} is not a number")
         if limit <= 0:
             raise ReportError(f"limit {limit_text} is not positive")
-        lines, failures = report(def_path, limit, arguments[3:])
-    except ReportError as error:
+        lines, failures = report(def_path, limit, arguments[3:], choices_path)
+    except (ReportError, eco_changes.ChangeError) as error:
         failures = [f"cannot run: {error}"]
     except Exception as error:
         failures = [f"cannot run: {type(error).__name__}: {error}"]
