@@ -4,6 +4,8 @@ import re
 import sys
 import time
 
+import eco_changes
+
 REVISION_BITS = 8
 REVISION_TIE = re.compile(r"u_regs\.u_revision\.bits\[(\d+)\]\.u_(high|low)")
 REVISION_MASTERS = {"high": ("sg13g2_tiehi", "L_HI"), "low": ("sg13g2_tielo", "L_LO")}
@@ -542,7 +544,7 @@ def trace_to_scan(netlist, net):
 
 
 # SPARE MODULES
-def check_spares(netlist, kind_masters, configured, failures, out):
+def check_spares(netlist, kind_masters, configured, failures, out, used=None):
     modules = collections.defaultdict(dict)
     for name, cell in netlist.cells.items():
         if not name.startswith("spare_"):
@@ -607,13 +609,23 @@ def check_spares(netlist, kind_masters, configured, failures, out):
         for name, (kind, cell) in sorted(cells.items()):
             if kind in TIE_KINDS:
                 continue
+            if used is not None and name not in used:
+                reasons = use_of(netlist, kind, cell, tie_nets)
+                if reasons:
+                    failures.append(f"{name} is used ({'; '.join(reasons)}) and the change file does not use it")
             if kind == FLOP_KIND:
-                if check_flop(netlist, name, cell, tie_nets, failures):
+                free = used is None or name not in used
+                if check_flop(netlist, name, cell, tie_nets, failures, free):
                     buffered.append(name)
                 clock = net_of(cell, "CLK")
                 reset = net_of(cell, "RESET_B")
                 clocks.append((trace_back(netlist, clock)[0], display(clock)) if clock else ("unconnected", "-"))
                 resets.append(trace_back(netlist, reset)[0] if reset else "unconnected")
+                if not free:
+                    check_used(netlist, name, cell, tie_nets, used[name], failures)
+                continue
+            if used is not None and name in used:
+                check_used(netlist, name, cell, tie_nets, used[name], failures)
                 continue
             for pin in cell.master.inputs:
                 net = net_of(cell, pin)
@@ -636,9 +648,9 @@ def check_spares(netlist, kind_masters, configured, failures, out):
     return summary
 
 
-def check_flop(netlist, name, cell, tie_nets, failures):
+def check_flop(netlist, name, cell, tie_nets, failures, free=True):
     data = net_of(cell, "D")
-    if data not in tie_nets:
+    if free and data not in tie_nets:
         failures.append(f"D of {name} is on {display(data) if data else 'no net'}, not on a tie of its module")
     for pin in ("CLK", "RESET_B", "SCE", "SCD"):
         net = net_of(cell, pin)
@@ -655,7 +667,68 @@ def check_flop(netlist, name, cell, tie_nets, failures):
     repeaters = trace_to_scan(netlist, output) if output else None
     if repeaters is None:
         failures.append(f"Q of {name} reaches no scan input and no scan-out buffer, so the flop is in no chain")
+    extra = extra_loads(netlist, output) if output else []
+    if free and extra:
+        failures.append(f"Q of {name} drives {', '.join(describe(load) for load in extra[:4])} besides its scan "
+                        "successor")
     return repeaters
+
+
+# Loads of a spare flop's Q other than its one scan successor: a scan input, a hold buffer on the way
+# to one, or a chain's scan-out gate
+def extra_loads(netlist, net):
+    loads = netlist.loads.get(net, [])
+    successors = [load for load in loads if load[0] is not None and (
+        load[1] == "SCD" or load[0].name.startswith(SCAN_OUT_BUFFER)
+        or (load[0].master.repeater and not load[0].name.startswith("spare_")))]
+    return [load for load in loads if load not in successors[:1]]
+
+
+# What takes a spare off its module's ties, in the terms of the spare report
+def use_of(netlist, kind, cell, tie_nets):
+    reasons = []
+    for pin in cell.master.inputs:
+        if kind == FLOP_KIND and pin != "D":
+            continue
+        net = net_of(cell, pin)
+        if net not in tie_nets:
+            reasons.append(f"{pin} on {display(net) if net else 'no net'}")
+    for pin in cell.master.outputs:
+        net = net_of(cell, pin)
+        if net is None:
+            continue
+        loads = extra_loads(netlist, net) if kind == FLOP_KIND else netlist.loads.get(net, [])
+        if loads:
+            reasons.append(f"{pin} drives {', '.join(describe(load) for load in loads[:4])}")
+    return reasons
+
+
+# A spare that the change file uses: each pin that the file names is on the net it gives, and every
+# other gate pin is as on a free spare
+def check_used(netlist, name, cell, tie_nets, goals, failures):
+    label = goals["label"]
+    for pin in cell.master.inputs + cell.master.outputs:
+        net = net_of(cell, pin)
+        goal = goals["pins"].get(pin)
+        if goal is None:
+            if goals["kind"] == FLOP_KIND and pin == "Q" and net:
+                for load in extra_loads(netlist, net):
+                    if describe(load) not in goals["readers"]:
+                        failures.append(f"Q of {name} ({label}) drives {describe(load)}, which the change file does "
+                                        "not give")
+                continue
+            if goals["kind"] == FLOP_KIND and pin in ("CLK", "RESET_B", "SCE", "SCD"):
+                continue
+            if pin in cell.master.inputs and net not in tie_nets:
+                failures.append(f"{pin} of {name} ({label}) is on {display(net) if net else 'no net'}, which the "
+                                "change file does not give, and not on a tie of its module")
+            elif pin in cell.master.outputs and net and netlist.loads.get(net):
+                failures.append(f"{pin} of {name} ({label}) drives {describe(netlist.loads[net][0])}, which the "
+                                "change file does not give")
+            continue
+        wanted, text = goal
+        if net is None or display(net) != wanted:
+            failures.append(f"{pin} of {name} ({label}) is on {display(net) if net else 'no net'}, where {text}")
 
 
 def format_counts(counts):
@@ -690,7 +763,122 @@ def spare_report(summary, out):
     return table
 
 
-def check(netlist_path, revision, liberty_paths):
+# CHANGE FILE
+# The pins that the change file moves, with the net each must be on. New nets must have the named
+# spare pin as their one driver and exactly the named loads. A flop chosen by clock and clear must
+# have its clock from that port's tree and its clear from the same source, with the same polarity, as
+# the named register's.
+def change_goals(netlist, changes, choices, kind_masters, failures, out):
+    names = eco_changes.Names(netlist.cells, choices)
+    failures.extend(eco_changes.compare_choices(changes, choices, kind_masters))
+    nets = {display(net): net for net in set(netlist.drivers) | set(netlist.loads)}
+
+    def cell_of(owner):
+        try:
+            return netlist.cells[names.instance(owner)]
+        except eco_changes.ChangeError as error:
+            failures.append(str(error))
+            return None
+
+    used = {}
+    for label, spare in changes.spares.items():
+        if label in choices and choices[label].instance in netlist.cells:
+            used[choices[label].instance] = {"label": label, "kind": spare.kind, "pins": {}, "readers": set()}
+        elif label in choices:
+            failures.append(f"spare {label} is {choices[label].instance}, which is not in the netlist")
+
+    out.append("CHANGE FILE")
+    out.append(f"{changes.path}: {len(changes.spares)} spares, {len(changes.joins)} pins moved, "
+               f"{len(changes.new_nets)} new nets, {len(changes.nets)} nets listed")
+    for join in changes.joins:
+        cell = cell_of(join.owner)
+        where = f"line {join.line} of the change file"
+        kind, *target = join.target
+        if kind == "pin":
+            other = cell_of(target[0])
+            other_net = net_of(other, target[1]) if other else None
+            if other is not None and other.name in used and cell is not None:
+                used[other.name]["readers"].add(f"{cell.name}/{join.pin}")
+            wanted = display(other_net) if other_net else None
+            text = f"{where} puts it on the net of {target[0]}/{target[1]} ({wanted or 'no net'})"
+        else:
+            wanted = target[0]
+            text = f"{where} puts it on {wanted}"
+        if cell is None or wanted is None:
+            if wanted is None:
+                failures.append(f"{join.owner}/{join.pin}: {text}")
+            continue
+        if cell.name in used:
+            used[cell.name]["pins"][join.pin] = (wanted, text)
+            continue
+        net = net_of(cell, join.pin)
+        if net is None or display(net) != wanted:
+            failures.append(f"{join.owner}/{join.pin} is on {display(net) if net else 'no net'}, where {text}")
+
+    for net_name, ((owner, pin), loads, line) in changes.new_nets.items():
+        net = nets.get(net_name)
+        if net is None:
+            failures.append(f"new net {net_name} of line {line} is not in the netlist")
+            continue
+        drivers = {describe(driver) for driver in netlist.drivers.get(net, [])}
+        driver = cell_of(owner)
+        if driver is not None and drivers != {f"{driver.name}/{pin}"}:
+            failures.append(f"new net {net_name} is driven by {', '.join(sorted(drivers)) or 'nothing'}, where "
+                            f"line {line} gives {driver.name}/{pin}")
+        wanted = {f"{cell.name}/{load_pin}" for cell, load_pin in
+                  ((cell_of(load_owner), load_pin) for load_owner, load_pin in loads) if cell is not None}
+        found = {describe(load) for load in netlist.loads.get(net, [])}
+        for text in sorted(found - wanted):
+            failures.append(f"new net {net_name} drives {text}, which line {line} does not give")
+        for text in sorted(wanted - found):
+            failures.append(f"new net {net_name} does not drive {text}, which line {line} gives")
+
+    for label, spare in changes.spares.items():
+        cell = netlist.cells.get(choices[label].instance) if label in choices else None
+        if cell is None or spare.kind != FLOP_KIND or spare.clock is None:
+            continue
+        clock = net_of(cell, "CLK")
+        root = trace_back(netlist, clock)[0] if clock else "unconnected"
+        if root != f"port {spare.clock}":
+            failures.append(f"CLK of {cell.name} ({label}) comes from {root}, not from the tree of port {spare.clock}")
+        register = cell_of(spare.clear)
+        if register is None:
+            continue
+        if "RESET_B" not in register.pins:
+            failures.append(f"{register.name}, whose clear line {spare.line} names, has no RESET_B")
+            continue
+        theirs = trace_polarity(netlist, net_of(register, "RESET_B"))
+        ours = trace_polarity(netlist, net_of(cell, "RESET_B"))
+        if ours != theirs:
+            failures.append(f"RESET_B of {cell.name} ({label}) comes from {ours[0]}{' inverted' * ours[1]}, where "
+                            f"{register.name} has its clear from {theirs[0]}{' inverted' * theirs[1]}")
+        out.append(f"{label} {cell.name}: clock from {root}, clear from {ours[0]}{' inverted' * ours[1]} as "
+                   f"{register.name}")
+    for label, register in changes.registers.items():
+        if label in choices:
+            out.append(f"{label} {choices[label].instance} holds {register}")
+    out.append("")
+    return used
+
+
+# Backward through repeaters to a port or another driver, with the number of inversions on the way
+def trace_polarity(netlist, net):
+    inverted = False
+    for _ in range(TRACE_LIMIT):
+        drivers = netlist.drivers.get(net, []) if net else []
+        if len(drivers) != 1:
+            return f"net {display(net) if net else 'none'} with {len(drivers)} drivers", inverted
+        cell, pin = drivers[0]
+        if cell is None:
+            return f"port {pin}", inverted
+        if not cell.master.repeater:
+            return f"{cell.name} ({cell.master.name})", inverted
+        inverted ^= cell.master.functions[cell.master.outputs[0]].replace(" ", "").startswith("!")
+        net = net_of(cell, cell.master.inputs[0])
+    return f"more than {TRACE_LIMIT} repeaters", inverted
+
+
+def check(netlist_path, revision, liberty_paths, changes_path=None, choices_path=None):
     failures = []
     out = [f"Spare cells and revision ties of {netlist_path}", ""]
     kind_masters, configured = read_spare_settings(CONFIG)
@@ -700,7 +888,12 @@ def check(netlist_path, revision, liberty_paths):
     out.append("")
 
     tie_count = check_revision(netlist, revision, failures, out)
-    summary = check_spares(netlist, kind_masters, configured, failures, out)
+    used = None
+    if changes_path:
+        changes = eco_changes.read_changes(changes_path, [kind for kind in kind_masters if kind not in TIE_KINDS])
+        choices = eco_changes.read_choices(choices_path)
+        used = change_goals(netlist, changes, choices, kind_masters, failures, out)
+    summary = check_spares(netlist, kind_masters, configured, failures, out, used)
     table = spare_report(summary, out) if summary else []
 
     cells = sum(count for count, clocks, resets in summary.values())
@@ -708,6 +901,8 @@ def check(netlist_path, revision, liberty_paths):
     out.append("TOTALS")
     out.append(f"revision tie cells {tie_count}")
     out.append(f"spare modules {len(summary)}, spare cells {cells:,}, spare flops {flops}")
+    if used is not None:
+        out.append(f"spare cells used by the change file {len(used)}")
     out.append(f"module content {format_counts(configured.items())}")
     out.append(f"failures {len(failures)}")
     out.append("")
@@ -716,8 +911,13 @@ def check(netlist_path, revision, liberty_paths):
 
 def main(arguments):
     started = time.time()
-    if len(arguments) < 4:
-        print("usage: check_spare_netlist.py ROUTE.v REVISION REPORT.txt CELLS.lib [MACROS.lib ...]")
+    options = {}
+    while arguments[:1] in (["--changes"], ["--spares"]) and len(arguments) > 1:
+        options[arguments[0]] = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) < 4 or len(options) == 1:
+        print("usage: check_spare_netlist.py [--changes CHANGES.txt --spares ECO_SPARES.txt] ROUTE.v REVISION "
+              "REPORT.txt CELLS.lib [MACROS.lib ...]")
         print("SPARE CHECK FAIL")
         return 1
     netlist_path, revision_text, report_path = arguments[:3]
@@ -726,8 +926,9 @@ def main(arguments):
     try:
         if not revision_text.isdigit() or int(revision_text) >= 1 << REVISION_BITS:
             raise CheckError(f"revision {revision_text} is not a number from 0 to 255")
-        lines, table, failures = check(netlist_path, int(revision_text), arguments[3:])
-    except CheckError as error:
+        lines, table, failures = check(netlist_path, int(revision_text), arguments[3:], options.get("--changes"),
+                                       options.get("--spares"))
+    except (CheckError, eco_changes.ChangeError) as error:
         failures = [f"cannot run: {error}"]
     except Exception as error:
         failures = [f"cannot run: {type(error).__name__}: {error}"]
