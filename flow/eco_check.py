@@ -3,7 +3,9 @@ import re
 import sys
 import time
 
-FILL_MASTERS = {"sg13g2_fill_1", "sg13g2_fill_2", "sg13g2_fill_4", "sg13g2_fill_8"}
+import eco_changes
+
+CONFIG = os.path.join(os.path.dirname(os.path.abspath(__file__)), "config.tcl")
 HEADER_KEYWORDS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "TECHNOLOGY", "HISTORY",
                    "NAMESCASESENSITIVE", "DIEAREA", "TRACKS", "GCELLGRID", "ROW"}
 GENERIC_SECTIONS = {"PROPERTYDEFINITIONS", "NONDEFAULTRULES", "REGIONS", "BLOCKAGES", "SCANCHAINS", "FILLS",
@@ -26,10 +28,6 @@ class CheckError(Exception):
 
 def unescape(name):
     return name.replace("\\", "")
-
-
-def rtl_name(name):
-    return unescape(name).split("$", 1)[0]
 
 
 def microns(value, units):
@@ -318,10 +316,18 @@ def read_layout(path):
     return layout
 
 
-def wire_length(wiring):
-    total = 0
+
+
+# WIRING PIECES
+# A net's wiring as a set of pieces: wire runs between two points, patches and vias, each with the
+# layers it is drawn on. Pieces that differ between two layouts give the masks that changed.
+def wire_pieces(wiring, via_layers):
+    pieces = set()
+    if not wiring:
+        return pieces
     for segment in wiring.split("\n"):
         words = segment.split()
+        layer = words[1]
         previous = None
         index = 2
         while index < len(words):
@@ -329,170 +335,148 @@ def wire_length(wiring):
             if word == "(":
                 x = previous[0] if words[index + 1] == "*" else int(words[index + 1])
                 y = previous[1] if words[index + 2] == "*" else int(words[index + 2])
+                extension = None if words[index + 3] == ")" else int(words[index + 3])
+                point = (x, y, extension)
                 if previous is not None:
-                    total += abs(x - previous[0]) + abs(y - previous[1])
-                previous = (x, y)
-                index += 4 if words[index + 3] == ")" else 5
+                    pieces.add(("wire", layer) + tuple(sorted((previous, point), key=lambda end: end[:2])))
+                previous = point
+                index += 4 if extension is None else 5
             elif word == "RECT":
+                if previous is None:
+                    raise CheckError(f"patch without a point: {segment[:100]}")
+                pieces.add(("patch", layer, previous[:2], tuple(int(value) for value in words[index + 2:index + 6])))
                 index += 7
             elif word == "VIRTUAL":
-                previous = (int(words[index + 2]), int(words[index + 3]))
+                previous = (int(words[index + 2]), int(words[index + 3]), None)
                 index += 5
-            elif word in ("MASK", "TAPERRULE", "STYLE"):
+            elif word in ("MASK", "STYLE", "TAPERRULE"):
                 index += 2
-            else:
+            elif word == "TAPER":
                 index += 1
+            elif word in ORIENTATIONS:
+                index += 1
+            else:
+                if word not in via_layers:
+                    raise CheckError(f"via {word} is defined neither in the DEF nor in the technology LEF")
+                if previous is None:
+                    raise CheckError(f"via {word} without a point: {segment[:100]}")
+                pieces.add(("via", word, previous[:2]))
+                bottom, cut, top = via_layers[word]
+                layer = top if layer == bottom else bottom
+                index += 1
+    return pieces
+
+
+def piece_layers(piece, via_layers):
+    if piece[0] == "via":
+        return set(via_layers[piece[1]])
+    return {piece[1]}
+
+
+def pieces_length(pieces):
+    total = 0
+    for piece in pieces:
+        if piece[0] == "wire":
+            first, second = piece[2], piece[3]
+            total += abs(first[0] - second[0]) + abs(first[1] - second[1])
     return total
 
 
-# CELL LIBRARY
-def read_library():
-    kit = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "lef", "sg13g2_stdcell.lef")
-    if not os.path.isfile(kit):
-        raise CheckError(f"no cell LEF at {kit} (FLOW_HOME not set?)")
-    masters = {}
+def layer_order(layers, stack):
+    return " ".join(sorted(layers, key=lambda layer: stack.index(layer) if layer in stack else len(stack))) or "-"
+
+
+# TECHNOLOGY AND CELLS
+def kit_file(name):
+    path = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "lef", name)
+    if not os.path.isfile(path):
+        raise CheckError(f"no LEF at {path} (FLOW_HOME not set?)")
+    return path
+
+
+# Layer stack and the three layers of each via of the technology LEF
+def read_technology():
+    stack = []
+    via_layers = {}
+    via = None
+    with open(kit_file("sg13g2_tech.lef")) as source:
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            keyword = words[0].upper()
+            if keyword == "LAYER" and via is None and len(words) == 2:
+                stack.append(words[1])
+            elif keyword == "VIA" and len(words) >= 2:
+                via = words[1]
+                via_layers[via] = []
+            elif via is not None and keyword == "LAYER" and words[1].rstrip(";") not in via_layers[via]:
+                via_layers[via].append(words[1].rstrip(";"))
+            elif via is not None and keyword == "END" and words[1:] == [via]:
+                via = None
+    for name, layers in via_layers.items():
+        if len(layers) != 3:
+            raise CheckError(f"technology via {name} has layers {layers}, not bottom, cut and top")
+        via_layers[name] = tuple(sorted(layers, key=stack.index))
+    return stack, via_layers
+
+
+def def_via_layers(layout, stack):
+    found = {}
+    for name, text in layout.vias.items():
+        words = text.split()
+        if "LAYERS" in words:
+            at = words.index("LAYERS")
+            layers = words[at + 1:at + 4]
+        else:
+            layers = sorted({words[at + 1] for at, word in enumerate(words) if word in ("RECT", "POLYGON")},
+                            key=lambda layer: stack.index(layer) if layer in stack else -1)
+        if len(layers) != 3 or any(layer not in stack for layer in layers):
+            raise CheckError(f"{layout.path}: via {name} does not give a bottom, cut and top layer")
+        found[name] = tuple(sorted(layers, key=stack.index))
+    return found
+
+
+# Signal pin directions of the standard cells
+def read_cells():
+    directions = {}
     macro = None
     pin = None
-    with open(kit) as source:
+    supplies = set()
+    with open(kit_file("sg13g2_stdcell.lef")) as source:
         for line in source:
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 macro = words[1]
-                masters[macro] = [None, None, set()]
+                directions[macro] = {}
+                supplies = set()
             elif macro is None:
                 continue
-            elif words[0] == "SIZE" and pin is None:
-                masters[macro][0] = float(words[1])
-                masters[macro][1] = float(words[3])
             elif words[0] == "PIN":
                 pin = words[1]
+            elif words[0] == "DIRECTION" and pin is not None:
+                directions[macro][pin] = words[1]
             elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
-                masters[macro][2].add(pin)
-            elif words[0] == "END" and len(words) > 1:
-                if words[1] == pin:
-                    pin = None
-                elif words[1] == macro:
-                    macro = None
-    return masters
-
-
-def box(component, masters, units):
-    master, status, x, y, orient = component
-    if master not in masters or masters[master][0] is None:
-        raise CheckError(f"master {master} is not in the cell LEF")
-    width = round(masters[master][0] * units)
-    height = round(masters[master][1] * units)
-    if orient in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    return (x, y, x + width, y + height)
-
-
-def overlap_area(first, second):
-    width = min(first[2], second[2]) - max(first[0], second[0])
-    height = min(first[3], second[3]) - max(first[1], second[1])
-    return width * height if width > 0 and height > 0 else 0
-
-
-class BoxIndex:
-    def __init__(self, bin_size=20000):
-        self.bin_size = bin_size
-        self.bins = {}
-
-    def keys(self, area):
-        size = self.bin_size
-        for column in range(area[0] // size, (area[2] - 1) // size + 1):
-            for row in range(area[1] // size, (area[3] - 1) // size + 1):
-                yield column, row
-
-    def add(self, area, item):
-        for key in self.keys(area):
-            self.bins.setdefault(key, []).append((area, item))
-
-    def search(self, area):
-        found = {}
-        for key in self.keys(area):
-            for other, item in self.bins.get(key, ()):
-                if item not in found and overlap_area(area, other):
-                    found[item] = other
-        return found
-
-
-# CHANGE AND REPAIR LISTS
-class Row:
-    def __init__(self, label, number, text):
-        self.label = label
-        self.number = number
-        self.text = text
-
-    def __str__(self):
-        return f'{self.label} line {self.number} "{self.text}"'
-
-
-def read_changes(path):
-    cells = []
-    connects = []
-    try:
-        source = open(path)
-    except OSError as error:
-        raise CheckError(f"cannot open {path}: {error.strerror}")
-    with source:
-        for number, line in enumerate(source, 1):
-            words = line.split("#", 1)[0].split()
-            if not words:
-                continue
-            row = Row("changes", number, " ".join(words))
-            if words[0] == "cell" and len(words) == 4:
-                cells.append((words[1], words[2], words[3], row))
-                continue
-            if words[0] == "connect" and len(words) == 3:
-                owner, slash, pin = words[1].rpartition("/")
-                kind, colon, target = words[2].partition(":")
-                if slash and owner and pin and colon and target and kind in ("q", "d", "new"):
-                    connects.append((owner, pin, kind, target, row))
-                    continue
-            raise CheckError(f"{path}:{number}: unparsed change line: {line.strip()}")
-    if not cells and not connects:
-        raise CheckError(f"{path}: no cell or connect row")
-    return cells, connects
-
-
-def read_repairs(path):
-    try:
-        with open(path) as source:
-            lines = source.read().split("\n")
-    except OSError as error:
-        raise CheckError(f"cannot open {path}: {error.strerror}")
-    if lines and lines[-1] == "":
-        lines.pop()
-    first = lines[0].split() if lines else []
-    if len(first) != 2 or first[0] != "repairs" or not first[1].isdigit():
-        raise CheckError(f"{path}:1: first line is not 'repairs N'")
-    repairs = []
-    for number, line in enumerate(lines[1:], 2):
-        words = line.split()
-        shapes = {"resized": 4, "added": 3, "rerouted": 2}
-        if not words or shapes.get(words[0]) != len(words):
-            raise CheckError(f"{path}:{number}: unparsed repair line: {line.strip()}")
-        repairs.append((words[0], words[1:], Row("repairs", number, " ".join(words))))
-    if len(repairs) != int(first[1]):
-        raise CheckError(f"{path}: 'repairs {first[1]}' but {len(repairs)} repair lines follow")
-    return repairs
+                supplies.add(pin)
+            elif words[0] == "END" and words[1:] == [pin]:
+                pin = None
+            elif words[0] == "END" and words[1:] == [macro]:
+                for supply in supplies:
+                    directions[macro].pop(supply, None)
+                macro = None
+    return directions
 
 
 # LISTING
 SECTION_TITLES = [
-    ("added", "INSTANCES ADDED"),
-    ("removed", "INSTANCES REMOVED"),
-    ("moved", "INSTANCES MOVED"),
-    ("resized", "INSTANCES RE-SIZED"),
-    ("turned", "INSTANCES TURNED"),
-    ("status", "PLACEMENT STATUS CHANGED"),
-    ("wires", "NETS WITH CHANGED WIRES"),
+    ("components", "COMPONENTS ADDED, REMOVED, MOVED, TURNED, RESIZED OR RE-STATUSED"),
+    ("spares", "SPARES USED"),
+    ("nets_list", "NETS LIST OF THE CHANGE FILE"),
     ("connections", "NETS WITH CHANGED CONNECTIONS"),
-    ("fill_removed", "FILL REMOVED"),
-    ("fill_added", "FILL ADDED"),
+    ("wires", "NETS WITH CHANGED WIRES"),
+    ("masks", "MASKS"),
     ("supply", "SUPPLY NETS"),
     ("layout", "DIEAREA, ROWS, PINS AND OTHER SECTIONS"),
     ("missing", "NAMED CHANGES MISSING"),
@@ -514,398 +498,242 @@ class Listing:
                 if entry[1] != "named"]
 
 
+def plain_pins(connections):
+    return {(unescape(instance), pin) for instance, pin in connections}
+
+
+def pin_text(pin):
+    return f"{pin[0]}/{pin[1]}"
+
+
+# Spare pins and the pin lists of their nets, as the use rule reads them
+def spare_connections(layout):
+    spares = {}
+    for name in layout.components:
+        match = eco_changes.SPARE_NAME.fullmatch(name)
+        if match:
+            spares[name] = (match.group(1), match.group(2))
+    pin_nets = {}
+    members = {}
+    for net, (connections, attributes, wiring) in layout.nets.items():
+        if any(instance in spares for instance, pin in connections):
+            members[net] = connections
+            for instance, pin in connections:
+                if instance in spares:
+                    pin_nets.setdefault(instance, {})[pin] = net
+    return spares, pin_nets, members
+
+
 # COMPARISON
-def compare(base, eco, changes, repairs, masters, listing, totals):
+def compare(base, eco, changes, choices, spare_masters, held, listing, totals, net_rows):
     units = base.units
-    cells, connects = changes
+    stack, via_layers = read_technology()
+    via_layers = dict(via_layers)
+    via_layers.update(def_via_layers(base, stack))
+    via_layers.update(def_via_layers(eco, stack))
+    directions = read_cells()
+    for name in held:
+        if name not in stack:
+            raise CheckError(f"held layer {name} is not in the technology LEF")
 
-    # REGISTER NAMES ON THE BASE
-    registers = {}
-    for name in base.components:
-        registers.setdefault(rtl_name(name), []).append(name)
-
-    def register(name, row):
-        found = registers.get(name, [])
-        if len(found) != 1:
-            raise CheckError(f"{row}: register {name} matches {len(found)} base instances")
-        return found[0]
-
-    base_added = {}
-    for name, master, near, row in cells:
-        if name in base_added:
-            raise CheckError(f"{row}: cell {name} is named twice")
-        if name in registers:
-            raise CheckError(f"{row}: cell {name} already exists in the base layout")
-        base_added[name] = (master, register(near, row), row)
-
-    # PIN LOCATIONS
-    wanted = set()
-    resolved = []
-    for owner, pin, kind, target, row in connects:
-        owner_instance = None if owner in base_added else register(owner, row)
-        if owner_instance is not None:
-            wanted.add((owner_instance, pin))
-        if kind in ("q", "d"):
-            wanted.add((register(target, row), kind.upper()))
-        resolved.append((owner, owner_instance, pin, kind, target, row))
-
-    base_pin_net = {}
-    for name, (connections, attributes, wiring) in base.nets.items():
-        for connection in connections & wanted:
-            base_pin_net[connection] = name
-
-    # ADDED INSTANCES ON THE ECO
-    eco_names = set(eco.components)
-    base_names = set(base.components)
-    added_names = eco_names - base_names
-    removed_names = base_names - eco_names
-    added_by_plain = {unescape(name): name for name in added_names}
-
-    new_cell_instance = {}
-    for name, (master, near, row) in base_added.items():
-        if name in added_by_plain:
-            new_cell_instance[name] = added_by_plain[name]
-
-    # EXPECTED CONNECTIONS
-    expected = {}
-    touched = {}
-    new_nets = {}
-    for owner, owner_instance, pin, kind, target, row in resolved:
-        if kind == "new":
-            if target in base.nets:
-                raise CheckError(f"{row}: new net {target} already exists in the base layout")
-            net = target
-            new_nets.setdefault(net, row)
-        else:
-            source_pin = (register(target, row), kind.upper())
-            if source_pin not in base_pin_net:
-                raise CheckError(f"{row}: {target}/{kind.upper()} is on no net in the base layout")
-            net = base_pin_net[source_pin]
-        touched.setdefault(net, row)
-        if owner_instance is None:
-            instance = new_cell_instance.get(owner)
-            if instance is None:
-                continue
-        else:
-            instance = owner_instance
-            left = base_pin_net.get((owner_instance, pin))
-            if left is not None and left != net:
-                touched.setdefault(left, row)
-        key = (instance, pin)
-        if key in expected:
-            raise CheckError(f"{row}: pin {owner}/{pin} is connected twice")
-        expected[key] = (net, row)
-
-    # REPAIR ROWS
-    repair_added = {}
-    repair_resized = {}
-    repair_rerouted = {}
-    for kind, fields, row in repairs:
-        if kind == "added":
-            repair_added[fields[0]] = (fields[1], row)
-        elif kind == "resized":
-            repair_resized[fields[0]] = (fields[1], fields[2], row)
-        else:
-            repair_rerouted[fields[0]] = row
-
-    # INSTANCES
-    cell_row_of = {instance: base_added[plain] for plain, instance in new_cell_instance.items()}
-    added_cells = {}
-    fill_added = []
-    for name in sorted(added_names):
-        component = eco.components[name]
-        master, status, x, y, orient = component
-        where = f"({microns(x, units)}, {microns(y, units)}) {orient}" if x is not None else "unplaced"
-        text = f"{name} {master} {where}"
-        if name in cell_row_of:
-            row_master, near, row = cell_row_of[name]
-            if master != row_master:
-                listing.add("added", text, False, f"master differs from {row}")
-                continue
-            if status not in ("PLACED", "FIXED"):
-                listing.add("added", text, False, f"{status}, {row}")
-                continue
-            near_box = box(base.components[near], masters, units)
-            cell_box = box(component, masters, units)
-            distance = abs((near_box[0] + near_box[2]) - (cell_box[0] + cell_box[2])) // 2 + abs(near_box[1] - cell_box[1])
-            listing.add("added", text, True, f"{row}, {microns(distance, units)} um from {rtl_name(near)}")
-            added_cells[name] = (cell_box, row)
-        elif name in repair_added:
-            row_master, row = repair_added[name]
-            if master != row_master:
-                listing.add("added", text, False, f"master differs from {row}")
-            elif status not in ("PLACED", "FIXED"):
-                listing.add("added", text, False, f"{status}, {row}")
-            else:
-                listing.add("added", text, True, str(row))
-                added_cells[name] = (box(component, masters, units), row)
-        elif master in FILL_MASTERS:
-            fill_added.append(name)
-        else:
-            listing.add("added", text, False, "no cell or added row names it")
-
-    for name, (master, near, row) in base_added.items():
-        if name not in new_cell_instance:
-            listing.missing(f"{name} {master}", f"{row}: no such instance in the ECO layout")
-    for name, (master, row) in repair_added.items():
-        if name not in added_names:
-            listing.missing(f"{name} {master}", f"{row}: no such added instance in the ECO layout")
-
-    resized_boxes = {}
-    for name in sorted(base_names & eco_names):
-        before = base.components[name]
-        after = eco.components[name]
+    # COMPONENTS
+    # A metal-only change adds, removes, moves, turns and resizes nothing, fill and antenna cells included
+    for name in sorted(set(base.components) | set(eco.components)):
+        before = base.components.get(name)
+        after = eco.components.get(name)
         if before == after:
             continue
-        master, status, x, y, orient = after
-        if before[0] != master:
-            text = f"{name} {before[0]} -> {master}"
-            row = repair_resized.get(name)
-            if row is not None and row[0] == before[0] and row[1] == master:
-                listing.add("resized", text, True, str(row[2]))
-                resized_boxes[name] = (box(after, masters, units), row[2])
-            else:
-                listing.add("resized", text, False, "no resized row names it" if row is None else f"masters differ from {row[2]}")
-        if (before[2], before[3]) != (x, y):
-            text = f"{name} {master}"
-            if None in (x, before[2]):
-                text += f" {before[1]} -> {status}"
-            else:
-                text += (f" ({microns(before[2], units)}, {microns(before[3], units)}) -> ({microns(x, units)}, {microns(y, units)})"
-                         f" by ({microns(x - before[2], units)}, {microns(y - before[3], units)}) um")
-            listing.add("moved", text, False, "no row moves a base instance")
-        if before[4] != orient:
-            listing.add("turned", f"{name} {master} {before[4]} -> {orient}", False, "no row turns a base instance")
-        if before[1] != status:
-            listing.add("status", f"{name} {master} {before[1]} -> {status}", False, "no row changes a placement status")
-    for name, (old, new, row) in repair_resized.items():
-        if name not in base.components or name not in eco.components or \
-                (base.components[name][0], eco.components[name][0]) != (old, new):
-            listing.missing(f"{name} {old} -> {new}", f"{row}: the instance does not have these masters")
-
-    # FILL
-    # Fill may leave only from under an added or resized cell, and new fill may go only into the
-    # boxes of the fill that left.
-    cell_index = BoxIndex()
-    for name, (area, row) in list(added_cells.items()) + list(resized_boxes.items()):
-        cell_index.add(area, name)
-    removed_fill = {}
-    for name in sorted(removed_names):
-        component = base.components[name]
-        master = component[0]
-        if master not in FILL_MASTERS:
-            listing.add("removed", f"{name} {master}", False, "no row removes a base instance")
+        if before is None or after is None:
+            master = (after or before)[0]
+            listing.add("components", f"{name} {master} {'added' if before is None else 'removed'}", False,
+                        "a metal-only change adds and removes no cell")
             continue
-        area = box(component, masters, units)
-        removed_fill[name] = area
-        under = cell_index.search(area)
-        text = f"{name} {master} ({microns(area[0], units)}, {microns(area[1], units)})"
-        if under:
-            reasons = ", ".join(f"under {cell} ({(added_cells.get(cell) or resized_boxes[cell])[1]})" for cell in sorted(under))
-            listing.add("fill_removed", text, True, reasons)
+        differences = []
+        if before[0] != after[0]:
+            differences.append(f"master {before[0]} -> {after[0]}")
+        if before[2:4] != after[2:4]:
+            differences.append(f"origin ({microns(before[2] or 0, units)}, {microns(before[3] or 0, units)}) -> "
+                               f"({microns(after[2] or 0, units)}, {microns(after[3] or 0, units)})")
+        if before[4] != after[4]:
+            differences.append(f"orientation {before[4]} -> {after[4]}")
+        if before[1] != after[1]:
+            differences.append(f"status {before[1]} -> {after[1]}")
+        listing.add("components", f"{name} {after[0]} {', '.join(differences)}", False,
+                    "a metal-only change keeps every cell as placed")
+
+    # CHOSEN SPARES
+    for problem in eco_changes.compare_choices(changes, choices, spare_masters):
+        listing.add("spares", problem, False, "the change file and the list of chosen spares disagree")
+    for label, choice in sorted(choices.items()):
+        component = base.components.get(choice.instance)
+        if component is None:
+            continue
+        if component[0] != choice.master:
+            listing.add("spares", f"{label} {choice.instance} {component[0]}", False,
+                        f"the list gives master {choice.master}")
+        if abs(choice.x * units - component[2]) > units / 100 or abs(choice.y * units - component[3]) > units / 100:
+            listing.add("spares", f"{label} {choice.instance} at ({microns(component[2], units)}, "
+                        f"{microns(component[3], units)})", False, f"the list gives ({choice.x:.2f}, {choice.y:.2f})")
+
+    master_of = lambda name: (base.components.get(name) or eco.components.get(name) or (None,))[0]
+    base_use = eco_changes.spare_use(*spare_connections(base), directions, master_of)
+    eco_use = eco_changes.spare_use(*spare_connections(eco), directions, master_of)
+    listed = {choice.instance: label for label, choice in choices.items()}
+    for name, reasons in sorted(base_use.items()):
+        if name in listed:
+            listing.add("spares", f"{listed[name]} {name}", False, f"already used in the base: {'; '.join(reasons)}")
+    for name in sorted(set(eco_use) | set(listed)):
+        if name in base_use:
+            continue
+        reasons = "; ".join(eco_use.get(name, []))
+        if name not in listed:
+            listing.add("spares", f"{name} {reasons}", False, "used, and the change file does not use it")
+        elif name not in eco_use:
+            listing.missing(f"{listed[name]} {name}", "chosen, and connected as a free spare")
         else:
-            listing.add("fill_removed", text, False, "no added or resized cell over it")
+            listing.add("spares", f"{listed[name]} {name} {reasons}", True,
+                        f"line {changes.spares[listed[name]].line}")
 
-    fill_index = BoxIndex()
-    for name, area in removed_fill.items():
-        fill_index.add(area, name)
-    for name, (area, row) in added_cells.items():
-        covered = sum(overlap_area(area, other) for other in fill_index.search(area).values())
-        full = (area[2] - area[0]) * (area[3] - area[1])
-        if covered != full:
-            listing.add("added", f"{name} placement", False,
-                        f"{100 * (full - covered) / full:.0f}% of its box lies outside the removed fill, {row}")
-    new_fill_index = BoxIndex()
-    for name in fill_added:
-        new_fill_index.add(box(eco.components[name], masters, units), name)
-    for name in fill_added:
-        component = eco.components[name]
-        area = box(component, masters, units)
-        text = f"{name} {component[0]} ({microns(area[0], units)}, {microns(area[1], units)})"
-        under = fill_index.search(area)
-        covered = sum(overlap_area(area, other) for other in under.values())
-        clash = sorted(cell_index.search(area)) + sorted(set(new_fill_index.search(area)) - {name})
-        if component[1] not in ("PLACED", "FIXED"):
-            listing.add("fill_added", text, False, f"{component[1]}")
-        elif not name.startswith("ECO_FILL_"):
-            listing.add("fill_added", text, False, "added fill without the ECO_FILL_ prefix")
-        elif clash:
-            listing.add("fill_added", text, False, f"overlaps {', '.join(clash)}")
-        elif covered != (area[2] - area[0]) * (area[3] - area[1]):
-            listing.add("fill_added", text, False, "not inside the boxes of removed fill")
+    # EXPECTED CONNECTIONS
+    # The change file's lines applied to the base's pin lists
+    names = eco_changes.Names(base.components, choices)
+    base_nets = {unescape(name): name for name in base.nets}
+    eco_nets = {unescape(name): name for name in eco.nets}
+    base_pin_net = {}
+    for name, (connections, attributes, wiring) in base.nets.items():
+        for pin in plain_pins(connections):
+            base_pin_net[pin] = unescape(name)
+    expected = {}
+    reasons = {}
+
+    def members(net):
+        if net not in expected:
+            expected[net] = plain_pins(base.nets[base_nets[net]][0]) if net in base_nets else set()
+        return expected[net]
+
+    drivers = {}
+    for join in changes.joins:
+        if join.driver:
+            drivers[(names.instance(join.owner), join.pin)] = join.target[1]
+    for join in changes.joins:
+        where = f"line {join.line}"
+        pin = (names.instance(join.owner), join.pin)
+        if pin[0] not in names.instances:
+            raise CheckError(f"{changes.path}:{join.line}: {join.owner} is not in the base")
+        kind, *target = join.target
+        if kind == "new":
+            net = target[0]
+            if net in base_nets:
+                raise CheckError(f"{changes.path}:{join.line}: new net {net} already exists in the base")
+        elif kind == "net":
+            net = target[0]
+            if net not in base_nets:
+                raise CheckError(f"{changes.path}:{join.line}: net {net} is not in the base")
         else:
-            listing.add("fill_added", text, True, f"inside removed fill {', '.join(sorted(under)[:3])}")
-
-    # REPAIR CLUSTERS
-    # Nets that meet at a repair buffer form one group, so that a load moved behind the buffer is
-    # traced to its added row.
-    cluster = {}
-    cluster_rows = {}
-
-    def find(net):
-        while cluster.get(net, net) != net:
-            net = cluster[net]
-        return net
-
-    repair_instances = {name for name in repair_added if name in added_names}
-    for name, (connections, attributes, wiring) in eco.nets.items():
-        for instance, pin in connections:
-            if instance in repair_instances:
-                root = find(name)
-                anchor = find(("instance", instance))
-                if root != anchor:
-                    cluster[root] = anchor
-                cluster_rows.setdefault(anchor, set()).add(instance)
-    groups_rows = {}
-    for anchor, instances in cluster_rows.items():
-        groups_rows.setdefault(find(anchor), set()).update(instances)
-
-    def joined(first, second):
-        if first is None or second is None:
-            return None
-        root = find(first)
-        if root == first and first not in cluster:
-            return None
-        if root != find(second):
-            return None
-        return ", ".join(str(repair_added[instance][1]) for instance in sorted(groups_rows.get(root, ())))
+            source = (names.instance(target[0]), target[1])
+            net = drivers.get(source) or base_pin_net.get(source)
+            if net is None:
+                raise CheckError(f"{changes.path}:{join.line}: {target[0]}/{target[1]} is on no net in the base")
+        old = base_pin_net.get(pin)
+        if old is not None:
+            members(old).discard(pin)
+            reasons.setdefault(old, []).append(f"-{pin_text(pin)} {where}")
+        members(net).add(pin)
+        reasons.setdefault(net, []).append(f"+{pin_text(pin)} {where}")
+    derived = {net for net in expected
+               if expected[net] != (plain_pins(base.nets[base_nets[net]][0]) if net in base_nets else set())}
+    for net in sorted(derived - set(changes.nets)):
+        listing.add("nets_list", net, False, f"its pins change ({', '.join(reasons[net])}) and no nets line lists it")
+    for net in sorted(set(changes.nets) - derived):
+        listing.add("nets_list", net, False, "listed, and no line of the change file changes its pins")
+    listed_nets = set(changes.nets) | derived
 
     # NETS
-    eco_pin_net = {}
-    expected_pins = set(expected)
-    for name, (connections, attributes, wiring) in eco.nets.items():
-        for connection in connections & expected_pins:
-            eco_pin_net[connection] = name
-
-    for pin, (net, row) in sorted(expected.items()):
-        actual = eco_pin_net.get(pin)
-        if actual != net and joined(actual, net) is None:
-            listing.missing(f"{pin[0]}/{pin[1]} on {net}", f"{row}: the pin is on {actual or 'no net'}")
-
-    changed_pins = {}
-    names = set(base.nets) | set(eco.nets)
     empty = (frozenset(), "", "")
-    differing = [name for name in names if base.nets.get(name, empty) != eco.nets.get(name, empty)]
-    for name in differing:
-        before = base.nets.get(name, empty)[0]
-        after = eco.nets.get(name, empty)[0]
-        for pin in before - after:
-            changed_pins.setdefault(pin, [None, None])[0] = name
-        for pin in after - before:
-            changed_pins.setdefault(pin, [None, None])[1] = name
-
-    connection_named = {}
-    for pin, (left, joined_net) in sorted(changed_pins.items()):
-        instance = pin[0]
-        label = f"{instance}/{pin[1]}"
-        goal = expected.get(pin)
-        for net, sign in ((left, "-"), (joined_net, "+")):
-            if net is None:
-                continue
-            other = joined_net if sign == "-" else left
-            text = f"{net} {sign}{label}"
-            if goal is not None and sign == "+" and (goal[0] == net or joined(goal[0], net)):
-                reason = str(goal[1])
-            elif goal is not None and sign == "-" and goal[0] != net and base_pin_net.get(pin) == net:
-                reason = str(goal[1])
-            elif instance in repair_instances:
-                reason = str(repair_added[instance][1])
-            elif joined(net, other):
-                reason = joined(net, other)
-            else:
-                reason = None
-            if reason is not None:
-                listing.add("connections", text, True, reason)
-                connection_named.setdefault(net, reason)
-                continue
-            if goal is not None:
-                why = f"{goal[1]} puts the pin on {goal[0]}"
-            elif instance in cell_row_of:
-                why = f"pin of {instance} in no connect row"
-            elif instance in removed_names:
-                why = f"{instance} was removed"
-            else:
-                why = "no row moves this pin"
-            listing.add("connections", text, False, why)
-            connection_named.setdefault(net, None)
-
-    for name in sorted(differing):
-        before = base.nets.get(name)
-        after = eco.nets.get(name)
-        if before is None or after is None:
-            text = f"{name} {'added' if before is None else 'removed'} net"
-            if before is None and name in new_nets:
-                listing.add("connections", text, True, str(new_nets[name]))
-            elif before is None and joined(name, name):
-                listing.add("connections", text, True, joined(name, name))
-            else:
-                listing.add("connections", text, False, "no row adds or removes this net")
-        elif before[1] != after[1]:
-            listing.add("connections", f"{name} attributes '{before[1]}' -> '{after[1]}'", False,
-                        "no row changes net attributes")
-
-    length_base = 0
-    length_eco = 0
-    for name in sorted(set(touched) | set(repair_rerouted)):
-        before = base.nets.get(name, empty)[2]
-        after = eco.nets.get(name, empty)[2]
-        length_base += wire_length(before) if before else 0
-        length_eco += wire_length(after) if after else 0
     rerouted = 0
-    for name in sorted(differing):
-        before = base.nets.get(name, empty)
-        after = eco.nets.get(name, empty)
-        if before[2] == after[2]:
+    rewritten = 0
+    added_total = 0
+    removed_total = 0
+    changed_masks = set()
+    for net in sorted(set(base_nets) | set(eco_nets)):
+        before = base.nets.get(base_nets.get(net), empty)
+        after = eco.nets.get(eco_nets.get(net), empty)
+        if net not in listed_nets:
+            if before[0] != after[0] or (net in base_nets) != (net in eco_nets):
+                gained = sorted(plain_pins(after[0]) - plain_pins(before[0]))
+                lost = sorted(plain_pins(before[0]) - plain_pins(after[0]))
+                text = " ".join([f"+{pin_text(pin)}" for pin in gained[:4]] + [f"-{pin_text(pin)}" for pin in lost[:4]])
+                state = "added" if net not in base_nets else "removed" if net not in eco_nets else text
+                listing.add("connections", f"{net} {state}", False, "not in the change file's nets")
+            # A writer may give the same shapes in other words, such as a point in full for a '*'
+            if before[2] != after[2]:
+                first = wire_pieces(before[2], via_layers)
+                second = wire_pieces(after[2], via_layers)
+                layers = set()
+                for piece in first ^ second:
+                    layers |= piece_layers(piece, via_layers)
+                changed_masks |= layers
+                if layers:
+                    listing.add("wires", f"{net} on {layer_order(layers, stack)}", False, "not in the change file's nets")
+                else:
+                    rewritten += 1
+            if before[1] != after[1]:
+                listing.add("connections", f"{net} attributes '{before[1]}' -> '{after[1]}'", False,
+                            "not in the change file's nets")
             continue
-        rerouted += 1
-        text = (f"{name} {len(before[2].splitlines())} -> {len(after[2].splitlines())} segments,"
-                f" {microns(wire_length(before[2]) if before[2] else 0, units)}"
-                f" -> {microns(wire_length(after[2]) if after[2] else 0, units)} um")
-        if name in touched:
-            listing.add("wires", text, True, f"touched by {touched[name]}")
-        elif name in repair_rerouted:
-            listing.add("wires", text, True, str(repair_rerouted[name]))
-        elif connection_named.get(name):
-            listing.add("wires", text, True, f"connections changed by {connection_named[name]}")
-        else:
-            listing.add("wires", text, False, "no row touches this net")
 
-    for name, row in sorted(touched.items()):
-        before = base.nets.get(name, empty)
-        after = eco.nets.get(name)
-        if after is None:
-            listing.missing(f"{name}", f"touched by {row}: no such net in the ECO layout")
-        elif not after[2] and len(after[0]) > 1:
-            listing.missing(f"{name}", f"touched by {row}: the net has no wires")
-        elif before[0] != after[0] and before[2] == after[2]:
-            listing.missing(f"{name}", f"touched by {row}: connections changed and wires did not")
-    for name, row in sorted(repair_rerouted.items()):
-        if base.nets.get(name, empty)[2] == eco.nets.get(name, empty)[2]:
-            listing.missing(f"{name}", f"{row}: the wires did not change")
+        # Listed net
+        wanted = expected.get(net, plain_pins(before[0]))
+        found = plain_pins(after[0])
+        if net not in eco_nets and wanted:
+            listing.missing(net, "no such net in the ECO layout")
+        for pin in sorted(found - wanted):
+            listing.add("connections", f"{net} +{pin_text(pin)}", False, "the change file does not put this pin here")
+        for pin in sorted(wanted - found):
+            listing.missing(f"{net} {pin_text(pin)}", "the change file puts this pin here")
+        if found == wanted and found != plain_pins(before[0]):
+            listing.add("connections", f"{net} {' '.join(reasons.get(net, []))}", True, "as the change file says")
+        first = wire_pieces(before[2], via_layers)
+        second = wire_pieces(after[2], via_layers)
+        layers = set()
+        for piece in first ^ second:
+            layers |= piece_layers(piece, via_layers)
+        changed_masks |= layers
+        before_layers = set().union(*(piece_layers(piece, via_layers) for piece in first)) if first else set()
+        after_layers = set().union(*(piece_layers(piece, via_layers) for piece in second)) if second else set()
+        added = pieces_length(second - first)
+        removed = pieces_length(first - second)
+        added_total += added
+        removed_total += removed
+        if before[2] != after[2]:
+            rerouted += 1
+        if len(found) >= 2 and not after[2]:
+            listing.missing(f"{net} wiring", f"the net has {len(found)} pins and no wires")
+        elif len(found) < 2 and after[2]:
+            listing.add("wires", f"{net} wiring on {layer_order(after_layers, stack)}", False,
+                        f"the net has {len(found)} pin and keeps wires")
+        elif found != plain_pins(before[0]) and before[2] == after[2]:
+            listing.missing(f"{net} wiring", "its pins changed and its wires did not")
+        elif before[2] != after[2]:
+            listing.add("wires", f"{net} on {layer_order(layers, stack)}", True, "listed net, routed again")
+        net_rows.append((net, len(before[0]), len(after[0]), layer_order(before_layers, stack),
+                         layer_order(after_layers, stack), layer_order(layers, stack),
+                         microns(pieces_length(first), units), microns(pieces_length(second), units),
+                         microns(added, units), microns(removed, units)))
+
+    # MASKS
+    for layer in stack:
+        if layer not in changed_masks:
+            continue
+        if layer in held:
+            listing.add("masks", f"{layer} changed", False, "a held layer")
+        else:
+            listing.add("masks", f"{layer} changed", True, "wires of the listed nets")
 
     # SUPPLY NETS
-    all_added = set(added_names)
     for name in sorted(set(base.special_nets) | set(eco.special_nets)):
-        before = base.special_nets.get(name)
-        after = eco.special_nets.get(name)
-        if before is None or after is None:
-            listing.add("supply", f"{name} {'added' if before is None else 'removed'} special net", False,
-                        "no row changes the supply nets")
-            continue
-        for instance, pin in sorted(after[0] - before[0]):
-            master = eco.components.get(instance, (None,))[0]
-            supply = masters.get(master, [None, None, set()])[2]
-            if instance in all_added and pin in supply:
-                listing.add("supply", f"{name} +{instance}/{pin}", True, f"supply pin of added {instance}")
-            else:
-                listing.add("supply", f"{name} +{instance}/{pin}", False, "not a supply pin of an added instance")
-        for instance, pin in sorted(before[0] - after[0]):
-            if instance in removed_fill:
-                listing.add("supply", f"{name} -{instance}/{pin}", True, f"supply pin of removed fill {instance}")
-            else:
-                listing.add("supply", f"{name} -{instance}/{pin}", False, "not a supply pin of removed fill")
-        if before[1] != after[1] or before[2] != after[2]:
-            listing.add("supply", f"{name} wiring or attributes", False, "no row changes the supply wiring")
+        if base.special_nets.get(name) != eco.special_nets.get(name):
+            listing.add("supply", f"{name} pins, wiring or attributes", False, "supply nets are held")
 
     # OTHER SECTIONS
     if base.diearea != eco.diearea:
@@ -920,54 +748,55 @@ def compare(base, eco, changes, repairs, masters, listing, totals):
         listing.add("layout", "header (VERSION, DESIGN, UNITS, TRACKS, GCELLGRID)", False, "the header is frozen")
     for section in sorted(set(base.sections) | set(eco.sections)):
         if base.sections.get(section) != eco.sections.get(section):
-            listing.add("layout", f"{section} section", False, "no row changes this section")
-    eco_wiring = None
+            listing.add("layout", f"{section} section", False, "a metal-only change keeps this section")
+    listed_wiring = " ".join(eco.nets[eco_nets[net]][2] for net in listed_nets if net in eco_nets) + " "
     for name in sorted(set(base.vias) | set(eco.vias)):
         before = base.vias.get(name)
         after = eco.vias.get(name)
         if before == after:
             continue
-        if before is None:
-            if eco_wiring is None:
-                eco_wiring = " ".join(eco.nets[net][2] for net in differing if net in eco.nets)
-            if f" {name}" in eco_wiring:
-                listing.add("layout", f"VIA {name} added", True, "used by the changed wires")
-                continue
-        listing.add("layout", f"VIA {name} {'added' if before is None else 'changed'}", False,
-                    "no row changes the via definitions")
+        if before is None and f" {name} " in listed_wiring.replace("\n", " "):
+            listing.add("layout", f"VIA {name} added", True, "used by the wires of a listed net")
+        else:
+            listing.add("layout", f"VIA {name} {'added' if before is None else 'removed' if after is None else 'changed'}",
+                        False, "no listed net needs this via definition")
     for name in sorted(set(base.groups) | set(eco.groups)):
-        before = base.groups.get(name, (frozenset(), ""))
-        after = eco.groups.get(name, (frozenset(), ""))
-        members = (before[0] ^ after[0]) - added_names - removed_names
-        if members or before[1] != after[1] or (name in base.groups) != (name in eco.groups):
-            listing.add("layout", f"GROUP {name} ({len(members)} members differ)", False, "no row changes the groups")
+        if base.groups.get(name) != eco.groups.get(name):
+            listing.add("layout", f"GROUP {name}", False, "groups are frozen")
 
     # TOTALS
-    by_master = {}
-    for name in added_cells:
-        master = eco.components[name][0]
-        by_master[master] = by_master.get(master, 0) + 1
-    totals.append(("cells added", str(len(added_cells)), ""))
-    for master, count in sorted(by_master.items()):
-        totals.append((f"  {master}", str(count), ""))
-    totals.append(("cells resized", str(len(resized_boxes)), ""))
-    totals.append(("nets touched by the change file", str(len(touched)), ""))
-    totals.append(("nets rerouted (wires changed)", str(rerouted), ""))
-    totals.append(("wire length of touched and rerouted nets (um)", microns(length_base, units), microns(length_eco, units)))
-    totals.append(("wire length added (um)", microns(length_eco - length_base, units), ""))
-    totals.append(("fill removed", str(len(removed_fill)), ""))
-    totals.append(("fill added", str(len(fill_added)), ""))
     totals.append(("components", str(len(base.components)), str(len(eco.components))))
     totals.append(("nets", str(len(base.nets)), str(len(eco.nets))))
+    totals.append(("nets listed by the change file", str(len(changes.nets)), ""))
+    totals.append(("nets with changed wires", str(rerouted), ""))
+    totals.append(("unlisted nets written in other words", str(rewritten), ""))
+    totals.append(("spares used by the change file", str(len(choices)), ""))
+    totals.append(("spares used in the ECO layout", str(len(eco_use)), ""))
+    totals.append(("wire length added (um)", microns(added_total, units), ""))
+    totals.append(("wire length removed (um)", microns(removed_total, units), ""))
+    totals.append(("masks changed", layer_order(changed_masks, stack), ""))
+    totals.append(("held layers", layer_order(set(held), stack), ""))
 
 
-def write_report(path, arguments, listing, totals, verdict, problem, timing):
+def write_report(path, arguments, listing, totals, net_rows, verdict, problem, timing):
     lines = ["ECO CHECK", ""]
-    for label, value in zip(("base", "eco", "changes", "repairs"), arguments):
+    for label, value in zip(("base", "eco", "changes", "spares"), arguments):
         lines.append(f"{label:8} {value}")
     lines.append("")
     if problem:
         lines += ["CANNOT RUN", f"  {problem}", ""]
+    lines.append("LISTED NETS")
+    heads = ("net", "pins", "layers before", "layers after", "masks changed", "um before", "um after", "added",
+             "removed")
+    rows = [heads] + [(row[0], f"{row[1]}>{row[2]}") + row[3:] for row in net_rows]
+    widths = [max(len(row[column]) for row in rows) for column in range(len(heads))]
+    for row in rows:
+        left = [f"{text:{width}}" for text, width in zip(row[:1], widths)]
+        right = [f"{text:>{width}}" for text, width in zip(row[1:2], widths[1:2])]
+        middle = [f"{text:{width}}" for text, width in zip(row[2:5], widths[2:5])]
+        figures = [f"{text:>{width}}" for text, width in zip(row[5:], widths[5:])]
+        lines.append("  " + "  ".join(left + right + middle + figures))
+    lines.append("")
     for key, title in SECTION_TITLES:
         entries = listing.entries[key]
         lines.append(f"{title} ({len(entries)})")
@@ -975,9 +804,9 @@ def write_report(path, arguments, listing, totals, verdict, problem, timing):
             lines.append(f"  {text}  {mark}  {reason}")
         lines.append("")
     lines.append("TOTALS")
-    lines.append(f"  {'item':48} {'base/count':>14} {'eco':>14}")
+    lines.append(f"  {'item':40} {'base/count':>14} {'eco':>14}")
     for label, first, second in totals:
-        lines.append(f"  {label:48} {first:>14} {second:>14}")
+        lines.append(f"  {label:40} {first:>14} {second:>14}")
     lines += ["", f"read and compared in {timing:.1f} s", "", f"VERDICT {verdict}"]
     with open(path, "w") as report:
         report.write("\n".join(lines) + "\n")
@@ -985,24 +814,30 @@ def write_report(path, arguments, listing, totals, verdict, problem, timing):
 
 def main(arguments):
     started = time.time()
+    held = []
+    if arguments[:1] == ["--held"] and len(arguments) > 1:
+        held = arguments[1].replace(",", " ").split()
+        arguments = arguments[2:]
     if len(arguments) != 5:
-        print("usage: eco_check.py BASE.def ECO.def CHANGES.txt REPAIR.txt REPORT.txt")
+        print("usage: eco_check.py [--held LAYER,...] BASE.def ECO.def CHANGES.txt ECO_SPARES.txt REPORT.txt")
         print("ECO CHECK FAIL")
         return 1
-    base_path, eco_path, changes_path, repairs_path, report_path = arguments
+    base_path, eco_path, changes_path, choices_path, report_path = arguments
     listing = Listing()
     totals = []
+    net_rows = []
     problem = None
     try:
-        changes = read_changes(changes_path)
-        repairs = read_repairs(repairs_path)
-        masters = read_library()
+        spare_masters = eco_changes.read_spare_masters(CONFIG)
+        changes = eco_changes.read_changes(changes_path, [kind for kind in spare_masters
+                                                          if kind not in eco_changes.TIE_KINDS])
+        choices = eco_changes.read_choices(choices_path)
         base = read_layout(base_path)
         eco = read_layout(eco_path)
         if base.units != eco.units:
             raise CheckError(f"DEF units differ: {base.units} and {eco.units}")
-        compare(base, eco, changes, repairs, masters, listing, totals)
-    except CheckError as error:
+        compare(base, eco, changes, choices, spare_masters, held, listing, totals, net_rows)
+    except (CheckError, eco_changes.ChangeError) as error:
         problem = str(error)
     except Exception as error:
         problem = f"check crashed: {type(error).__name__}: {error}"
@@ -1011,7 +846,7 @@ def main(arguments):
     verdict = "FAIL" if problem or faults else "PASS"
     elapsed = time.time() - started
     try:
-        write_report(report_path, arguments[:4], listing, totals, verdict, problem, elapsed)
+        write_report(report_path, arguments[:4], listing, totals, net_rows, verdict, problem, elapsed)
     except OSError as error:
         problem = f"cannot write {report_path}: {error.strerror}"
         verdict = "FAIL"
@@ -1019,10 +854,9 @@ def main(arguments):
     for key, title in SECTION_TITLES:
         entries = listing.entries[key]
         named = sum(1 for entry in entries if entry[1] == "named")
-        print(f"{title.lower():40} {len(entries):6} ({named} named)")
+        print(f"{title.lower():64} {len(entries):6} ({named} named)")
     for label, first, second in totals:
-        if not label.startswith(" "):
-            print(f"{label:48} {first:>12} {second:>12}")
+        print(f"{label:40} {first:>14} {second:>14}")
     if problem:
         print(f"cannot run: {problem}")
     for key, (text, mark, reason) in faults[:40]:
