@@ -91,28 +91,40 @@ reports: $(LAYOUT_DIR)/reports/clock_5_route.rpt $(LAYOUT_DIR)/reports/stall_5_r
   $(LAYOUT_DIR)/reports/stall_5_route_fast.rpt
 
 # SPARE CELLS
-# Distance from every logic cell to the nearest spare of each kind, held to SPARE_DISTANCE um; a failed
-# report is kept as spares_failed.txt
+# Distance from every logic cell to the nearest free spare of each kind, held to SPARE_DISTANCE um until a
+# change uses spares; a failed report is kept as spares_failed.txt. On an ECO's layout the spares that
+# the stage chose are cross-checked against those the layout uses, and the revision comes from the
+# patched RTL.
 SPARE_DISTANCE := 150
 SPARE_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+ifeq ($(abspath $(LAYOUT_DIR)),$(abspath $(ECO_FLOW_DIR)))
+ECO_SPARES ?= $(ECO_FLOW_DIR)/reports/eco_spares.txt
+REVISION_SOURCE := $(ECO_SOURCES)/rtl/scar_regs.v
+else
+REVISION_SOURCE := rtl/scar_regs.v
+endif
 .PHONY: spare-report
 spare-report: $(LAYOUT_DIR)/reports/spares.txt
-$(LAYOUT_DIR)/reports/spares.txt: $(LAYOUT_DIR)/5_route.def flow/spare_report.py
+$(LAYOUT_DIR)/reports/spares.txt: $(LAYOUT_DIR)/5_route.def flow/spare_report.py flow/eco_changes.py $(ECO_SPARES)
 	mkdir -p $(@D) && rm -f $(@D)/spares_failed.txt
-	python3 flow/spare_report.py $< $(SPARE_DISTANCE) $@.new $(SPARE_LEFS) || { mv -f $@.new $(@D)/spares_failed.txt; exit 1; }
+	python3 flow/spare_report.py $(if $(ECO_SPARES),--used $(ECO_SPARES)) $< $(SPARE_DISTANCE) $@.new $(SPARE_LEFS) \
+	  || { mv -f $@.new $(@D)/spares_failed.txt; exit 1; }
 	mv -f $@.new $@
 
-# Revision tie cells and spare modules in the routed netlist, against the revision that the RTL sets; a
-# failed check is kept as spare_check_failed.txt
-REVISION := $(shell sed -n "s/^ *\.VALUE *(8'd\([0-9]*\)).*/\1/p" rtl/scar_regs.v)
+# Revision tie cells and spare modules in the routed netlist, against the revision that the RTL sets, and
+# on an ECO's layout the used spares against the change file; a failed check is kept as
+# spare_check_failed.txt
 SPARE_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lib/,sg13g2_stdcell_slow_1p08V_125C.lib \
   RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib)
 .PHONY: spare-check
 spare-check: $(LAYOUT_DIR)/reports/spare_check.txt
-$(LAYOUT_DIR)/reports/spare_check.txt: $(LAYOUT_DIR)/5_route.v flow/check_spare_netlist.py flow/config.tcl rtl/scar_regs.v
+$(LAYOUT_DIR)/reports/spare_check.txt: $(LAYOUT_DIR)/5_route.v flow/check_spare_netlist.py flow/eco_changes.py \
+  flow/config.tcl $(REVISION_SOURCE) $(if $(ECO_SPARES),$(ECO_SPARES) $(ECO_CHANGES))
 	mkdir -p $(@D) && rm -f $(@D)/spare_check_failed.txt
-	python3 flow/check_spare_netlist.py $< $(or $(REVISION),unknown) $@.new $(SPARE_LIBERTY) || \
-	  { mv -f $@.new $(@D)/spare_check_failed.txt; exit 1; }
+	$(if $(ECO_SPARES),$(if $(ECO_CHANGES),,echo "eco/ holds no change file for the spares of $(ECO_SPARES)"; exit 1))
+	revision=$$(sed -n "s/^ *\.VALUE *(8'd\([0-9]*\)).*/\1/p" $(REVISION_SOURCE)); \
+	  python3 flow/check_spare_netlist.py $(if $(ECO_SPARES),--changes $(firstword $(ECO_CHANGES)) --spares $(ECO_SPARES)) \
+	  $< $${revision:-unknown} $@.new $(SPARE_LIBERTY) || { mv -f $@.new $(@D)/spare_check_failed.txt; exit 1; }
 	mv -f $@.new $@
 
 picture: $(LAYOUT_DIR)/5_route.def
@@ -203,10 +215,15 @@ $(ECO_SOURCES)/design.json: $(ECO_SOURCES)/inputs.sha256
 
 $(ECO_RTL_FILES): $(ECO_SOURCES)/design.json ;
 
-$(ECO_FLOW_DIR)/reports/eco_check.txt: $(ECO_FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.def flow/eco_check.py $(ECO_CHANGES)
-	rm -f $@
-	python3 flow/eco_check.py $(FLOW_DIR)/5_route.def $(ECO_FLOW_DIR)/5_route.def $(ECO_CHANGES) \
-	  $(ECO_FLOW_DIR)/reports/eco_repair.txt $@.new || { rm -f $@.new; exit 1; }
+# A metal-only change keeps these layers' masks, since its nets are routed again on Metal1 to Metal4 only
+ECO_HELD_LAYERS := Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+$(ECO_FLOW_DIR)/reports/eco_spares.txt: $(ECO_FLOW_DIR)/5_route.odb ;
+$(ECO_FLOW_DIR)/reports/eco_check.txt: $(ECO_FLOW_DIR)/5_route.def $(ECO_FLOW_DIR)/reports/eco_spares.txt \
+  $(FLOW_DIR)/5_route.def flow/eco_check.py flow/eco_changes.py flow/config.tcl $(ECO_CHANGES)
+	rm -f $@ $(@D)/eco_check_failed.txt
+	python3 flow/eco_check.py --held "$(ECO_HELD_LAYERS)" $(FLOW_DIR)/5_route.def $(ECO_FLOW_DIR)/5_route.def \
+	  $(firstword $(ECO_CHANGES)) $(ECO_FLOW_DIR)/reports/eco_spares.txt $@.new \
+	  || { mv -f $@.new $(@D)/eco_check_failed.txt; exit 1; }
 	mv $@.new $@
 
 # SIGN-OFF

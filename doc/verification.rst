@@ -196,11 +196,16 @@ Project scripts
      - the bench's ``workload``, ``stalls``, ``gap`` and ``fault`` runs at two and four solver lanes
      - a copy of the RTL that hands every channel to lane 0 (``BENCH FAIL sets``)
    * - ``flow/eco_check.py`` (``make eco-check``)
-     - every instance added, removed, moved, resized or turned, and every net whose wires or connections changed,
-       between the base DEF and the ECO's, against the change file and the repair list
-     - a base cell moved by one site; an untouched net with one segment changed; the base against itself (the named
-       changes missing); a cut DEF; an unparsed repair line (``tests/eco_check_faults.sh``); the repair trial of run
-       12, in which the router moved a neighbour's wire
+     - between the base DEF and the ECO's: no component added, removed, moved, turned or resized (fill, antenna and
+       tie cells included); every net outside the change file's ``nets`` list with the same pins and shapes; each
+       listed net's pins as the change file's lines put them, and routed when it has two pins or more; the used
+       spares against the stage's list of chosen spares; no held layer's mask changed. It reports each listed net's
+       layers before and after, the layers whose shapes differ and the wire length added and removed
+     - a cell moved by one site; a fill cell turned; an unlisted net with one segment changed; an unlisted net that
+       gains a pin; a free spare taken into use; the revision tie left on its old net; a listed wire moved to Metal5;
+       a ``nets`` line short of one net; a list of chosen spares naming another module's spare; the base against
+       itself; a cut DEF; an unparsed change line (``tests/eco_check_faults.sh``); on release 1.1's layout, the repair
+       trial of run 12, in which the router moved a neighbour's wire
    * - ``flow/compare_sdc.py`` (``make views-check``)
      - each mode's hand-off SDC read alone at both corners, against the block's constraints on the routed database
      - an SDC that sources the sign-off helper or the block's own files, an unknown command, a changed port delay and
@@ -214,22 +219,31 @@ Project scripts
 
    * - ``flow/spare_report.py`` (``make spare-report``)
      - from the routed DEF, each kind of spare's count, area share and largest Manhattan distance from any logic
-       cell, held to 150 µm; every module must hold every kind
-     - the module whose loss uncovers the most logic removed (2,281 cells uncovered, as its own loss table
+       cell to a free spare, held to 150 µm until a change uses spares and reported after; every module must hold
+       every kind; the used spares (an input off the module's ties, a loaded output, or a flop's Q with loads
+       besides its scan successor) listed and, on an ECO's layout, matched with the stage's list of chosen spares
+     - the module whose loss uncovers the most logic removed (2,345 cells uncovered on release 1.2, as its own loss table
        predicts); one kind removed from one module and from every module; a DEF with no logic cell, one cut in its
-       components and one cut at its end; an unparsed component line; a missing DEF (``tests/spare_faults.sh``)
+       components and one cut at its end; an unparsed component line; a missing DEF; a used spare missing from the
+       list, and a listed spare left free (``tests/spare_faults.sh``)
    * - ``flow/check_spare_netlist.py`` (``make spare-check``)
      - from the routed netlist, that each REVISION bit has exactly one loaded tie cell, with one load in the
        combinational fan-in of its read-data register's D pin, and that the bits spell the revision that the RTL
-       sets; that every spare module holds the configured cells, its gates take inputs from its own ties alone and
-       drive nothing, and its flops have D tied low, a clock, clear and scan enable that no tie cell holds, and Q
-       in a chain
+       (on an ECO's layout, the patched RTL) sets; that every spare module holds the configured cells, its free
+       gates take inputs from its own ties alone and drive nothing, and its free flops have D tied low, Q on its
+       scan successor alone and in a chain, and a clock, clear and scan enable that no tie cell holds. On an ECO's
+       layout, each spare that the change file uses has every pin that the file moves on the net it names, the
+       new nets have exactly the named driver and loads, the moved pins are where the file puts them, and a flop
+       chosen by clock and clear has its clock from that port and its clear from the named register's source with
+       the same polarity
      - a revision bit folded onto a net that nothing drives and onto the block's shared tie-high; bit 0 moved to
        its tie-high (the copy passes against revision 3); a spare NAND2 removed; a gate input on another module's
        tie; a flop whose Q drives nothing; a flop clear on its tie-high; an unknown master; an ``assign`` line; a
-       netlist cut in half and one without ``endmodule``; a missing netlist (``tests/spare_netlist_faults.sh``);
-       the first routed netlist of release 1.2 (run 15), whose 262 spare flops had their clear on the tie-high of
-       the flops without reset
+       netlist cut in half and one without ``endmodule``; a missing netlist; on an ECO netlist, revision 2, no
+       change file, a free spare taken into use, the tie-low of bit 0 still loaded, the tie rewire undone, a used
+       spare's input left on its tie, the chosen flop cleared from a tie and the list of chosen spares naming
+       another module's spare (``tests/spare_netlist_faults.sh``); the first routed netlist of release 1.2 (run
+       15), whose 262 spare flops had their clear on the tie-high of the flops without reset
 
 Known weaknesses
 ----------------
