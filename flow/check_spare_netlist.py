@@ -827,6 +827,10 @@ def change_goals(netlist, changes, choices, kind_masters, failures, out):
                             f"line {line} gives {driver.name}/{pin}")
         wanted = {f"{cell.name}/{load_pin}" for cell, load_pin in
                   ((cell_of(load_owner), load_pin) for load_owner, load_pin in loads) if cell is not None}
+        # Spare inputs that an input line joins to this net's driver
+        for join in changes.joins:
+            if join.target == ("pin", owner, pin) and cell_of(join.owner) is not None:
+                wanted.add(f"{cell_of(join.owner).name}/{join.pin}")
         found = {describe(load) for load in netlist.loads.get(net, [])}
         for text in sorted(found - wanted):
             failures.append(f"new net {net_name} drives {text}, which line {line} does not give")

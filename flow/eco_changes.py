@@ -126,7 +126,7 @@ def read_changes(path, kinds):
             else:
                 target = ("net", words[2])
             changes.joins.append(Join(owner, pin, target, number))
-        elif keyword == "output" and len(words) >= 4:
+        elif keyword == "output" and len(words) >= 3:
             owner, pin = spare_pin(words[1], where)
             net = words[2]
             if net in changes.new_nets:
