@@ -139,6 +139,12 @@ $(LAYOUT_DIR)/reports/spare_check.txt: $(LAYOUT_DIR)/5_route.v flow/check_spare_
 	  $< $${revision:-unknown} $@.new $(SPARE_LIBERTY) || { mv -f $@.new $(@D)/spare_check_failed.txt; exit 1; }
 	mv -f $@.new $@
 
+# The change's close-up for the README: its nets and spares over the placement
+.PHONY: eco-picture
+eco-picture: $(ECO_FLOW_DIR)/5_route.def
+	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen FLOW_OUT=$(ECO_FLOW_DIR) FLOW_PICTURE=doc/scar_eco_change.png \
+	  openroad -gui -no_splash flow/picture_eco.tcl
+
 picture: $(LAYOUT_DIR)/5_route.def
 	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen FLOW_OUT=$(LAYOUT_DIR) FLOW_PICTURE_DEF=$(LAYOUT_DIR)/5_route.def \
 	  openroad -no_splash -exit flow/picture.tcl
