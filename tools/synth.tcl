@@ -34,12 +34,20 @@ read_rtl -top scar -parameter SOLVER_LANES=$lanes {*}[dict get $argv sources]
 read_sdc -read_dir /opt/signoff [dict get $argv sdc]
 
 # SYNTHESIS
-synthesize -stages $out/stages
+# An engineering change builds its operators as the release's synthesis did (like FILE, that run's
+# report_choices), so that its netlist is proved against the release's routed netlist without a search
+# through adders built anew.
+if {[dict exists $argv like]} {
+  synthesize -like [dict get $argv like] -stages $out/stages
+} else {
+  synthesize -stages $out/stages
+}
 write_netlist $out/scar.v
 write_reference -findings $out/reference/scar.findings $out/reference/scar.v
 
 # REPORTS
 report_results > $out/results.txt
+report_choices > $out/choices.txt
 report_cell_usage > $out/cell_usage.txt
 report_checks -path_count 20 > $out/paths.txt
 report_estimate -path_count 4 > $out/estimate.txt

@@ -23,7 +23,7 @@ synth_inputs = tools/synth.tcl $(1) $(SDC_FILES) /opt/signoff/sdc.tcl $(STDCELL_
 # Synthesis into folder $(1) of the RTL files $(2)
 synth_run = rm -rf $(1)/stages $(1)/reference $(1)/scar.v && mkdir -p $(1)/reference && \
   $(SYNTHESIS) tools/synth.tcl out $(1) lanes $(L) threads $(THREADS) sdc constraints/func.sdc \
-  sources "$(2)" > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; rm -f $(1)/scar.v; exit 1; }; \
+  $(if $(3),like $(3)) sources "$(2)" > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; rm -f $(1)/scar.v; exit 1; }; \
   grep -h '\[FLOW-040\]' $(1)/synth.log | sed 's/^/estimate /' >> $(1)/cells.txt; \
   cat $(1)/cells.txt
 
@@ -33,12 +33,13 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 $(SYNTH_DIR)/scar.v: $(SYNTH_DIR)/inputs.sha256
 	$(call synth_run,$(SYNTH_DIR),$(RTL_FILES))
 
-# The patched RTL of the engineering change
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SOURCES)/design.json FORCE
-	$(call content_stamp,$@,$(call synth_inputs,$(ECO_RTL_FILES)),lanes $(L) $(ECO_RTL_FILES) $(SYNTHESIS_VERSION))
+# The patched RTL of the engineering change, its operators built as the release's synthesis built them
+$(SYNTH_DIR)/choices.txt: $(SYNTH_DIR)/scar.v ;
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SOURCES)/design.json $(SYNTH_DIR)/choices.txt FORCE
+	$(call content_stamp,$@,$(call synth_inputs,$(ECO_RTL_FILES)) $(SYNTH_DIR)/choices.txt,lanes $(L) $(ECO_RTL_FILES) $(SYNTHESIS_VERSION))
 
 $(ECO_SYNTH_DIR)/scar.v: $(ECO_SYNTH_DIR)/inputs.sha256
-	$(call synth_run,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
+	$(call synth_run,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(SYNTH_DIR)/choices.txt)
 
 # LAYOUT
 # Each stage restarts from the database of the stage before, in $(FLOW_DIR).
