@@ -196,7 +196,7 @@ cases:
 	python3 model/gen_cases.py
 
 # ENGINEERING CHANGE
-.PHONY: eco eco-sources eco-synth eco-check equiv-eco
+.PHONY: eco eco-sources eco-synth eco-check equiv-eco eco-netlist equiv-eco-netlist
 ifeq ($(ECO_PATCH),)
 eco-sources eco-synth:
 	@echo "eco/ holds no patch, so there is no changed RTL to build"; exit 1
@@ -206,12 +206,23 @@ eco-sources: $(ECO_SOURCES)/design.json
 # keeps the release's netlist with the change file's reconnections
 eco-synth: $(ECO_SYNTH_DIR)/scar.v
 endif
+# The netlist that the change implements: release 1.2's synthesized netlist with the change file's spares added
+ECO_NETLIST := $(ECO_DIR)/netlist/scar.v
+$(ECO_NETLIST): $(SYNTH_DIR)/scar.v $(FLOW_DIR)/5_route.v $(ECO_CHANGES) $(ECO_FLOW_DIR)/reports/eco_spares.txt \
+  flow/eco_netlist.py flow/eco_changes.py
+	mkdir -p $(@D)
+	python3 flow/eco_netlist.py $(SYNTH_DIR)/scar.v $(FLOW_DIR)/5_route.v $(ECO_CHANGES) $(ECO_FLOW_DIR)/reports/eco_spares.txt $@.new
+	mv $@.new $@
+$(ECO_FLOW_DIR)/reports/eco_spares.txt: $(ECO_FLOW_DIR)/5_eco_connect.def ;
+
 ifeq ($(ECO_CHANGES),)
-eco eco-check equiv-eco:
+eco eco-check equiv-eco eco-netlist equiv-eco-netlist:
 	@echo "eco/ holds no change file, so there is no engineering change to build"; exit 1
 else
 eco: $(ECO_FLOW_DIR)/5_route.odb eco-check
 equiv-eco: $(EQUIV_ROOT)/eco_L$(L)/passed
+eco-netlist: $(ECO_NETLIST)
+equiv-eco-netlist: $(EQUIV_ROOT)/eco_netlist_L$(L)/passed
 # Every instance and wire of the base that the change file does not name is unchanged
 eco-check: $(ECO_FLOW_DIR)/reports/eco_check.txt
 endif
@@ -255,7 +266,7 @@ signoff: gds equiv-route reports spare-report spare-check
 	signoff run signoff/scar.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route
 else
-signoff: gds equiv-eco reports spare-report spare-check eco-check eco-timing
+signoff: gds equiv-eco equiv-eco-netlist reports spare-report spare-check eco-check eco-timing
 	signoff run signoff/scar_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route \
 	  RESET_NETLISTS="$(ECO_SYNTH_DIR)/scar.v $(LAYOUT_DIR)/5_route.v"
@@ -302,5 +313,5 @@ ifneq ($(ECO_CHANGES),)
 	$(MAKE) --no-print-directory eco
 	python3 flow/check_route.py $(ECO_FLOW_DIR)/reports/5_route_checks.rpt
 	python3 flow/check_slack.py $(ECO_FLOW_DIR)/reports/5_route_timing.rpt
-	$(MAKE) --no-print-directory spare-report spare-check equiv-eco
+	$(MAKE) --no-print-directory spare-report spare-check equiv-eco equiv-eco-netlist
 endif

@@ -6,7 +6,10 @@ design = "build/eco/src/design.json"
 layout = "build/eco/flow/5_route.def"
 
 [files]
-synth = "build/eco/synth/scar.v"
+# The netlist that the change implements: release 1.2's synthesized netlist with the change's five spares
+# (make eco-netlist). A synthesis of the patched RTL builds u_subtract's adders anew, where the equivalence check
+# leaves 27 registers undecided (run 21).
+synth = "build/eco/netlist/scar.v"
 def = "$layout"
 gds = "build/eco/flow/6_final.gds"
 
