@@ -212,6 +212,15 @@ $(EQUIV_ROOT)/%_L$(L)/passed: $(FLOW_DIR)/%.v $(SYNTH_DIR)/scar.v tools/equiv.ya
 	$(call equiv_run,$(@D))
 	touch $@
 
+# The change's netlist before layout (release 1.2's synthesized netlist with the change file's cells) against
+# the patched RTL, guided by release 1.2's synthesis stages
+$(EQUIV_ROOT)/eco_netlist_L$(L)/passed: $(ECO_NETLIST) $(ECO_SYNTH_DIR)/scar.v tools/equiv.yaml
+	$(call equiv_job,$(@D),,'in/stages',$(ECO_SYNTH_DIR))
+	cp $(ECO_NETLIST) $(@D)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
+	$(call equiv_run,$(@D))
+	touch $@
+
 # The ECO's routed netlist against the patched RTL
 $(EQUIV_ROOT)/eco_L$(L)/passed: $(ECO_FLOW_DIR)/5_route.v $(ECO_SYNTH_DIR)/scar.v tools/equiv.yaml
 	$(call equiv_job,$(@D),constants: {scan_en: 0},'in/stages',$(ECO_SYNTH_DIR))
