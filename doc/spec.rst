@@ -753,15 +753,24 @@ REVISION bit 0. The fourteen that keep more than one pin are routed again. The r
 no antenna net and no unrouted net.
 
 The change keeps every instance name, so the register ``u_regs.irq_force_q`` of the patched RTL is the instance
-``spare_91_flop_2`` in the netlist, and the stage writes that pair into its register map. The sign-off's equivalence
-and rtl checks and the project's equivalence run match renamed registers by their function, so none of them is given
-the pair. A tool that matches registers by name needs it.
+``spare_91_flop_2`` in the netlist, and the stage writes that pair into its register map. The sign-off's rtl check
+and the project's equivalence runs match renamed registers by their function, so none of them is given the pair. A
+tool that matches registers by name needs it.
+
+The netlist that the change implements is release 1.2's synthesized netlist with the change file applied: the five
+spares added under their layout names (the flop as a plain ``sg13g2_dfrbpq_1`` on the clock and clear of
+``u_regs.enable_q``, since synthesis writes no scan flop), the three moved pins moved, and the buffered copy
+``net18095`` traced back to ``u_regs.wdata_q[1]`` (``make eco-netlist``). It stands as the sign-off's synthesized
+netlist, against which the command's equiv check compares the routed one register by register. A synthesis of the
+patched RTL (``make eco-synth``) builds the adders of ``u_subtract`` anew, and there the equiv check left 27
+registers undecided (*the runs table*, run 21); it still gives the equivalence checker its reference.
 
 Checks
 ~~~~~~
 
-- The equivalence checker proves the change's routed netlist equal to the patched RTL in functional mode, with
-  every x of the reference free.
+- The equivalence checker proves the change's routed netlist (``make equiv-eco``) and the netlist that the change
+  implements (``make equiv-eco-netlist``) equal to the patched RTL in functional mode, with every x of the
+  reference free.
 - The ECO check compares release 1.2's DEF with the change's. It fails on any instance added, removed, moved,
   resized or turned, and on any net whose pins or wires changed that the change file does not list.
 - CI holds the read-back to the router's checks and to the slack that signoff/pending allows. ``make eco-timing``
