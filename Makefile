@@ -213,7 +213,6 @@ $(ECO_NETLIST): $(SYNTH_DIR)/scar.v $(FLOW_DIR)/5_route.v $(ECO_CHANGES) $(ECO_F
 	mkdir -p $(@D)
 	python3 flow/eco_netlist.py $(SYNTH_DIR)/scar.v $(FLOW_DIR)/5_route.v $(ECO_CHANGES) $(ECO_FLOW_DIR)/reports/eco_spares.txt $@.new
 	mv $@.new $@
-$(ECO_FLOW_DIR)/reports/eco_spares.txt: $(ECO_FLOW_DIR)/5_eco_connect.def ;
 
 ifeq ($(ECO_CHANGES),)
 eco eco-check equiv-eco eco-netlist equiv-eco-netlist:
@@ -245,7 +244,7 @@ $(ECO_SOURCES)/design.json: $(ECO_SOURCES)/inputs.sha256
 
 $(ECO_RTL_FILES): $(ECO_SOURCES)/design.json ;
 
-# A metal-only change keeps these layers' masks, since its nets are routed again on Metal1 to Metal4 only
+# A metal-only change keeps these layers' masks, since its nets are routed again on Metal2 to Metal4 only
 ECO_HELD_LAYERS := Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
 $(ECO_FLOW_DIR)/reports/eco_spares.txt: $(ECO_FLOW_DIR)/5_route.odb ;
 $(ECO_FLOW_DIR)/reports/eco_check.txt: $(ECO_FLOW_DIR)/5_route.def $(ECO_FLOW_DIR)/reports/eco_spares.txt \
