@@ -21,6 +21,7 @@ ECO_CHANGES := $(wildcard eco/*_changes.txt)
 ECO_SOURCES := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_NETLIST := $(ECO_DIR)/netlist/scar.v
 # The unit benches run on the patched copy while eco/ holds a patch, so that they test the change.
 # UNIT_SOURCES=. runs them on the checkout's own rtl/ and tb/.
 UNIT_SOURCES ?= $(if $(ECO_PATCH),$(ECO_SOURCES),.)
@@ -207,7 +208,6 @@ eco-sources: $(ECO_SOURCES)/design.json
 eco-synth: $(ECO_SYNTH_DIR)/scar.v
 endif
 # The netlist that the change implements: release 1.2's synthesized netlist with the change file's spares added
-ECO_NETLIST := $(ECO_DIR)/netlist/scar.v
 $(ECO_NETLIST): $(SYNTH_DIR)/scar.v $(FLOW_DIR)/5_route.v $(ECO_CHANGES) $(ECO_FLOW_DIR)/reports/eco_spares.txt \
   flow/eco_netlist.py flow/eco_changes.py
 	mkdir -p $(@D)
