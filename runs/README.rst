@@ -28,6 +28,9 @@ Run  Commit       Lanes   Stage  Outline      WNS ns  TNS ns  Hold ns  Overflow 
 17   ``f104ae8``  1       sign.  62%, frozen  +0.386  0       +0.042   (5)       0    4.90
 18   ``f104ae8``  1       drc    62%, frozen  n/a     n/a     n/a      n/a       0    4.90
 19   ``a3d1e20``  1       rel.   62%, frozen  +0.386  0       +0.042   (5)       0    4.90
+20   ``52396f4``  1       eco    62%, frozen  +0.603  0       +0.051   n/a       0    4.90
+21   ``47bdcdf``  1       sign.  62%, frozen  +0.386  0       +0.042   n/a       0    4.90
+22   ``7d89efa``  1       sign.  62%, frozen  +0.386  0       +0.042   n/a       0    4.90
 ===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
@@ -40,7 +43,11 @@ ECO layout with ``--record``, and run 14 release 1.1's whole sign-off with ``--r
 global routing is release 1.0's, so overflow does not apply. Runs 15a to 15c are release 1.2's layouts with the
 flow's own timing; 15c is the release's (with its tie nets renamed in ``f104ae8``, which left the layout otherwise the
 same). Run 16 rebuilt releases 1.0 and 1.1 from ``732933c``. Run 17 is release 1.2's sign-off with ``--record``, run 18
-the kit's extra DRC rules on its GDS, and run 19 its whole sign-off with ``--release`` from a clean clone. (5) tracks over the
+the kit's extra DRC rules on its GDS, and run 19 its whole sign-off with ``--release`` from a clean clone. Run 20
+is release 1.3's metal-only ECO stage on release 1.2's database, with the stage's own timing of the layout
+constraints (three tries, the third the release's); run 21 its first sign-off, which failed on the command's
+equivalence check (27 registers undecided, so its DRC column is the run's clean DRC check); run 22 its sign-off
+with ``--record``. Their global routing is release 1.2's, so overflow does not apply. (5) tracks over the
 adjusted capacity, with some edges short of real tracks at the band mouths (3,761 tracks and 7 short edges in 15a,
 4,288 and 30 in 15c), which detailed routing finished clean.
 
@@ -51,7 +58,7 @@ Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_firs
 ``04_frozen_outline.rst``, ``05_signoff.rst``, ``06_signoff.rst``, ``07_signoff.rst``, ``08_signoff.rst``,
 ``09_extra_rules.rst``, ``10_release.rst``, ``12_eco.rst``, ``13_signoff.rst``, ``14_release.rst``,
 ``15_spares_layout.rst``, ``16_earlier_releases.rst``, ``17_signoff.rst``, ``18_extra_rules.rst``,
-``19_release.rst``.
-``signoff.csv`` holds the main figures written by the sign-off command's ``--record``. The 25 rows named ``scar-eco`` are release 1.1's,
-written by run 13 and compared by run 14. The rows named ``scar`` are release 1.2's, written by run 17 and compared
-by run 19; release 1.0's are in its commit.
+``19_release.rst``, ``20_eco_stage.rst``, ``21_signoff.rst``, ``22_signoff.rst``.
+``signoff.csv`` holds the main figures written by the sign-off command's ``--record``.  The rows named ``scar`` are release 1.2's, written by run 17 and compared
+by run 19; release 1.0's are in its commit. The rows named ``scar-eco`` are now release 1.3's, written by run 22;
+release 1.1's are in its commit.

@@ -34,18 +34,18 @@ scar-eco,bench_workload_frames_lost,0
 scar-eco,bench_workload_measured_cycles,39450
 scar-eco,bench_workload_ready_low_cycles,13194
 scar-eco,bench_workload_ready_low_percent,33.4
-scar-eco,cell_area_um2,2.04046e+06
+scar-eco,cell_area_um2,2.0669e+06
 scar-eco,core_area_um2,4.72178e+06
 scar-eco,die_area_um2,4.89694e+06
 scar-eco,die_aspect,1.7
-scar-eco,excepted_endpoints,13850
+scar-eco,excepted_endpoints,14378
 scar-eco,exceptions,10
-scar-eco,hold_slack_ns,0.070805
+scar-eco,hold_slack_ns,0.041512
 scar-eco,max_delays_ns,47.8125
 scar-eco,period_ns,7.8125
-scar-eco,power_mw,60.135
+scar-eco,power_mw,62.5681
 scar-eco,refit_lane_cycles,35445
-scar-eco,setup_slack_ns,0.495692
-scar-eco,synth_cells,94501
-scar-eco,timed_endpoints,83246
-scar-eco,wire_length_um,7.9251e+06
+scar-eco,setup_slack_ns,0.385955
+scar-eco,synth_cells,94639
+scar-eco,timed_endpoints,84304
+scar-eco,wire_length_um,7.94763e+06
