@@ -204,7 +204,7 @@ belongs to the release's sign-off run, its result is in the runs table.
      - None needed. Every new path starts and ends at clk registers: from ``u_regs.wdata_q``, the register block's
        decode and state registers and the IRQ_FORCE flop, to that flop, ``u_regs.irq_q`` and ``u_regs.rdata_q[1]``.
        The crossing of ``irq_q`` to pclk is release 1.2's.
-     - sign-off crossings and constrained checks on the change's netlist (release run)
+     - sign-off crossings and constrained checks on the change's netlist (runs 22 and 23)
    * - M4
      - The plan counted pclk edges from ``irq_q``, but a CTRL write reaches ``irq_q`` one clk cycle after the write,
        so at some phases ``irq`` changes one pclk edge later than the plan's bound.
@@ -239,8 +239,8 @@ belongs to the release's sign-off run, its result is in the runs table.
      - high
      - The window is the box around the cells on all changed nets together, widened by 20 µm, and the read-back runs
        the router's DRC check on the whole spliced layout.
-     - read-back DRC check (no violation on release 1.3's change); sign-off DRC and LVS on the change's GDS (release
-       run)
+     - read-back DRC check (no violation on release 1.3's change); sign-off DRC and LVS on the change's GDS (runs 22
+       and 23)
    * - M8
      - Metal fill would have to be removed and drawn again where the new wires run, and its density checked.
      - low
@@ -252,14 +252,14 @@ belongs to the release's sign-off run, its result is in the runs table.
        the plan.
      - low
      - All five spares come from one module, ``spare_91``, so the gates on Q stand beside the flop.
-     - sign-off slew and capacitance checks at the slow corner (release run)
+     - sign-off slew and capacitance checks at the slow corner (runs 22 and 23)
    * - M10
      - The setup margin of the two longer paths, to ``u_regs.irq_q`` and ``u_regs.rdata_q[1]``, was estimated, not
        shown.
      - medium
      - ``make eco-timing`` reports the worst setup and hold slack through each changed net and each used spare on
        release 1.2's database and on the change's. CI holds the change's timing to signoff/pending.
-     - ``make eco-timing``; CI slack check on the change's layout; sign-off slack at both corners (release run)
+     - ``make eco-timing``; CI slack check on the change's layout; sign-off slack at both corners (runs 22 and 23)
    * - M11
      - Reused nets keep their other loads (``net18095`` feeds IRQ_ENABLE[1], ``_040476_`` selects ENABLE's load), so
        a wrong pin on them would change another register.
@@ -287,14 +287,14 @@ belongs to the release's sign-off run, its result is in the runs table.
      - medium
      - The splice keeps every byte of the reconnected DEF but the changed nets' entries and the vias that they add,
        and the ECO check compares every net's wiring between release 1.2's DEF and the change's.
-     - the ECO check (CI and ``make signoff``); the sign-off's frozen check with the held layers (release run)
+     - the ECO check (CI and ``make signoff``); the sign-off's frozen check with the held layers (runs 22 and 23)
    * - M15
      - Hand-off views built from release 1.2's database would lack IRQ_FORCE, and a chip flow that matches
        registers by name would not find ``u_regs.irq_force_q``.
      - medium
      - make builds the views from the change's database while eco/ holds a change file, and *SCAR integration notes*
        give the instance map.
-     - ``make views-check`` on the change's views (release run)
+     - ``make views-check`` on the change's views (runs 22 and 23)
    * - M16
      - The pclk module ``spare_131`` has free flops by the APB side. By distance alone the query could put IRQ_FORCE
        on pclk with the APB reset.
@@ -308,7 +308,7 @@ belongs to the release's sign-off run, its result is in the runs table.
      - high
      - The tie nets are in the change file's list and are routed again whole. Bit 0's tie-low net, left with its tie
        cell alone, keeps no wire, so the two tie cells are not shorted.
-     - the stage's check of the listed nets; read-back DRC and unrouted-net checks; sign-off LVS (release run)
+     - the stage's check of the listed nets; read-back DRC and unrouted-net checks; sign-off LVS (runs 22 and 23)
    * - M18
      - The register block's unit bench expects CTRL bit 1 to read 0 and REVISION 2, so it fails on the patched RTL,
        and left as it was it would not test the change.
@@ -323,4 +323,4 @@ belongs to the release's sign-off run, its result is in the runs table.
      - Derived from release 1.2's wires of the changed nets (Metal1 to Metal4, Via1 to Via3, nothing on Via4 or
        Metal5) and the new routing on Metal2 to Metal4: Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
        the frozen layers of the change's sign-off configuration. The stage reports each changed net's former layers.
-     - the sign-off's frozen check (release run); the stage's net report
+     - the sign-off's frozen check (runs 22 and 23); the stage's net report

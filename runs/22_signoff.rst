@@ -38,3 +38,31 @@ then the scan shift and four-state benches.
 - Then, on the same layout, ``make views views-check THREADS=8``: Result PASS for the views and for the SDC read-back.
   ``tests/eco_check_faults.sh``, ``tests/spare_faults.sh`` and ``tests/spare_netlist_faults.sh`` on this layout:
   every bad copy failed and the good ones passed (FAULTS PASS).
+
+Worst paths
+-----------
+
+From the command's timing reports of this run (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), the worst setup
+path at the slow corner and the worst hold path at the fast corner in each mode. None runs through the change.
+
+.. code-block:: text
+
+   func, setup, slow_1p08V_125C: slack +0.386 ns
+     Startpoint: g_lane[8].u_gram_lane.partial_high_q[0]$_DFFE_PP0P_ (rising edge-triggered flip-flop clocked by clk)
+     Endpoint:   g_lane[8].u_gram_lane.product_q[33]$_DFFE_PP0P_ (rising edge-triggered flip-flop clocked by clk)
+        9.2312   data arrival time
+        9.6171   data required time
+   func, hold, fast_1p32V_m40C: slack +0.042 ns
+     Startpoint: apb_pwdata[1] (input port clocked by pclk)
+     Endpoint:   u_apb_bridge.wdata_q[1]$_DFF_P_ (rising edge-triggered flip-flop clocked by pclk)
+        0.5472   data arrival time
+        0.5056   data required time
+   shift, setup, slow_1p08V_125C: slack +26.500 ns
+     Startpoint: scan_in[15] (input port clocked by pclk)
+     Endpoint:   u_apb_bridge.prdata_q[9]$_DFF_PP0_ (rising edge-triggered flip-flop clocked by pclk)
+       13.4339   data arrival time
+       39.9341   data required time
+   shift, hold, fast_1p32V_m40C: slack +0.042 ns, the same path as in func
+
+Through the change (``make eco-timing``, run 20's table): worst setup +1.786 ns (read data bit 1 through the a21oi and
+inverter), worst hold +0.186 ns (IRQ_FORCE's Q), against +2.266 and +0.157 ns on the same nets before.
