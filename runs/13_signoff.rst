@@ -1,5 +1,5 @@
 Run 13: sign-off of the ECO layout with ``--record``
-===================================================
+====================================================
 
 ``signoff run signoff/scar_eco.toml -j 8 --record`` in the working copy on commit ``55f6ef6``, on the layout of run 12,
 then the scan shift and four-state benches. The command took 40 minutes.
