@@ -14,7 +14,8 @@ endif
 # A change after release is made on the release's routed database, whose rtl/ and tb/ stay as they
 # were, so that make still rebuilds that database. The stage takes a change file from eco/, and any
 # change to the RTL or the testbench is a patch there, applied to a copy in the build folder.
-# Release 1.3 is such a change on release 1.2's routed database.
+# Release 1.3 was such a change on release 1.2's routed database; release 1.4 folded it into rtl/ and tb/, so
+# eco/ holds no patch or change file until the next change, whose base is release 1.4's routed database.
 ECO_DIR := $(BUILD)/eco
 ECO_PATCH := $(wildcard eco/*.patch)
 ECO_CHANGES := $(wildcard eco/*_changes.txt)
@@ -207,7 +208,7 @@ eco-sources: $(ECO_SOURCES)/design.json
 # keeps the release's netlist with the change file's reconnections
 eco-synth: $(ECO_SYNTH_DIR)/scar.v
 endif
-# The netlist that the change implements: release 1.2's synthesized netlist with the change file's spares added
+# The netlist that the change implements: the release's synthesized netlist with the change file's spares added
 $(ECO_NETLIST): $(SYNTH_DIR)/scar.v $(FLOW_DIR)/5_route.v $(ECO_CHANGES) $(ECO_FLOW_DIR)/reports/eco_spares.txt \
   flow/eco_netlist.py flow/eco_changes.py
 	mkdir -p $(@D)
@@ -257,8 +258,8 @@ $(ECO_FLOW_DIR)/reports/eco_check.txt: $(ECO_FLOW_DIR)/5_route.def $(ECO_FLOW_DI
 
 # SIGN-OFF
 # The command's own run on the release's layout, then the project's scripts for what it does not measure.
-# SIGNOFF_ARGS adds options, such as --record. Release 1.3 is release 1.2's layout with the change of eco/;
-# signoff-base signs off release 1.2's layout alone.
+# SIGNOFF_ARGS adds options, such as --record. With a change file in eco/, the release is the base layout with
+# that change, and signoff-base signs off the base layout alone.
 .PHONY: signoff-base eco-timing
 ifeq ($(ECO_CHANGES),)
 signoff: gds equiv-route reports spare-report spare-check
@@ -276,7 +277,7 @@ signoff-base:
 	signoff run signoff/scar.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route LAYOUT_DIR=$(FLOW_DIR)
 
-# Slack through the changed nets and the spares that the change used, on release 1.2's layout and on the change's
+# Slack through the changed nets and the spares that the change used, on the base layout and on the change's
 eco-timing: $(ECO_FLOW_DIR)/reports/eco_timing_base.txt $(ECO_FLOW_DIR)/reports/eco_timing_eco.txt
 
 # CONTINUOUS INTEGRATION
@@ -284,10 +285,28 @@ eco-timing: $(ECO_FLOW_DIR)/reports/eco_timing_base.txt $(ECO_FLOW_DIR)/reports/
 # the bench at two and four lanes, and the unit benches; then the flow at full size through detailed routing,
 # held to the floorplan, scan and spare-cell targets, to the router's checks and to the slack that
 # signoff/pending allows, its constraints judged early on the placed design, and its routed netlist proved
-# equal to the RTL; then the ECO stage on that database, held to the ECO check and the spare checks, and its
-# netlist proved equal to the patched RTL.
-.PHONY: ci ci-function
-ci: ci-function ci-flow
+# equal to the RTL; the spare report and the spare netlist check seen to fail on bad copies of that layout;
+# with a change file, the ECO stage on that database, held to the ECO check and the spare checks, and its
+# netlist proved equal to the patched RTL. The docs check comes first: every .rst of the README, doc/ and
+# runs/ parsed by docutils, with any warning or error failing it, and the check seen to fail on bad copies.
+.PHONY: ci ci-function docs-check docs-faults spare-faults
+ci: docs-check docs-faults ci-function ci-flow
+
+# The docs check needs docutils, in the first of these interpreters that has it
+DOCS_PYTHON ?= $(firstword $(foreach python,python3 /usr/bin/python3,$(shell $(python) -c 'import docutils' 2>/dev/null && echo $(python))))
+DOCS := README.rst doc runs
+docs-check:
+	@test -n "$(DOCS_PYTHON)" || { echo "docs check: no python3 here has docutils"; exit 1; }
+	$(DOCS_PYTHON) tests/check_docs.py $(DOCS)
+docs-faults:
+	@test -n "$(DOCS_PYTHON)" || { echo "docs check: no python3 here has docutils"; exit 1; }
+	tests/docs_faults.sh $(DOCS_PYTHON) $(BUILD)/docs_faults
+
+# Bad copies of the layout's DEF and routed netlist, each of which the spare report or the spare netlist check
+# must turn down
+spare-faults: $(LAYOUT_DIR)/5_route.def $(LAYOUT_DIR)/5_route.v
+	tests/spare_faults.sh $(LAYOUT_DIR)/5_route.def $(BUILD)/spare_faults
+	tests/spare_netlist_faults.sh $(LAYOUT_DIR)/5_route.v $(BUILD)/spare_netlist_faults
 
 ifeq ($(ECO_CHANGES),)
 ci-function:
@@ -305,7 +324,7 @@ endif
 ci-flow: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/floorplan_check.txt
 	python3 flow/check_route.py $(FLOW_DIR)/reports/5_route_checks.rpt
 	python3 flow/check_slack.py $(FLOW_DIR)/reports/5_route_timing.rpt
-	$(MAKE) --no-print-directory spare-report spare-check LAYOUT_DIR=$(FLOW_DIR)
+	$(MAKE) --no-print-directory spare-report spare-check spare-faults LAYOUT_DIR=$(FLOW_DIR)
 	signoff run signoff/scar.toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out $(BUILD)/signoff/ci_early
 	$(MAKE) --no-print-directory equiv-route
 ifneq ($(ECO_CHANGES),)

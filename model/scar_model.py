@@ -86,6 +86,7 @@ class ScarModel:
         self.lanes = lanes
         self.enable = 0
         self.irq_enable = 0
+        self.irq_force = 0
         self.ridge = ONE
         self.window_len = WINDOW_LIMIT
         self.exp = [(0, 0)] * WINDOW_LIMIT
@@ -115,6 +116,7 @@ class ScarModel:
         data &= 0xFFFFFFFF
         if address == CTRL:
             self.set_enable(data & 1)
+            self.irq_force = (data >> 1) & 1
         elif address == STATUS:
             self.status &= ~(data & 0x3F)
             if data & OVERRUN:
@@ -161,7 +163,7 @@ class ScarModel:
     def read(self, address):
         address &= 0xFFC
         if address == CTRL:
-            return self.enable
+            return self.enable | (self.irq_force << 1)
         if address == STATUS:
             return self.status_word()
         if address == IRQ_ENABLE:
@@ -184,6 +186,9 @@ class ScarModel:
         if COEF_BASE <= address < COEF_BASE + 16 * CHANNELS:
             return self.coef_view()[(address - COEF_BASE) // 4]
         return None
+
+    def irq_level(self):
+        return int(bool(self.status & self.irq_enable) or bool(self.irq_force))
 
     def status_word(self):
         word = self.status

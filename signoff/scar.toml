@@ -58,8 +58,14 @@ reason = "APB addresses are byte addresses of 32-bit words, and the interface ig
 [decks]
 extra_rules = false
 
-# The sign-off's random draw of mutants need not reach the revision field, so a wrong value is planted on purpose
+# The sign-off's random draw of mutants need not reach the revision field or the forced interrupt, so each
+# is planted on purpose: REVISION reading 2, and IRQ_FORCE cut from irq
 [[fault]]
-name = "revision_one"
-build = "sed -i \"s/\\.VALUE (8'd2)/.VALUE (8'd1)/\" rtl/scar_regs.v && grep -q \"\\.VALUE (8'd1)\" rtl/scar_regs.v"
+name = "revision_two"
+build = "sed -i \"s/\\.VALUE (8'd3)/.VALUE (8'd2)/\" rtl/scar_regs.v && grep -q \"\\.VALUE (8'd2)\" rtl/scar_regs.v"
+fails = "bench"
+
+[[fault]]
+name = "irq_force_dropped"
+build = "sed -i 's/^\\(      irq_q <= .*\\) | irq_force_q;/\\1;/' rtl/scar_regs.v && grep -qF '      irq_q <= (|(sticky_q & irq_enable_q));' rtl/scar_regs.v"
 fails = "bench"

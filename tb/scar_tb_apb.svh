@@ -23,7 +23,7 @@ localparam int STATUS_SET1_VALID = 10;
 localparam int STATUS_REFIT_BUSY = 11;
 
 localparam logic [31:0] RIDGE_ONE = 32'h3F80_0000;
-localparam logic [7:0] REVISION = 8'd2;  // release 1.2
+localparam logic [7:0] REVISION = 8'd3;  // release 1.3
 
 // Lane count that the top was built with, from +lanes. CONFIG and the model's cases are held to it.
 int solver_lanes = 1;
@@ -220,4 +220,54 @@ task automatic wait_irq_level(input bit level, input int pclk_cycles);
   end
   if (irq !== level)
     fail("irq", $sformatf("irq still %b %0d pclk cycles after it should be %b", irq, pclk_cycles, level));
+endtask
+
+// IRQ_FORCE
+// A write completes at the fourth rising pclk edge after the core performs it or later, and irq follows IRQ_FORCE
+// by the fourth, so irq must show the written bit once the CTRL write has completed.
+localparam logic [31:0] CTRL_IRQ_FORCE = 32'h2;
+localparam int IRQ_PCLK_LIMIT = 4;
+localparam int IRQ_RETURN_PCLK_LIMIT = 5;
+
+task automatic expect_irq_steady(input bit level, input int pclk_cycles, input string when);
+  for (int waited = 0; waited <= pclk_cycles; waited++) begin
+    if (irq !== level) begin
+      fail("irq", $sformatf("%s: irq is %b %0d pclk cycles on, expected %b", when, irq, waited, level));
+      return;
+    end
+    if (waited < pclk_cycles)
+      @(negedge pclk);
+  end
+endtask
+
+task automatic write_ctrl(input logic [31:0] data, input bit irq_level, input string when);
+  reg_write(ADDR_CTRL, data);
+  expect_irq_steady(irq_level, IRQ_PCLK_LIMIT, $sformatf("%s, after CTRL = 0x%08h completed", when, data));
+endtask
+
+// Forked before the reset asserts. While rst_n is low, irq must fall within IRQ_PCLK_LIMIT pclk cycles and stay low.
+task automatic expect_irq_cleared_by_core_reset(input string when);
+  realtime fall_time;
+  @(negedge rst_n);
+  fall_time = $realtime;
+  while (!rst_n) begin
+    @(negedge pclk or posedge rst_n);
+    if (!rst_n && $realtime - fall_time >= IRQ_PCLK_LIMIT * pclk_period_ns && irq !== 1'b0) begin
+      fail("irq", $sformatf("%s: irq is %b %0.1f ns after rst_n fell", when, irq, $realtime - fall_time));
+      return;
+    end
+  end
+endtask
+
+// Forked before the reset asserts. irq must be low while presetn is low.
+task automatic expect_irq_low_in_apb_reset(input string when);
+  @(negedge presetn);
+  #(0.5);
+  while (!presetn) begin
+    if (irq !== 1'b0) begin
+      fail("irq", $sformatf("%s: irq is %b while presetn is low", when, irq));
+      return;
+    end
+    @(negedge pclk or posedge presetn);
+  end
 endtask

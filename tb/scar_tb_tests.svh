@@ -478,11 +478,13 @@ task automatic test_regs();
                                     32'h007F_FFFF, 32'h7F80_0000, 32'hFF80_0000, 32'h7FC0_0000, 32'h7F80_0001,
                                     32'hFFFF_FFFF};
   logic [11:0] unmapped [0:5] = '{12'h01C, 12'h020, 12'h0FC, 12'h600, 12'h604, 12'h7FC};
+  logic [31:0] ctrl_writes [0:8] = '{32'h3, 32'h1, 32'h3, 32'h2, 32'h0, 32'hFFFF_FFFF, 32'h1, 32'hFFFF_FFFC,
+                                     32'h0};
   int active_before;
   watchdog_ns = 0.6e6 + 1.0 * train_gap_cycles() * clk_period_ns;
 
   // RESET VALUES
-  reg_expect(ADDR_CTRL, 32'h1, 32'h0);
+  reg_expect(ADDR_CTRL, 32'h3, 32'h0);
   reg_expect(ADDR_STATUS, 32'hFFFF_0F3F, 32'h0);
   reg_expect(ADDR_IRQ_ENABLE, 32'h3F, 32'h0);
   reg_expect(ADDR_RIDGE, 32'hFFFF_FFFF, RIDGE_ONE);
@@ -567,7 +569,7 @@ task automatic test_regs();
 
   // TABLES WHILE ENABLED
   reg_write(ADDR_CTRL, 32'h1);
-  reg_expect(ADDR_CTRL, 32'h1, 32'h1);
+  reg_expect(ADDR_CTRL, 32'h3, 32'h1);
   reg_write_refused(ADDR_C2S, 32'h00);
   reg_write_refused(ADDR_C2S + 12'd508, 32'h00);
   reg_write_refused(ADDR_S2C, 32'h00);
@@ -579,7 +581,7 @@ task automatic test_regs();
   reg_write(ADDR_EXP + 12'd252, 32'h5);
   reg_expect(ADDR_EXP + 12'd252, 32'hF, 32'h5);
   reg_write(ADDR_CTRL, 32'h0);
-  reg_expect(ADDR_CTRL, 32'h1, 32'h0);
+  reg_expect(ADDR_CTRL, 32'h3, 32'h0);
   reg_write(ADDR_C2S, 32'h0);
   reg_write(ADDR_C2S + 12'd508, 32'h0);
   reg_write(ADDR_S2C, 32'h0);
@@ -609,6 +611,47 @@ task automatic test_regs();
   reg_write(ADDR_STATUS, 32'h1 << FLAG_FRAMING);
   wait_irq_level(1'b0, 8);
   expect_status(32'h3F, 32'h0, "after clearing FRAMING");
+
+  // IRQ_FORCE WITH EVERY FLAG CLEAR
+  reg_write(ADDR_IRQ_ENABLE, 32'h0);
+  write_ctrl(CTRL_IRQ_FORCE, 1'b1, "IRQ_FORCE set");
+  reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, CTRL_IRQ_FORCE);
+  expect_status(32'h3F, 32'h0, "with IRQ_FORCE set");
+  reg_expect(ADDR_IRQ_ENABLE, 32'h3F, 32'h0);
+  write_ctrl(32'h0, 1'b0, "IRQ_FORCE cleared");
+  reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0);
+
+  // BOTH CTRL BITS
+  // ENABLE is also seen through the table writes that it refuses.
+  foreach (ctrl_writes[index]) begin
+    write_ctrl(ctrl_writes[index], ctrl_writes[index][1], $sformatf("CTRL write %0d", index));
+    reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, ctrl_writes[index] & 32'h3);
+    if (ctrl_writes[index][0]) begin
+      reg_write_refused(ADDR_C2S + 12'd8, 32'h80 | index);
+    end else begin
+      reg_write(ADDR_C2S + 12'd8, 32'h80 | index);
+      reg_expect(ADDR_C2S + 12'd8, 32'hFF, 32'h80 | index);
+    end
+  end
+  reg_write(ADDR_C2S + 12'd8, 32'h0);
+
+  // IRQ_FORCE WITH A FLAG
+  drive_raw(1'b1, 1'b0);
+  idle(4);
+  expect_status(32'h3F, 32'h1 << FLAG_FRAMING, "after a beat outside a frame, before IRQ_FORCE");
+  write_ctrl(CTRL_IRQ_FORCE, 1'b1, "IRQ_FORCE set with FRAMING not enabled");
+  write_ctrl(32'h0, 1'b0, "IRQ_FORCE cleared with FRAMING not enabled");
+  reg_write(ADDR_IRQ_ENABLE, 32'h1 << FLAG_FRAMING);
+  wait_irq_level(1'b1, 8);
+  write_ctrl(CTRL_IRQ_FORCE, 1'b1, "IRQ_FORCE set with FRAMING enabled");
+  write_ctrl(32'h0, 1'b1, "IRQ_FORCE cleared with FRAMING enabled");
+  write_ctrl(CTRL_IRQ_FORCE, 1'b1, "IRQ_FORCE set again with FRAMING enabled");
+  reg_write(ADDR_STATUS, 32'h1 << FLAG_FRAMING);
+  expect_irq_steady(1'b1, 8, "FRAMING cleared with IRQ_FORCE set");
+  expect_status(32'h3F, 32'h0, "FRAMING cleared with IRQ_FORCE set");
+  reg_expect(ADDR_IRQ_ENABLE, 32'h3F, 32'h1 << FLAG_FRAMING);
+  write_ctrl(32'h0, 1'b0, "IRQ_FORCE cleared after FRAMING");
+  reg_write(ADDR_IRQ_ENABLE, 32'h0);
 
   // OVERRUN AND DROPPED
   reg_write(ADDR_IRQ_ENABLE, 32'h1 << FLAG_OVERRUN);
@@ -801,7 +844,9 @@ task automatic set_nonreset_values();
 endtask
 
 task automatic expect_reset_values(input string when);
-  reg_expect(ADDR_CTRL, 32'h1, 32'h0);
+  if (irq !== 1'b0)
+    fail("irq", $sformatf("%s: irq is %b", when, irq));
+  reg_expect(ADDR_CTRL, 32'h3, 32'h0);
   reg_expect(ADDR_RIDGE, 32'hFFFF_FFFF, RIDGE_ONE);
   reg_expect(ADDR_WINDOW_LEN, 32'h7F, 32'd64);
   reg_expect(ADDR_EXP + 12'd12, 32'hF, 32'h0);
@@ -868,6 +913,10 @@ task automatic test_resets();
   set_nonreset_values();
   drive_raw(1'b1, 1'b0);
   wait_irq_level(1'b1, 12);
+  write_ctrl(CTRL_IRQ_FORCE, 1'b1, "IRQ_FORCE set before a core reset in traffic");
+  fork
+    expect_irq_cleared_by_core_reset("core reset in traffic");
+  join_none
   reset_in_traffic(1'b1, 1'b0);
   if (irq !== 1'b0)
     fail("irq", "irq still high at the end of a core reset");
@@ -965,6 +1014,32 @@ task automatic test_resets();
   reg_expect(ADDR_EXP, 32'hF, 32'h0);
   expect_config("after a core reset during a refit");
 
+  // APB RESET IN TRAFFIC WITH IRQ_FORCE
+  // No flag is enabled, so irq returns for IRQ_FORCE alone, which the APB reset keeps.
+  reg_expect(ADDR_IRQ_ENABLE, 32'h3F, 32'h0);
+  write_ctrl(CTRL_IRQ_FORCE, 1'b1, "IRQ_FORCE set before an APB reset in traffic");
+  fork
+    expect_irq_low_in_apb_reset("APB reset in traffic with IRQ_FORCE set");
+  join_none
+  reset_in_traffic(1'b0, 1'b1);
+  fork
+    expect_irq_returns("after an APB reset with IRQ_FORCE set");
+  join_none
+  apb_transfer(1'b1, ADDR_CTRL, CTRL_IRQ_FORCE, rdata, slverr, completed, 1'b1);
+  if (!completed || slverr)
+    fail("apb", $sformatf("CTRL write in the first pclk cycle after the APB reset: completed %b, PSLVERR %b",
+                          completed, slverr));
+  expect_irq_steady(1'b1, 8, "after an APB reset with IRQ_FORCE set");
+  reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, CTRL_IRQ_FORCE);
+  idle(1100);
+  wait_output_drain(1000);
+
+  // CTRL WRITE IN THE FIRST CYCLE AFTER EACH RESET
+  // IRQ_FORCE is set before each reset. The write clears it after an APB reset alone and sets it again after a
+  // core reset, where it may be refused while the core is still leaving reset.
+  for (int kind = 0; kind < 3; kind++)
+    ctrl_write_after_reset(kind != 1, kind != 0);
+
   // ASSERTION IN EACH CYCLE OF A TRANSFER
   @(negedge pclk);
   start = cycle;
@@ -975,6 +1050,50 @@ task automatic test_resets();
     for (int offset = 0; offset <= transfer_cycles + 2; offset++)
       reset_during_transfer(kind, offset);
   expect_status(32'hFFFF_0F1F, 32'h0, "after the reset sweep");
+endtask
+
+task automatic ctrl_write_after_reset(input bit core, input bit apb);
+  logic [31:0] rdata;
+  logic [31:0] value;
+  bit slverr;
+  bit completed;
+  string reset_name;
+  string what;
+  reset_name = core ? (apb ? "both resets" : "a core reset") : "an APB reset";
+  what = {"CTRL write in the first pclk cycle after ", reset_name};
+  value = core ? CTRL_IRQ_FORCE : 32'h0;
+  write_ctrl(CTRL_IRQ_FORCE, 1'b1, {"IRQ_FORCE set before ", reset_name});
+  fork
+    if (core)
+      expect_irq_cleared_by_core_reset(what);
+    else
+      expect_irq_low_in_apb_reset(what);
+  join_none
+  @(negedge pclk);
+  assert_resets(core, apb);
+  #(reset_min_ns);
+  @(negedge pclk);
+  release_resets(core, apb);
+  apb_transfer(1'b1, ADDR_CTRL, value, rdata, slverr, completed, 1'b1);
+  if (!completed || (slverr && !core)) begin
+    fail("apb", $sformatf("%s: completed %b, PSLVERR %b", what, completed, slverr));
+    return;
+  end
+  if (slverr)
+    value = 32'h0;
+  expect_irq_steady(value[1], 8, what);
+  reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, value);
+  if (value != 32'h0)
+    write_ctrl(32'h0, 1'b0, what);
+endtask
+
+// Called at the falling pclk edge where presetn rises, with IRQ_FORCE or an enabled flag set: irq is back by the
+// fifth rising pclk edge, after the reset synchronizer, the IRQ synchronizer and the output register.
+task automatic expect_irq_returns(input string when);
+  expect_irq_held_low(IRQ_RETURN_PCLK_LIMIT - 1, when);
+  @(negedge pclk);
+  if (irq !== 1'b1)
+    fail("irq", $sformatf("irq is %b %0d rising pclk edges %s", irq, IRQ_RETURN_PCLK_LIMIT, when));
 endtask
 
 // Called at the falling pclk edge where presetn rises. The flag behind irq stays set through the APB reset, and irq

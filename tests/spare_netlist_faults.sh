@@ -10,7 +10,7 @@ folder=${2:-$(dirname "$0")/../build/spare_netlist_faults}
 eco=${3:-}
 changes=${4:-}
 eco_spares=${5:-}
-revision=2
+revision=3
 : "${FLOW_HOME:?is not set, so the cell Liberty cannot be found}"
 kit=$FLOW_HOME/platforms/ihp-sg13g2/lib
 libraries="$kit/sg13g2_stdcell_slow_1p08V_125C.lib $kit/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
@@ -91,11 +91,11 @@ if [ "$failed" -ne 0 ]; then
 fi
 
 # REVISION BIT FOLDED TO A NEW NET
-# Bit 1 of revision 2 reads the tie-high. Its output is left open and the read gate's pin goes to a
+# Bit 1 of revision 3 reads the tie-high. Its output is left open and the read gate's pin goes to a
 # net that nothing drives.
 high='\u_regs.u_revision.bits[1].high '
-low='\u_regs.u_revision.bits[0].low '
-other_high='\u_regs.u_revision.bits[0].high '
+low='\u_regs.u_revision.bits[2].low '
+other_high='\u_regs.u_revision.bits[2].high '
 edit_copy folded_open "$good" "($high)" "()" ".L_HI("
 edit_copy folded_open "$folder/folded_open.v" "($high)" "(revision_folded)"
 run_case folded_open "$folder/folded_open.v" 1 "revision bit 1: 0 of its two tie outputs have loads"
@@ -113,11 +113,11 @@ run_case folded_shared "$folder/folded_shared.v" 1 "revision bit 1: 0 of its two
 rm -f "$folder/folded_shared.v"
 
 # REVISION BIT SET TO THE WRONG VALUE
-# The read gate of bit 0 moves from the tie-low to the tie-high beside it, which makes revision 3. The
-# copy fails against revision 2 and passes against 3.
+# The read gate of bit 2 moves from the tie-low to the tie-high beside it, which makes revision 7. The
+# copy fails against revision 3 and passes against 7.
 edit_copy wrong_value "$good" "($low)" "($other_high)" "!.L_LO("
-run_case wrong_value "$folder/wrong_value.v" 1 "revision bit 0 reads 1 from its high tie"
-run_case wrong_value_3 "$folder/wrong_value.v" 0 "SPARE CHECK PASS" 3
+run_case wrong_value "$folder/wrong_value.v" 1 "revision bit 2 reads 1 from its high tie"
+run_case wrong_value_7 "$folder/wrong_value.v" 0 "SPARE CHECK PASS" 7
 rm -f "$folder/wrong_value.v"
 
 # ONE SPARE CELL REMOVED
@@ -187,8 +187,8 @@ rm -f "$folder/missing.v"
 run_case missing "$folder/missing.v" 1 "no netlist at"
 
 # ECO NETLIST
-# Checked against revision 3 and its change file. The spares and nets below are taken from the
-# change file and the list of chosen spares.
+# Written for release 1.3's change, which took REVISION from 2 to 3; the next change gives its own revisions here.
+# Checked against the change file and the list of chosen spares, from which the spares and nets below are taken.
 if [ -n "$eco" ]; then
   run_case eco "$eco" 0 "SPARE CHECK PASS" 3 "$eco_spares"
   run_case eco_revision_2 "$eco" 1 "revision bit 0 reads 1 from its high tie, revision 2 needs 0" 2 "$eco_spares"

@@ -3,7 +3,7 @@
 module scar_regs_tb;
 
   localparam int LANES = 3;
-  localparam logic [7:0] REVISION = 8'd2;
+  localparam logic [7:0] REVISION = 8'd3;
   localparam real CLK_HALF = 3.90625;
   localparam real PCLK_HALF = 10.0;
   localparam real PCLK_PERIOD = 20.0;
@@ -281,6 +281,27 @@ module scar_regs_tb;
     response_seen <= {bridge_rdata, bridge_error};
   end
 
+  // IRQ_FORCE MONITOR
+  // A CTRL write is performed at the clk edge that raises the acknowledge. From the next edge on, core_irq must
+  // be high while the written IRQ_FORCE is set.
+  bit ack_before = 1'b0;
+  bit force_written = 1'b0;
+
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ack_before <= 1'b0;
+      force_written <= 1'b0;
+    end else begin
+      if (monitors_on && force_written && core_irq !== 1'b1) begin
+        fail("core_irq low one clk cycle after IRQ_FORCE was set");
+      end
+      if (bridge_ack && !ack_before && bridge_write && bridge_addr == 10'd0 && !bridge_error) begin
+        force_written <= bridge_wdata[1];
+      end
+      ack_before <= bridge_ack;
+    end
+  end
+
   // APB MASTER
   int pclk_count = 0;
 
@@ -338,6 +359,7 @@ module scar_regs_tb;
 
   // REGISTER MODEL
   bit model_enable;
+  bit model_irq_force;
   bit [5:0] model_irq_enable;
   bit [31:0] model_ridge;
   bit [6:0] model_window;
@@ -349,6 +371,7 @@ module scar_regs_tb;
 
   task automatic model_core_reset();
     model_enable = 1'b0;
+    model_irq_force = 1'b0;
     model_irq_enable = 6'd0;
     model_ridge = 32'h3F80_0000;
     model_window = 7'd64;
@@ -379,8 +402,8 @@ module scar_regs_tb;
     error = 1'b0;
     rdata = 32'd0;
     if (word == 0) begin
-      if (write) model_enable = wdata[0];
-      else rdata = {31'd0, model_enable};
+      if (write) {model_irq_force, model_enable} = wdata[1:0];
+      else rdata = {30'd0, model_irq_force, model_enable};
     end else if (word == 1) begin
       if (write) begin
         model_sticky = model_sticky & ~wdata[5:0];
@@ -753,6 +776,25 @@ module scar_regs_tb;
     check_access(1'b0, 12'h004, 32'd0);
     check_access(1'b1, 12'h004, 32'h0000_003F);
     check_access(1'b0, 12'h004, 32'd0);
+
+    // IRQ_FORCE with every flag clear, then with flags that are not enabled
+    check_access(1'b1, 12'h000, 32'h0000_0002);
+    if (irq !== 1'b1) fail("irq low after the write that set IRQ_FORCE");
+    check_access(1'b0, 12'h000, 32'd0);
+    check_access(1'b0, 12'h004, 32'd0);
+    check_access(1'b0, 12'h008, 32'd0);
+    pulse_events(6'h3F, 1);
+    check_access(1'b1, 12'h000, 32'h0000_0003);
+    check_outputs();
+    check_access(1'b1, 12'h004, 32'h0000_003F);
+    check_access(1'b0, 12'h004, 32'd0);
+    repeat (8) @(posedge pclk);
+    if (irq !== 1'b1) fail("irq fell with IRQ_FORCE still set");
+    check_access(1'b1, 12'h000, 32'h0000_0001);
+    if (irq !== 1'b0) fail("irq high after the write that cleared IRQ_FORCE");
+    check_outputs();
+    check_access(1'b1, 12'h000, 32'h0000_0000);
+    check_access(1'b0, 12'h000, 32'd0);
   endtask
 
   // A flag raised in the very cycle of its write-1-to-clear stays set. One event pulse is swept over the
@@ -820,7 +862,7 @@ module scar_regs_tb;
       end
       8: begin
         address = 12'h000;
-        wdata = $urandom_range(0, 1);
+        wdata = $urandom_range(0, 3);
       end
       default: address = 12'h004;
     endcase
@@ -1050,9 +1092,11 @@ module scar_regs_tb;
     end
   endtask
 
-  // Access in the first cycle after a reset that started while the bridge was idle.
+  // Access in the first cycle after a reset that started while the bridge was idle. IRQ_FORCE is set before
+  // each reset, and no flag is set in these runs, so irq shows whether the reset kept it.
   task automatic quiet_resets();
     for (int i = 0; i < 24; i++) begin
+      check_access(1'b1, 12'h000, 32'h0000_0002);
       #($urandom_range(0, 19999) * 0.001);
       if (i % 2 == 0) begin
         rst_n = 1'b0;
@@ -1069,6 +1113,11 @@ module scar_regs_tb;
         @(posedge pclk);
         access_after_reset($urandom_range(0, 4), 1'b0, 1'b0, "first access after a quiet APB reset");
       end
+      repeat (8) @(posedge pclk);
+      if (irq !== model_irq_force) begin
+        fail($sformatf("irq is %b after a quiet reset, IRQ_FORCE %b", irq, model_irq_force));
+      end
+      check_access(1'b0, 12'h000, 32'd0);
     end
   endtask
 

@@ -10,7 +10,7 @@ module scar_sample_path_tb;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic scan_en = 1'b0;
 
   always #3.90625 clk = ~clk;
@@ -704,6 +704,10 @@ module scar_sample_path_tb;
     for (int p = 0; p < 8; p++) begin
       stall_phase_seen[p] = 0;
     end
+    // Reset falls after time 0 and before the first clock edge, so that the tables behind their clock gates see
+    // its edge in a four-state simulator
+    #1;
+    rst_n = 1'b0;
     idle(10);
     rst_n = 1'b1;
     idle(5);
