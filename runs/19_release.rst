@@ -1,7 +1,7 @@
 Run 19: release 1.2 from a clean clone
 ======================================
 
-A clean clone of commit ``a3d1e20`` (tag ``release-1.2``) into an empty build folder, placed where the locked limits
+A clean clone of commit ``a3d1e20`` (release 1.2) into an empty build folder, placed where the locked limits
 are found, then ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` and ``make views views-check``, with the floorplan,
 route and slack checks of CI, without ``--record``. ``make signoff`` took 55 minutes, the views and their read-back
 2 more.

@@ -31,6 +31,7 @@ Run  Commit       Lanes   Stage  Outline      WNS ns  TNS ns  Hold ns  Overflow 
 20   ``52396f4``  1       eco    62%, frozen  +0.603  0       +0.051   n/a       0    4.90
 21   ``47bdcdf``  1       sign.  62%, frozen  +0.386  0       +0.042   n/a       0    4.90
 22   ``7d89efa``  1       sign.  62%, frozen  +0.386  0       +0.042   n/a       0    4.90
+23   ``e939fdb``  1       rel.   62%, frozen  (6)     0       (6)      n/a       0    4.90
 ===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
@@ -47,9 +48,11 @@ the kit's extra DRC rules on its GDS, and run 19 its whole sign-off with ``--rel
 is release 1.3's metal-only ECO stage on release 1.2's database, with the stage's own timing of the layout
 constraints (three tries, the third the release's); run 21 its first sign-off, which failed on the command's
 equivalence check (27 registers undecided, so its DRC column is the run's clean DRC check); run 22 its sign-off
-with ``--record``. Their global routing is release 1.2's, so overflow does not apply. (5) tracks over the
+with ``--record``, and run 23 its whole sign-off with ``--release`` from a clean clone. Their global routing is
+release 1.2's, so overflow does not apply. (5) tracks over the
 adjusted capacity, with some edges short of real tracks at the band mouths (3,761 tracks and 7 short edges in 15a,
-4,288 and 30 in 15c), which detailed routing finished clean.
+4,288 and 30 in 15c), which detailed routing finished clean. (6) slack check passed; the run's outputs were not
+kept, and its layout was byte for byte run 22's.
 
 Runs 01 to 03 used the RTL of ``b067ec9`` and the layout scripts as they stood before commit ``4ced3cb``, which
 took in their fixes.
@@ -58,7 +61,7 @@ Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_firs
 ``04_frozen_outline.rst``, ``05_signoff.rst``, ``06_signoff.rst``, ``07_signoff.rst``, ``08_signoff.rst``,
 ``09_extra_rules.rst``, ``10_release.rst``, ``12_eco.rst``, ``13_signoff.rst``, ``14_release.rst``,
 ``15_spares_layout.rst``, ``16_earlier_releases.rst``, ``17_signoff.rst``, ``18_extra_rules.rst``,
-``19_release.rst``, ``20_eco_stage.rst``, ``21_signoff.rst``, ``22_signoff.rst``.
+``19_release.rst``, ``20_eco_stage.rst``, ``21_signoff.rst``, ``22_signoff.rst``, ``23_release.rst``.
 ``signoff.csv`` holds the main figures written by the sign-off command's ``--record``.  The rows named ``scar`` are release 1.2's, written by run 17 and compared
 by run 19; release 1.0's are in its commit. The rows named ``scar-eco`` are now release 1.3's, written by run 22;
 release 1.1's are in its commit.
