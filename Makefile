@@ -151,6 +151,17 @@ picture: $(LAYOUT_DIR)/5_route.def
 	cd $(CURDIR) && QT_QPA_PLATFORM=offscreen FLOW_OUT=$(LAYOUT_DIR) FLOW_PICTURE_DEF=$(LAYOUT_DIR)/5_route.def \
 	  openroad -no_splash -exit flow/picture.tcl
 
+# POWER BY UNIT
+# The sign-off's power table of a run (POWER_RUN, its folder under build/signoff) summed by unit, each unnamed cell
+# given to the unit that its output reaches first in the layout's routed netlist
+POWER_RUN ?= scar
+POWER_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lib/,sg13g2_stdcell_typ_1p20V_25C.lib \
+  RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib)
+.PHONY: power-units
+power-units:
+	python3 flow/power_units.py $(BUILD)/signoff/$(POWER_RUN)/power/instances.tsv $(LAYOUT_DIR)/5_route.v \
+	  $(BUILD)/signoff/$(POWER_RUN)/power_units.txt $(POWER_LIBERTY)
+
 # HAND-OFF VIEWS
 # GDS, LEF, slow and fast Liberty of functional and of shift mode, SPEF, netlists with and without supplies,
 # and the SDC by mode
