@@ -68,13 +68,20 @@ define content_stamp
 endef
 
 .PHONY: reports layout-picture
+.PHONY: activity activity-faults
 .PHONY: all synth floorplan pdn place cts route gds picture views views-check views-check-sdc signoff ci-flow equiv equiv-place equiv-route sim sim-lanes unit cases FORCE
 all: synth
+
+# The workload activity's folder, which the simulator's rules also name
+ACTIVITY_DIR := $(BUILD)/activity
+ACTIVITY_NETLIST ?= $(LAYOUT_DIR)/5_route.v
+ACTIVITY_END := $(ACTIVITY_DIR)/workload.end
 
 include tools/tools.mk
 include tools/sim_scan.mk
 include tools/sim_lanes.mk
 include tools/sim_unit.mk
+include tools/sim_activity.mk
 
 # PROJECT SIMULATIONS OF NETLISTS
 .PHONY: scan-shift four-state
@@ -196,6 +203,20 @@ unit: $(UNIT_DIR)/passed
 
 cases:
 	python3 model/gen_cases.py
+
+# WORKLOAD ACTIVITY
+# Clock gate enables, flops without a gate, RAM accesses and datapath toggles of the bench's workload run on the
+# RTL, with flops counted in a routed netlist (ACTIVITY_NETLIST). The netlist is read as it is and never rebuilt.
+activity: $(ACTIVITY_DIR)/workload.vcd
+	python3 flow/activity_report.py report $(ACTIVITY_NETLIST) $(ACTIVITY_DIR)/scope.vcd $< $(ACTIVITY_END) \
+	  $(ACTIVITY_DIR)/activity.txt
+
+$(ACTIVITY_DIR)/scar_activity_dump.sv: $(ACTIVITY_DIR)/scope.vcd flow/activity_report.py
+	python3 flow/activity_report.py probe $(ACTIVITY_NETLIST) $< $@ $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_END)
+
+# Bad copies of the last activity run's dump, end record and netlist, each of which the report must turn down
+activity-faults:
+	tests/activity_faults.sh $(ACTIVITY_NETLIST) $(ACTIVITY_DIR) $(BUILD)/activity_faults
 
 # ENGINEERING CHANGE
 .PHONY: eco eco-sources eco-synth eco-check equiv-eco eco-netlist equiv-eco-netlist
