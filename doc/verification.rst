@@ -165,6 +165,59 @@ of frame 9 while still expecting it reported one lost frame and failed, and with
 it still matched the model. A copy that held ``cln_out_ready`` low from the ninth beat of the last frame on also
 reported one lost frame and failed. The frame latency figures are not printed for this run, because every frame meets low ready.
 
+Workload activity
+-----------------
+
+``make activity`` runs the ``workload`` run (seed 1) on the RTL with a dump of the signals that the block's power
+depends on, and writes ``build/activity/activity.txt``. Flops are counted in the routed netlist that
+``ACTIVITY_NETLIST`` names, by default the release layout's. The dump module is written into the build folder from
+that netlist's clock gates and flops and from the RTL's signal names, which a first run dumps at time 0, so a gate or
+register that the netlist names and the RTL lacks stops the report. The bench and ``tests/cases`` are used as they
+are. The whole target took 46 s, of which the report script took 40 s.
+
+The report follows these rules:
+
+- Every value is sampled at the rising edges of its clock after its reset is released, core signals on ``clk`` and
+  the APB bridge's on ``pclk``. A toggle is a bit that differs from its value one cycle before, so glitches are not
+  counted.
+- A flop is behind a clock gate when its clock pin is reached from the gate's output through clock buffers, and is
+  ungated when it is reached from ``clk`` or ``pclk`` through buffers alone. An ungated flop is mapped to its RTL
+  register by name, and the register's load condition is measured for the Gram lane's registers only.
+- A Gram bank read is used when the lane's read-capture gate is enabled at an edge after the read and no later than
+  the bank's next access, since ``read_q`` then takes its data. A subtraction read of the coefficient RAM is used when
+  ``sub_valid_q`` is high, because ``coef_words`` is masked otherwise, and a COEF read when it sets
+  ``read_valid_q``.
+- A datapath value is not used in a cycle in which the register that takes it does not load. The Gram lane's adder
+  output is formed in the script from ``addend`` and ``product_q``, as the RTL forms it for ``sum_q``.
+
+On release 1.3's routed netlist the run gave the figures below. The workload lasts 58,721 core cycles and 22,937
+``pclk`` cycles after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Result
+   * - Clock gates
+     - 505 gates with 12,344 flops behind them, enabled in 3.05% of cycles weighted by flops. The solver lane's
+       117 gates (4,386 flops) are enabled in 7.7%, the frame buffer's 32 gates (4,096 flops) in 0.01%
+   * - Ungated flops
+     - 4,593 (4,579 on ``clk``). Each Gram lane has 268, the solver lane 768, ``u_stream_in`` 132, ``u_coef_store``
+       244, ``u_control`` 109 and the spare modules 264. ``u_stream_in`` loads a new value in 97% of cycles
+   * - Gram banks
+     - each enabled in 1,024 cycles (1.74%), with 512 reads and 512 writes, and no unused read
+   * - Coefficient RAM
+     - enabled in 3,385 cycles (5.76%), with 3,129 reads and 256 writes. 2,304 of its 2,560 subtraction reads and 55 of
+       its 569 COEF reads are not used
+   * - Gram lane datapaths
+     - the registers load in every slot of every frame, so 87% to 90% of the multiplier, product and adder toggles
+       fall in slots whose sums are never written (``run_q`` low)
+
+The report does not give the power itself, which the sign-off command reports by instance. It does not measure the
+clock tree's own activity, glitches or the load conditions of ungated registers outside the Gram lanes. The 264
+spare flops have no RTL register.
+
 Other lane counts
 -----------------
 
@@ -225,6 +278,11 @@ Project scripts
    * - ``flow/check_route.py``, ``flow/check_slack.py``
      - router violations, antenna nets, unrouted nets and negative slack not listed in ``signoff/pending``
      - made-up reports with violations and with a missing figure
+   * - ``flow/activity_report.py`` (``make activity``)
+     - writes the activity report only when the netlist, the RTL's names and the dump agree and the dump is whole
+     - a missing netlist, dump or end record; a dump cut at half its lines and one cut inside its last line; an
+       unparsed line in the dump, the end record and the netlist; a netlist without ``endmodule``; a clock gate that
+       the RTL lacks; a signal that the dump lacks (``tests/activity_faults.sh``, ``make activity-faults``)
    * - ``make sim-lanes``
      - the bench's ``workload``, ``stalls``, ``gap`` and ``fault`` runs at two and four solver lanes
      - a copy of the RTL that hands every channel to lane 0 (``BENCH FAIL sets``)
