@@ -1,0 +1,462 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/config.tcl
+
+set out_dir $::env(FLOW_OUT)
+set report_dir $out_dir/reports
+if {[info exists ::env(FLOW_REPORT_DIR)] && $::env(FLOW_REPORT_DIR) ne ""} {
+  set report_dir $::env(FLOW_REPORT_DIR)
+}
+file mkdir $report_dir
+set corner ""
+if {[info exists ::env(FLOW_REPORT_CORNER)]} {
+  set corner $::env(FLOW_REPORT_CORNER)
+}
+if {[info exists ::env(FLOW_THREADS)]} {
+  set_thread_count $::env(FLOW_THREADS)
+}
+
+# LIBRARIES
+# The flow times the slow and fast corners only. The typical corner is read here for the clock's share of power.
+set report_corner_libs [dict create \
+  slow [dict get $corner_libs slow] \
+  typical {lib/sg13g2_stdcell_typ_1p20V_25C.lib lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib}]
+set latency_corners [dict keys $report_corner_libs]
+if {$corner ne "" && ![dict exists $report_corner_libs $corner]} {
+  error "clock_domains: unknown corner $corner (known: $latency_corners)"
+}
+
+# DATABASE
+set db_file $out_dir/5_route.odb
+if {![file exists $db_file]} {
+  error "clock_domains: no routed database $db_file"
+}
+if {$corner ne ""} {
+  define_corners $corner
+  foreach file [dict get $report_corner_libs $corner] {
+    read_liberty -corner $corner $kit/$file
+  }
+}
+read_db $db_file
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc to_um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# SINK KINDS
+# Clock pins end a domain and buffers carry it on. Antenna diodes load a net but clock nothing.
+proc pin_kind {master pin} {
+  if {$master eq $::ram_master && $pin eq "A_CLK"} {
+    return ram
+  }
+  if {[string match $::clock_gate_pattern $master] && $pin eq "CLK"} {
+    return gate
+  }
+  if {[string match sg13g2_*df* $master] && $pin eq "CLK"} {
+    return flop
+  }
+  if {[string match sg13g2_buf_* $master] && $pin eq "A"} {
+    return buffer
+  }
+  if {$master eq $::antenna_cell} {
+    return diode
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# TRACING
+# One domain runs from its root net (the clock port's net or a gate's output) through buffers to its
+# sinks. A sink's level counts the buffers from the clock port, those above its gate included.
+proc trace_domain {root_net top_level} {
+  set nets {}
+  set buffers {}
+  set sinks {}
+  set queue [list [list $root_net $top_level]]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net level
+    set name [$net getName]
+    if {[dict exists $seen $name]} {
+      error "clock_domains: net $name is reached twice from [$root_net getName]"
+    }
+    dict set seen $name 1
+    if {[$net getWire] eq "NULL"} {
+      error "clock_domains: cannot trace [$root_net getName]: net $name has no routed wire"
+    }
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      set kind [pin_kind $master $pin]
+      switch -- $kind {
+        buffer {
+          set next [output_net $inst]
+          if {$next eq "NULL"} {
+            error "clock_domains: cannot trace [$root_net getName]: buffer [$inst getName] drives no net"
+          }
+          lappend buffers $inst
+          lappend queue [list $next [expr {$level + 1}]]
+        }
+        diode {}
+        flop - ram - gate {
+          lappend sinks [list $iterm $kind $level]
+        }
+        default {
+          error "clock_domains: cannot trace [$root_net getName]: pin $pin of [$inst getName] ($master) on net $name"
+        }
+      }
+    }
+  }
+  if {[llength $sinks] == 0} {
+    error "clock_domains: domain [$root_net getName] reaches no sink"
+  }
+  return [dict create nets $nets buffers $buffers sinks $sinks]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Domains of both clocks, the ungated one of each root first
+set domains {}
+foreach clock {clk pclk} {
+  set port [$block findBTerm $clock]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "clock_domains: no clock port $clock"
+  }
+  set queue [list [list [$port getNet] 0 NULL]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net level gate
+    set domain [trace_domain $net $level]
+    dict set domain clock $clock
+    dict set domain gate $gate
+    dict set domain level $level
+    lappend domains $domain
+    foreach sink [dict get $domain sinks] {
+      lassign $sink iterm kind sink_level
+      if {$kind ne "gate"} {
+        continue
+      }
+      set gate_inst [$iterm getInst]
+      set gate_net [output_net $gate_inst]
+      if {$gate_net eq "NULL"} {
+        error "clock_domains: clock gate [$gate_inst getName] drives no net"
+      }
+      lappend queue [list $gate_net $sink_level $gate_inst]
+    }
+  }
+}
+
+# LATENCY SESSION
+# Each corner is timed in a session of its own, as sign-off times it, because with two corners loaded a
+# clock's propagated latency can mix their delays. A sink's latency is the mean of its early and late
+# rising arrival, as the port budgets count it.
+if {$corner ne ""} {
+  extract_parasitics -for_timing -ext_model_file $rc_rules
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+
+  set latency_file $report_dir/clock_latency_$corner.txt
+  set channel [open $latency_file.new w]
+  foreach domain $domains {
+    foreach sink [dict get $domain sinks] {
+      set iterm [lindex $sink 0]
+      set pin [sta::db_to_sta_pin $iterm]
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e3 || abs($early) > 1e3} {
+        error "clock_domains: [iterm_name $iterm] has no clock arrival at the $corner corner"
+      }
+      puts $channel [list [iterm_name $iterm] [expr {($early + $late) / 2.0}]]
+    }
+  }
+  close $channel
+  file rename -force $latency_file.new $latency_file
+  puts "clock_domains: $corner latency of [llength $domains] domains in $latency_file"
+  exit
+}
+
+# LATENCY OF EACH CORNER
+set latency [dict create]
+foreach latency_corner $latency_corners {
+  set latency_file $report_dir/clock_latency_$latency_corner.txt
+  if {![file exists $latency_file]} {
+    error "clock_domains: no latency of the $latency_corner corner ($latency_file)"
+  }
+  if {[file mtime $latency_file] < [file mtime $db_file]} {
+    error "clock_domains: $latency_file is older than $db_file"
+  }
+  set channel [open $latency_file]
+  while {[gets $channel line] >= 0} {
+    dict set latency $latency_corner [lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+}
+
+proc spread {values} {
+  if {[llength $values] == 0} {
+    return {- - - -}
+  }
+  set least [tcl::mathfunc::min {*}$values]
+  set most [tcl::mathfunc::max {*}$values]
+  return [list [format %.3f $least] [format %.3f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]] \
+    [format %.3f $most] [format %.3f [expr {$most - $least}]]]
+}
+
+proc kind_times {times corner kinds} {
+  set values {}
+  if {[dict exists $times $corner]} {
+    foreach {sink_kind value} [dict get $times $corner] {
+      if {$sink_kind in $kinds} {
+        lappend values $value
+      }
+    }
+  }
+  return $values
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# DOMAIN FIGURES
+set rows {}
+foreach domain $domains {
+  set row [dict create clock [dict get $domain clock] gate [dict get $domain gate] level [dict get $domain level]]
+  if {[dict get $domain gate] eq "NULL"} {
+    dict set row name "[dict get $domain clock] ungated"
+  } else {
+    dict set row name [[dict get $domain gate] getName]
+  }
+
+  # Sinks by kind
+  foreach kind {flop spare ram gate} {
+    dict set row ${kind}s 0
+  }
+  set levels {}
+  set flop_x 0.0
+  set flop_y 0.0
+  set box {}
+  set times [dict create]
+  foreach sink [dict get $domain sinks] {
+    lassign $sink iterm kind level
+    set inst [$iterm getInst]
+    dict incr row ${kind}s
+    set sink_kind $kind
+    if {$kind eq "flop" && [string match spare_* [$inst getName]]} {
+      dict incr row spares
+      set sink_kind spare
+    }
+    lappend levels $level
+    lassign [inst_center $inst] x y
+    if {$kind eq "flop"} {
+      set flop_x [expr {$flop_x + $x}]
+      set flop_y [expr {$flop_y + $y}]
+    }
+    if {$box eq ""} {
+      set box [list $x $y $x $y]
+    }
+    lassign $box x1 y1 x2 y2
+    set box [list [expr {min($x1, $x)}] [expr {min($y1, $y)}] [expr {max($x2, $x)}] [expr {max($y2, $y)}]]
+
+    # Skew counts the flops alone, as at the registers, and the RAMs are listed apart
+    foreach latency_corner $latency_corners {
+      set name [iterm_name $iterm]
+      if {![dict exists $latency $latency_corner $name]} {
+        error "clock_domains: $name has no $latency_corner latency"
+      }
+      dict lappend times $latency_corner $sink_kind [dict get $latency $latency_corner $name]
+    }
+  }
+  dict set row levels [list [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels]]
+  dict set row box $box
+  dict set row sinks [expr {[dict get $row flops] + [dict get $row rams] + [dict get $row gates]}]
+  dict set row times $times
+  foreach latency_corner $latency_corners {
+    dict set row $latency_corner [spread [kind_times $times $latency_corner {flop spare}]]
+  }
+
+  # Gate against the centroid of its flops, Manhattan
+  if {[dict get $domain gate] ne "NULL" && [dict get $row flops] > 0} {
+    lassign [inst_center [dict get $domain gate]] gate_x gate_y
+    set centroid_x [expr {$flop_x / [dict get $row flops]}]
+    set centroid_y [expr {$flop_y / [dict get $row flops]}]
+    dict set row gate_xy [list $gate_x $gate_y]
+    dict set row centroid_distance [expr {abs($gate_x - $centroid_x) + abs($gate_y - $centroid_y)}]
+  }
+
+  # Buffers and routed wire
+  set cells [dict create]
+  foreach buffer [dict get $domain buffers] {
+    dict incr cells [[$buffer getMaster] getName]
+  }
+  dict set row buffers [llength [dict get $domain buffers]]
+  dict set row cells $cells
+  set wire 0
+  foreach net [dict get $domain nets] {
+    incr wire [[$net getWire] getLength]
+  }
+  dict set row wire [to_um $wire]
+  lappend rows $row
+}
+
+# ORDER
+# Each clock's ungated domain first, then its gates by sink count
+set ordered {}
+foreach clock {clk pclk} {
+  set ungated {}
+  set gated {}
+  foreach row $rows {
+    if {[dict get $row clock] ne $clock} {
+      continue
+    }
+    if {[dict get $row gate] eq "NULL"} {
+      lappend ungated $row
+    } else {
+      lappend gated [list [dict get $row sinks] $row]
+    }
+  }
+  lappend ordered {*}$ungated
+  foreach entry [lsort -integer -decreasing -index 0 $gated] {
+    lappend ordered [lindex $entry 1]
+  }
+}
+
+# REPORT
+set lines {}
+lappend lines "Clock domains of $db_file" ""
+lappend lines "Latency in ns is the mean of the early and late rising arrival at the flop clock pins, one corner a session,"
+lappend lines "with extracted parasitics in functional mode. Levels count the buffers from the clock port."
+lappend lines "Wire is the routed length of the domain's nets, from its root net down to its sinks."
+
+lappend lines "" "DOMAINS"
+set header [format "%-56s %-5s %6s %5s %4s %5s %6s %6s %7s %9s" domain clock flops spare rams gates levels buffers \
+  sinks wire_um]
+foreach latency_corner $latency_corners {
+  append header [format " %30s" "$latency_corner least/mean/most/skew"]
+}
+lappend lines $header
+foreach row $ordered {
+  set line [format "%-56s %-5s %6d %5d %4d %5d %6s %6d %7d %9.1f" [dict get $row name] [dict get $row clock] \
+    [dict get $row flops] [dict get $row spares] [dict get $row rams] [dict get $row gates] [join [dict get $row levels] -] \
+    [dict get $row buffers] [dict get $row sinks] [dict get $row wire]]
+  foreach latency_corner $latency_corners {
+    append line [format " %30s" [join [dict get $row $latency_corner] /]]
+  }
+  lappend lines $line
+}
+
+lappend lines "" "GATE PLACEMENT"
+lappend lines [format "%-56s %5s %6s %9s %9s %10s %22s %9s" gate level flops gate_x gate_y centroid_um \
+  "sink box x1 y1 x2 y2" half_perim]
+foreach row $ordered {
+  if {[dict get $row gate] eq "NULL"} {
+    continue
+  }
+  lassign [dict get $row box] x1 y1 x2 y2
+  set distance "-"
+  set gate_x "-"
+  set gate_y "-"
+  if {[dict exists $row centroid_distance]} {
+    set distance [format %.1f [dict get $row centroid_distance]]
+    lassign [dict get $row gate_xy] gate_x gate_y
+    set gate_x [format %.1f $gate_x]
+    set gate_y [format %.1f $gate_y]
+  }
+  lappend lines [format "%-56s %5d %6d %9s %9s %10s %22s %9.1f" [dict get $row name] [dict get $row level] \
+    [dict get $row flops] $gate_x $gate_y $distance [format "%.0f %.0f %.0f %.0f" $x1 $y1 $x2 $y2] \
+    [expr {$x2 - $x1 + $y2 - $y1}]]
+}
+
+lappend lines "" "BUFFER CELLS"
+foreach row $ordered {
+  set cells {}
+  foreach {cell count} [dict get $row cells] {
+    lappend cells "$cell $count"
+  }
+  if {[llength $cells] > 0} {
+    lappend lines [format "%-56s %s" [dict get $row name] [join [lsort $cells] ", "]]
+  }
+}
+
+# TOTALS
+lappend lines "" "TOTALS"
+lappend lines [format "%-6s %7s %9s %6s %6s %5s %5s %7s  %s" clock buffers wire_um gates flops spares rams sinks \
+  "least/mean/most/skew by corner"]
+set keys {buffers wire gates flops spares rams}
+set all [dict create]
+foreach key $keys {
+  dict set all $key 0
+}
+foreach clock {clk pclk} {
+  set sum [dict create]
+  foreach key $keys {
+    dict set sum $key 0
+  }
+  set times [dict create]
+  set cells [dict create]
+  foreach row $rows {
+    if {[dict get $row clock] ne $clock} {
+      continue
+    }
+    foreach key $keys {
+      dict set sum $key [expr {[dict get $sum $key] + [dict get $row $key]}]
+    }
+    dict for {latency_corner values} [dict get $row times] {
+      dict lappend times $latency_corner {*}$values
+    }
+    dict for {cell count} [dict get $row cells] {
+      dict incr cells $cell $count
+    }
+  }
+  foreach key $keys {
+    dict set all $key [expr {[dict get $all $key] + [dict get $sum $key]}]
+  }
+
+  set first [format "%-6s %7d %9.1f %6d %6d %5d %5d %7d" $clock [dict get $sum buffers] [dict get $sum wire] \
+    [dict get $sum gates] [dict get $sum flops] [dict get $sum spares] [dict get $sum rams] \
+    [expr {[dict get $sum flops] + [dict get $sum rams]}]]
+  set indent [string repeat " " [string length $first]]
+  foreach kind {{flop spare} spare ram} label {flops "spare flops" RAMs} {
+    foreach latency_corner $latency_corners {
+      set values [kind_times $times $latency_corner $kind]
+      if {[llength $values] == 0} {
+        continue
+      }
+      lappend lines "$first  $label $latency_corner [join [spread $values] /]"
+      set first $indent
+    }
+  }
+  set cell_list {}
+  dict for {cell count} $cells {
+    lappend cell_list "$cell $count"
+  }
+  lappend lines "$indent  buffers [join [lsort $cell_list] {, }]"
+}
+lappend lines [format "%-6s %7d %9.1f %6d %6d %5d %5d %7d" both [dict get $all buffers] [dict get $all wire] \
+  [dict get $all gates] [dict get $all flops] [dict get $all spares] [dict get $all rams] \
+  [expr {[dict get $all flops] + [dict get $all rams]}]]
+
+set report_file $report_dir/clock_domains.txt
+set channel [open $report_file w]
+puts $channel [join $lines \n]
+close $channel
+puts "clock_domains: [llength $domains] domains, [dict get $all gates] gates, [dict get $all buffers] buffers in $report_file"
