@@ -139,6 +139,20 @@ $(LAYOUT_DIR)/reports/stall_5_route_%.rpt: $(LAYOUT_DIR)/5_route.odb flow/stall_
 	  FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/logs/stall_report_$*.log \
 	  flow/stall_report.tcl > /dev/null || { tail -30 $(LAYOUT_DIR)/logs/stall_report_$*.log; exit 1; }
 
+# Clock tree by gating domain: each corner's sink latency in a session of its own, then the table from both
+clock_domains_session = cd $(CURDIR) && mkdir -p $(CLOCK_DOMAINS_DIR)/reports $(CLOCK_DOMAINS_DIR)/logs && \
+  FLOW_REPORT_CORNER=$(1) FLOW_REPORT_DIR=$(CLOCK_DOMAINS_DIR)/reports FLOW_SDC=constraints/func.sdc FLOW_OUT=$(LAYOUT_DIR) \
+  FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(CLOCK_DOMAINS_DIR)/logs/clock_domains_$(2).log \
+  flow/clock_domains.tcl > /dev/null || { tail -30 $(CLOCK_DOMAINS_DIR)/logs/clock_domains_$(2).log; exit 1; }
+
+$(CLOCK_DOMAINS_DIR)/reports/clock_latency_%.txt: $(LAYOUT_DIR)/5_route.odb flow/clock_domains.tcl flow/config.tcl \
+  constraints/func.sdc constraints/clocks.sdc
+	$(call clock_domains_session,$*,$*)
+$(CLOCK_DOMAINS_DIR)/reports/clock_domains.txt: $(CLOCK_DOMAINS_DIR)/reports/clock_latency_slow.txt \
+  $(CLOCK_DOMAINS_DIR)/reports/clock_latency_typical.txt
+	$(call clock_domains_session,,table)
+	sed -n '/^TOTALS/,$$p' $@
+
 # Netlists and DEF written beside the databases
 $(FLOW_DIR)/3_place.v $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb ;
 $(FLOW_DIR)/5_route.v $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_route.odb ;
