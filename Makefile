@@ -37,6 +37,8 @@ LAYOUT_DIR ?= $(ECO_FLOW_DIR)
 else
 LAYOUT_DIR ?= $(FLOW_DIR)
 endif
+# The clock domain report goes beside its layout, or elsewhere for a layout that is read only
+CLOCK_DOMAINS_DIR ?= $(LAYOUT_DIR)
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_DEF := $(LAYOUT_DIR)/5_route.def
@@ -103,6 +105,10 @@ layout-picture: $(LAYOUT_DIR)/5_route.def
 
 reports: $(LAYOUT_DIR)/reports/clock_5_route.rpt $(LAYOUT_DIR)/reports/stall_5_route_slow.rpt \
   $(LAYOUT_DIR)/reports/stall_5_route_fast.rpt
+
+# Clock tree by gating domain
+.PHONY: clock-domains
+clock-domains: $(CLOCK_DOMAINS_DIR)/reports/clock_domains.txt
 
 # SPARE CELLS
 # Distance from every logic cell to the nearest free spare of each kind, held to SPARE_DISTANCE um until a
