@@ -249,3 +249,14 @@ $(SIM_DIR)/passed: FORCE
 	  test $$result -eq 0 && test "$$last" = "BENCH PASS" || status=1; \
 	done; exit $$status; }
 	touch $@
+
+# PARASITICS AGAINST EXTRACTION
+# Each signal net of one routed database with the flow's estimates after placement and after global
+# routing, in one router session
+RC_DB ?= $(LAYOUT_DIR)/5_route.odb
+RC_DIR ?= $(BUILD)/rc
+$(RC_DIR)/nets.tsv: $(RC_DB) flow/rc_correlation.tcl $(FLOW_COMMON)
+	cd $(CURDIR) && mkdir -p $(@D)/logs && FLOW_OUT=$(dir $(RC_DB)) FLOW_RC_DB=$(RC_DB) FLOW_RC_TABLE=$(abspath $@) \
+	  FLOW_SDC=constraints/flow.sdc FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) -no_splash -exit \
+	  -log $(@D)/logs/rc_correlation.log flow/rc_correlation.tcl > /dev/null \
+	  || { tail -30 $(@D)/logs/rc_correlation.log; rm -f $@; exit 1; }
