@@ -141,6 +141,21 @@ $(LAYOUT_DIR)/reports/spare_check.txt: $(LAYOUT_DIR)/5_route.v flow/check_spare_
 	  $< $${revision:-unknown} $@.new $(SPARE_LIBERTY) || { mv -f $@.new $(@D)/spare_check_failed.txt; exit 1; }
 	mv -f $@.new $@
 
+# PARASITICS AGAINST EXTRACTION
+# The flow's estimates of one routed database against the sign-off's extraction of it at the slow corner,
+# where the capacitance limit binds; RC_NETS are described in full in the report.
+RC_SPEF ?= $(BUILD)/signoff/scar/parasitics/slow_1p08V_125C.spef
+RC_NETS ?= g_lane[7].u_gram_lane.read_q[47]
+.PHONY: rc-correlation rc-faults
+rc-correlation: $(RC_DIR)/reports/rc_correlation.txt
+$(RC_DIR)/reports/rc_correlation.txt: $(RC_DIR)/nets.tsv $(RC_SPEF) flow/rc_compare.py flow/config.tcl
+	mkdir -p $(@D)
+	python3 flow/rc_compare.py $< $(RC_SPEF) flow/config.tcl $@.new $(foreach net,$(RC_NETS),'$(net)')
+	mv $@.new $@
+
+rc-faults:
+	tests/rc_correlation_faults.sh $(BUILD)/rc_faults
+
 # The change's close-up for the README: its nets and spares over the placement
 .PHONY: eco-picture
 eco-picture: $(ECO_FLOW_DIR)/5_route.def
