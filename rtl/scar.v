@@ -76,6 +76,7 @@ module scar #(
   scar_stream_in u_stream_in (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .smp_in_data      (smp_in_data),
     .smp_in_valid     (smp_in_valid),
     .smp_in_sof       (smp_in_sof),

@@ -2,6 +2,7 @@
 module scar_stream_in (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire [127:0] smp_in_data,
   input  wire         smp_in_valid,
   input  wire         smp_in_sof,
@@ -15,7 +16,18 @@ module scar_stream_in (
 );
 
   // DATA
-  always @(posedge clk) begin
+  // The stream may carry anything between beats, and these registers fan out to every frame-buffer
+  // register, so they load only with a beat.
+  wire data_clk;
+
+  scar_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (smp_in_valid),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always @(posedge data_clk) begin
     beat_data <= smp_in_data;
   end
 

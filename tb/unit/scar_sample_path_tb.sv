@@ -59,6 +59,7 @@ module scar_sample_path_tb;
   scar_stream_in u_stream_in (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .smp_in_data      (smp_in_data),
     .smp_in_valid     (smp_in_valid),
     .smp_in_sof       (smp_in_sof),
