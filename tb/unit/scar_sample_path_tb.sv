@@ -311,6 +311,27 @@ module scar_sample_path_tb;
     end
   endfunction
 
+  // STREAM HOLD
+  // The stream's data registers load only with a beat, so every frame-buffer write must come with one
+  logic         valid_before = 1'b0;
+  logic [127:0] data_before;
+  int           stream_holds = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (!valid_before && beat_data !== data_before) begin
+        fail("the stream's data registers loaded without a beat");
+      end else if (!valid_before) begin
+        stream_holds++;
+      end
+      if ((|u_frame_buffer.beat_write) && !beat_valid) begin
+        fail("a frame-buffer beat register loads without a valid beat");
+      end
+    end
+    valid_before <= smp_in_valid;
+    data_before  <= beat_data;
+  end
+
   // MONITOR
   always @(posedge clk) begin
     logic [5:0] actual_rx;
