@@ -59,6 +59,7 @@ module scar_sample_path_tb;
   scar_stream_in u_stream_in (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .smp_in_data      (smp_in_data),
     .smp_in_valid     (smp_in_valid),
     .smp_in_sof       (smp_in_sof),
@@ -309,6 +310,27 @@ module scar_sample_path_tb;
       frames_dropped_model++;
     end
   endfunction
+
+  // STREAM HOLD
+  // The stream's data registers load only with a beat, so every frame-buffer write must come with one
+  logic         valid_before = 1'b0;
+  logic [127:0] data_before;
+  int           stream_holds = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (!valid_before && beat_data !== data_before) begin
+        fail("the stream's data registers loaded without a beat");
+      end else if (!valid_before) begin
+        stream_holds++;
+      end
+      if ((|u_frame_buffer.beat_write) && !beat_valid) begin
+        fail("a frame-buffer beat register loads without a valid beat");
+      end
+    end
+    valid_before <= smp_in_valid;
+    data_before  <= beat_data;
+  end
 
   // MONITOR
   always @(posedge clk) begin
