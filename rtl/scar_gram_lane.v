@@ -139,11 +139,21 @@ module scar_gram_lane #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // Each pipeline register loads in four steps of eight, so it sits behind a clock gate of its own.
+  wire operand_clk;
+
+  scar_clock_gate u_operand_gate (
+    .clk     (clk),
+    .enable  (advance & (|step[4:1])),
+    .scan_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  always @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_a_q <= 16'd0;
       operand_b_q <= 16'd0;
-    end else if (advance & (|step[4:1])) begin
+    end else begin
       operand_a_q <= operand_a_next;
       operand_b_q <= operand_b_next;
     end
@@ -160,20 +170,37 @@ module scar_gram_lane #(
   wire signed [38:0] product      = {{7{partial_high_q[23]}}, partial_high_q, 8'd0} +
                                     {{14{partial_low_q[24]}}, partial_low_q};
 
-  always @(posedge clk or negedge rst_n) begin
+  wire partial_clk;
+  wire product_clk;
+
+  scar_clock_gate u_partial_gate (
+    .clk     (clk),
+    .enable  (advance & (|step[5:2])),
+    .scan_en (scan_en),
+    .gclk    (partial_clk)
+  );
+
+  scar_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (advance & (|step[6:3])),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_high_q <= 24'sd0;
       partial_low_q  <= 25'sd0;
-    end else if (advance & (|step[5:2])) begin
+    end else begin
       partial_high_q <= partial_high;
       partial_low_q  <= partial_low;
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_q <= 39'sd0;
-    end else if (advance & (|step[6:3])) begin
+    end else begin
       product_q <= product <<< shift_q;
     end
   end
@@ -183,10 +210,19 @@ module scar_gram_lane #(
   reg  [55:0] sum_q;
   wire [55:0] addend = first_q ? 56'd0 : read_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire sum_clk;
+
+  scar_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (advance & (|step[7:4])),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_q <= 56'd0;
-    end else if (advance & (|step[7:4])) begin
+    end else begin
       sum_q <= addend + {{17{product_q[38]}}, product_q};
     end
   end
@@ -228,28 +264,54 @@ module scar_gram_lane #(
   end
 
   // Refit reads come only while the lane is idle, so they need no arbitration.
+  wire access_load = sum_read | (advance & lane_load & lane_men_next);
+  wire access_clk;
+  wire din_clk;
+
+  scar_clock_gate u_access_gate (
+    .clk     (clk),
+    .enable  (access_load),
+    .scan_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  scar_clock_gate u_din_gate (
+    .clk     (clk),
+    .enable  (advance & (|step[8:5])),
+    .scan_en (scan_en),
+    .gclk    (din_clk)
+  );
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_men_q  <= 1'b0;
       refit_men_q <= 1'b0;
-      wen_q       <= 1'b0;
-      address_q   <= 9'd0;
-      din_q       <= 56'd0;
     end else begin
       refit_men_q <= sum_read;
-      if (sum_read) begin
-        wen_q     <= 1'b0;
-        address_q <= sum_address;
-      end else if (advance & lane_load & lane_men_next) begin
-        wen_q     <= lane_wen_next;
-        address_q <= {channel_q, lane_entry};
-      end
       if (advance) begin
         lane_men_q <= lane_load & lane_men_next;
-        if (|step[8:5]) begin
-          din_q <= sum_q;
-        end
       end
+    end
+  end
+
+  always @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wen_q     <= 1'b0;
+      address_q <= 9'd0;
+    end else if (sum_read) begin
+      wen_q     <= 1'b0;
+      address_q <= sum_address;
+    end else begin
+      wen_q     <= lane_wen_next;
+      address_q <= {channel_q, lane_entry};
+    end
+  end
+
+  always @(posedge din_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      din_q <= 56'd0;
+    end else begin
+      din_q <= sum_q;
     end
   end
 
