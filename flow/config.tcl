@@ -18,14 +18,16 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
                     sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
 
 # WIRES
-# Resistance and capacitance per um fitted to the kit's extraction; Metal1 carries no routed
-# signal, so its capacitance stays at the fit's least positive value.
+# Capacitance per um is a least-squares fit of the sign-off's slow-corner extraction of release 1.3's
+# routed database against each net's routed length by layer (make rc-correlation). Metal5 had half
+# the extracted value before. Metal1 carries no routed signal, so its capacitance stays at the least
+# positive value. Resistance is unchanged.
 set layer_rc {
   Metal1 8.54576e-03 1.0e-10
-  Metal2 2.53519e-03 1.69121e-04
-  Metal3 1.54329e-03 1.82832e-04
-  Metal4 6.31424e-04 1.66454e-04
-  Metal5 6.84051e-04 8.57431e-05
+  Metal2 2.53519e-03 1.64539e-04
+  Metal3 1.54329e-03 2.16973e-04
+  Metal4 6.31424e-04 1.97298e-04
+  Metal5 6.84051e-04 1.69099e-04
 }
 set via_resistance {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3 TopVia2 0.22e-3}
 set signal_wire_layers {Metal2 Metal3}
@@ -180,10 +182,10 @@ set port_skew_floor 0.3
 # TIMING REPAIR
 set setup_margin 0.05
 set hold_margin 0.02
-# The sign-off's extraction of a routed net reads a few percent more than the estimate on global
-# routes (313 fF against the limit of 300 fF on one read-data flop in the first release 1.2 layout),
-# so repair on global routes keeps a tenth of each capacitance limit in hand.
-set cap_margin 10
+# Repair on global routes holds each load to 68% of its limit. With the fitted layer values, the
+# global-routing estimate of a net whose extracted load is above 70% of its limit fell short of the
+# extraction by up to 31.6% (a repair buffer whose detailed route detours over Metal5).
+set cap_margin 32
 # The RAM inputs need up to 1 ns of hold at the slow corner. Their clock pins get the SDC's hold
 # uncertainty of 0.05 ns plus 0.1 ns, so that repair keeps that margin there alone.
 set ram_hold_uncertainty 0.15
