@@ -60,11 +60,14 @@ same cycles as before, or holds a value that no output, RAM pin or later load ca
      - 1 to 2 mW, fewer clock buffers
      - clock domain report, clock skew, port skew, slack
    * - P4
-     - The flow's capacitance margin set from a correlation of its parasitics with the sign-off's extraction, in place
-       of a blanket 10%
-     - repair buffers that the margin adds
-     - under 1 mW
-     - correlation report, electrical check
+     - The flow's layer capacitance set from a least-squares fit of the sign-off's slow-corner extraction of run
+       24's database against each net's routed length by layer (Metal2 0.169 to 0.165, Metal3 0.183 to 0.217,
+       Metal4 0.166 to 0.197, Metal5 0.086 to 0.169 fF/µm), and the repair margin on global routes set to the worst
+       shortfall that the refitted estimate leaves among nets above 70% of their limit (31.6%, so 32), in place of a
+       blanket 10% on estimates that read Metal5 at half its value
+     - repair on estimates that were 37% short on the mean near the limit, so that a blanket margin had to stand in
+     - under 1 mW, either way
+     - correlation report (``make rc-correlation``), electrical check, buffer count
    * - P5
      - Cell sizing after routing, only if the three above leave the goal unmet
      - oversized cells off the critical paths
@@ -93,6 +96,9 @@ Hazards and how each is covered
   registers' enables did, so a stalled cycle stops their clocks; bench runs ``workload`` and ``stalls`` cover it.
 - A refit read of a Gram bank loads the RAM address while the lane is idle; the address gate's enable keeps the
   refit read term (``sum_read``).
+- The capacitance limit: the guard covers the worst refitted shortfall near the limit, which is a repair buffer whose
+  detailed route detours 1,837 µm over a RAM stack (``net22952``, 298.7 of 300 fF extracted). The guard does not
+  cover slew, whose extraction was not read; the electrical check judges both at sign-off.
 - Scan: every new gate is the kit's gate with a test enable on ``scan_en``, so shift clocks pass; the scan shift bench
   flushes every chain on the routed netlist.
 - Four-state reset: the stream's data registers have no reset and now hold their last beat; the frame buffer stores
