@@ -167,12 +167,11 @@ set spare_ties {
 }
 
 # CLOCK TREE
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks. A gate's
-# registers spread over up to 930 x 540 um, so clusters may span 120 um.
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks.
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
-set clock_cluster_diameter 120.0
+set clock_cluster_diameter 60.0
 # Slew aim at the register clock pins at the slow corner, about 100 ps at the typical one
 set clock_max_slew 0.16
 set clock_gate_pattern sg13g2_*lgcp_*
