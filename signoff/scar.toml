@@ -53,6 +53,11 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB addresses are byte addresses of 32-bit words, and the interface ignores bits 1 and 0"
 
+# Release 1.4 draws at most 56.3 mW on the workload, 10% below release 1.3's 62.568 mW (run 24)
+[[goal]]
+figure = "power_mw"
+max = 56.3
+
 # The kit's extra DRC rules take hours on this die and are left out, as a release of over 10,000 cells
 # leaves them out; the runs table records where they were run on their own and what they found.
 [decks]
