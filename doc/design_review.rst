@@ -324,3 +324,144 @@ belongs to the release's sign-off run, its result is in the runs table.
        Metal5) and the new routing on Metal2 to Metal4: Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
        the frozen layers of the change's sign-off configuration. The stage reports each changed net's former layers.
      - the sign-off's frozen check (runs 22 and 23); the stage's net report
+
+Release 1.4
+-----------
+
+Release 1.4's power plan (*SCAR power*, Plan) was read before the release layout was built by a reader who had no
+part in it and got only the requirements, the baseline record (run 24) and the plan. The reader worked the five
+cases that the release asked for (Q1 to Q6) and found fifteen more (Q7 to Q21). The plan in *SCAR power* is the one after these
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - P1 puts the RAM address and write-enable registers on one gate whose enable holds a refit-read term. Had
+       the write enable loaded under another condition in release 1.3, a refit read could turn into a write of
+       stale data.
+     - medium
+     - The plan gives each gate's registers and shows that they shared one enable in release 1.3 (``address_q`` and
+       ``wen_q`` load under ``sum_read | (advance & lane_load & lane_men_next)``, ``din_q`` under its own); each
+       gate's enable is that enable.
+     - equivalence of the routed netlist with the RTL; unit bench ``accum``; bench runs ``workload``, ``stalls``
+       and ``gap`` (runs 31 and 32)
+   * - Q2
+     - A refit read in a stalled cycle while a slot's write-back is pending would take the address register.
+     - medium until stated
+     - The refit reads a lane's bank only after its last write-back, as in release 1.3, and the access gate loads in
+       the same cycles as the release 1.3 register did; stated in *SCAR power*, Hazards.
+     - bench runs ``stalls`` and ``gap``; unit bench ``accum``
+   * - Q3
+     - A removed RAM read whose data a later cycle uses.
+     - none
+     - No change removes a RAM read.
+     - bench run ``workload`` (bit-exact)
+   * - Q4
+     - An operand held through a stall: P1's gates hold the operands, partial products and product exactly as the
+       enables did. The stream gate must take a beat in a stalled cycle.
+     - none
+     - The stream gate's enable is the port's ``smp_in_valid`` in the data's cycle, with no stall term.
+     - bench run ``stalls`` (no frame lost); unit bench ``sample_path``
+   * - Q5
+     - A gate's enable path at the slow corner: the gate's clock edge comes earlier than its registers' by the
+       subtree below it, and the stall, ``sum_read`` and ``smp_in_valid`` now end at gate enables.
+     - low
+     - The stall report lists the gate enables among its endpoints at both corners, and the slack check times every
+       gate enable, the port's at its budget.
+     - stall report and slack check (runs 27, 31 and 32)
+   * - Q6
+     - A spare flop on a gated clock loads only while its gate is open, so a change that took it would be wrong in
+       every other cycle. The plan also claimed that P3 rebuilds the spares' skew tail.
+     - none; low for the claim
+     - Spare flops stay on the free clock. The claim is dropped; the new tree's skew is reported.
+     - spare checks; clock report
+   * - Q7
+     - The 128 stream registers are port registers behind one gate spread along the south edge, so their latency may
+       leave the port skew limit.
+     - medium
+     - Port skew is among P2's checks.
+     - clock report, port registers within 300 ps of the mean at both corners (runs 26, 31 and 32)
+   * - Q8
+     - P2 cannot be proved register by register against release 1.3, so the function rests on every reader of the
+       stream registers being qualified by a valid beat.
+     - medium
+     - The frame-buffer beat registers are the only readers and load only under a valid beat. The sample-path unit
+       bench checks that the stream registers change only after a beat and that no beat register loads without one.
+     - unit bench ``sample_path``; ``tests/stream_hold_fault.sh`` sees it fail on a copy with the gate held open
+   * - Q9
+     - The stream registers stay unknown from reset to the first beat.
+     - low
+     - No path but the frame buffer's valid-qualified loads reads them (Q8).
+     - four-state bench on both netlists; unit bench ``sample_path``
+   * - Q10
+     - New gated subtrees add chain hops between gated and free registers; shift hold is tight.
+     - none
+     - Every new gate has its test enable on ``scan_en``.
+     - scan shift bench; shift-mode hold in the slack check
+   * - Q11
+     - The baseline might have been measured with another bench than release 1.4's.
+     - high until shown
+     - Run 24's sign-off took the bench from release 1.3's patched copy, byte for byte the locked bench, with the same
+       cases; stated in *SCAR power*.
+     - run 24's record; ``lock`` in runs 31 and 32
+   * - Q12
+     - Gated clock nets that the RTL does not name might carry a default activity in the power check.
+     - medium until stated
+     - The power check simulates the workload on the final netlist and annotates every pin from it, clock pins
+       included, with its own extraction; stated in *SCAR power*.
+     - power check in each run
+   * - Q13
+     - The workload accumulates one frame a window, so its read-modify-write through P1's gates is not exercised
+       there.
+     - medium
+     - The other bench runs and the unit bench ``accum`` accumulate over longer windows; stated in *SCAR power*.
+     - bench runs ``gap``, ``stalls``, ``overrun``; unit bench ``accum``
+   * - Q14
+     - P4's guard is fitted on run 24's database, and a detour on the new layout is not bounded by it; slew was not
+       read.
+     - medium
+     - The correlation runs again on release 1.4's database; the electrical check judges capacitance and slew.
+     - ``make rc-correlation`` on the new database; electrical check (runs 31 and 32)
+   * - Q15
+     - The plan did not say whether release 1.4 is an engineering change or a new layout.
+     - medium
+     - A new layout from the folded RTL in the same outline, pin order, RAM placement and grid; stated in the plan.
+     - sign-off from a clean clone (run 32)
+   * - Q16
+     - P3's expected 1 to 2 mW exceeds what all buffers behind gates drew (0.86 mW).
+     - low
+     - Estimate corrected; P3 measured alone, it added 0.8 mW and was taken out.
+     - run 28
+   * - Q17
+     - P2 alone may meet the goal; P1 and the rest should follow only as needed.
+     - low
+     - Each change was measured alone (runs 25 to 29); P1 and P2 each saved about 13.6 mW, and both are kept.
+     - runs 26 and 27
+   * - Q18
+     - The plan's counts did not add up (free flops, spare flops, buffers).
+     - low
+     - Counts reconciled in *SCAR power*: 264 spare flops, 262 of them on ``clk``; 128 free flops in smaller units.
+     - ``make power-units``, ``make clock-domains``
+   * - Q19
+     - The reason for not gating the accumulation window was partly wrong: the lanes' registers load in slots whose
+       sums are never written.
+     - low
+     - Reason corrected.
+     - none needed
+   * - Q20
+     - P5's checks named only slack.
+     - low
+     - Electrical check, fast-corner hold and the stall report added; P5 was not needed.
+     - none
+   * - Q21
+     - 55 COEF reads of the coefficient RAM were not returned, unexplained.
+     - low
+     - They fall while no set is valid or ENABLE is clear, and return 0 as specified.
+     - bench runs ``enable`` and ``bypass`` (COEF reads 0 with ENABLE clear and with no valid set)

@@ -246,7 +246,10 @@ Release  Field                        REVISION  CONFIG with one lane
 1.1      added by engineering change  1         0x0000_0101
 1.2      tie cells                    2         0x0000_0201
 1.3      tie cells, bit 0 rewired     3         0x0000_0301
+1.4      tie cells                    3         0x0000_0301
 =======  ===========================  ========  =========================
+
+Release 1.4 has release 1.3's function and register map on a new layout, so REVISION stays 3.
 
 CONFIG reads the same after power-up, after either reset alone and after both. A write to it is refused
 (``apb_pslverr`` high) and changes nothing.

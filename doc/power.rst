@@ -3,9 +3,14 @@ SCAR power
 
 Release 1.3 draws 62.568 mW on the sign-off workload (the testbench's ``workload`` run with seed 1, typical corner,
 7.8125 ns). Release 1.4 keeps its function and register map and must draw at most 56.3 mW, measured the same way, with
-every limit and sign-off margin unchanged. These notes give where the power goes, the plan for release 1.4 and, once
-built, what each change gained. Run 24 (runs/) is the baseline: release 1.3 rebuilt from its commit and signed off
-again, with the power check's table summed by unit, the workload's activity and the clock tree by gating domain.
+every limit and sign-off margin unchanged. These notes give where the power goes, the plan for release 1.4 and what
+each change gained. Run 24 (runs/) is the baseline: release 1.3 rebuilt from its commit and signed off again, with the
+power check's table summed by unit, the workload's activity and the clock tree by gating domain.
+
+The workload is the same for every figure here. Run 24's sign-off took the bench from release 1.3's patched copy,
+which is byte for byte the locked bench that release 1.4 folds into ``tb/``, with the same ``tests/cases``. The power
+check simulates that run on the final netlist and annotates every pin from it, gated clock nets included, and
+extracts the parasitics itself, so the flow's wire settings do not enter the figure.
 
 Where the power goes
 --------------------
@@ -14,23 +19,26 @@ Sequential cells draw 38.5 mW of the 62.6, the clock network 14.8, combinational
 Leakage is 0.03 mW. Two causes account for most of it.
 
 - A register whose clock pin sees every edge draws about 5 µW on this workload whatever it holds. 4,593 registers
-  have no clock gate, and their leaf buffers drew 12.9 mW on top (9.6 µW a buffer). The Gram lanes hold 2,948 of
-  them (14.4 mW), loading in 8.7% of cycles; the solver lane 768 (3.9 mW), the spare modules 262 (1.4 mW), the
-  coefficient store 244 (1.2 mW).
+  have no clock gate: 268 in each Gram lane (2,948, 14.4 mW), 768 in the solver lane (3.9 mW), 264 spare flops
+  (262 on ``clk``, 1.4 mW), 244 in the coefficient store (1.2 mW), 132 stream input registers, 109 in the control
+  and 128 elsewhere. The 1,336 buffers of the free-running part of the tree, trunk included, drew 12.9 mW.
 - The stream's input registers load the stream every cycle, and between beats it carries anything (the bench drives
   random words). Their outputs feed the data pins of all 4,096 frame-buffer registers, which are gated but then draw
   2.6 µW each (10.7 mW), and the stream registers themselves draw 1.1 mW. Only 160 beats of the 58,721 cycles are
   stored.
 
 The RAMs, the datapaths and leakage are small shares. Each Gram bank is enabled in 1.7% of cycles and none of its
-reads is wasted. The coefficient RAM (0.54 mW) performs 2,304 subtraction reads while no coefficient set is valid.
-Of the solver's FP32 datapath toggles, at most 7% fall in cycles whose result is not taken.
+reads is wasted. The coefficient RAM (0.54 mW) performs 2,304 subtraction reads while no coefficient set is valid,
+and 55 APB reads of COEF while no set is valid or ENABLE is clear, which return 0 as specified. Of the solver's FP32
+datapath toggles, at most 7% fall in cycles whose result is not taken.
 
 Plan
 ----
 
-The changes are taken in the order of their measured shares. Each keeps the function: every register loads in the
-same cycles as before, or holds a value that no output, RAM pin or later load can see.
+Release 1.4 is a new layout, built whole from the folded RTL by the flow, in the same outline, pin order, RAM
+placement and grid; it is no engineering change on release 1.3's database. The changes were taken in the order of
+their measured shares and each was measured alone on a routed layout (Results). Each keeps the function: every
+register loads in exactly the cycles in which it loaded before, or holds a value that nothing reads.
 
 .. list-table::
    :header-rows: 1
@@ -42,22 +50,24 @@ same cycles as before, or holds a value that no output, RAM pin or later load ca
      - Expected
      - Checked by
    * - P1
-     - Clock gates on the Gram lanes' pipeline registers: operands, partial products, product, sum, RAM address and
-       write enable, RAM write data, six gates a lane, each enabled exactly when the register loaded before
-       (``advance`` and its steps, or a refit read)
-     - 2,530 of the lanes' 2,948 free-clock registers and their leaf buffers
-     - 10 to 14 mW
-     - locked bench, unit bench ``accum``, equivalence, scan shift, stall report (gate enables), power check
+     - Clock gates on the Gram lanes' pipeline registers, six a lane, each with the enable that its registers had
+       (table below)
+     - 2,662 of the lanes' 2,948 free-clock registers, and the leaf buffers that only they load
+     - 10 to 13 mW
+     - locked bench, unit bench ``accum``, equivalence, scan shift, stall report with the gate enables, port skew,
+       power check
    * - P2
-     - A clock gate on the stream's data registers, enabled by ``smp_in_valid``
+     - A clock gate on the stream's 128 data registers, enabled by the port's ``smp_in_valid`` in the cycle of the
+       data, with no stall term, since the stream cannot be held back
      - the idle stream's toggles at the 4,096 frame-buffer data pins and at the stream registers
-     - about 11 mW
-     - locked bench, unit bench ``sample_path``, equivalence, scan shift, power check
+     - about 11.7 mW
+     - locked bench, unit bench ``sample_path`` (its stream-hold checks), equivalence, scan shift, four-state,
+       port skew, power check
    * - P3
      - Leaf clusters of the clock tree up to 120 µm across (from 60), still at most 8 sinks
-     - gated domains whose flops spread wider than a leaf, 2.7 flops a leaf buffer behind gates against 4.8 in the
-       free domain
-     - 1 to 2 mW, fewer clock buffers
+     - gated domains whose flops spread wider than a leaf: 2.7 flops a leaf buffer behind gates against 4.8 on the
+       free clock, 320 gates with 8 flops or fewer holding 1,168 buffers
+     - under 1 mW (the buffers behind gates drew 0.86 mW in all); fewer buffers
      - clock domain report, clock skew, port skew, slack
    * - P4
      - The flow's layer capacitance set from a least-squares fit of the sign-off's slow-corner extraction of run
@@ -67,39 +77,65 @@ same cycles as before, or holds a value that no output, RAM pin or later load ca
        blanket 10% on estimates that read Metal5 at half its value
      - repair on estimates that were 37% short on the mean near the limit, so that a blanket margin had to stand in
      - under 1 mW, either way
-     - correlation report (``make rc-correlation``), electrical check, buffer count
+     - correlation report on the new database, electrical check, buffer count
    * - P5
-     - Cell sizing after routing, only if the three above leave the goal unmet
+     - Cell sizing after routing, only if P1 to P4 leave the goal unmet
      - oversized cells off the critical paths
      - not estimated
-     - slack check at the same uncertainty and OCV
+     - slack at both corners at the same uncertainty and OCV, electrical check, stall report
+
+P1's gates, each holding registers that shared one enable in release 1.3 (``advance`` is ``~stall``):
+
+=======  =====================================  ====================================================
+Gate     Registers                              Enable, as the registers' enable in release 1.3
+=======  =====================================  ====================================================
+operand  ``operand_a_q``, ``operand_b_q``       ``advance & |step[4:1]``
+partial  ``partial_high_q``, ``partial_low_q``  ``advance & |step[5:2]``
+product  ``product_q``                          ``advance & |step[6:3]``
+sum      ``sum_q``                              ``advance & |step[7:4]``
+access   ``address_q``, ``wen_q``               ``sum_read | (advance & lane_load & lane_men_next)``
+din      ``din_q``                              ``advance & |step[8:5]``
+=======  =====================================  ====================================================
+
+``step``, ``channel_q``, the accumulate flags, ``lane_men_q``, ``refit_men_q`` and the read flags keep their free
+clock and their enables, 26 registers a lane, as their share is small: P1 gates 242 of each lane's 268.
 
 Not taken, each with its reason:
 
 - The coefficient RAM's subtraction reads while no set is valid: the macro draws 0.54 mW in all, and stopping those
   reads needs the valid flag in front of the stall's gating at the macro, on the stall's longest path.
 - Operand isolation in the solver: at most 7% of its datapath toggles are unused, under 0.2 mW.
-- Clock gates on the Gram lanes' accumulation window (``run_q``): the datapaths already toggle little (0.02 a bit and
-  cycle), and P1 stops their clocks outside the eight steps.
-- The solver lane's 768 free-clock registers (3.9 mW): kept for a later attempt, if P1 to P4 fall short.
-- Spare flops on a gated clock: the 262 spare flops stay on the free clock. Their 1.4 mW is not needed for the goal,
+- Gates on the Gram lanes' accumulation window (``run_q``): the lanes' registers load in every slot, also in slots
+  whose sums are never written, and 87% to 90% of their datapath toggles fall there. Adding the window to the
+  enables would change the cycles in which registers load, which needs a proof of its own, for about 1 mW.
+- The solver lane's 768 free-clock registers (3.9 mW): left for a later release, since P1 and P2 meet the goal.
+- Spare flops on a gated clock: the 264 spare flops stay on the free clock. Their 1.4 mW is not needed for the goal,
   and a gated clock for them would change the spare module, the ECO stage's rule for taking a flop and three spare
-  checks. They are the cause of release 1.2's skew tail, which P3 rebuilds.
+  checks. Run 24 found them to be the cause of release 1.2's skew tail through one stray leaf; no setting here bounds
+  the tree builder's skew, so the new tree's skew is reported, not promised.
 
 Hazards and how each is covered
 -------------------------------
 
-- A gate's enable is sampled by its latch while the clock is low, so its path must arrive before the gate's own clock
-  edge, which comes earlier than the registers' (the gate sits above their subtree). The stall reaches each of the 66
-  new gates in the Gram lanes; the stall report lists gate enables among its endpoints, at both corners.
-- The stall: a stalled cycle must leave every pipeline register as it was. P1's enables contain ``advance``, as the
-  registers' enables did, so a stalled cycle stops their clocks; bench runs ``workload`` and ``stalls`` cover it.
-- A refit read of a Gram bank loads the RAM address while the lane is idle; the address gate's enable keeps the
-  refit read term (``sum_read``).
-- The capacitance limit: the guard covers the worst refitted shortfall near the limit, which is a repair buffer whose
-  detailed route detours 1,837 µm over a RAM stack (``net22952``, 298.7 of 300 fF extracted). The guard does not
-  cover slew, whose extraction was not read; the electrical check judges both at sign-off.
-- Scan: every new gate is the kit's gate with a test enable on ``scan_en``, so shift clocks pass; the scan shift bench
-  flushes every chain on the routed netlist.
-- Four-state reset: the stream's data registers have no reset and now hold their last beat; the frame buffer stores
-  only valid beats, so no unknown reaches an output (four-state bench on both netlists).
+- A gate's enable is sampled by its latch while the clock is low, so its path must arrive before the gate's own
+  clock edge, which comes earlier than its registers' by the subtree below it. The stall, ``sum_read`` and
+  ``smp_in_valid`` reach the new gates; the stall report lists gate enables among its endpoints at both corners, and
+  the slack check times every gate enable, the port's included, at the port budget.
+- The stall: a stalled cycle must leave every pipeline register as it was. P1's enables are the registers' own,
+  ``advance`` included, so a stalled cycle stops their clocks exactly where it held them before. A refit read loads
+  the RAM address through the access gate's ``sum_read`` term in the same cycles as in release 1.3; the refit reads
+  a lane's bank only after its last write-back (*SCAR specification*, Refit). Bench runs ``workload`` and ``stalls``
+  and the unit bench ``accum`` cover both. The workload accumulates a single frame per window, so the other bench
+  runs (``gap``, ``stalls``, ``overrun``) and ``accum`` carry the read-modify-write of longer windows.
+- The stream registers have no reset and now hold their last beat. Their only readers are the frame-buffer beat
+  registers, which load only under a valid beat; the sample-path unit bench checks both that the stream registers
+  change only after a beat and that no beat register loads without one, and fails on a copy whose gate is held open
+  (``tests/stream_hold_fault.sh``). The four-state bench checks that the control outputs are known after reset.
+- Port skew: the stream registers are port registers behind one gate spread along the south edge; the clock report
+  holds port registers within 300 ps of the mean at both corners.
+- The capacitance limit: the guard covers the worst refitted shortfall near the limit on run 24's database, a repair
+  buffer whose detailed route detours 1,837 µm over a RAM stack (``net22952``, 298.7 of 300 fF extracted). Routes
+  differ on the new layout, so the correlation runs again on it. The guard does not cover slew, whose extraction was
+  not read; the electrical check judges both at sign-off.
+- Scan: every new gate is the kit's gate with its test enable on ``scan_en``, so shift clocks pass; the scan shift
+  bench flushes every chain on the routed netlist, and the slack check times shift-mode hold at the fast corner.

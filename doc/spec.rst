@@ -366,6 +366,19 @@ There are no generated clocks and no clock muxes. Clock gates are ``scar_clock_g
 two-flop ``scar_sync`` stages, with address, write flag and data held stable while the request is high, plus the
 IRQ level and the synchronized core-reset flag.
 
+A register that loads in a minority of cycles sits behind a gate whose enable is exactly its load condition, so it
+loads in the same cycles as an enabled register would. Release 1.4 added two groups (*SCAR power*):
+
+- six gates in each Gram lane, over the operands, the partial products, the product, the sum, the RAM address and
+  write enable, and the RAM write data, each with the enable that these registers had before;
+- one gate over the stream's 128 data registers, enabled by ``smp_in_valid``, so that they load only with a beat and
+  hold it between beats. The stream may carry anything between beats, and these registers feed every frame-buffer
+  register's data pin. The gate holds no stall term, since a beat must be taken in a stalled cycle too.
+
+The registers left on the free-running clock are the lanes' step and flag registers, the solver lane's control and
+result registers, the coefficient store's write path, the control unit, the stream's valid, start-of-frame and
+marker registers, and the spare flops.
+
 ``rst_n`` (core) and ``presetn`` (APB) assert asynchronously and release through ``scar_reset_sync`` in their own
 domain. With ``test_mode`` high the pins control the internal resets directly. Each reset must be held low for at least
 32 clk cycles and 8 pclk cycles, long enough for both synchronizers and the handshake to return to idle. What each
@@ -497,7 +510,9 @@ Changes after release
 A chip team most often needs a change once the base masks exist, and such a change must be made in metal alone.
 Release 1.2 is a new implementation of release 1.1's function, through the same floorplan, outline and pin order,
 with two things designed in for that: a revision number that metal can change, and spare cells spread through the
-logic. Release 1.3 is the first change made with them (see Engineering changes).
+logic. Release 1.3 is the first change made with them (see Engineering changes). Release 1.4 folds release 1.3's
+change into the RTL and builds a new layout from it, with every spare module in place and free again; the next change
+starts from release 1.4's routed database.
 
 Revision number
 ~~~~~~~~~~~~~~~
@@ -626,20 +641,23 @@ wiring stay as they are. Release 1.1 was made that way on release 1.0's database
 which placed three new gates in fill to add CONFIG.REVISION. That stage, with its patch, change file and sign-off
 configuration, is in commit ``732933c``. Release 1.3 is the first metal-only change, made on release 1.2's database.
 It adds CTRL.IRQ_FORCE from spare cells and sets REVISION to 3 by moving one pin from a tie-low to a tie-high cell.
-No cell is added, removed, moved or resized.
+No cell is added, removed, moved or resized. Its patch, change file and sign-off configuration are in commit
+``e939fdb``. Release 1.4 folded the patch into rtl/, tb/ and model/, so eco/ holds no change now, and the stage's
+base for the next change is release 1.4's routed database. This section describes the stage as release 1.3 used it.
 
 Base
 ~~~~
 
-rtl/, tb/ and the layout scripts stay as release 1.2 froze them, so ``make route`` rebuilds its routed database from
-the checkout. The stage starts only from a DEF whose sha256 is the release's (``eco/base.sha256``), because the
+rtl/, tb/ and the layout scripts stay as the base release froze them (release 1.2 for release 1.3, release 1.4 for
+the next change), so ``make route`` rebuilds its routed database from the checkout. The stage starts only from a DEF whose sha256 is the release's (``eco/base.sha256``), because the
 change file names nets that synthesis and the router generated (``_040750_``, ``net18095``), and a database rebuilt
 with other names would have the wrong nets under those names. The RTL, model and testbench lines of a change are a
 patch in eco/, which make applies to a copy in the build folder. Synthesis, the testbench, the unit benches and the
 equivalence checker read that copy. No netlist or DEF of a release is committed.
 
 While eco/ holds a change file, CI runs the stage on the database that it has just routed, and ``make signoff``
-signs off the change's layout. ``make signoff-base`` signs off release 1.2's layout alone.
+signs off the change's layout. ``make signoff-base`` signs off the base layout alone. With no change file,
+``make signoff`` signs off the release's own layout.
 
 Change file
 ~~~~~~~~~~~
