@@ -298,8 +298,12 @@ def main(arguments):
     out("")
     out("GUARD")
     for stage in ("placement", "global"):
-        values = [entry[f"{stage}_load_pct"] for entry in near]
-        worst = max(values) if values else math.nan
+        values = [entry[f"{stage}_load_pct"] for entry in near if not math.isnan(entry[f"{stage}_load_pct"])]
+        if not values:
+            out(f"{stage:10} no net lies above {NEAR_LIMIT:.0%} of its limit, so no shortfall near the limit "
+                f"was measured")
+            continue
+        worst = max(values)
         out(f"{stage:10} worst shortfall near the limit {worst:+.2f}%, a margin of {max(0, math.ceil(worst))}% "
             f"covers it")
 
