@@ -169,6 +169,11 @@ $(RC_DIR)/reports/rc_correlation.txt: $(RC_DIR)/nets.tsv $(RC_SPEF) flow/rc_comp
 rc-faults:
 	tests/rc_correlation_faults.sh $(BUILD)/rc_faults
 
+# The sample-path unit bench's stream-hold checks, seen to fail on a copy whose stream gate is held open
+.PHONY: stream-hold-fault
+stream-hold-fault:
+	tests/stream_hold_fault.sh $(BUILD)/stream_hold_fault
+
 # The change's close-up for the README: its nets and spares over the placement
 .PHONY: eco-picture
 eco-picture: $(ECO_FLOW_DIR)/5_route.def
@@ -335,7 +340,8 @@ eco-timing: $(ECO_FLOW_DIR)/reports/eco_timing_base.txt $(ECO_FLOW_DIR)/reports/
 
 # CONTINUOUS INTEGRATION
 # The bench, its coverage and its mutants on the release's RTL (the patched copy while eco/ holds a change),
-# the bench at two and four lanes, and the unit benches; then the flow at full size through detailed routing,
+# the bench at two and four lanes, the unit benches, and the stream-hold and correlation checks seen to fail on
+# bad inputs; then the flow at full size through detailed routing,
 # held to the floorplan, scan and spare-cell targets, to the router's checks and to the slack that
 # signoff/pending allows, its constraints judged early on the placed design, and its routed netlist proved
 # equal to the RTL; the spare report and the spare netlist check seen to fail on bad copies of that layout;
@@ -366,6 +372,7 @@ ci-function:
 	signoff run signoff/scar.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) --no-print-directory sim-lanes
 	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory stream-hold-fault rc-faults
 else
 ci-function: $(ECO_SOURCES)/design.json
 	signoff run signoff/scar_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
