@@ -4,8 +4,11 @@ SCAR verification
 The testbench ``tb/scar_tb.sv`` was written from *SCAR specification* and *SCAR interface*, separately from the RTL.
 It drives the ports only, checks every output beat against the reference model's expected data in ``tests/cases``, and
 measures the latency and refit figures from the ports. The sign-off command runs it on the RTL, on the synthesized and
-on the routed netlist, for coverage and for mutants. Release 1.3's lines of the testbench and the unit benches are in
-the change's patch, which make applies to a copy of tb/ beside the patched RTL, and CI and the sign-off run that copy.
+on the routed netlist, for coverage and for mutants. Release 1.4 folded release 1.3's patch into tb/, so the top bench
+and ``tests/cases`` equal the locked copies, which the sign-off's ``lock`` check compares. The unit benches in
+``tb/unit`` and the netlist benches in ``tb/scan`` are not locked. Release 1.4 changed one of them: the sample-path
+unit bench connects the stream input's new ``scan_en`` port and checks that the stream's data registers change only
+after a beat and that no frame-buffer register loads without one (*SCAR design review*, Q8).
 
 Runs
 ----
@@ -48,8 +51,8 @@ Runs
      - stray and cut frames, 2,048 and 2,049 pulses in one train, output equal to input with no valid set
 
 Every run compares the whole CONFIG word after power-up with the bench's REVISION and the lane count that the bench
-was built for, which ``+lanes=L`` gives (1 by default, the specification's count). REVISION is 3 in release 1.3's
-patched copy, so CONFIG must read 0x0000_0301, and 2 in tb/ as release 1.2 left it. The field read is never taken as
+was built for, which ``+lanes=L`` gives (1 by default, the specification's count). REVISION is 3, so CONFIG must read
+0x0000_0301. The field read is never taken as
 the expected count. ``resets`` expects the same word after each reset alone and both together, wherever it checks
 reset values, in its sweep too, and ``regs`` after a refused write. A model case generated for another lane count
 than ``+lanes`` fails the run. On release 1.2's sources, copies of the RTL with a bad CONFIG made the bench fail as
@@ -255,7 +258,8 @@ whole CONFIG word, 0x0000_0101 at one lane, after power-up, after each reset and
 bits held to the count that the run read first. Release 1.2's bench carries those checks in ``tb/`` itself, with the
 lane count given to the bench and the reset sweep included (see above). Release 1.2's sign-off configuration plants
 REVISION at 1 as a fault that the bench must catch, since the random draw of mutants need not reach the field, and
-release 1.3's plants REVISION at 2 for the same reason.
+release 1.3's plants REVISION at 2 for the same reason. Release 1.4's ``signoff/scar.toml`` plants both of release
+1.3's faults in the folded RTL: REVISION at 2, and IRQ_FORCE cut from ``irq``.
 
 Project scripts
 ---------------
@@ -283,6 +287,29 @@ Project scripts
      - a missing netlist, dump or end record; a dump cut at half its lines and one cut inside its last line; an
        unparsed line in the dump, the end record and the netlist; a netlist without ``endmodule``; a clock gate that
        the RTL lacks; a signal that the dump lacks (``tests/activity_faults.sh``, ``make activity-faults``)
+   * - ``tests/check_docs.py`` (``make docs-check``)
+     - every ``.rst`` of the README, ``doc/`` and ``runs/`` parsed by docutils, with any warning or error failing it
+     - a list-table row with one cell too few, a short title underline, an unknown target, a missing file and a folder
+       with no ``.rst`` (``tests/docs_faults.sh``, ``make docs-faults``, in CI)
+   * - unit bench ``sample_path``, stream hold
+     - the stream's data registers keep their value in every cycle after one without ``smp_in_valid``, and no
+       frame-buffer beat register loads without ``beat_valid``
+     - a copy of the RTL whose stream gate is held open (``tests/stream_hold_fault.sh``, ``make stream-hold-fault``,
+       in CI)
+   * - ``flow/power_units.py`` (``make power-units``)
+     - sums the power check's table by unit, each unnamed cell given to the unit that its output reaches first
+     - a row cut short, another header, an instance that the netlist lacks, a netlist without ``endmodule``, a cell
+       that no Liberty file holds and a missing table (``tests/power_units_faults.sh``, on run 24's table)
+   * - ``flow/rc_compare.py`` (``make rc-correlation``)
+     - joins the flow's estimates with a SPEF's totals: per-layer fit, shortfall statistics, the guard and the nets
+       nearest the limit
+     - a missing or cut SPEF, a removed capacitor, a short table, unparsed lines, an unknown section or unit, a
+       renamed net, an unmapped id and an unknown watched net (``tests/rc_correlation_faults.sh``, ``make
+       rc-faults``, in CI)
+   * - ``flow/clock_domains.tcl`` (``make clock-domains``)
+     - the clock trees by gating domain; stops on a missing database and on a tree net without routed wire
+     - release 1.0's clock-tree database in place of a routed one, and a folder without a routed database (by hand,
+       once)
    * - ``make sim-lanes``
      - the bench's ``workload``, ``stalls``, ``gap`` and ``fault`` runs at two and four solver lanes
      - a copy of the RTL that hands every channel to lane 0 (``BENCH FAIL sets``)
