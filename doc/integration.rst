@@ -3,19 +3,18 @@ SCAR integration notes
 
 SCAR is handed over as one hardened block of 2,885.27 × 1,697.22 µm with its supplies on TopMetal1. The chip places it
 with the south edge facing the front-end sequencer and the west edge facing the stimulator and the APB. These notes
-give what the chip needs beyond *SCAR interface*. Release 1.2 is a new layout of release 1.1's function with spare
-cells and a revision number that metal can change. Its outline, pins, pin order and supply straps are those of
-releases 1.0 and 1.1; its placement, clock tree and scan chains are its own. Release 1.3 is release 1.2's layout
-changed in metal alone: it adds CTRL.IRQ_FORCE from spare cells and reads REVISION 3 (see Changes after tape-out).
-The figures below are release 1.2's, from its release run 19 (runs/), unless a figure names another run. Release
-1.3's figures are in the runs table (runs/).
+give what the chip needs beyond *SCAR interface*. Release 1.4 is a new layout of release 1.3's function, which it
+folds into the RTL, and draws 35.1 mW on the workload against release 1.3's 62.6 mW (*SCAR power*). Its outline,
+pins, pin order and supply straps are those of every earlier release; its placement, clock tree, scan chains and
+masks are its own. The figures below are release 1.4's, from its sign-off run 31 (runs/), unless a figure names
+another run.
 
 Views
 -----
 
 ``make views`` writes the views of the routed block into ``build/views``. They are built, not committed. While eco/
-holds a change, they are made from the change's routed database, so release 1.3's views come from its ECO
-database.
+holds a change, they are made from the change's routed database; release 1.4 holds none, so its views come from its
+own routed database.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +102,7 @@ on the routed database with both corners and the tree built. A difference, a vie
 that doesn't parse fails the target, and so does an SDC that sources a file, uses an unknown command or draws a
 warning. Timing values and the SPEF are not compared. The counts go to ``build/views_check/summary.txt`` and
 ``summary_sdc.txt``. ``tests/bad_sdc.sh`` reads bad copies of the SDC and ``tests/bad_timing_views.sh`` bad copies of
-the timing views, each of which must fail. In run 19, on release 1.2's views, the read-back passed: 383 signal pins (202 inputs, 181 outputs)
+the timing views, each of which must fail. In run 31, on release 1.4's views, the read-back passed: 383 signal pins (202 inputs, 181 outputs)
 agreed across the LEF and 14 readings of the other views, the shift views held the scan arcs of all 16 chains at both
 corners, 385 GDS labels matched their LEF pins, and the LEF, the DEF die and the GDS box all measure
 2,885.27 × 1,697.22 µm.
@@ -142,15 +141,15 @@ VDD and VSS are vertical TopMetal1 straps, 2.2 µm wide and 75.6 µm apart, over
 grid joins them from TopMetal2, which the block leaves free. The block uses every layer from Metal1 to TopMetal1 over
 its outline, so the chip routes across it on TopMetal2 only.
 
-In release 1.2 the workload of the testbench draws 62.6 mW (run 19), and the block's own static drop is 0.095%
-(1.14 mV) with the supply fed at every strap. The 3% per rail of the specification covers the chip's grid and the block together, so the chip's share
+In release 1.4 the workload of the testbench draws 35.1 mW (run 31), and the block's own static drop is 0.083%
+(0.99 mV) with the supply fed at every strap. The 3% per rail of the specification covers the chip's grid and the block together, so the chip's share
 is what remains.
 
 Clocks and resets
 -----------------
 
-Insertion delay and skew are release 1.2's, from ``make reports`` in run 19. Release 1.3 keeps the clock tree's
-cells and wires.
+Insertion delay and skew are release 1.4's, from ``make reports`` in run 31. The clock tree is new, so they differ
+from release 1.3's (2.264 / 0.986 ns and 418 / 238 ps).
 
 .. list-table::
    :header-rows: 1
@@ -161,29 +160,29 @@ cells and wires.
      - Skew, slow / fast
    * - ``clk``
      - 7.8125 ns
-     - 2.264 / 0.986 ns
-     - 418 / 238 ps
+     - 2.368 / 1.030 ns
+     - 455 / 246 ps
    * - ``pclk``
      - 20 ns, asynchronous to clk
-     - 1.107 / 0.489 ns
-     - 27 / 6 ps
+     - 1.057 / 0.463 ns
+     - 26 / 13 ps
 
-The RAM clock pins are reached about 0.8 ns (slow) earlier than the registers. Port budgets count from the mean
+The RAM clock pins are reached about 0.9 ns (slow) earlier than the registers. Port budgets count from the mean
 arrival at the registers, and the timing views carry the insertion delay in their arcs, so the chip balances its tree
 to the block's pins with the views, not with an ideal clock.
 
 ``rst_n`` and ``presetn`` assert asynchronously and must stay low for at least 32 clk cycles and 8 pclk cycles.
 
 Software tells the releases apart by CONFIG.REVISION (bits 15 to 8), which reads 0 in release 1.0, 1 in release 1.1,
-2 in release 1.2 and 3 in release 1.3. The four releases have the same pins, outline, supplies and timing views'
-interface. From release 1.3, CTRL bit 1 (IRQ_FORCE) holds ``irq`` high for a test of the interrupt line; in earlier
+2 in release 1.2 and 3 in releases 1.3 and 1.4. The five releases have the same pins, outline, supplies and timing
+views' interface. From release 1.3, CTRL bit 1 (IRQ_FORCE) holds ``irq`` high for a test of the interrupt line; in earlier
 releases the bit reads 0 and a write to it has no effect.
 
 Test
 ----
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz. Chains 0 to 14 run on clk, 1,123
-or 1,124 flops each, and chain 15 on pclk with 89 flops. The chains hold the 264 spare flops too. ``scan_out`` is held low while ``scan_en`` is low, so the
+or 1,124 flops each, and chain 15 on pclk with 89 flops, 16,938 in all. The chains hold the 264 spare flops too. ``scan_out`` is held low while ``scan_en`` is low, so the
 chains are not seen at the outputs in functional mode.
 
 Changes after tape-out
@@ -200,26 +199,6 @@ exist can be made in metal (*SCAR specification*, Changes after release).
 - The ECO stage of the flow takes the release's routed DEF as its base and checks its sha256 first. It chooses
   spares by query, moves pins and routes only the nets whose pins change, with every other wire held.
 
-Release 1.3 is the first such change. It adds no cell and moves none, and uses five cells of the module
-``spare_91``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - Instance
-     - Function in release 1.3
-   * - ``spare_91_flop_2``
-     - the register ``u_regs.irq_force_q`` (CTRL.IRQ_FORCE), on a clk tree leaf with the core reset, still in its
-       scan chain
-   * - ``spare_91_or2_1``
-     - ORs IRQ_FORCE into the D input of ``u_regs.irq_q``
-   * - ``spare_91_aoi21_1``, ``spare_91_inv_1``
-     - CTRL read data bit 1
-   * - ``spare_91_mux2_1``
-     - IRQ_FORCE's next value: held, or write data bit 1 on a CTRL write
-
-REVISION bit 0 now reads from its tie-high cell. A netlist compared by name with the RTL must be given the pair
-``spare_91_flop_2`` = ``u_regs.irq_force_q``; every other instance keeps its name. The change touches at most the
-masks of Metal1 to Metal4 and Via1 to Via3. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are held, and
-so are the base layers. The pins, outline and supplies are those of release 1.2.
+Release 1.3 was the first such change, on release 1.2's database: five cells of the module ``spare_91`` gave
+CTRL.IRQ_FORCE and one tie pin moved to set REVISION 3. Release 1.4 synthesizes that logic from the RTL, so a netlist
+of release 1.4 needs no instance map, and all 2,376 spare cells of its 132 modules are free.

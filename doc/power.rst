@@ -139,3 +139,108 @@ Hazards and how each is covered
   not read; the electrical check judges both at sign-off.
 - Scan: every new gate is the kit's gate with its test enable on ``scan_en``, so shift clocks pass; the scan shift
   bench flushes every chain on the routed netlist, and the slack check times shift-mode hold at the fast corner.
+
+Results
+-------
+
+Each change was built alone on the folded RTL and measured by the power check on its routed database, with the
+workload, corner and period above (runs 25 to 30). Slack is the command's, with its extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 26 10 12 12
+
+   * - Id
+     - Change
+     - Cause
+     - mW saved
+     - Setup / hold ns
+     - Run
+   * - 
+     - folded RTL, no power change (62.494 mW)
+     - reference
+     - 0.074 from run 24
+     - +0.487 / +0.036
+     - 25
+   * - P2
+     - stream data registers behind a gate on ``smp_in_valid``
+     - frame-buffer data pins toggling with the idle stream
+     - 13.555
+     - +0.630 / +0.048
+     - 26
+   * - P1
+     - six gates a Gram lane
+     - 2,662 lane registers on the free clock
+     - 13.556
+     - +0.533 / +0.049
+     - 27
+   * - P3
+     - leaf clusters up to 120 µm
+     - sparse leaves behind gates
+     - −0.795, taken out
+     - +0.357 / +0.049
+     - 28
+   * - P4
+     - fitted layer capacitance, 32% guard
+     - estimates 37% short near the limit
+     - −1.017, kept
+     - +0.791 / +0.047
+     - 29
+   * - 
+     - P1, P2 and P4 (release 1.4, 35.084 mW)
+     -
+     - 27.484 from run 24
+     - +0.326 / +0.036
+     - 30, 31
+
+Release 1.4 draws 35.084 mW, 43.9% below release 1.3 and 21.2 mW under the goal. P5 was not needed.
+
+=============  =========  =========  =========
+Group, mW      Run 24     Run 31     Change
+=============  =========  =========  =========
+internal       49.105     26.140     −22.965
+switching      13.432     8.912      −4.520
+leakage        0.031      0.032      +0.001
+clock          14.837     12.691     −2.146
+sequential     38.502     15.805     −22.697
+combinational  6.289      3.648      −2.641
+macro          2.940      2.940      0
+=============  =========  =========  =========
+
+By unit (``make power-units``), the frame buffer fell from 13.395 to 0.220 mW, the eleven Gram lanes from 15.423 to
+3.992 mW and the stream input from 1.402 to 0.643 mW; the clock tree's buffers from 13.820 to 11.504 mW. The solver
+lane (7.528 mW), the refit control (2.036), the spare modules (1.458) and the coefficient store (1.191) kept their
+power, and are the next candidates.
+
+Capacitance margin
+------------------
+
+``make rc-correlation`` runs the flow's own estimates after placement and after global routing on a routed database
+(the latter from a global route of it with the flow's settings) and joins them net by net with the sign-off's
+slow-corner extraction. On run 24's database, over 120,241 extracted nets:
+
+========  ==============  ======================  ======
+Layer     Flow, fF/µm     Fitted to extraction    Ratio
+========  ==============  ======================  ======
+Metal2    0.169           0.165                   0.97
+Metal3    0.183           0.217                   1.19
+Metal4    0.166           0.197                   1.19
+Metal5    0.086           0.169                   1.97
+========  ==============  ======================  ======
+
+The fit has R² = 0.964. With the old values, the global-routing estimate of the 15 nets above 70% of their limit
+fell short of the extraction by 36.7% on the mean, 47.9% at the 95th percentile and 50.4% at worst. With the fitted
+values, by 3.3%, 20.3% and 31.6%. Over all nets the refitted estimate reads 5.4% high on the mean. The worst case
+left is a repair buffer whose three loads lie across the west RAM stack, so that its detailed route detours 1,837 µm
+(``net22952``, 298.7 of 300 fF extracted, 204 fF estimated). That is a placement of the buffer, which no layer value
+fixes, and the 32% guard covers it.
+
+``g_lane[7].u_gram_lane.read_q[47]``, the pin that read 313.4 fF in run 15b, drew 240.6 fF in run 24: a read-data
+register with one far load 434 µm south across a RAM pair, routed 1,780 µm, 1,296 µm of it on Metal5, which the flow
+priced at half its capacitance. Its cause was the Metal5 value, and the fitted values put its global-routing
+estimate at 207 fF. In release 1.4 the register's far load sits elsewhere and the net draws 34.9 fF.
+
+Buffers: the flow's repair on global routes inserted 1,499 buffers in run 25 (old values, 10%) and 1,781 in run 29
+(fitted values, 32%), and the routed netlist holds 19,689 and 20,493 buffers besides the clock tree's. On release
+1.4's database (run 31) no net lies above 70% of its limit; the nearest is at 58.8% (176.5 fF). The guard does not
+cover slew, since extracted slews were not read; the electrical check passed on both.

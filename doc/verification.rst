@@ -371,17 +371,34 @@ Project scripts
 Known weaknesses
 ----------------
 
-- Four mutants survive, within the bars, and the runs at two and four lanes do not catch them either. The mutant
-  of ``solver_q`` at ``scar_refit.v`` line 117 changes the register only while the sequencer waits for a free lane,
-  and the next hand-out overwrites it before a sum is read, so it is equivalent at every lane count. The other
-  three only move coefficient writes by a few cycles: ``coef_write_ready`` stuck at 0 where the result collector
-  decides whether it has room, ``~result_q`` inverted in the same term, and the FINISH state of
-  ``scar_solver_context.v`` left after one cycle. The inverted ``~result_q`` would lose a result if one lane
-  offered a result while the collector held another and a write was still pending, but the sum bus hands out
-  channels 44 cycles apart, and the cases never bring three results together at two or four lanes, nor in a
-  probe of the collector at three. The
-  specification bounds the refit by the quoted gap but does not fix its length, so no test can tell these three
-  apart from the design.
+- Seven mutants survive in run 31, within the bars (90.0% and 80.0% caught, against 85% and 70%), and one more was
+  proved equivalent by the command. The draws changed with release 1.4's RTL, so the numbers differ from release
+  1.3's (8, 90, 97, 107).
+
+  - 8, ``~result_q`` inverted where the refit's result collector decides whether it has room; 97,
+    ``coef_write_ready`` stuck at 0 in the same place; 90, the solver context's state after a fault leaving its
+    FINISH state after one cycle. All three only move coefficient writes by a few cycles. The inverted
+    ``~result_q`` would lose a result if one lane offered a result while the collector held another and a write was
+    still pending, but the sum bus hands out channels 44 cycles apart, and the cases never bring three results
+    together at two or four lanes, nor in a probe of the collector at three. The specification bounds the refit by
+    the quoted gap but does not fix its length, so no test can tell these apart from the design.
+  - 108, ``solver_q`` at ``scar_refit.v`` line 117 stuck at 1: it changes the register only while the sequencer waits
+    for a free lane, and the next hand-out overwrites it before a sum is read, so it is equivalent at every lane
+    count.
+  - 29, the reciprocal's round-up ignoring the quotient's last bit (``sticky | quotient[1]``): it changes only an
+    exact tie, where the remainder is zero and the guard bit one. The reciprocal of a significand in [1, 2) has a
+    finite binary expansion only for 1.0, whose guard bit is zero, so no input reaches the tie, and the mutant is
+    equivalent. No test can catch it.
+  - 28, a Gram lane's ``lane_read_q`` taking ``~wen_q`` alone, so that the read-capture gate opens in more cycles: the
+    extra captures take the bank's held output between accesses, and every slot's reads capture their own words
+    before the sum uses them. A copy of the RTL with this mutant passed the unit bench ``accum`` too (run by hand);
+    whether a write cycle changes the macro's output, which would make it visible, was not tried.
+  - 101, release 1.4's access gate in a Gram lane enabled in every cycle: the address and write-enable registers
+    reload between accesses. The top bench misses it, but a copy of the RTL with this mutant fails the unit bench
+    ``accum`` with wrong refit sums from the first channel on (run by hand). The top bench is locked, so the unit
+    bench is the test that catches it.
+  - Equivalent by the command: 92, a solver context's ``issue_ready`` stuck at 1 where the grant already implies it.
+
 - The check that ``irq`` stays low for four pclk edges after ``presetn`` rises counts the IRQ output register as
   well as the two synchronizers.
 - The refit's ``sum_valid_q`` and ``sum_last_q`` are written at a two-bit lane index, which can name more lanes than
@@ -392,7 +409,8 @@ Known weaknesses
   clock-gate cell (``tb/unit/sg13g2_slgcp_1.v``) is read by no target. No sign-off check runs the unit benches.
 - On release 1.2's sources the sample path bench fails its 256 table reads after reset in a four-state simulator.
   Its ``rst_n`` starts low and never falls, so the table registers, whose clock gates are closed, never see the
-  reset. Release 1.3's patch lowers ``rst_n`` at 1 ns, before the first clock edge.
+  reset. Release 1.3's patch, folded into tb/unit in release 1.4, lowers ``rst_n`` at 1 ns, before the first clock
+  edge.
 - At two and four lanes CONFIG is checked after power-up alone, since ``make sim-lanes`` runs neither ``resets`` nor
   ``regs``.
 - The unit bench of the register block holds its own copy of the expected REVISION beside the testbench's constant,
@@ -410,6 +428,8 @@ Known weaknesses
   resets the bench takes either outcome.
 - The reset sweeps run over a RIDGE write (testbench) and five kinds of access (the register block's unit bench),
   not over a CTRL write. A reset in each cycle of a write that sets IRQ_FORCE is not tested.
+- The stream-hold checks of the sample-path unit bench run on the RTL alone; the routed netlist's stream registers are
+  covered by the equivalence proof and the top bench.
 - The ECO stage's routing session holds every other net as special and only the changed nets are spliced back, so
   the router cannot move a neighbour's wire. The ECO check compares DEF text, so it does not judge placement
   legality.

@@ -58,14 +58,14 @@ Slack is the command's, with its extraction, worst of both modes; cells are the 
      - P4, layer capacitance from the correlation and a 32% repair guard
      - 63.511
      - −1.017
-     - P4_SLACK
+     - +0.791 / +0.047
      - 123,683 (7,277, 505)
    * - 30
      - ``af88a71``
      - P1, P2 and P4 together
      - 35.084
      - 27.410
-     - see run 31
+     - +0.326 / +0.036 (run 31)
      - 117,885 (7,451, 572)
 
 Savings are against run 25. Run 25 differs from run 24 by 0.1%: IRQ_FORCE is synthesized logic and every spare is
@@ -97,7 +97,8 @@ Run       Total    Internal  Switching  Clock   Sequential  Combinational  Macro
   of the clock power, grew longer. It was taken out (commit ``af88a71``).
 - P4 (run 29) made the flow's repair on global routes insert 1,781 buffers and resize 855 cells, against 1,499 and
   180 in run 25, for 1.0 mW more. It is kept: the flow's estimates now agree with the sign-off's extraction on the mean,
-  so the margin guards only the measured spread (*SCAR power*, Capacitance margin).
+  so the margin guards only the measured spread (*SCAR power*, Capacitance margin). Its setup slack rose to +0.791
+  ns, since the flow now repairs on estimates that match the extraction.
 - The two gating changes add up: run 30 is 27.4 mW below run 25, against 27.1 for runs 26 and 27 together.
 
 Run 27's commit ``b81aae9`` is the gate change's own branch; run 29's is the correlation's, on the folded sources.

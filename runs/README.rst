@@ -32,6 +32,14 @@ Run  Commit       Lanes   Stage  Outline      WNS ns  TNS ns  Hold ns  Overflow 
 21   ``47bdcdf``  1       sign.  62%, frozen  +0.386  0       +0.042   n/a       0    4.90
 22   ``7d89efa``  1       sign.  62%, frozen  +0.386  0       +0.042   n/a       0    4.90
 23   ``e939fdb``  1       rel.   62%, frozen  (6)     0       (6)      n/a       0    4.90
+24   ``e939fdb``  1       rel.   62%, frozen  +0.386  0       +0.042   n/a       0    4.90
+25   ``6f4cc74``  1       route  62%, frozen  +0.487  0       +0.036   (7)       (8)  4.90
+26   ``9763e38``  1       route  62%, frozen  +0.630  0       +0.048   (7)       (8)  4.90
+27   ``b81aae9``  1       route  62%, frozen  +0.533  0       +0.049   (7)       (8)  4.90
+28   ``72b479b``  1       route  62%, frozen  +0.357  0       +0.049   (7)       (8)  4.90
+29   ``91bb927``  1       route  62%, frozen  +0.791  0       +0.047   (7)       (8)  4.90
+30   ``af88a71``  1       route  62%, frozen  +0.326  0       +0.036   (7)       (8)  4.90
+31   ``5937ee6``  1       sign.  62%, frozen  +0.326  0       +0.036   (7)       0    4.90
 ===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
@@ -54,6 +62,14 @@ adjusted capacity, with some edges short of real tracks at the band mouths (3,76
 4,288 and 30 in 15c), which detailed routing finished clean. (6) slack check passed; the run's outputs were not
 kept, and its layout was byte for byte run 22's.
 
+Run 24 is release 1.3 signed off again from a clean clone of its commit, placed where no lock is found, the baseline
+of release 1.4's power work. Runs 25 to 30 are release 1.4's layouts built whole from the folded RTL, each measured
+by the command's power, slack and electrical checks alone (run 30's slack is run 31's, on the same layout); run 31
+is release 1.4's sign-off with ``--record``. (7) tracks over the adjusted capacity after global routing's repair:
+4,513 in 25, 3,056 in 26, 3,265 in 27 (9 edges short of real tracks), 4,460 in 28, 4,876 in 29, 5,166 in 30 and 31
+(86 edges short), all finished by detailed routing with no violation. (8) the router's own check, 0 violations; the
+deck's DRC ran in run 31 only.
+
 Runs 01 to 03 used the RTL of ``b067ec9`` and the layout scripts as they stood before commit ``4ced3cb``, which
 took in their fixes.
 
@@ -61,7 +77,9 @@ Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_firs
 ``04_frozen_outline.rst``, ``05_signoff.rst``, ``06_signoff.rst``, ``07_signoff.rst``, ``08_signoff.rst``,
 ``09_extra_rules.rst``, ``10_release.rst``, ``12_eco.rst``, ``13_signoff.rst``, ``14_release.rst``,
 ``15_spares_layout.rst``, ``16_earlier_releases.rst``, ``17_signoff.rst``, ``18_extra_rules.rst``,
-``19_release.rst``, ``20_eco_stage.rst``, ``21_signoff.rst``, ``22_signoff.rst``, ``23_release.rst``.
-``signoff.csv`` holds the main figures written by the sign-off command's ``--record``.  The rows named ``scar`` are release 1.2's, written by run 17 and compared
-by run 19; release 1.0's are in its commit. The rows named ``scar-eco`` are now release 1.3's, written by run 22;
-release 1.1's are in its commit.
+``19_release.rst``, ``20_eco_stage.rst``, ``21_signoff.rst``, ``22_signoff.rst``, ``23_release.rst``,
+``24_baseline.rst``, ``25_power_changes.rst`` (runs 25 to 30), ``31_signoff.rst``.
+``signoff.csv`` holds the main figures written by the sign-off command's ``--record``. The rows named ``scar`` are
+release 1.4's, written by run 31; release 1.0's and release 1.2's are in their commits. The rows named ``scar-eco`` are
+release 1.3's, written by run 22 and no longer compared, since release 1.4 has no change configuration; release
+1.1's are in its commit.
