@@ -620,7 +620,8 @@ routed DEF it gives each kind's count, its share of the area and its largest dis
 fails above 150 µm. Release 1.2 has 132 modules (53 in the bands, 78 over the centre, one on pclk) and 2,376 cells.
 That is 2.0% of the 118,573 placed logic cells (every standard cell but fill, antenna cells and spares) and 1.8% of
 their area. The bands need a module every 92 µm of their length, which is why the count lies at the top of the 1% to
-2% we aimed for.
+2% we aimed for. Release 1.4 places the same 132 modules by the same rule. Its gates took 3,076 enable multiplexers
+out of the logic, so the 2,376 spare cells are 2.06% of its 115,497 logic cells and 1.77% of their area.
 
 Each point has one module of each kind within 150 µm. In the centre the nearest modules stand 272 µm apart
 (Manhattan, on the checkerboard of pitch 136.2 µm), and along the bands 92 µm, so a fix that needs two delay cells or two multiplexers at one place, such as a hold fix on two
