@@ -4,8 +4,8 @@ Run 24: baseline of release 1.4, release 1.3 signed off again
 A clean clone of commit ``e939fdb`` (release 1.3) into an empty build folder, placed where no ``../shared/lock`` is
 found, then ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` and ``make views views-check``. The lock now holds the
 folded bench of release 1.4, which release 1.3's ``tb/`` does not equal, so the clone was placed away from it and
-``lock`` was not compared ("there is no ../shared/lock, so nothing was compared"). Every other check ran. The whole
-run took 41 minutes, the command's part 2,394 s, the views and their read-back 1 minute more.
+``lock`` was not compared ("there is no ../shared/lock, so nothing was compared"). Every other check ran. ``make
+signoff`` took 2,394 s (40 minutes) from synthesis, the views and their read-back 1 minute more.
 
 The build
 ---------

@@ -2,7 +2,7 @@ Run 31: release 1.4's sign-off with --record
 ============================================
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in the working tree of commit ``5937ee6`` (the layout of run 30,
-whose inputs it keeps), then ``make views views-check``. The command's part took 2,093 s. Its ``--record`` wrote the
+whose inputs it keeps), then ``make views views-check``. ``make signoff`` took 2,093 s. Its ``--record`` wrote the
 ``scar`` rows of ``runs/signoff.csv``, committed in ``4bdb876``, the release commit.
 
 Sign-off
