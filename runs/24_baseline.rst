@@ -1,10 +1,10 @@
 Run 24: baseline of release 1.4, release 1.3 signed off again
 ==============================================================
 
-A clean clone of commit ``e939fdb`` (release 1.3) into an empty build folder, placed where no ``../shared/lock`` is
+A clean clone of commit ``e939fdb`` (release 1.3) into an empty build folder, placed where no locked copies are
 found, then ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` and ``make views views-check``. The lock now holds the
 folded bench of release 1.4, which release 1.3's ``tb/`` does not equal, so the clone was placed away from it and
-``lock`` was not compared ("there is no ../shared/lock, so nothing was compared"). Every other check ran. ``make
+``lock`` was not compared: the command found no lock there and compared nothing. Every other check ran. ``make
 signoff`` took 2,394 s (40 minutes) from synthesis, the views and their read-back 1 minute more.
 
 The build
@@ -26,7 +26,7 @@ Sign-off
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock found where the clone was placed, so nothing was compared)
    PASS  equiv        6 of 6 items passed, 181 s
    PASS  bench        16 of 16 items passed, 282 s
    PASS  slack        39 of 39 items passed, 812 s
