@@ -353,7 +353,7 @@ ci: docs-check docs-faults ci-function ci-flow
 
 # The docs check needs docutils, in the first of these interpreters that has it
 DOCS_PYTHON ?= $(firstword $(foreach python,python3 /usr/bin/python3,$(shell $(python) -c 'import docutils' 2>/dev/null && echo $(python))))
-DOCS := README.rst doc runs
+DOCS := README.rst doc runs tools/README.rst eco/README.rst tests/cases/README.rst
 docs-check:
 	@test -n "$(DOCS_PYTHON)" || { echo "docs check: no python3 here has docutils"; exit 1; }
 	$(DOCS_PYTHON) tests/check_docs.py $(DOCS)
