@@ -346,8 +346,9 @@ eco-timing: $(ECO_FLOW_DIR)/reports/eco_timing_base.txt $(ECO_FLOW_DIR)/reports/
 # signoff/pending allows, its constraints judged early on the placed design, and its routed netlist proved
 # equal to the RTL; the spare report and the spare netlist check seen to fail on bad copies of that layout;
 # with a change file, the ECO stage on that database, held to the ECO check and the spare checks, and its
-# netlist proved equal to the patched RTL. The docs check comes first: every .rst of the README, doc/ and
-# runs/ parsed by docutils, with any warning or error failing it, and the check seen to fail on bad copies.
+# netlist proved equal to the patched RTL. The docs check comes first: the README, every .rst of doc/ and
+# runs/ and the notes of tools/, eco/ and tests/cases parsed by docutils, with any warning or error failing it,
+# and the check seen to fail on bad copies.
 .PHONY: ci ci-function docs-check docs-faults spare-faults
 ci: docs-check docs-faults ci-function ci-flow
 
