@@ -24,8 +24,8 @@ Leakage is 0.03 mW. Two causes account for most of it.
   and 128 elsewhere. The 1,336 buffers of the free-running part of the tree, trunk included, drew 12.9 mW.
 - The stream's input registers load the stream every cycle, and between beats it carries anything (the bench drives
   random words). Their outputs feed the data pins of all 4,096 frame-buffer registers, which are gated but then draw
-  2.6 µW each (10.7 mW), and the stream registers themselves draw 1.1 mW. Only 160 beats of the 58,721 cycles are
-  stored.
+  2.6 µW each (10.7 mW), and the stream registers themselves draw 1.1 mW. A frame stores 16 beats in its 4,267
+  cycles.
 
 The RAMs, the datapaths and leakage are small shares. Each Gram bank is enabled in 1.7% of cycles and none of its
 reads is wasted. The coefficient RAM (0.54 mW) performs 2,304 subtraction reads while no coefficient set is valid,
