@@ -41,6 +41,7 @@ Run  Commit       Lanes   Stage  Outline      WNS ns  TNS ns  Hold ns  Overflow 
 30   ``af88a71``  1       route  62%, frozen  +0.326  0       +0.036   (7)       (8)  4.90
 31   ``5937ee6``  1       sign.  62%, frozen  +0.326  0       +0.036   (7)       0    4.90
 32   ``4bdb876``  1       rel.   62%, frozen  +0.326  0       +0.036   (7)       0    4.90
+33   ``4bdb876``  1       drc    62%, frozen  n/a     n/a     n/a      n/a       0    4.90
 ===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
@@ -67,7 +68,7 @@ Run 24 is release 1.3 signed off again from a clean clone of its commit, placed 
 of release 1.4's power work. Runs 25 to 30 are release 1.4's layouts built whole from the folded RTL, each measured
 by the command's power, slack and electrical checks alone (run 30's slack is run 31's, on the same layout); run 31
 is release 1.4's sign-off with ``--record``, and run 32 its whole sign-off with ``--release`` from a clean clone,
-which rebuilt run 31's layout byte for byte. (7) tracks over the adjusted capacity after global routing's repair:
+which rebuilt run 31's layout byte for byte; run 33 is the kit's extra DRC rules on its GDS. (7) tracks over the adjusted capacity after global routing's repair:
 4,513 in 25, 3,056 in 26, 3,265 in 27 (9 edges short of real tracks), 4,460 in 28, 4,876 in 29, 5,166 in 30 and 31
 (86 edges short), all finished by detailed routing with no violation. (8) the router's own check, 0 violations; the
 deck's DRC ran in run 31 only.
@@ -80,7 +81,7 @@ Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_firs
 ``09_extra_rules.rst``, ``10_release.rst``, ``12_eco.rst``, ``13_signoff.rst``, ``14_release.rst``,
 ``15_spares_layout.rst``, ``16_earlier_releases.rst``, ``17_signoff.rst``, ``18_extra_rules.rst``,
 ``19_release.rst``, ``20_eco_stage.rst``, ``21_signoff.rst``, ``22_signoff.rst``, ``23_release.rst``,
-``24_baseline.rst``, ``25_power_changes.rst`` (runs 25 to 30), ``31_signoff.rst``, ``32_release.rst``.
+``24_baseline.rst``, ``25_power_changes.rst`` (runs 25 to 30), ``31_signoff.rst``, ``32_release.rst``, ``33_extra_rules.rst``.
 ``signoff.csv`` holds the main figures written by the sign-off command's ``--record``. The rows named ``scar`` are
 release 1.4's, written by run 31 and compared by run 32; release 1.0's and release 1.2's are in their commits. The rows named ``scar-eco`` are
 release 1.3's, written by run 22 and no longer compared, since release 1.4 has no change configuration; release
