@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.8125,
-      "target_ns": 7.8125
+      "period_ns": 6.6667,
+      "target_ns": 6.6667
     },
     {
       "port": "pclk",

@@ -1,5 +1,5 @@
 set constraints [file dirname [info script]]
-set clk_period 7.8125
+set clk_period 6.6667
 set pclk_period 20.0
 source [file join $constraints clocks.sdc]
 

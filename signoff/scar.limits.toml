@@ -21,10 +21,12 @@ role = "typical"
 name = "fast_1p32V_m40C"
 role = "fast"
 
+# Release 1.5 is the 150 MHz speed grade. The period is the longest allowed; the specification's 128 MHz
+# (7.8125 ns) is the grade below it.
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 7.8125
+period_ns = 6.6667
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
