@@ -391,8 +391,57 @@ Known weaknesses
     equivalent. No test can catch it.
   - 28, a Gram lane's ``lane_read_q`` taking ``~wen_q`` alone, so that the read-capture gate opens in more cycles: the
     extra captures take the bank's held output between accesses, and every slot's reads capture their own words
-    before the sum uses them. A copy of the RTL with this mutant passed the unit bench ``accum`` too (run by hand);
-    whether a write cycle changes the macro's output, which would make it visible, was not tried.
+    before the sum uses them. A copy of the RTL with this mutant passed the unit bench ``accum`` too (run by hand),
+    as well as the top bench's ``stalls`` and ``resets`` runs. The mutant is equivalent, so no test can catch it.
+
+    In the kit's behavioural RAM model that the benches read, the output register is loaded only by a read, or by a
+    write with ``A_REN`` high. The lane drives ``A_REN`` with ``~wen_q``, so its write cycles and idle cycles leave
+    the output as it was. Every read is captured, a refit read in the next cycle and a lane read at the next
+    advancing edge, and the mutant adds captures only at advancing edges that follow one with ``lane_men_q`` and
+    ``wen_q`` both low. An extra capture therefore loads the word that ``read_q`` already holds, except after a core
+    reset, when it takes the bank's last output. That word is never used. Slots start at least eight advancing edges
+    apart, so each sum of a slot with reads takes ``read_q`` at the advancing edge right after the capture of its own
+    entry, in both copies, and ``sum_data`` is masked outside the cycle after a refit capture. This second argument
+    does not depend on the write behaviour, so a RAM that passed the written word through would not expose the
+    mutant either. Note that the write-back of entry 0 is performed at the same edge as the capture of entry 3,
+    between that entry's read and its sum, in every slot.
+
+    We also simulated both copies of one lane side by side on random inputs (by hand, the testbench is not kept).
+    The slots came as the frame buffer makes them, with random stalls and stretches of up to 80 cycles, core resets
+    of 1 to 4 cycles, and refit reads either only after four idle lane cycles or at any time, with ``scan_en``
+    pulses. The comparison covered ``sum_data``, ``busy`` and the bank's inputs in every cycle, and the bank's words at
+    the end.
+
+    .. list-table::
+       :header-rows: 1
+
+       * - Inputs
+         - Runs of 1,000,000 cycles
+         - Sums from ``read_q``
+         - Extra captures
+         - Extra captures that changed ``read_q``
+         - Differing runs
+       * - block-level
+         - 10
+         - 503,689
+         - 2,573,347
+         - 496, all before the first capture after a reset
+         - 0
+       * - refit reads at any time (447,662 beside a lane sequence), ``scan_en`` pulses
+         - 10
+         - 357,332
+         - 2,836,308
+         - 392, all before the first capture after a reset
+         - 0
+       * - ``slot_phase`` random in every cycle, which the frame buffer never gives
+         - 10
+         - 696,850
+         - 1,977,173
+         - 408, all before the first capture after a reset
+         - 5
+
+    The last row shows that overlapping slots can use a word captured after a reset. A copy with mutant 101 differed
+    in runs of 100,000 cycles with the first two input mixes, so the comparison can fail.
   - 101, release 1.4's access gate in a Gram lane enabled in every cycle: the address and write-enable registers
     reload between accesses. The top bench misses it, but a copy of the RTL with this mutant fails the unit bench
     ``accum`` with wrong refit sums from the first channel on (run by hand). The top bench is locked, so the unit
