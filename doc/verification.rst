@@ -308,7 +308,7 @@ Project scripts
        rc-faults``, in CI)
    * - ``flow/clock_domains.tcl`` (``make clock-domains``)
      - the clock trees by gating domain; stops on a missing database and on a tree net without routed wire
-     - release 1.0's clock-tree database in place of a routed one, and a folder without a routed database (by hand,
+     - release 1.0's clock-tree database in place of a routed one, and a folder without a routed database (run outside make,
        once)
    * - ``make sim-lanes``
      - the bench's ``workload``, ``stalls``, ``gap`` and ``fault`` runs at two and four solver lanes
@@ -391,7 +391,7 @@ Known weaknesses
     equivalent. No test can catch it.
   - 28, a Gram lane's ``lane_read_q`` taking ``~wen_q`` alone, so that the read-capture gate opens in more cycles: the
     extra captures take the bank's held output between accesses, and every slot's reads capture their own words
-    before the sum uses them. A copy of the RTL with this mutant passed the unit bench ``accum`` too (run by hand),
+    before the sum uses them. A copy of the RTL with this mutant passed the unit bench ``accum`` too (run outside make),
     as well as the top bench's ``stalls`` and ``resets`` runs. The mutant is equivalent, so no test can catch it.
 
     In the kit's behavioural RAM model that the benches read, the output register is loaded only by a read, or by a
@@ -406,7 +406,7 @@ Known weaknesses
     mutant either. Note that the write-back of entry 0 is performed at the same edge as the capture of entry 3,
     between that entry's read and its sum, in every slot.
 
-    We also simulated both copies of one lane side by side on random inputs (by hand, the testbench is not kept).
+    We also simulated both copies of one lane side by side on random inputs (a comparison bench run outside make, not kept).
     The slots came as the frame buffer makes them, with random stalls and stretches of up to 80 cycles, core resets
     of 1 to 4 cycles, and refit reads either only after four idle lane cycles or at any time, with ``scan_en``
     pulses. The comparison covered ``sum_data``, ``busy`` and the bank's inputs in every cycle, and the bank's words at
@@ -444,7 +444,7 @@ Known weaknesses
     in runs of 100,000 cycles with the first two input mixes, so the comparison can fail.
   - 101, release 1.4's access gate in a Gram lane enabled in every cycle: the address and write-enable registers
     reload between accesses. The top bench misses it, but a copy of the RTL with this mutant fails the unit bench
-    ``accum`` with wrong refit sums from the first channel on (run by hand). The top bench is locked, so the unit
+    ``accum`` with wrong refit sums from the first channel on (run outside make). The top bench is locked, so the unit
     bench is the test that catches it.
   - Equivalent by the command: 92, a solver context's ``issue_ready`` stuck at 1 where the grant already implies it.
 
