@@ -113,6 +113,14 @@ layout-picture: $(LAYOUT_DIR)/5_route.def
 reports: $(LAYOUT_DIR)/reports/clock_5_route.rpt $(LAYOUT_DIR)/reports/stall_5_route_slow.rpt \
   $(LAYOUT_DIR)/reports/stall_5_route_fast.rpt
 
+# Setup endpoints of the core clock by class of path
+SLACK_MARGIN ?= 1.6
+SLACK_SPEF ?=
+.PHONY: slack-classes
+slack-classes: $(LAYOUT_DIR)/reports/slack_paths_5_route_slow.txt flow/slack_classes.py
+	python3 flow/slack_classes.py $< > $(LAYOUT_DIR)/reports/slack_classes_slow.txt
+	cat $(LAYOUT_DIR)/reports/slack_classes_slow.txt
+
 # Clock tree by gating domain
 .PHONY: clock-domains
 clock-domains: $(CLOCK_DOMAINS_DIR)/reports/clock_domains.txt

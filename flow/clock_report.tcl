@@ -106,20 +106,80 @@ dict for {clock by_corner} $arrivals {
 }
 
 # RAM CLOCK PINS
-lappend lines "" [format "%-44s %-5s %9s %12s" ram corner arrival_ns from_mean_ns]
+# Each RAM's clock pin against the mean register arrival and against the registers that launch into its inputs
+# and capture its read data; the offset is how far the RAM clock runs ahead.
+proc register_clock_pins {pins} {
+  set clock_pins {}
+  foreach pin $pins {
+    if {[dict exists $clock_pins [get_full_name $pin]]} {
+      continue
+    }
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$master eq $::ram_master || [string match $::clock_gate_pattern $master]} {
+      continue
+    }
+    dict set clock_pins [get_full_name $pin] [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  }
+  return [lsort -unique [lmap pin [dict values $clock_pins] { get_full_name $pin }]]
+}
+
+proc mean_arrival {pins corner} {
+  set times {}
+  foreach pin $pins {
+    set found [rise_arrival $pin $corner]
+    if {$found ne ""} {
+      lappend times [lindex $found 1]
+    }
+  }
+  if {$times eq ""} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+lappend lines "" "RAM clock offset aim: $ram_clock_offset ns ahead of the mean register arrival at the slow corner" \
+  [format "%-36s %-5s %9s %9s %8s %9s %8s %9s %8s" ram corner arrival offset launch_ns launch_off capture_ns capture_off \
+    regs]
 foreach cell [get_cells * -filter "ref_name == $ram_master"] {
   set pin [get_pins -of_objects $cell -filter "lib_pin_name == A_CLK"]
+  set inputs {}
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $input lib_pin_name] in {A_MEN A_WEN A_REN A_ADDR A_DIN}
+        || [regexp {^A_(ADDR|DIN)\[} [get_property $input lib_pin_name]]} {
+      lappend inputs $input
+    }
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set launch [get_pins [register_clock_pins [get_fanin -to $inputs -startpoints_only -flat]]]
+  set capture [get_pins [register_clock_pins [get_fanout -from $outputs -endpoints_only -flat]]]
+  if {$launch eq "" || $capture eq ""} {
+    error "clock_report: [get_full_name $cell] has no launch or no capture register"
+  }
   foreach corner $corners {
     set found [rise_arrival $pin $corner]
     if {$found eq ""} {
-      lappend lines [format "%-44s %-5s %9s" [get_full_name $cell] $corner "no clock"]
+      lappend lines [format "%-36s %-5s %9s" [get_full_name $cell] $corner "no clock"]
       continue
     }
     lassign $found clock time
-    lappend lines [format "%-44s %-5s %9.3f %+12.3f" [get_full_name $cell] $corner $time \
-      [expr {$time - [dict get $means $clock $corner]}]]
+    set launch_mean [mean_arrival $launch $corner]
+    set capture_mean [mean_arrival $capture $corner]
+    lappend lines [format "%-36s %-5s %9.3f %+9.3f %8.3f %+9.3f %8.3f %+9.3f %4d/%-4d" [get_full_name $cell] $corner $time \
+      [expr {[dict get $means $clock $corner] - $time}] $launch_mean [expr {$launch_mean - $time}] \
+      $capture_mean [expr {$capture_mean - $time}] [llength $launch] [llength $capture]]
   }
 }
+
+# SKEW BOUND
+# The registers' skew at the slow corner, RAMs and clock gates left out, against the bound of the specification
+set slow_skew [expr {[tcl::mathfunc::max {*}[dict values [dict get $arrivals clk slow]]] -
+                     [tcl::mathfunc::min {*}[dict values [dict get $arrivals clk slow]]]}]
+lappend lines "" [format "clk skew at the registers, slow corner: %.3f ns against a bound of %.3f ns%s" $slow_skew \
+  $clock_skew_bound [expr {$slow_skew > $clock_skew_bound ? ", OVER" : ""}]]
 
 # PORT REGISTERS OVER THE LIMIT
 lappend lines "" "port registers beyond the limit from the mean: [llength $over]"

@@ -175,6 +175,17 @@ set clock_cluster_diameter 60.0
 # Slew aim at the register clock pins at the slow corner, about 100 ps at the typical one
 set clock_max_slew 0.16
 set clock_gate_pattern sg13g2_*lgcp_*
+# Skew at the registers is held to 250 ps at the slow corner. The tree builder spends skew on data paths
+# unless it is bounded, so it gets 200 ps.
+set clock_skew_bound 0.25
+set clock_max_skew 0.2
+# The RAM clock pins run this far ahead of the mean register arrival at the slow corner, since the read
+# data appears up to 6.6 ns after A_CLK there. They hang on a tree of their own from the clock port, and trim
+# buffers bring each to the aim. Placement estimates read the offset about 0.1 ns longer than the routed
+# extraction, which gave 1.26 to 1.30 ns for an aim of 1.4 (run 35c).
+set ram_clock_offset 1.5
+set ram_clock_buffer sg13g2_buf_16
+set ram_clock_trim_buffer sg13g2_buf_4
 # Registers on port paths stay within 2% of the period or 300 ps, whichever is more, of the mean arrival
 set port_skew_share 0.02
 set port_skew_floor 0.3

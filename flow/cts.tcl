@@ -7,13 +7,16 @@ estimate_parasitics -placement
 set_max_transition $clock_max_slew -clock_path [all_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -balance_levels
+  -balance_levels -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 detailed_placement
 
 # CONSTRAINTS BEHIND THE TREE
 estimate_parasitics -placement
 read_constraints_with_tree
+
+# RAM CLOCK OFFSET
+source $flow_dir/ram_clock.tcl
 
 # TIMING REPAIR
 repair_design
