@@ -17,13 +17,43 @@ module scar_subtract (
 
   wire advance = ~stall;
 
+  // PAIR SELECTION
+  // The sample pair and a one-hot coefficient select for phase p are registered in phase p - 1, so that the
+  // multipliers start from registers. The coefficients themselves are taken in their own phase.
+  wire       select_phase = slot_active & (slot_phase >= 3'd3) & (slot_phase <= 3'd6);
+  wire [1:0] select_index = slot_phase[1:0] + 2'd1;
+  wire       select_clk;
+
+  scar_clock_gate u_select_gate (
+    .clk     (clk),
+    .enable  (advance & select_phase),
+    .scan_en (scan_en),
+    .gclk    (select_clk)
+  );
+
+  reg [31:0] sample_pair;
+  reg [3:0]  pair_select;
+
+  always @(posedge select_clk) begin
+    sample_pair <= bcast_x[32*select_index+16 +: 32];
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_select <= 4'd0;
+    end else if (advance) begin
+      pair_select <= select_phase ? 4'd1 << select_index : 4'd0;
+    end
+  end
+
+  wire [31:0] coef_pair = ({32{pair_select[0]}} & coef_words[31:0])  | ({32{pair_select[1]}} & coef_words[63:32]) |
+                          ({32{pair_select[2]}} & coef_words[95:64]) | ({32{pair_select[3]}} & coef_words[127:96]);
+
   // PRODUCT STAGE
   // Coefficients are stable from phase 4 to phase 7, so two multipliers take one pair of neighbours in each of
   // these phases.
   wire        pair_phase = slot_active & slot_phase[2];
   wire [1:0]  pair_index = slot_phase[1:0];
-  wire [31:0] coef_pair   = coef_words[32*pair_index +: 32];
-  wire [31:0] sample_pair = bcast_x[32*pair_index+16 +: 32];
 
   wire signed [15:0] coef_a   = coef_pair[15:0];
   wire signed [15:0] coef_b   = coef_pair[31:16];
