@@ -66,7 +66,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.sha256
 	$(call router_stage,place)
 
 $(FLOW_DIR)/4_cts.sha256: $(FLOW_DIR)/3_place.odb FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl,$(ROUTER_VERSION))
+	$(call content_stamp,$@,$(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/ram_clock.tcl,$(ROUTER_VERSION))
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.sha256
 	$(call router_stage,cts)
 
@@ -138,6 +138,15 @@ $(LAYOUT_DIR)/reports/stall_5_route_%.rpt: $(LAYOUT_DIR)/5_route.odb flow/stall_
 	cd $(CURDIR) && mkdir -p $(LAYOUT_DIR)/logs && FLOW_REPORT_CORNER=$* FLOW_SDC=constraints/func.sdc FLOW_OUT=$(LAYOUT_DIR) \
 	  FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/logs/stall_report_$*.log \
 	  flow/stall_report.tcl > /dev/null || { tail -30 $(LAYOUT_DIR)/logs/stall_report_$*.log; exit 1; }
+
+# Setup endpoints of the core clock within SLACK_MARGIN, at the slow corner in functional mode, on the sign-off's
+# parasitics where SLACK_SPEF names them
+$(LAYOUT_DIR)/reports/slack_paths_5_route_slow.txt: $(LAYOUT_DIR)/5_route.odb flow/slack_paths.tcl flow/config.tcl \
+  constraints/func.sdc $(SLACK_SPEF)
+	cd $(CURDIR) && mkdir -p $(LAYOUT_DIR)/logs && FLOW_REPORT_DB=5_route.odb FLOW_REPORT_CORNER=slow \
+	  FLOW_SDC=constraints/func.sdc FLOW_OUT=$(LAYOUT_DIR) FLOW_SLACK_MARGIN=$(SLACK_MARGIN) $(if $(SLACK_SPEF),FLOW_SPEF=$(SLACK_SPEF)) \
+	  FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/logs/slack_paths.log \
+	  flow/slack_paths.tcl > /dev/null || { tail -30 $(LAYOUT_DIR)/logs/slack_paths.log; exit 1; }
 
 # Clock tree by gating domain: each corner's sink latency in a session of its own, then the table from both
 clock_domains_session = cd $(CURDIR) && mkdir -p $(CLOCK_DOMAINS_DIR)/reports $(CLOCK_DOMAINS_DIR)/logs && \
