@@ -68,8 +68,11 @@ foreach pin [ram_clock_pins] {
 clock_tree_synthesis -clk_nets ram_clock -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size
 
 # TRIM
-# A pad moves one RAM by about 0.12 ns and a root delay the whole register tree by about 0.15 ns, so the
-# tolerance is wider than either step and the trim cannot swing back and forth.
+# A root delay moves every register by about 0.095 ns, so the trim adds them until the least offset is within
+# 0.05 ns of the aim. A pad moves one RAM back by about 0.12 ns and is only given to a RAM more than 0.15 ns
+# past the aim, which the RAM tree's own skew of about 20 ps never reaches, so the trim cannot swing back and
+# forth.
+set short 0.05
 set tolerance 0.15
 set padding 0
 set delays 0
@@ -90,7 +93,7 @@ for {set pass 1} {$pass <= 12} {incr pass} {
       set least $offset
     }
   }
-  if {$changed == 0 && $least < $ram_clock_offset - $tolerance} {
+  if {$changed == 0 && $least < $ram_clock_offset - $short} {
     incr delays
     set root_net [get_nets -of_objects [get_pins -of_objects $root_buffer -filter "direction == output"]]
     set root_buffer [insert_buffer -net $root_net -buffer_cell $clock_root_buffer \
