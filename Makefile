@@ -55,10 +55,11 @@ design_field = $(shell python3 -c 'import json, sys; v = json.load(open("design.
 design_list = python3 -c 'import json, sys; v = json.load(open("design.json")); [v := v[k] for k in sys.argv[1:]]; print("\n".join(v))' $(1) $(2)
 RTL_FILES := $(call design_field,files)
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
-# The hand-off views' SDC feeds no build stage
+# The hand-off views' SDC and the 128 MHz check's feed no build stage
 VIEWS_SDC := constraints/views.sdc
 VIEWS_SHIFT_SDC := constraints/views_shift.sdc
-SDC_FILES := $(filter-out $(VIEWS_SDC) $(VIEWS_SHIFT_SDC),$(wildcard constraints/*.sdc))
+SLOWER_GRADE_SDC := constraints/func_128mhz.sdc
+SDC_FILES := $(filter-out $(VIEWS_SDC) $(VIEWS_SHIFT_SDC) $(SLOWER_GRADE_SDC),$(wildcard constraints/*.sdc))
 
 # CONTENT STAMPS
 # The checkout is laid anew each session, so a stage depends on a stamp holding the sha256 of its inputs,
@@ -112,6 +113,12 @@ layout-picture: $(LAYOUT_DIR)/5_route.def
 
 reports: $(LAYOUT_DIR)/reports/clock_5_route.rpt $(LAYOUT_DIR)/reports/stall_5_route_slow.rpt \
   $(LAYOUT_DIR)/reports/stall_5_route_fast.rpt
+
+# The command's slack check on the routed layout with clk at 128 MHz, the grade below release 1.5
+.PHONY: slack-128mhz
+slack-128mhz:
+	signoff run signoff/scar.toml -D func_sdc=$(SLOWER_GRADE_SDC) --only parasitics,slack -j $(THREADS) \
+	  --out $(BUILD)/signoff/slack_128mhz
 
 # Setup endpoints of the core clock by class of path
 SLACK_MARGIN ?= 1.6

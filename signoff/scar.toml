@@ -3,6 +3,7 @@ design = "design.json"
 
 [vars]
 layout = "build/flow/5_route.def"
+func_sdc = "constraints/func.sdc"
 
 [files]
 synth = "build/synth/scar.v"
@@ -11,7 +12,7 @@ gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
