@@ -465,3 +465,132 @@ findings.
      - low
      - They fall while no set is valid or ENABLE is clear, and return 0 as specified.
      - bench runs ``enable`` and ``bypass`` (COEF reads 0 with ENABLE clear and with no valid set)
+
+Release 1.5
+-----------
+
+Release 1.5's plan (the 150 MHz grade: a RAM clock tree of its own with a trimmed offset, the register tree's skew
+bounded, the product stage's selects registered a phase early, and the sections Stall budget and RAM clock offset of
+*SCAR specification*) was read before the release layout was built by a reader who had no part in it and got only
+the requirements, the trial record (run 34), the plan, the specification and the RAM's Liberty. The reader worked
+the seven cases that the release asked for and thirteen more (R1 to R20). Figures marked as estimates are the
+reader's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The trim stopped 0.15 ns short of the aim, so the routed offset could be 1.25 ns, where the coefficient RAM
+       read keeps about 0 ns (worked from the Liberty's 6.47 ns access and run 34's path).
+     - high
+     - The trim adds root buffers until the least offset is within 0.05 ns of the aim. Routed offsets are 1.463 to
+       1.493 ns at the slow corner.
+     - ``make reports`` (run 36e, run 37); read class in ``make slack-classes``
+   * - R2
+     - The stall budget left out the derate on the two clock trees (about −0.19 ns), and ``A_MEN`` setup grows
+       past 0.53 ns at slews over 0.19 ns.
+     - medium
+     - Both are lines of the budget in *SCAR specification*, Stall budget, worked at 1.45 ns.
+     - stall report at both corners (run 37)
+   * - R3
+     - RAM read hold and ``A_MEN`` hold at the fast corner with the offset in place.
+     - none
+     - Worked: +1.49 ns and at least +0.38 ns.
+     - hold at the fast corner (run 37)
+   * - R4
+     - A clock gate's clock arrives ahead of its registers, which the budget did not count.
+     - low
+     - A budget line for it.
+     - stall report (gates listed with the registers)
+   * - R5
+     - Bounding the skew takes away skew that helped logic paths near +0.25 ns.
+     - medium
+     - Every class was timed again on the bounded tree (run 35c); only the subtraction failed, and it was changed.
+     - runs 35c and 36, ``make slack-classes``
+   * - R6
+     - ``1 << (slot_phase[1:0] + 1)`` would wrap to zero in phase 3 if the index were not two bits wide.
+     - medium
+     - The RTL forms the index as a two-bit wire, so phase 3 selects pair 0. The unit bench ``sample_path`` drives
+       noise on the coefficients outside phases 4 to 7 and failed on run 36a's wrong phase, so it sees the mapping.
+     - unit bench ``sample_path``; bench run ``workload`` bit-exact
+   * - R7
+     - The plan's latencies (11 and 1,031) and the Schedule's bounds (12 and 1,032) read as if they disagreed.
+     - medium
+     - The Schedule's figures are bounds and the bench's are measured, with the locked bench's definition; no cycle
+       is added.
+     - bench (beat 11, frame 1,031 cycles)
+   * - R8
+     - The trial record said no RTL change was planned, and the plan changed the subtraction.
+     - low
+     - The change cites run 35c's path (slot phase to ``pair_sum_q[30]``, −0.160 ns).
+     - run 35c
+   * - R9
+     - A stall in phase 2, a frame that waited and a core reset mid-frame against the new registers.
+     - none
+     - They load only when advancing in phases 3 to 6 of active slots and hold in a stall.
+     - bench runs ``stalls``, ``resets``, ``gap``
+   * - R10
+     - A pipeline stage before the broadcast or in the subtraction.
+     - none
+     - Not needed. Before the broadcast it would change S and the frame latency, in the subtraction the beat
+       latency.
+     - none needed
+   * - R11
+     - At the bench's spacing of 4,267 cycles only frame 9 is checked against the refitted set, and a deeper FP32
+       unit would leave none.
+     - medium
+     - The solver is not changed, and the run record gives the refit's end (cycle 41,981) against frame 9. The bench
+       is locked, so a case at 5,000 cycles cannot be added to it.
+     - bench run ``workload``; listed in the README
+   * - R12
+     - Refit budget with a deeper unit.
+     - none
+     - 34,895 cycles against 51,600.
+     - bench figure ``refit_cycles``
+   * - R13
+     - Scan shift and capture with the offset clocks, and hold between a RAM's capture register and its chain
+       neighbours.
+     - none
+     - The RAM offset enters no chain path; chains are timed and repaired like every register path.
+     - shift mode of the slack check; scan shift bench
+   * - R14
+     - The RAM pins' extra hold uncertainty can add many delay cells in the RAM strips.
+     - low
+     - Kept from release 1.4; with the clock early, hold at the RAM inputs gains the offset.
+     - routing and placement checks
+   * - R15
+     - The APB crossings at 6.6667 ns had no figure in the trial.
+     - low
+     - The crossings' bound follows the period; the command's crossings and slack checks judge them.
+     - crossings and slack checks (run 37)
+   * - R16
+     - Each trim buffer moves the registers, and with them the port timing reference.
+     - medium
+     - The port budgets are set from the mean register arrival of the built tree when the SDC is read, so they follow.
+     - port skew in the clock report; hold check (run 37)
+   * - R17
+     - Power rises with the clock, and the goal and the IR drop had no new figure.
+     - medium
+     - Both are measured on the release layout.
+     - power and IR checks (run 37)
+   * - R18
+     - Taking the RAM pins off the tree after it is built could leave buffers without loads.
+     - low
+     - The step removes each leaf buffer that drove a RAM pin alone, with its net.
+     - structure check (run 37)
+   * - R19
+     - *SCAR interface* still gave 128 MHz and 4,267 cycles and had no release 1.5 row.
+     - low
+     - Updated.
+     - docs check
+   * - R20
+     - The RAM's fast view is at −55 °C and the cells' at −40 °C.
+     - low
+     - The kit's pairing, used as release 1.4 did; written in the integration notes.
+     - none

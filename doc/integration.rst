@@ -49,7 +49,7 @@ the chip's own constraints supply.
      - Held by case analysis
    * - ``scar_slow.lib``, ``scar_fast.lib``
      - functional
-     - clk 128 MHz, pclk 50 MHz
+     - clk 150 MHz, pclk 50 MHz
      - ``scan_en`` and ``test_mode`` low
    * - ``scar_shift_slow.lib``, ``scar_shift_fast.lib``
      - scan shift
@@ -148,8 +148,9 @@ is what remains.
 Clocks and resets
 -----------------
 
-Insertion delay and skew are release 1.4's, from ``make reports`` in run 31. The clock tree is new, so they differ
-from release 1.3's (2.264 / 0.986 ns and 418 / 238 ps).
+Insertion delay and skew are release 1.5's, from ``make reports`` on its routed database (run 37). The register
+tree's skew is bounded and four buffers behind its root set the RAM clock offset, so the insertion delay is 0.22 ns
+longer than release 1.4's (2.368 / 1.030 ns, 455 / 246 ps).
 
 .. list-table::
    :header-rows: 1
@@ -159,23 +160,27 @@ from release 1.3's (2.264 / 0.986 ns and 418 / 238 ps).
      - Insertion at the registers, slow / fast
      - Skew, slow / fast
    * - ``clk``
-     - 7.8125 ns
-     - 2.368 / 1.030 ns
-     - 455 / 246 ps
+     - 6.6667 ns
+     - 2.588 / 1.134 ns
+     - 274 / 111 ps
    * - ``pclk``
      - 20 ns, asynchronous to clk
-     - 1.057 / 0.463 ns
-     - 26 / 13 ps
+     - 1.088 / 0.470 ns
+     - 35 / 31 ps
 
-The RAM clock pins are reached about 0.9 ns (slow) earlier than the registers. Port budgets count from the mean
+The RAM clock pins are reached 1.46 to 1.49 ns (slow) and 0.62 to 0.64 ns (fast) earlier than the registers, by
+design (*SCAR specification*, RAM clock offset). They hang on a tree of their own from the ``clk`` pin, which
+therefore drives two buffers, the roots of the register tree and of the RAM tree. The fast corner pairs the RAM's
+view at −55 °C with the cells' at −40 °C, as the kit provides them. Port budgets count from the mean
 arrival at the registers, and the timing views carry the insertion delay in their arcs, so the chip balances its tree
 to the block's pins with the views, not with an ideal clock.
 
 ``rst_n`` and ``presetn`` assert asynchronously and must stay low for at least 32 clk cycles and 8 pclk cycles.
 
 Software tells the releases apart by CONFIG.REVISION (bits 15 to 8), which reads 0 in release 1.0, 1 in release 1.1,
-2 in release 1.2 and 3 in releases 1.3 and 1.4. The five releases have the same pins, outline, supplies and timing
-views' interface. From release 1.3, CTRL bit 1 (IRQ_FORCE) holds ``irq`` high for a test of the interrupt line; in earlier
+2 in release 1.2 and 3 in releases 1.3 to 1.5. The six releases have the same pins, outline, supplies and timing
+views' interface. Release 1.5 differs from release 1.4 in its clock (150 MHz) alone, so CONFIG cannot tell them
+apart. From release 1.3, CTRL bit 1 (IRQ_FORCE) holds ``irq`` high for a test of the interrupt line; in earlier
 releases the bit reads 0 and a write to it has no effect.
 
 Test

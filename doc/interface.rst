@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 128 MHz
+     - core clock, 150 MHz (6.6667 ns) in release 1.5, 128 MHz in releases 1.0 to 1.4
    * - ``rst_n``
      - in
      - 1
@@ -144,7 +144,8 @@ Sample streams
 --------------
 
 A frame is 16 beats. Beat b carries channels 8b to 8b+7, channel 8b+k on lane k. The input beat with ``smp_in_sof``
-starts a frame. Beats may come in consecutive cycles or with gaps, and a frame normally arrives every 4,267 cycles.
+starts a frame. Beats may come in consecutive cycles or with gaps, and at 30 kS/s a frame
+arrives every 5,000 cycles at 150 MHz (4,267 at 128 MHz).
 
 The output stream has the same format and order, with ``cln_out_sof`` on the first beat of each frame. A beat transfers
 at a rising edge of ``clk`` where ``cln_out_valid`` and ``cln_out_ready`` are both high. While ``cln_out_valid`` is high
@@ -247,9 +248,11 @@ Release  Field                        REVISION  CONFIG with one lane
 1.2      tie cells                    2         0x0000_0201
 1.3      tie cells, bit 0 rewired     3         0x0000_0301
 1.4      tie cells                    3         0x0000_0301
+1.5      tie cells                    3         0x0000_0301
 =======  ===========================  ========  =========================
 
-Release 1.4 has release 1.3's function and register map on a new layout, so REVISION stays 3.
+Releases 1.4 and 1.5 have release 1.3's function and register map on new layouts, so REVISION stays 3. Release 1.5
+is the 150 MHz grade of release 1.4, and software cannot tell the two apart by CONFIG.
 
 CONFIG reads the same after power-up, after either reset alone and after both. A write to it is refused
 (``apb_pslverr`` high) and changes nothing.

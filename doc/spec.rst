@@ -6,13 +6,15 @@ Every stimulus pulse couples an artifact into all channels. We model the artifac
 the samples of its up to eight grid neighbours, fit the weights by regularized least squares over a window of frames
 after each pulse of a train, and subtract the weighted sum from every later sample.
 
-The block is one hardened level, ``scar``, in IHP SG13G2 at 128 MHz. Ports and registers are specified in
+The block is one hardened level, ``scar``, in IHP SG13G2. Release 1.5 runs ``clk`` at 150 MHz (6.6667 ns), the
+grade above the 128 MHz (7.8125 ns) of releases 1.0 to 1.4. Ports and registers are specified in
 *SCAR interface*. The review findings are in *SCAR design review*.
 
 Data flow
 ---------
 
-A frame holds one 16-bit sample of each channel and arrives every 4,267 clock cycles (30 kS/s). It comes as 16 beats
+A frame holds one 16-bit sample of each channel. At 30 kS/s it arrives every 5,000 clock cycles at 150 MHz (4,267 at
+128 MHz), and the testbench keeps its frames 4,267 cycles apart, 35.2 kS/s at 150 MHz. It comes as 16 beats
 of 128 bits on a valid-only stream. We process one channel every 8 cycles, so a frame takes 1,024 cycles and the
 block is idle for the rest.
 
@@ -95,8 +97,9 @@ Slot *k* of a frame is the 8 cycles from ``S + 8k``. During slot *k* the broadca
    * - Coefficient store
      - reads word 0 in phase 1 and word 1 in phase 2; the eight coefficients are stable from phase 4 to 7
    * - Subtraction
-     - two multipliers take one pair of coefficients in each of phases 4 to 7; the result enters the assembly
-       register 11 cycles after the slot's first cycle for the last channel of a beat
+     - two multipliers take one pair of coefficients in each of phases 4 to 7, with the sample pair and a one-hot
+       coefficient select registered in the phase before; the result enters the assembly register 11 cycles after
+       the slot's first cycle for the last channel of a beat
 
 A lane's entries of channel *k* are written back before it reads those of channel *k* + 1, which are other words, so
 the read-modify-write never meets itself.
@@ -144,37 +147,58 @@ Stall budget
 ~~~~~~~~~~~~
 
 The farthest sample-path enable, at the west end of the north-west band, is about 3.1 mm (Manhattan) from the output
-register, and the farthest RAM enable pin about 2.8 mm. At the slow corner:
+register, and the farthest RAM enable pin about 2.8 mm. The RAM clock pins run about 1.45 ns ahead of the registers
+on a tree of their own (Clocks and resets), which a path into ``A_MEN`` loses, together with the derate on both
+clock paths, since the two trees share only the clock pin. A clock gate's own clock arrives ahead of its registers
+by the delay of its subtree. At the slow corner and 6.6667 ns:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - ns
+     - Register or gate enable, ns
+     - ``A_MEN``, ns
    * - Clock period
-     - 7.8125
+     - 6.667
+     - 6.667
    * - Setup uncertainty
      - −0.25
+     - −0.25
+   * - Capture clock ahead of the stall register (RAM offset, or a gate ahead of its registers)
+     - −0.5
+     - −1.45
+   * - 5% derate on the clock paths that the trees do not share
+     - 0
+     - −0.19
    * - Available
-     - 7.56
+     - 5.92
+     - 4.78
    * - Register clock to output and the AND gate
      - 0.6
-   * - Repeated wire, 3.1 mm at about 1 ns/mm
+     - 0.6
+   * - Repeated wire at about 1 ns/mm
      - 3.1
+     - 2.8
    * - Local fan-out to the enables
      - 0.4
-   * - Enable setup (flop mux) or ``A_MEN`` setup (up to 0.6 at the macro)
+     - 0.4
+   * - Enable setup (flop mux or gate), or ``A_MEN`` setup (0.45 to 0.53 ns at slews up to 0.19 ns)
      - 0.6
+     - 0.55
    * - 5% derate on the data path
+     - 0.2
      - 0.2
    * - Estimate
      - 4.9
+     - 4.55
+   * - Left
+     - 1.0
+     - 0.23
 
-That leaves about 2.6 ns for clock skew between the output register and the farthest lanes. The project's stall
-report (``make reports``) measures the real slack from the routed database at both corners. In run 04 the stall
-register was placed near the die centre and reached its 3,069 endpoints with at worst +1.458 ns of setup slack at
-the slow corner and +0.298 ns of hold slack at the fast corner; the farthest enable, 2,102 µm away, had +2.395 ns
-and +1.457 ns, and the farthest RAM enable pin +3.601 ns and +0.918 ns.
+The ``A_MEN`` column is the narrow one, so the RAM clock offset and the stall are sized together: each 0.1 ns of
+offset costs this path 0.1 ns, and the RAM read gains the same. The stall stays one register, since the estimate
+leaves room without copies. The project's stall report (``make reports``) measures the real slack from the routed
+database at both corners, and the README gives release 1.5's figures.
 
 Arithmetic
 ----------
@@ -292,7 +316,8 @@ the input until the next refit. Setting it clears both flags again, and the next
 Refit budget
 ~~~~~~~~~~~~
 
-We quote a minimum train gap ``G = 51,600 / L`` cycles, with L = SOLVER_LANES (17,200 cycles or 134 µs at L = 3).
+We quote a minimum train gap ``G = 51,600 / L`` cycles, with L = SOLVER_LANES (17,200 cycles or 115 µs at L = 3 and
+150 MHz).
 When the first pulse of a train comes at least G cycles after the last input beat of the previous train's last frame,
 the train is accumulated in full and its first frame is processed with the new coefficients.
 
@@ -313,9 +338,10 @@ the train is accumulated in full and its first frame is processed with the new c
      - 16,002, or 372 a channel
 
 The solver lane is designed for at most 330 cycles a channel with the sum load included, and it takes 264 on
-average. With the one lane that was chosen (see Lane count), G is 51,600 cycles (403 µs), and the refit takes about
-34,900 cycles from the last input beat of the train's last frame to the rise of ``irq``. A single channel's dependency
-chain through eight reciprocals is longer than that, so each lane interleaves two channels in its pipelines. The
+average. With the one lane that was chosen (see Lane count), G is 51,600 cycles (344 µs at 150 MHz, 403 µs at 128
+MHz), and the refit takes about 34,900 cycles (233 µs at 150 MHz) from the last input beat of the train's last
+frame to the rise of ``irq``. A single channel's dependency chain through eight reciprocals is longer than that, so
+each lane interleaves two channels in its pipelines. The
 testbench measures ``refit_cycles`` from the last input beat of a train's last frame to the rise of ``irq`` for
 REFIT_DONE, and the limit ``refit_cycles × L ≤ 51,600`` holds it to the quoted gap.
 
@@ -353,7 +379,7 @@ Clocks and resets
      - shift
      - Domain
    * - ``clk``
-     - 7.8125 ns
+     - 6.6667 ns
      - 40 ns
      - everything but the APB slave
    * - ``pclk``
@@ -379,6 +405,25 @@ The registers left on the free-running clock are the lanes' step and flag regist
 result registers, the coefficient store's write path, the control unit, the stream's valid, start-of-frame and
 marker registers, and the spare flops.
 
+RAM clock offset
+~~~~~~~~~~~~~~~~
+
+The RAM's read data appears up to 6.6 ns after ``A_CLK`` at the slow corner (6.8 ns with the 5% derate), and it is
+registered at the macro's pins, so with a balanced tree the single-cycle read needs a period of about 7.2 ns. The
+RAM clock pins therefore run ahead of the registers by design. We aim at 1.45 to 1.55 ns ahead of the mean register
+arrival at the slow corner on the routed database (about 0.6 ns at the fast one), which leaves the read about
+0.3 ns and the stall's ``A_MEN`` gate about 0.2 ns in the estimate (Stall budget). The flow aims at 1.5 ns on
+placement estimates and stops within 0.05 ns of it. The other RAM inputs have several ns to spare, and their input hold at
+the macro, up to 1.05 ns, gains the offset too.
+
+The clock-tree step builds it. The register tree is built first with its skew bounded, and the twelve ``A_CLK`` pins
+are then found by query, taken off it with the leaf buffers that drove them alone, and put on a tree of their own
+from the clock port. Buffers behind the register tree's root bring the offset to the aim, and a RAM that runs too far
+ahead would get buffers in front of its pin. ``make reports`` measures the achieved offset of every RAM at both
+corners from the routed database, against the mean register arrival and against the registers that launch into its
+inputs and capture its read data. The skew figure of the clock report covers the registers alone, without the RAMs and
+clock gates.
+
 ``rst_n`` (core) and ``presetn`` (APB) assert asynchronously and release through ``scar_reset_sync`` in their own
 domain. With ``test_mode`` high the pins control the internal resets directly. Each reset must be held low for at least
 32 clk cycles and 8 pclk cycles, long enough for both synchronizers and the handshake to return to idle. What each
@@ -399,7 +444,7 @@ IRQ_FORCE is ORed into the next value of the core's interrupt register beside th
 
 ``irq_q`` crosses to pclk through a two-flop synchronizer and the bridge's output register, which drives ``irq``. A
 flag and IRQ_FORCE take the same path: one clk cycle into ``irq_q``, two pclk edges in the synchronizer and one in
-the output register. A clk cycle (7.8125 ns) is shorter than a pclk cycle (20 ns), so ``irq`` has its new level by
+the output register. A clk cycle (6.6667 ns) is shorter than a pclk cycle (20 ns), so ``irq`` has its new level by
 the fourth rising pclk edge after the clk edge that loads CTRL. The acknowledge of that write needs the same four
 edges before the transfer completes, so software finds ``irq`` changed when its CTRL write completes.
 
@@ -481,6 +526,9 @@ from the aspect. The outline is fixed there:
      - 4.8 µm (ten Metal2 tracks), so the 261 pins fit within the 1,276 µm centre column
 
 The sign-off limits hold the die area to this outline, between 4.892 and 4.902 mm².
+
+Release 1.5 keeps this floorplan, the RAM placement and the grid. The RAM clock tree runs from the clock pin to
+both stacks on its own (Clocks and resets).
 
 Cells on each RAM's pins are kept in a strip of the band along its pin edge, five rows deep (nine for the
 coefficient RAM), so that the read data registers sit at the macro.
