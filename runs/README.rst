@@ -42,6 +42,15 @@ Run  Commit       Lanes   Stage  Outline      WNS ns  TNS ns  Hold ns  Overflow 
 31   ``5937ee6``  1       sign.  62%, frozen  +0.326  0       +0.036   (7)       0    4.90
 32   ``4bdb876``  1       rel.   62%, frozen  +0.326  0       +0.036   (7)       0    4.90
 33   ``4bdb876``  1       drc    62%, frozen  n/a     n/a     n/a      n/a       0    4.90
+34   ``5269cae``  1       route  62%, frozen  −0.268  (9)     +0.046   (10)      (8)  4.90
+35a  (11)         1       route  62%, frozen  +0.096  0       +0.051   (10)      (8)  4.90
+35b  (11)         1       route  62%, frozen  −0.480  −168    +0.056   (10)      (8)  4.90
+35c  (11)         1       route  62%, frozen  −0.160  (9)     +0.052   (10)      (8)  4.90
+36a  (11)         1       route  62%, frozen  +0.266  0       +0.046   (10)      (8)  4.90
+36b  (11)         1       route  62%, frozen  +0.290  0       +0.048   (10)      (8)  4.90
+36c  (11)         1       route  62%, frozen  +0.281  0       +0.043   (10)      (8)  4.90
+36d  (11)         1       route  62%, frozen  +0.325  0       +0.039   (10)      (8)  4.90
+36e  ``54a40fb``  1       route  62%, frozen  +0.371  0       +0.041   (10)      (8)  4.90
 ===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
@@ -72,6 +81,13 @@ which rebuilt run 31's layout byte for byte; run 33 is the kit's extra DRC rules
 4,513 in 25, 3,056 in 26, 3,265 in 27 (9 edges short of real tracks), 4,460 in 28, 4,876 in 29, 5,166 in 30 and 31
 (86 edges short), all finished by detailed routing with no violation. (8) the router's own check, 0 violations; the
 deck's DRC ran in run 31 only.
+
+Runs 34 to 36 are release 1.5's layouts at 6.6667 ns. Their WNS and hold are the command's slack check on the
+routed DEF where it was run (34, 35a, 35c, 36b, 36c), and the flow's own extraction otherwise (35b, 36a, 36d, 36e).
+(9) the command's TNS was not kept; the flow gave −29.1 ns (34) and −0.11 ns (35c). (10) tracks over the adjusted
+capacity after global routing's repair: 3,826 in 34, 4,502 in 35a, 3,152 in 35c, 1,797 in 36a, 2,040 in 36b, 2,856
+in 36c, 1,859 in 36d and 1,361 in 36e, all finished by detailed routing with no violation. (11) scripts between
+``5269cae`` and ``54a40fb`` that were not committed as they stood; each record gives the change.
 
 Runs 01 to 03 used the RTL of ``b067ec9`` and the layout scripts as they stood before commit ``4ced3cb``, which
 took in their fixes.

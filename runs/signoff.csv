@@ -1,7 +1,7 @@
 name,figure,value
 scar,bench_beat_latency_cycles,11
 scar,bench_frame_latency_cycles,1031
-scar,bench_refit_cycles,34894
+scar,bench_refit_cycles,34895
 scar,bench_solver_lanes,1
 scar,bench_workload_beats_checked,160
 scar,bench_workload_frames_checked,10
@@ -9,21 +9,21 @@ scar,bench_workload_frames_lost,0
 scar,bench_workload_measured_cycles,39450
 scar,bench_workload_ready_low_cycles,13194
 scar,bench_workload_ready_low_percent,33.4
-scar,cell_area_um2,2.05545e+06
+scar,cell_area_um2,2.08898e+06
 scar,core_area_um2,4.72178e+06
 scar,die_area_um2,4.89694e+06
 scar,die_aspect,1.7
-scar,excepted_endpoints,14380
+scar,excepted_endpoints,14388
 scar,exceptions,10
-scar,hold_slack_ns,0.036327
-scar,max_delays_ns,47.8125
-scar,period_ns,7.8125
-scar,power_mw,35.0837
+scar,hold_slack_ns,0.023188
+scar,max_delays_ns,46.6667
+scar,period_ns,6.6667
+scar,power_mw,40.2609
 scar,refit_lane_cycles,35445
-scar,setup_slack_ns,0.325645
-scar,synth_cells,89311
-scar,timed_endpoints,84442
-scar,wire_length_um,8.45555e+06
+scar,setup_slack_ns,0.276447
+scar,synth_cells,91048
+scar,timed_endpoints,84596
+scar,wire_length_um,8.0976e+06
 scar-eco,bench_beat_latency_cycles,11
 scar-eco,bench_frame_latency_cycles,1031
 scar-eco,bench_refit_cycles,34894
