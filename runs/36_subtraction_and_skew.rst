@@ -30,7 +30,7 @@ The skew bound and the offset trim
 ===  ===========================================  ========  =======  ========  ===========  ===============
 Run  Change                                       Flow WNS  Hold     Skew ps   RAM offset   Result
 ===  ===========================================  ========  =======  ========  ===========  ===============
-36b  tree bound 150 ps, aim 1.5 ns (trim to 0.15)  +0.315    +0.052   484       1.38–1.42    skew outlier
+36b  bound 150 ps, aim 1.5 ns, trim to 0.15 ns    +0.315    +0.052   484       1.38–1.42    skew outlier
 36c  tree bound 200 ps                             +0.281    +0.050   270       1.34–1.42    kept
 36d  36c and a buffer on each early leaf           +0.325    +0.039   397       n/a          dropped
 36e  36c, trim to within 0.05 ns of the aim        +0.371    +0.041   274       1.46–1.49    release
