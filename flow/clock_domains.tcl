@@ -75,26 +75,46 @@ proc output_net {inst} {
 }
 
 # TRACING
-# One domain runs from its root net (the clock port's net or a gate's output) through buffers to its
-# sinks. A sink's level counts the buffers from the clock port, those above its gate included.
-proc trace_domain {root_net top_level} {
+# One domain runs from its root net (the clock port's net, a gate's output or a branch buffer's output) through
+# buffers to its sinks. A sink's level counts the buffers from the clock port, those above its gate included.
+# Tracing stops at the buffers named in branch_roots, which head domains of their own.
+proc trace_domain {root_net top_level branch_roots} {
   set nets {}
   set buffers {}
   set sinks {}
-  set queue [list [list $root_net $top_level]]
+  set unloaded {}
+  set queue [list [list $root_net $top_level NULL]]
   set seen [dict create]
   while {[llength $queue] > 0} {
     set queue [lassign $queue entry]
-    lassign $entry net level
+    lassign $entry net level driver
     set name [$net getName]
     if {[dict exists $seen $name]} {
       error "clock_domains: net $name is reached twice from [$root_net getName]"
     }
     dict set seen $name 1
+
+    # A buffer whose loads were all taken off the tree keeps an output net with no load, and the router leaves
+    # that net without wire. The RAM branch step leaves one where a leaf buffer it removed was its parent's
+    # only load. Such a buffer is counted and listed as unloaded, and any other net without wire fails.
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+        incr loads
+      }
+    }
+    set no_load [expr {$driver ne "NULL" && $loads == 0 && [llength [$net getBTerms]] == 0}]
+    if {$no_load} {
+      lappend unloaded [list $driver $net $level]
+    }
     if {[$net getWire] eq "NULL"} {
+      if {$no_load} {
+        continue
+      }
       error "clock_domains: cannot trace [$root_net getName]: net $name has no routed wire"
     }
     lappend nets $net
+
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
         continue
@@ -103,6 +123,9 @@ proc trace_domain {root_net top_level} {
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       set kind [pin_kind $master $pin]
+      if {$kind eq "buffer" && [$inst getName] in $branch_roots} {
+        continue
+      }
       switch -- $kind {
         buffer {
           set next [output_net $inst]
@@ -110,7 +133,7 @@ proc trace_domain {root_net top_level} {
             error "clock_domains: cannot trace [$root_net getName]: buffer [$inst getName] drives no net"
           }
           lappend buffers $inst
-          lappend queue [list $next [expr {$level + 1}]]
+          lappend queue [list $next [expr {$level + 1}] $inst]
         }
         diode {}
         flop - ram - gate {
@@ -125,26 +148,85 @@ proc trace_domain {root_net top_level} {
   if {[llength $sinks] == 0} {
     error "clock_domains: domain [$root_net getName] reaches no sink"
   }
-  return [dict create nets $nets buffers $buffers sinks $sinks]
+  return [dict create nets $nets buffers $buffers sinks $sinks unloaded $unloaded]
 }
 
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Domains of both clocks, the ungated one of each root first
+# RAM BRANCHES
+# The RAM clock pins can hang on a tree of their own from the clock port. The buffer on the port's net above a
+# RAM clock pin heads a branch when its tree reaches RAM clock pins alone, and the port's net stays with the
+# ungated domain.
+proc ram_branches {clock port_net} {
+  set roots {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $::ram_master} {
+      continue
+    }
+    set net [[$inst findITerm A_CLK] getNet]
+    set root NULL
+    for {set depth 0} {$net ne "NULL" && [$net getName] ne [$port_net getName] && $depth < 100} {incr depth} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || [pin_kind [[$driver getMaster] getName] A] ne "buffer"} {
+        break
+      }
+      set root $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$root ne "NULL" && $net ne "NULL" && [$net getName] eq [$port_net getName] && $root ni $roots} {
+      lappend roots $root
+    }
+  }
+
+  set branches {}
+  foreach root $roots {
+    set domain [trace_domain [output_net $root] 1 {}]
+    set kinds {}
+    foreach sink [dict get $domain sinks] {
+      lappend kinds [lindex $sink 1]
+    }
+    if {[lsort -unique $kinds] ne "ram"} {
+      continue
+    }
+    dict set domain buffers [linsert [dict get $domain buffers] 0 $root]
+    dict set domain clock $clock
+    dict set domain kind branch
+    dict set domain root $root
+    dict set domain gate NULL
+    dict set domain level 1
+    lappend branches $domain
+  }
+  return $branches
+}
+
+# Domains of both clocks: the ungated one of each root, its RAM branches and its gates
 set domains {}
 foreach clock {clk pclk} {
   set port [$block findBTerm $clock]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     error "clock_domains: no clock port $clock"
   }
+  set branches [ram_branches $clock [$port getNet]]
+  set branch_roots {}
+  foreach branch $branches {
+    lappend branch_roots [[dict get $branch root] getName]
+  }
+  lappend domains {*}$branches
+
   set queue [list [list [$port getNet] 0 NULL]]
   while {[llength $queue] > 0} {
     set queue [lassign $queue entry]
     lassign $entry net level gate
-    set domain [trace_domain $net $level]
+    set domain [trace_domain $net $level $branch_roots]
     dict set domain clock $clock
+    dict set domain kind [expr {$gate eq "NULL" ? "ungated" : "gated"}]
     dict set domain gate $gate
     dict set domain level $level
     lappend domains $domain
@@ -240,11 +322,18 @@ proc inst_center {inst} {
 # DOMAIN FIGURES
 set rows {}
 foreach domain $domains {
-  set row [dict create clock [dict get $domain clock] gate [dict get $domain gate] level [dict get $domain level]]
-  if {[dict get $domain gate] eq "NULL"} {
-    dict set row name "[dict get $domain clock] ungated"
-  } else {
-    dict set row name [[dict get $domain gate] getName]
+  set row [dict create clock [dict get $domain clock] kind [dict get $domain kind] gate [dict get $domain gate] \
+    level [dict get $domain level]]
+  switch -- [dict get $domain kind] {
+    ungated {
+      dict set row name "[dict get $domain clock] ungated"
+    }
+    branch {
+      dict set row name "[dict get $domain clock] RAM branch ([[dict get $domain root] getName])"
+    }
+    gated {
+      dict set row name [[dict get $domain gate] getName]
+    }
   }
 
   # Sinks by kind
@@ -290,8 +379,12 @@ foreach domain $domains {
   dict set row box $box
   dict set row sinks [expr {[dict get $row flops] + [dict get $row rams] + [dict get $row gates]}]
   dict set row times $times
+  set latency_kinds {flop spare}
+  if {[dict get $domain kind] eq "branch"} {
+    set latency_kinds ram
+  }
   foreach latency_corner $latency_corners {
-    dict set row $latency_corner [spread [kind_times $times $latency_corner {flop spare}]]
+    dict set row $latency_corner [spread [kind_times $times $latency_corner $latency_kinds]]
   }
 
   # Gate against the centroid of its flops, Manhattan
@@ -315,26 +408,34 @@ foreach domain $domains {
     incr wire [[$net getWire] getLength]
   }
   dict set row wire [to_um $wire]
+  dict set row unloaded [dict get $domain unloaded]
   lappend rows $row
 }
 
 # ORDER
-# Each clock's ungated domain first, then its gates by sink count
+# Each clock's ungated domain first, then its RAM branches, then its gates by sink count
 set ordered {}
 foreach clock {clk pclk} {
   set ungated {}
+  set branches {}
   set gated {}
   foreach row $rows {
     if {[dict get $row clock] ne $clock} {
       continue
     }
-    if {[dict get $row gate] eq "NULL"} {
-      lappend ungated $row
-    } else {
-      lappend gated [list [dict get $row sinks] $row]
+    switch -- [dict get $row kind] {
+      ungated {
+        lappend ungated $row
+      }
+      branch {
+        lappend branches $row
+      }
+      gated {
+        lappend gated [list [dict get $row sinks] $row]
+      }
     }
   }
-  lappend ordered {*}$ungated
+  lappend ordered {*}$ungated {*}$branches
   foreach entry [lsort -integer -decreasing -index 0 $gated] {
     lappend ordered [lindex $entry 1]
   }
@@ -343,9 +444,10 @@ foreach clock {clk pclk} {
 # REPORT
 set lines {}
 lappend lines "Clock domains of $db_file" ""
-lappend lines "Latency in ns is the mean of the early and late rising arrival at the flop clock pins, one corner a session,"
-lappend lines "with extracted parasitics in functional mode. Levels count the buffers from the clock port."
-lappend lines "Wire is the routed length of the domain's nets, from its root net down to its sinks."
+lappend lines "Latency in ns is the mean of the early and late rising arrival at the flop clock pins (the RAM clock pins"
+lappend lines "in a RAM branch), one corner a session, with extracted parasitics in functional mode. Levels count the"
+lappend lines "buffers from the clock port. Wire is the routed length of the domain's nets, from its root net down to its"
+lappend lines "sinks. A RAM branch starts at the buffer on the clock port's net, whose net is counted with the ungated domain."
 
 lappend lines "" "DOMAINS"
 set header [format "%-56s %-5s %6s %5s %4s %5s %6s %6s %7s %9s" domain clock flops spare rams gates levels buffers \
@@ -362,6 +464,38 @@ foreach row $ordered {
     append line [format " %30s" [join [dict get $row $latency_corner] /]]
   }
   lappend lines $line
+}
+
+# RAM offset against the registers of the same clock
+lappend lines "" "RAM BRANCH OFFSET"
+lappend lines "Offset is the mean latency of the clock's flops and spare flops, in every domain, less a RAM clock pin's"
+lappend lines "latency, so a RAM with a positive offset is clocked ahead of the registers."
+lappend lines [format "%-56s %-8s %14s %23s %23s" branch corner register_mean "RAM least/mean/most" \
+  "offset least/mean/most"]
+foreach row $ordered {
+  if {[dict get $row kind] ne "branch"} {
+    continue
+  }
+  foreach latency_corner $latency_corners {
+    set registers {}
+    foreach other $rows {
+      if {[dict get $other clock] eq [dict get $row clock]} {
+        lappend registers {*}[kind_times [dict get $other times] $latency_corner {flop spare}]
+      }
+    }
+    if {[llength $registers] == 0} {
+      error "clock_domains: [dict get $row clock] has no register latency at the $latency_corner corner"
+    }
+    set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set rams [kind_times [dict get $row times] $latency_corner ram]
+    set ram_mean [expr {[tcl::mathop::+ {*}$rams] / [llength $rams]}]
+    set ram_least [tcl::mathfunc::min {*}$rams]
+    set ram_most [tcl::mathfunc::max {*}$rams]
+    lappend lines [format "%-56s %-8s %14.3f %23s %23s" [dict get $row name] $latency_corner $register_mean \
+      [format %.3f/%.3f/%.3f $ram_least $ram_mean $ram_most] \
+      [format %.3f/%.3f/%.3f [expr {$register_mean - $ram_most}] [expr {$register_mean - $ram_mean}] \
+        [expr {$register_mean - $ram_least}]]]
+  }
 }
 
 lappend lines "" "GATE PLACEMENT"
@@ -395,6 +529,22 @@ foreach row $ordered {
   if {[llength $cells] > 0} {
     lappend lines [format "%-56s %s" [dict get $row name] [join [lsort $cells] ", "]]
   }
+}
+
+lappend lines "" "UNLOADED BUFFERS"
+lappend lines "Tree buffers whose output net has no load, counted with their domain's buffers and levels"
+lappend lines [format "%-56s %-32s %-14s %5s %s" domain buffer cell level net]
+set unloaded_count 0
+foreach row $ordered {
+  foreach entry [dict get $row unloaded] {
+    lassign $entry buffer net level
+    lappend lines [format "%-56s %-32s %-14s %5d %s" [dict get $row name] [$buffer getName] \
+      [[$buffer getMaster] getName] $level [$net getName]]
+    incr unloaded_count
+  }
+}
+if {$unloaded_count == 0} {
+  lappend lines none
 }
 
 # TOTALS
@@ -459,4 +609,5 @@ set report_file $report_dir/clock_domains.txt
 set channel [open $report_file w]
 puts $channel [join $lines \n]
 close $channel
-puts "clock_domains: [llength $domains] domains, [dict get $all gates] gates, [dict get $all buffers] buffers in $report_file"
+puts "clock_domains: [llength $domains] domains, [dict get $all gates] gates, [dict get $all buffers] buffers\
+  ($unloaded_count unloaded) in $report_file"
