@@ -424,6 +424,64 @@ corners from the routed database, against the mean register arrival and against 
 inputs and capture its read data. The skew figure of the clock report covers the registers alone, without the RAMs and
 clock gates.
 
+Clock tree
+~~~~~~~~~~
+
+The register tree's skew is held to 250 ps at the slow corner, measured by ``make reports`` on the routed database
+over the registers alone. The tree builder is bounded at 200 ps, since routing adds to its estimate. The RAM
+branch and the clock gates are outside this figure, and the port registers keep their own limit of 300 ps from the
+mean.
+
+``make clock-domains`` gives the tree by gating domain. On release 1.5's routed database (run 41) it reads, in
+summary:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 12 18 18
+
+   * - Domain
+     - Sinks
+     - Buffers
+     - Levels
+     - Wire
+     - Latency slow, ns
+     - Latency typical, ns
+   * - clk, ungated
+     - 1,794 flops, 262 spare flops, 571 gates
+     - 841
+     - 11 to 18
+     - 107,794 µm
+     - 2.436 to 2.641
+     - 1.563 to 1.685
+   * - clk, RAM branch
+     - 12 RAM clock pins
+     - 19
+     - 6
+     - 9,837 µm
+     - 1.095 to 1.125
+     - 0.723 to 0.735
+   * - clk, 571 gated domains
+     - 15,091 flops
+     - 6,211
+     - 15 to 17
+     - 535,052 µm
+     - 2.467 to 2.710
+     - 1.593 to 1.739
+   * - pclk, ungated and two gates
+     - 89 flops, 2 spare flops
+     - 34
+     - 2 to 6
+     - 4,740 µm
+     - 1.064 to 1.099
+     - 0.680 to 0.715
+
+The RAM branch starts at ``ram_clock_root`` on the clock port's net. Its pins run 1.463 to 1.493 ns ahead of the
+mean register latency at the slow corner, and 0.929 to 0.941 ns at the typical one. The ungated domain counts the
+four delay buffers behind the register root. Half of the gated domains (320 of 571) hold 8 flops or fewer, and the
+largest gated domain skew is 154 ps. Two buffers of the ungated domain drive nothing (``clkbuf_11_5__f_clk`` and
+``clkbuf_11_10__f_clk``): the RAM clock step removed the leaf buffers below them, which had driven only RAM clock
+pins, and left their parents in place. The report lists them apart.
+
 ``rst_n`` (core) and ``presetn`` (APB) assert asynchronously and release through ``scar_reset_sync`` in their own
 domain. With ``test_mode`` high the pins control the internal resets directly. Each reset must be held low for at least
 32 clk cycles and 8 pclk cycles, long enough for both synchronizers and the handshake to return to idle. What each

@@ -307,9 +307,12 @@ Project scripts
        renamed net, an unmapped id and an unknown watched net (``tests/rc_correlation_faults.sh``, ``make
        rc-faults``, in CI)
    * - ``flow/clock_domains.tcl`` (``make clock-domains``)
-     - the clock trees by gating domain; stops on a missing database and on a tree net without routed wire
-     - release 1.0's clock-tree database in place of a routed one, and a folder without a routed database (run outside make,
-       once)
+     - the clock trees by gating domain, with the RAM clock branch as a domain of its own and its offset; stops on a
+       missing database and on a tree net without routed wire, except the output of a tree buffer that has no load,
+       which it lists apart
+     - release 1.0's clock-tree database in place of a routed one, and a folder without a routed database (run outside
+       make, once); on release 1.5's database, its clock-tree database (exit 2 on ``ram_clock``), and the wire of
+       ``ram_clock`` or of a delay-buffer net removed in memory (exit 1 each, run 41)
    * - ``make sim-lanes``
      - the bench's ``workload``, ``stalls``, ``gap`` and ``fault`` runs at two and four solver lanes
      - a copy of the RTL that hands every channel to lane 0 (``BENCH FAIL sets``)
