@@ -249,18 +249,63 @@ Release  Field                        REVISION  CONFIG with one lane
 1.3      tie cells, bit 0 rewired     3         0x0000_0301
 1.4      tie cells                    3         0x0000_0301
 1.5      tie cells                    3         0x0000_0301
+1.6      tie cells                    4         0x0000_0401
 =======  ===========================  ========  =========================
 
 Releases 1.4 and 1.5 have release 1.3's function and register map on new layouts, so REVISION stays 3. Release 1.5
-is the 150 MHz grade of release 1.4, and software cannot tell the two apart by CONFIG.
+is the 150 MHz grade of release 1.4, and software cannot tell the two apart by CONFIG. Release 1.6 adds the memory
+self-test and its registers, so REVISION is 4.
 
 CONFIG reads the same after power-up, after either reset alone and after both. A write to it is refused
 (``apb_pslverr`` high) and changes nothing.
 
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+From release 1.6 four registers run the RAMs' self-test (*SCAR specification*, Memory self-test). They sit at words
+that no earlier release mapped and that no test probes as unmapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 62
+
+   * - Offset
+     - Register
+     - Reset
+     - Fields
+   * - 0x608
+     - BIST_CTRL
+     - 0
+     - bit 0 START (write 1 to start a test, reads 0), bit 1 IRQ_ENABLE (rw): ``irq`` while DONE is set
+   * - 0x60C
+     - BIST_STATUS
+     - 0
+     - bit 0 BUSY (read-only), bit 1 DONE (sticky, write 1 to clear), bit 2 FAIL (read-only, any RAM failed);
+       bits 27 to 16 RAM_FAIL (read-only), one for each RAM, bit 16 + r for RAM r
+   * - 0x610
+     - BIST_FIRST
+     - 0
+     - bit 31 VALID, bits 27 to 24 RAM, bits 21 to 16 BIT, bits 8 to 0 ADDRESS: the first failing RAM, address and
+       bit of the last test (read-only)
+   * - 0x614
+     - BIST_CYCLES
+     - 0
+     - cycles from the start of the last test to its DONE (read-only)
+
+RAM r is the bank of Gram lane r for r = 0 to 10, and RAM 11 is the coefficient RAM. The first failing RAM is the
+lowest-numbered RAM that failed, its address the first that mismatched in the march, and its bit the lowest
+mismatching bit of that word. VALID is set when any RAM failed. A test takes 10,268 cycles, so BIST_CYCLES reads
+10,268 after every completed test.
+
+RAM_FAIL, FAIL, FIRST and BIST_CYCLES are cleared when a test starts and are valid once DONE is set; while BUSY is
+set they read 0. A test leaves the RAMs holding test patterns, so both coefficient sets are invalid after it, as they
+are with ENABLE clear, and the next train's refit starts from the first term of every Gram entry.
+
 Interrupt
 ~~~~~~~~~
 
-``irq`` is high while a sticky STATUS flag with its IRQ_ENABLE bit is set, or while CTRL.IRQ_FORCE is set. IRQ_FORCE
+``irq`` is high while a sticky STATUS flag with its IRQ_ENABLE bit is set, while BIST_STATUS.DONE is set with
+BIST_CTRL.IRQ_ENABLE, or while CTRL.IRQ_FORCE is set. IRQ_FORCE
 lets software test the interrupt line. It changes neither STATUS nor IRQ_ENABLE, and it is a core register like
 ENABLE: the core reset clears it and the APB reset leaves it as it is.
 
@@ -329,6 +374,19 @@ Where requests meet
      - The flag stays set.
    * - IRQ_FORCE and enabled flags on ``irq``
      - ``irq`` is their OR, so clearing one leaves it high while another holds it, and the order is free.
+   * - BIST_CTRL.START while CTRL.ENABLE is set, a refit is busy or a test runs (BUSY)
+     - Refused: ``apb_pslverr`` high, and nothing changes, IRQ_ENABLE included.
+   * - A CTRL write with ENABLE (bit 0) set while a test runs
+     - Refused: ``apb_pslverr`` high, and neither CTRL bit changes. A CTRL write with bit 0 clear is accepted, so
+       IRQ_FORCE can be changed during a test.
+   * - A COEF read while a test runs
+     - Refused: ``apb_pslverr`` high and read data 0, because the coefficient RAM is under test.
+   * - Frames while a test runs
+     - ENABLE is clear, so each frame leaves equal to its input, as in bypass, and none is lost.
+   * - A BIST_STATUS write of DONE in the cycle that DONE is set
+     - DONE stays set.
+   * - Other register accesses while a test runs
+     - Performed as at any other time.
 
 Resets
 ------
@@ -356,6 +414,11 @@ at least 32 ``clk`` cycles and 8 ``pclk`` cycles.
        ``pclk`` cycle after release completes normally.
    * - Both together
      - Everything returns to reset values, IRQ_FORCE included, and ``irq`` stays low.
+   * - Core reset during a self-test
+     - The test stops at once: BUSY, DONE, RAM_FAIL, FIRST and BIST_CYCLES clear, ``A_BIST_EN`` falls, and the
+       RAM contents are undefined. The next test starts from the beginning.
+   * - APB reset during a self-test
+     - The test runs on to its end in the core, and its results are read after the reset ends.
 
 Port timing
 -----------

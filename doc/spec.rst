@@ -498,7 +498,7 @@ and error, and raises the acknowledge, which crosses back the same way and compl
 CTRL has two bits, and every accepted CTRL write loads both: ENABLE (bit 0) and, from release 1.3, IRQ_FORCE (bit 1).
 IRQ_FORCE is ORed into the next value of the core's interrupt register beside the enabled flags:
 
-``irq_q <= |(sticky & IRQ_ENABLE) | IRQ_FORCE``
+``irq_q <= |(sticky & IRQ_ENABLE) | (bist_done & bist_irq_enable) | IRQ_FORCE``
 
 ``irq_q`` crosses to pclk through a two-flop synchronizer and the bridge's output register, which drives ``irq``. A
 flag and IRQ_FORCE take the same path: one clk cycle into ``irq_q``, two pclk edges in the synchronizer and one in
@@ -535,6 +535,144 @@ Modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high,
 a scan flop. There are 16 chains: ``scan_in[14:0]`` to ``scan_out[14:0]`` on clk and chain 15 on pclk, so no chain mixes
 clocks and no lockup latch is needed. Flops are swapped after the floorplan and chains are stitched by location after
 global placement. No chain ends on a synchronizer's first stage.
+
+Memory self-test
+----------------
+
+From release 1.6 the block tests its twelve RAMs at speed on the tester. Software starts the test over APB, all
+twelve RAMs run one march test at once at the functional clock, and the block reports a pass or fail for each RAM,
+with the first failing RAM, address and bit (*SCAR interface*, Memory self-test). The test runs through each RAM's
+own BIST port, so the functional RAM paths keep their timing, and it takes 10,268 cycles, 68.5 µs at 150 MHz.
+
+Structure
+~~~~~~~~~
+
+Each RAM has its own self-test unit, ``scar_bist_unit``, inside its wrapper ``scar_sram_512x64`` and placed in the
+band beside the RAM's pin edge. A unit holds:
+
+- the sequencer of the march, with its address counter, element and background;
+- the write data and expected data, both made from the background, the polarity and the address's lowest bit;
+- the compare of all 64 bits, a sticky fail flag and the record of the first failing address and bit;
+- the registers that drive the BIST pins, ``A_BIST_EN`` among them, and the hold that keeps the functional port idle.
+
+One controller, ``scar_bist_control``, sits beside the register file. It starts all twelve units with one
+registered start and collects their done and fail flags and the record of the first failing RAM. Every signal
+between the controller and a unit is registered at both ends, so no path crosses the die in less than a cycle.
+
+The compare takes the read data from capture registers at the RAM's pins, so the test adds no load to ``A_DOUT``
+where a capture register exists:
+
+- in a Gram lane, ``read_q`` holds bits 55 to 0. Bits 63 to 56 are written as sign extension and never read by the
+  function, so each lane gets eight capture flops on ``A_DOUT[63:56]``, loaded on self-test reads alone (88 flops);
+- in the coefficient store, ``read_word_q`` holds all 64 bits.
+
+Each capture register's clock gate also opens on a self-test read, one cycle after the read is performed.
+
+March
+~~~~~
+
+The test is March C− over the 512 words, first with a solid background and then with a checkerboard. ``D(a)`` is the
+background word of address ``a``: all zeros for the solid background, and ``0x5555_5555_5555_5555`` at even and
+``0xAAAA_AAAA_AAAA_AAAA`` at odd addresses for the checkerboard, which alternates by bit and by address. ``w0``
+writes ``D(a)``, ``w1`` writes its complement, and ``r0`` and ``r1`` read and expect them.
+
+=======  =========  ============  ==========
+Element  Order      Operations    Cycles
+=======  =========  ============  ==========
+M0       up         w0            512
+M1       up         r0, w1        1,024
+M2       up         r1, w0        1,024
+M3       down       r0, w1        1,024
+M4       down       r1, w0        1,024
+M5       up         r0            512
+=======  =========  ============  ==========
+
+Each background takes 5,120 operations, and the two take 10,240, one operation a cycle, with no gap between
+elements or backgrounds. Up runs from address 0 to 511, down from 511 to 0. The test detects stuck-at, transition and
+address decoder faults, and coupling faults between words, and the checkerboard adds coupling between neighbouring
+bits of a word and between neighbouring words at opposite levels. ``A_BIST_BM`` is all ones, since the function
+writes whole words.
+
+Sequence
+~~~~~~~~
+
+Cycles are counted in clk edges from E0, the edge at which the core performs the write that starts the test. The
+RAM samples its pins at each edge, so a register loaded at edge n drives the RAM at edge n + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Event
+   * - E0
+     - START accepted: BUSY set, DONE, FAIL and FIRST cleared; the controller's start register loads
+   * - E1
+     - every unit's start register loads
+   * - E2
+     - the unit's hold rises
+   * - E3
+     - the functional enable registers load 0 whatever the stall, as hold is ANDed into their D inputs, so no
+       functional access is performed from E4 on
+   * - E5
+     - ``A_BIST_EN`` rises at the unit's register; the RAM sees it at E6
+   * - E7
+     - the first operation is loaded into the BIST pin registers
+   * - E8 to E10,247
+     - the 10,240 operations, operation k at edge E8 + k
+   * - E9 + k, E10 + k
+     - a read performed at E8 + k is captured at E9 + k and compared at E10 + k
+   * - E10,247
+     - the BIST enables load 0 with the last operation performed
+   * - E10,248
+     - ``A_BIST_EN`` falls at the unit's register; the RAM sees it at E10,249
+   * - E10,251
+     - hold falls and the unit's done rises; the unit starts to send its record, one bit a cycle
+   * - E10,268
+     - the controller has the record of the first failing RAM: DONE set, BUSY cleared
+
+So no access of either port is performed at the edge before, at or after each change of ``A_BIST_EN``, as the RAM's
+datasheet requires, and hold is high from three cycles before ``A_BIST_EN`` rises to three cycles after it falls. An
+access that hold clears cannot be pending: a start is refused while a refit runs or ENABLE is set, and APB transfers
+are performed one at a time, so no COEF read is waiting at E0. With ENABLE clear the subtraction uses no coefficient,
+so frames that arrive during the test leave unchanged, as in bypass.
+The test runs 10,268 cycles from E0 to DONE, which ``BIST_CYCLES`` reads back.
+
+A proof from reset (``make bist-proof``) shows these idle cycles on both ports of a RAM, with the unit and an
+abstract functional enable register whose D input is any value ANDed with hold. We chose a proof over a bench
+assertion because the gate-level runs drop assertions. Two exceptions are outside the proof and stated here: a core
+reset is asynchronous and can land next to a BIST access, and ``test_mode`` forces ``A_BIST_EN`` low at any time.
+After either, the RAM contents are undefined. The design tolerates that, because the coefficient sets are invalid
+after a reset and a test, and a Gram entry starts from its first term in every window.
+
+Results
+~~~~~~~
+
+A unit's fail flag is sticky from its first mismatch to the next start. Its record holds the address of the first
+compare that mismatched, in march order, and the lowest mismatching bit of that word (15 bits). After done, each
+unit sends its record on a line of its own, bit 0 first, one bit a cycle, and the controller takes the line of the
+lowest-numbered failing RAM. FIRST then gives that RAM, its address and bit. The RAMs are numbered 0 to 10 for the
+banks of lanes 0 to 10 and 11 for the coefficient RAM. The transfer costs 15 flops in each unit's record, 12 line
+flops at the controller and one 15-bit register, and no wide bus crosses the die.
+
+Clocking and power
+~~~~~~~~~~~~~~~~~~
+
+``A_BIST_CLK`` is on the same net as ``A_CLK`` at every RAM, on the RAM clock tree with its offset, because the RAM's
+model clocks the macro from ``A_BIST_CLK`` in BIST mode while its timing model times ``A_DOUT`` from ``A_CLK`` alone.
+A pad that trims a RAM's offset goes in front of both pins together. ``make reports`` gives both pins' arrival at
+each RAM and their difference, which must stay within 20 ps at the slow corner, and the read slack is charged with
+it. The self-test read is therefore timed through the ``A_CLK`` arc.
+
+Each unit's registers are behind a clock gate that opens from the start to the end of the record transfer, so the
+units draw no clock power while idle. While idle and from reset ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN``
+are low and ``A_BIST_ADDR`` and ``A_BIST_DIN`` hold still, because the RAM's timing model charges each
+``A_BIST_CLK`` edge by those levels (0.354 pJ with ``A_BIST_REN`` high alone, 0.64 mW over the twelve RAMs).
+``A_BIST_EN`` comes from a register in the unit, ANDed with ``test_mode`` low at the RAM. It has no timing arc at the
+macro, so a maximum delay of one clk period is set to the ``A_BIST_EN`` pins.
+
+The units' registers are scan flops on the chains. In shift mode ``test_mode`` holds ``A_BIST_EN`` low, so shifting
+never selects the BIST port.
 
 Floorplan
 ---------
