@@ -294,8 +294,8 @@ that no earlier release mapped and that no test probes as unmapped.
 
 RAM r is the bank of Gram lane r for r = 0 to 10, and RAM 11 is the coefficient RAM. The first failing RAM is the
 lowest-numbered RAM that failed, its address the first that mismatched in the march, and its bit the lowest
-mismatching bit of that word. VALID is set when any RAM failed. A test takes 10,268 cycles, so BIST_CYCLES reads
-10,268 after every completed test.
+mismatching bit of that word. VALID is set when any RAM failed. A test takes 10,269 cycles, so BIST_CYCLES reads
+10,269 after every completed test.
 
 RAM_FAIL, FAIL, FIRST and BIST_CYCLES are cleared when a test starts and are valid once DONE is set; while BUSY is
 set they read 0. A test leaves the RAMs holding test patterns, so both coefficient sets are invalid after it, as they
@@ -383,6 +383,8 @@ Where requests meet
      - Refused: ``apb_pslverr`` high and read data 0, because the coefficient RAM is under test.
    * - Frames while a test runs
      - ENABLE is clear, so each frame leaves equal to its input, as in bypass, and none is lost.
+   * - Pulse and train-end markers while a test runs
+     - ENABLE is clear, so no train opens and no refit starts, as at any time with ENABLE clear.
    * - A BIST_STATUS write of DONE in the cycle that DONE is set
      - DONE stays set.
    * - Other register accesses while a test runs

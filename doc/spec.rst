@@ -542,7 +542,7 @@ Memory self-test
 From release 1.6 the block tests its twelve RAMs at speed on the tester. Software starts the test over APB, all
 twelve RAMs run one march test at once at the functional clock, and the block reports a pass or fail for each RAM,
 with the first failing RAM, address and bit (*SCAR interface*, Memory self-test). The test runs through each RAM's
-own BIST port, so the functional RAM paths keep their timing, and it takes 10,268 cycles, 68.5 µs at 150 MHz.
+own BIST port, so the functional RAM paths keep their timing, and it takes 10,269 cycles, 68.5 µs at 150 MHz.
 
 Structure
 ~~~~~~~~~
@@ -593,6 +593,11 @@ address decoder faults, and coupling faults between words, and the checkerboard 
 bits of a word and between neighbouring words at opposite levels. ``A_BIST_BM`` is all ones, since the function
 writes whole words.
 
+The march reaches the RAM through its BIST pins and reads through ``A_DOUT``, so it tests the array, the decoders,
+the output stage and the read data wires. It does not test the functional input pins (``A_ADDR``, ``A_DIN``,
+``A_MEN``, ``A_WEN``, ``A_REN``) and their wires, which only the chip's functional patterns reach; scan covers the
+flops that drive them.
+
 Sequence
 ~~~~~~~~
 
@@ -612,34 +617,41 @@ RAM samples its pins at each edge, so a register loaded at edge n drives the RAM
    * - E2
      - the unit's hold rises
    * - E3
-     - the functional enable registers load 0 whatever the stall, as hold is ANDed into their D inputs, so no
-       functional access is performed from E4 on
+     - the functional enable registers load 0, also in a stalled cycle, because hold clears them ahead of the
+       stall's load enable, so no functional access is performed from E4 on
    * - E5
-     - ``A_BIST_EN`` rises at the unit's register; the RAM sees it at E6
-   * - E7
+     - ``A_BIST_EN`` rises at the unit's register; the RAM sees it at E6, or at E7 at the latest
+   * - E8
      - the first operation is loaded into the BIST pin registers
-   * - E8 to E10,247
-     - the 10,240 operations, operation k at edge E8 + k
-   * - E9 + k, E10 + k
-     - a read performed at E8 + k is captured at E9 + k and compared at E10 + k
-   * - E10,247
-     - the BIST enables load 0 with the last operation performed
+   * - E9 to E10,248
+     - the 10,240 operations, operation k at edge E9 + k
+   * - E10 + k, E11 + k
+     - a read performed at E9 + k is captured at E10 + k and compared at E11 + k
    * - E10,248
-     - ``A_BIST_EN`` falls at the unit's register; the RAM sees it at E10,249
-   * - E10,251
+     - the BIST enables load 0 with the last operation performed
+   * - E10,249
+     - ``A_BIST_EN`` falls at the unit's register; the RAM sees it at E10,250, or at E10,251 at the latest
+   * - E10,252
      - hold falls and the unit's done rises; the unit starts to send its record, one bit a cycle
-   * - E10,268
+   * - E10,269
      - the controller has the record of the first failing RAM: DONE set, BUSY cleared
 
 So no access of either port is performed at the edge before, at or after each change of ``A_BIST_EN``, as the RAM's
-datasheet requires, and hold is high from three cycles before ``A_BIST_EN`` rises to three cycles after it falls. An
-access that hold clears cannot be pending: a start is refused while a refit runs or ENABLE is set, and APB transfers
-are performed one at a time, so no COEF read is waiting at E0. With ENABLE clear the subtraction uses no coefficient,
-so frames that arrive during the test leave unchanged, as in bypass.
-The test runs 10,268 cycles from E0 to DONE, which ``BIST_CYCLES`` reads back.
+datasheet requires, and hold is high from three cycles before ``A_BIST_EN`` rises to three cycles after it falls.
+``A_BIST_EN`` has no timing arc at the macro, so the schedule leaves a whole cycle for its wire: a maximum delay of
+one clk period to the ``A_BIST_EN`` pins bounds its arrival, and the RAM may see each change one edge late without
+an access next to it.
 
-A proof from reset (``make bist-proof``) shows these idle cycles on both ports of a RAM, with the unit and an
-abstract functional enable register whose D input is any value ANDed with hold. We chose a proof over a bench
+Hold also clears an access that the stall holds back (a subtraction read loaded at E2 and stalled from E3 on), so no
+held access is performed after the stall ends. The access is lost, which does no harm: with ENABLE clear the
+subtraction uses no coefficient, so frames that arrive during the test leave unchanged, as in bypass. No other
+access can be pending, because a start is refused while a refit runs or ENABLE is set, and APB transfers are
+performed one at a time, so no COEF read waits at E0. With ENABLE clear no train opens and no refit starts, so
+markers during the test start nothing.
+The test runs 10,269 cycles from E0 to DONE, which ``BIST_CYCLES`` reads back.
+
+A proof from reset (``make bist-proof``) shows these idle cycles on both ports of a RAM, with the unit and the
+functional enable registers as the RTL builds them, the stall and their other inputs left free. We chose a proof over a bench
 assertion because the gate-level runs drop assertions. Two exceptions are outside the proof and stated here: a core
 reset is asynchronous and can land next to a BIST access, and ``test_mode`` forces ``A_BIST_EN`` low at any time.
 After either, the RAM contents are undefined. The design tolerates that, because the coefficient sets are invalid
@@ -660,7 +672,8 @@ Clocking and power
 
 ``A_BIST_CLK`` is on the same net as ``A_CLK`` at every RAM, on the RAM clock tree with its offset, because the RAM's
 model clocks the macro from ``A_BIST_CLK`` in BIST mode while its timing model times ``A_DOUT`` from ``A_CLK`` alone.
-A pad that trims a RAM's offset goes in front of both pins together. ``make reports`` gives both pins' arrival at
+The offset step works on each RAM's clock net, so a pad that trims a RAM's offset goes in front of both pins
+together. ``make reports`` gives both pins' arrival at
 each RAM and their difference, which must stay within 20 ps at the slow corner, and the read slack is charged with
 it. The self-test read is therefore timed through the ``A_CLK`` arc.
 
@@ -670,6 +683,10 @@ are low and ``A_BIST_ADDR`` and ``A_BIST_DIN`` hold still, because the RAM's tim
 ``A_BIST_CLK`` edge by those levels (0.354 pJ with ``A_BIST_REN`` high alone, 0.64 mW over the twelve RAMs).
 ``A_BIST_EN`` comes from a register in the unit, ANDed with ``test_mode`` low at the RAM. It has no timing arc at the
 macro, so a maximum delay of one clk period is set to the ``A_BIST_EN`` pins.
+
+During the test every RAM performs an access in every cycle. The power check's method gives the test's own power
+on its activity, with the static IR drop on that activity, as figures (Memory self-test power in *SCAR integration
+notes*).
 
 The units' registers are scan flops on the chains. In shift mode ``test_mode`` holds ``A_BIST_EN`` low, so shifting
 never selects the BIST port.
