@@ -594,3 +594,115 @@ reader's.
      - low
      - The kit's pairing, used as release 1.4 did; written in the integration notes.
      - none
+
+Release 1.6
+-----------
+
+Release 1.6 adds a memory self-test of the twelve RAMs through their BIST ports. Its plan was read twice before any
+RTL was written. The first reader had the requirements, the plan, release 1.5's specification, interface, RTL,
+flow scripts and run records, and the RAM's datasheet, Liberty, LEF and model; its findings (T1 to T8) were taken
+into the plan. The second reader had only the requirements, the fixed plan, the self-test's section of *SCAR
+specification* with its registers, and the RAM's datasheet, Liberty and model, and worked the ten cases that the
+release asked for (B1 to B7). Figures marked as estimates are the readers'.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The model clocks the macro from ``A_BIST_CLK`` in BIST mode, but the Liberty times ``A_DOUT`` from ``A_CLK``.
+       On the register tree ``A_BIST_CLK`` would arrive about 1.47 ns after ``A_CLK``, and the self-test read of the
+       coefficient RAM would fail by about 1.2 ns (estimate) with no report showing it. Five flow scripts find RAM
+       clock pins as ``A_CLK`` alone.
+     - high
+     - ``A_BIST_CLK`` on the same net as ``A_CLK``; the five scripts find the RAM's clock pins by one query;
+       ``make reports`` gives both pins' arrival and their difference, at most 20 ps.
+     - ``make reports``, ``make clock-domains``
+   * - T2
+     - With ENABLE clear the coefficient store still reads in phases 1 and 2 of every slot, so a change of
+       ``A_BIST_EN`` meets a functional read in about 9% of changes (estimate). A COEF read is a second source.
+     - high
+     - A registered hold gates every RAM's functional enables, at least two cycles before and after ``A_BIST_EN``
+       changes; a COEF read during a test is refused.
+     - the idle proof; bench runs with frames and COEF reads during a test
+   * - T3
+     - ``read_q`` holds bits 55 to 0, so bits 63 to 56 of the banks (45,056 bits, 11.5%) would go untested.
+     - medium-high
+     - Eight capture flops a bank on ``A_DOUT[63:56]``, loaded on self-test reads; the compare covers 64 bits.
+     - a planted fault in bits 56 to 63
+   * - T4
+     - The typical Liberty charges each ``A_BIST_CLK`` edge 0.354 pJ with ``A_BIST_REN`` high alone, 0.64 mW over
+       twelve RAMs, over the idle budget of 0.5 mW.
+     - medium
+     - ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` low while idle and from reset, address and data still.
+     - the power check on the workload
+   * - T5
+     - The register unit bench probes every word from 0x01C to 0x0FC and every ninth word from 0x600 as unmapped,
+       so registers at 0x024 would fail it.
+     - medium
+     - The registers sit at 0x608 to 0x614, off both grids.
+     - the register unit bench, its probes unchanged
+   * - T6
+     - A core reset is asynchronous and can land next to a BIST access.
+     - low
+     - Stated as the one exception; the RAM contents are then undefined, which the design tolerates.
+     - *SCAR specification*, Memory self-test
+   * - T7
+     - The plan did not say how the first failing RAM, address and bit reach the registers.
+     - low
+     - A serial record line from each unit, taken for the lowest failing RAM; its cells are counted.
+     - planted-fault bench runs
+   * - T8
+     - The coefficient RAM read's +0.281 ns was run 36c's, not the release layout's.
+     - low
+     - The trial compares against the release layout's own figure, +0.434 ns (run 41).
+     - the trial's slack classes
+   * - B1
+     - A subtraction read loaded at E2 and held by a stall from E3 keeps its enable register at 1, since the stall
+       holds the register and ignores its D input. When the stall ends at E6 the read is performed at the edge at
+       which the RAM sees ``A_BIST_EN`` rise.
+     - high
+     - Hold clears the enable registers ahead of the stall's load enable; the proof models the registers as built,
+       with the stall free.
+     - the idle proof; a bench run with ready low from E3 to E5 and a read pending
+   * - B2
+     - ``A_BIST_EN`` has no arc. The RAM clock runs 1.46 to 1.49 ns ahead of the registers, so with a maximum delay
+       of one period alone the RAM could see the rise one edge late, next to the first operation.
+     - medium
+     - One more idle cycle: the first operation at E9, 10,269 cycles; the maximum delay stays.
+     - the sequence in the unit bench; the slack check on the ``A_BIST_EN`` pins
+   * - B3
+     - The march uses the BIST pins only, so the functional input pins of the RAMs and their wires (about 76 a RAM)
+       are not tested, for example the coefficient RAM's ``A_ADDR[8]`` stuck at 0.
+     - medium
+     - Not fixed: the BIST port keeps the functional timing, as the plan decided. The specification and the
+       integration notes say what the test reaches and what is left to the chip's functional patterns.
+     - none
+   * - B4
+     - Every RAM is accessed every cycle during the test, about 134 mW for the RAMs alone at the typical corner
+       (estimate), 3.3 times the workload, and the IR drop on it had no figure.
+     - medium
+     - The test's power and its IR drop are measured on its activity and given as figures.
+     - the self-test power run
+   * - B5
+     - A count from the parts gives about 320 cells a unit and about 4,600 cells in all before hold repair, close to
+       the 4% ceiling of 4,851 (estimate).
+     - medium
+     - ``A_BIST_DIN`` from the background, polarity and address bit, not from 64 registers; the count is taken from
+       synthesis and the trial.
+     - trial cell count
+   * - B6
+     - No outcome was given for markers during a test.
+     - low
+     - With ENABLE clear no train opens and no refit starts; a row in *SCAR interface*.
+     - *SCAR interface*, Where requests meet
+   * - B7
+     - An offset step that trims each clock pin would put ``A_BIST_CLK`` on a pad of its own.
+     - low
+     - The offset step works on each RAM's clock net; ``make reports`` shows both pins on one net.
+     - ``make reports``
