@@ -1,0 +1,318 @@
+// Memory self-test of one RAM: March C- with a solid and a checkerboard background through the BIST port.
+module scar_bist_unit (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
+  input  wire        test_mode,
+  input  wire        start,
+  output wire        hold,
+  output wire        capture,
+  input  wire [63:0] captured,
+  output wire        done,
+  output wire        fail,
+  output wire        record,
+  output wire        bist_en,
+  output wire        bist_men,
+  output wire        bist_wen,
+  output wire        bist_ren,
+  output wire [8:0]  bist_addr,
+  output wire [63:0] bist_din
+);
+
+  localparam [2:0] M0 = 3'd0;
+  localparam [2:0] M1 = 3'd1;
+  localparam [2:0] M2 = 3'd2;
+  localparam [2:0] M3 = 3'd3;
+  localparam [2:0] M4 = 3'd4;
+  localparam [2:0] M5 = 3'd5;
+
+  // START AND CLOCK GATE
+  reg  start_q;
+  reg  active_q;
+  wire unit_clk;
+  wire in_reset   = ~rst_n;
+  wire begin_test = start_q & ~active_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= start;
+    end
+  end
+
+  // The gate also opens during reset, so that a reset without a falling edge still clears the unit
+  scar_clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (start_q | active_q | in_reset),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  // PHASES
+  // The timer counts the lead from the start and the tail from the last operation, and rests during the march.
+  reg       hold_q;
+  reg       enable_q;
+  reg       run_q;
+  reg       tail_q;
+  reg       done_q;
+  reg [4:0] timer_q;
+  wire      lead         = ~run_q & ~tail_q;
+  wire      lead_enable  = lead & (timer_q == 5'd2);
+  wire      lead_run     = lead & (timer_q == 5'd3);
+  wire      tail_disable = tail_q & (timer_q == 5'd1);
+  wire      tail_release = tail_q & (timer_q == 5'd4);
+  wire      tail_end     = tail_q & (timer_q == 5'd19);
+  wire      sending      = tail_q & (timer_q >= 5'd4);
+  wire      last_op;
+
+  always @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+      hold_q   <= 1'b0;
+      enable_q <= 1'b0;
+      run_q    <= 1'b0;
+      tail_q   <= 1'b0;
+      done_q   <= 1'b0;
+      timer_q  <= 5'd0;
+    end else if (begin_test) begin
+      active_q <= 1'b1;
+      hold_q   <= 1'b1;
+      done_q   <= 1'b0;
+      timer_q  <= 5'd0;
+    end else begin
+      timer_q <= run_q ? 5'd0 : timer_q + 5'd1;
+      if (lead_enable) begin
+        enable_q <= 1'b1;
+      end
+      if (lead_run) begin
+        run_q <= 1'b1;
+      end
+      if (run_q & last_op) begin
+        run_q  <= 1'b0;
+        tail_q <= 1'b1;
+      end
+      if (tail_disable) begin
+        enable_q <= 1'b0;
+      end
+      if (tail_release) begin
+        hold_q <= 1'b0;
+        done_q <= 1'b1;
+      end
+      if (tail_end) begin
+        active_q <= 1'b0;
+        tail_q   <= 1'b0;
+      end
+    end
+  end
+
+  // MARCH SEQUENCE
+  // State of the next operation. M0 and M5 take one operation a word, M1 to M4 a read and a write. The
+  // count runs up in every element and wraps at its end, and the down elements take its complement as the
+  // address, so that each element starts on the right word without a load. The last operation leaves the
+  // state at the start of the march for the next test.
+  reg       background_q;
+  reg [2:0] element_q;
+  reg [8:0] count_q;
+  reg       second_q;
+
+  wire single      = (element_q == M0) | (element_q == M5);
+  wire down        = (element_q == M3) | (element_q == M4);
+  wire reads_ones  = (element_q == M2) | (element_q == M4);
+  wire step        = single | second_q;
+  wire element_end = step & (&count_q);
+  wire write_op    = (element_q == M0) | (~single & second_q);
+  wire inverted    = ~single & (second_q ^ reads_ones);
+  wire odd_address = count_q[0] ^ down;
+  wire even_bits   = inverted ^ (background_q & ~odd_address);
+  wire odd_bits    = inverted ^ (background_q & odd_address);
+
+  assign last_op = element_end & (element_q == M5) & background_q;
+
+  always @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      background_q <= 1'b0;
+      element_q    <= M0;
+      count_q      <= 9'd0;
+      second_q     <= 1'b0;
+    end else if (run_q) begin
+      second_q <= ~single & ~second_q;
+      if (step) begin
+        count_q <= count_q + 9'd1;
+      end
+      if (element_end) begin
+        element_q <= (element_q == M5) ? M0 : element_q + 3'd1;
+      end
+      if (element_end & (element_q == M5)) begin
+        background_q <= ~background_q;
+      end
+    end
+  end
+
+  // BIST PIN REGISTERS
+  // The sequence state moves only during the march, so address and data hold still while idle, because the
+  // RAM charges every BIST clock edge by the levels of its BIST inputs.
+  reg       men_q;
+  reg       wen_q;
+  reg       ren_q;
+  reg [8:0] pin_address_q;
+  reg       din_even_q;
+  reg       din_odd_q;
+
+  always @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      men_q         <= 1'b0;
+      wen_q         <= 1'b0;
+      ren_q         <= 1'b0;
+      pin_address_q <= 9'd0;
+      din_even_q    <= 1'b0;
+      din_odd_q     <= 1'b0;
+    end else begin
+      men_q         <= run_q;
+      wen_q         <= run_q & write_op;
+      ren_q         <= run_q & ~write_op;
+      pin_address_q <= count_q ^ {9{down}};
+      din_even_q    <= even_bits;
+      din_odd_q     <= odd_bits;
+    end
+  end
+
+  // COMPARE PIPELINE
+  // The expected word is carried as its even and odd bit values, from the data registers of the read.
+  reg       capture_q;
+  reg       compare_q;
+  reg [1:0] expect_read_q;
+  reg [1:0] expect_q;
+  reg [8:0] address_read_q;
+  reg [8:0] address_compare_q;
+
+  always @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_q         <= 1'b0;
+      compare_q         <= 1'b0;
+      expect_read_q     <= 2'd0;
+      expect_q          <= 2'd0;
+      address_read_q    <= 9'd0;
+      address_compare_q <= 9'd0;
+    end else begin
+      capture_q         <= ren_q;
+      compare_q         <= capture_q;
+      expect_read_q     <= {din_odd_q, din_even_q};
+      expect_q          <= expect_read_q;
+      address_read_q    <= pin_address_q;
+      address_compare_q <= address_read_q;
+    end
+  end
+
+  // LOWEST MISMATCHING BIT
+  // By groups of four: a group mismatches when any of its members does, and its index is that of its lowest
+  // mismatching member above the group's own position.
+  function [1:0] lowest_of_four;
+    input [3:0] bits;
+    begin
+      lowest_of_four = bits[0] ? 2'd0 : (bits[1] ? 2'd1 : (bits[2] ? 2'd2 : 2'd3));
+    end
+  endfunction
+
+  function [3:0] lowest_group;
+    input [3:0] hits;
+    input [7:0] indices;
+    begin
+      if (hits[0]) begin
+        lowest_group = {2'd0, indices[1:0]};
+      end else if (hits[1]) begin
+        lowest_group = {2'd1, indices[3:2]};
+      end else if (hits[2]) begin
+        lowest_group = {2'd2, indices[5:4]};
+      end else begin
+        lowest_group = {2'd3, indices[7:6]};
+      end
+    end
+  endfunction
+
+  function [5:0] lowest_block;
+    input [3:0]  hits;
+    input [15:0] indices;
+    begin
+      if (hits[0]) begin
+        lowest_block = {2'd0, indices[3:0]};
+      end else if (hits[1]) begin
+        lowest_block = {2'd1, indices[7:4]};
+      end else if (hits[2]) begin
+        lowest_block = {2'd2, indices[11:8]};
+      end else begin
+        lowest_block = {2'd3, indices[15:12]};
+      end
+    end
+  endfunction
+
+  wire [63:0] difference = captured ^ {32{expect_q}};
+  reg  [15:0] group_hit;
+  reg  [31:0] group_index;
+  reg  [3:0]  block_hit;
+  reg  [15:0] block_index;
+  reg  [5:0]  first_bit;
+  integer     group;
+
+  always @(*) begin
+    for (group = 0; group < 16; group = group + 1) begin
+      group_hit[group] = |difference[4*group +: 4];
+      group_index[2*group +: 2] = lowest_of_four(difference[4*group +: 4]);
+    end
+    for (group = 0; group < 4; group = group + 1) begin
+      block_hit[group] = |group_hit[4*group +: 4];
+      block_index[4*group +: 4] = lowest_group(group_hit[4*group +: 4], group_index[8*group +: 8]);
+    end
+    first_bit = lowest_block(block_hit, block_index);
+  end
+
+  wire mismatch = compare_q & (|block_hit);
+
+  // RESULT AND RECORD
+  // The record holds the first failing address in bits 8 to 0 and its lowest failing bit in bits 14 to 9.
+  // After done it leaves bit 0 first, and zeros shift in behind it, so every test leaves it at 0.
+  reg        fail_q;
+  reg [14:0] record_q;
+  reg        record_out_q;
+  wire       first_fail = mismatch & ~fail_q;
+  wire       record_clk;
+
+  always @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_q       <= 1'b0;
+      record_out_q <= 1'b0;
+    end else begin
+      fail_q       <= ~begin_test & (fail_q | mismatch);
+      record_out_q <= sending & record_q[0];
+    end
+  end
+
+  scar_clock_gate u_record_gate (
+    .clk     (clk),
+    .enable  (first_fail | sending | in_reset),
+    .scan_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_q <= 15'd0;
+    end else begin
+      record_q <= sending ? {1'b0, record_q[14:1]} : {first_bit, address_compare_q};
+    end
+  end
+
+  // OUTPUTS
+  assign hold      = hold_q;
+  assign capture   = capture_q;
+  assign done      = done_q;
+  assign fail      = fail_q;
+  assign record    = record_out_q;
+  assign bist_en   = enable_q & ~test_mode;
+  assign bist_men  = men_q;
+  assign bist_wen  = wen_q;
+  assign bist_ren  = ren_q;
+  assign bist_addr = pin_address_q;
+  assign bist_din  = {32{din_odd_q, din_even_q}};
+
+endmodule
