@@ -3,6 +3,7 @@
   "files": [
     "rtl/scar.v",
     "rtl/scar_apb_bridge.v",
+    "rtl/scar_bist_control.v",
     "rtl/scar_bist_unit.v",
     "rtl/scar_clock_gate.v",
     "rtl/scar_coef_store.v",
