@@ -199,6 +199,13 @@ module scar #(
     .refit_cycles     (refit_cycles)
   );
 
+  // SELF-TEST LINES
+  // RAM r is the bank of lane r for r = 0 to 10, and RAM 11 the coefficient RAM.
+  wire         bist_start;
+  wire [11:0]  bist_done;
+  wire [11:0]  bist_fail;
+  wire [11:0]  bist_record;
+
   // GRAM LANES
   wire [10:0]  lane_busy;
   wire [10:0]  sum_read;
@@ -215,6 +222,7 @@ module scar #(
         .clk           (clk),
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
+        .test_mode     (test_mode),
         .stall         (stall),
         .slot_active   (slot_active),
         .slot_phase    (slot_phase),
@@ -226,7 +234,11 @@ module scar #(
         .sum_read      (sum_read[lane]),
         .sum_address   ((lane < 6) ? sum_address_west : sum_address_east),
         .sum_data      (lane_sum_data[56*lane+55:56*lane]),
-        .busy          (lane_busy[lane])
+        .busy          (lane_busy[lane]),
+        .bist_start    (bist_start),
+        .bist_done     (bist_done[lane]),
+        .bist_fail     (bist_fail[lane]),
+        .bist_record   (bist_record[lane])
       );
     end
   endgenerate
@@ -274,6 +286,7 @@ module scar #(
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
+    .test_mode          (test_mode),
     .stall              (stall),
     .enable             (enable),
     .slot_active        (slot_active),
@@ -293,7 +306,11 @@ module scar #(
     .coef_rd_ack        (coef_rd_ack),
     .coef_rd_data       (coef_rd_data),
     .active_set         (active_set),
-    .set_valid          (set_valid)
+    .set_valid          (set_valid),
+    .bist_start         (bist_start),
+    .bist_done          (bist_done[11]),
+    .bist_fail          (bist_fail[11]),
+    .bist_record        (bist_record[11])
   );
 
   // REGISTERS AND APB
@@ -343,7 +360,11 @@ module scar #(
     .coef_rd_req       (coef_rd_req),
     .coef_rd_index     (coef_rd_index),
     .coef_rd_ack       (coef_rd_ack),
-    .coef_rd_data      (coef_rd_data)
+    .coef_rd_data      (coef_rd_data),
+    .bist_start        (bist_start),
+    .bist_done         (bist_done),
+    .bist_fail         (bist_fail),
+    .bist_record       (bist_record)
   );
 
   scar_apb_bridge u_apb_bridge (

@@ -3,6 +3,7 @@ module scar_coef_store (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
+  input  wire         test_mode,
   input  wire         stall,
   input  wire         enable,
   input  wire         slot_active,
@@ -22,7 +23,11 @@ module scar_coef_store (
   output wire         coef_rd_ack,
   output wire [31:0]  coef_rd_data,
   output wire         active_set,
-  output wire [1:0]   set_valid
+  output wire [1:0]   set_valid,
+  input  wire         bist_start,
+  output wire         bist_done,
+  output wire         bist_fail,
+  output wire         bist_record
 );
 
   wire advance = ~stall;
@@ -65,7 +70,9 @@ module scar_coef_store (
 
   // SUBTRACTION READS
   // Word 0 is read in phase 1 and word 1 in phase 2 of each slot. The registers hold through a stall and the
-  // stall gates them at the macro, where the other port then takes the cycle.
+  // stall gates them at the macro, where the other port then takes the cycle. The self-test's hold clears
+  // the enables of both ports whatever the stall.
+  wire      bist_hold;
   reg       sub_men_q;
   reg       sub_half_q;
   reg       sub_set_q;
@@ -81,13 +88,19 @@ module scar_coef_store (
       sub_set_q     <= 1'b0;
       sub_channel_q <= 7'd0;
       sub_valid_q   <= 1'b0;
-    end else if (advance) begin
-      sub_men_q  <= slot_start | slot_second;
-      sub_half_q <= slot_second;
-      if (slot_start) begin
-        sub_set_q     <= slot_set;
-        sub_channel_q <= slot_channel;
-        sub_valid_q   <= slot_valid;
+    end else begin
+      if (bist_hold) begin
+        sub_men_q <= 1'b0;
+      end else if (advance) begin
+        sub_men_q <= slot_start | slot_second;
+      end
+      if (advance) begin
+        sub_half_q <= slot_second;
+        if (slot_start) begin
+          sub_set_q     <= slot_set;
+          sub_channel_q <= slot_channel;
+          sub_valid_q   <= slot_valid;
+        end
       end
     end
   end
@@ -95,7 +108,8 @@ module scar_coef_store (
   wire sub_select = sub_men_q & ~stall;
 
   // OTHER PORT
-  // COEF reads go ahead of solver writes. A loaded access waits while a subtraction read takes the RAM.
+  // COEF reads go ahead of solver writes. A loaded access waits while a subtraction read takes the RAM, and a
+  // pending one waits while the self-test holds the RAM.
   reg         other_men_q;
   reg         other_wen_q;
   reg   [8:0] other_address_q;
@@ -107,7 +121,7 @@ module scar_coef_store (
   reg [127:0] write_data_q;
   reg   [1:0] write_issued_q;
   wire        other_done  = other_men_q & ~sub_select;
-  wire        other_free  = ~other_men_q | other_done;
+  wire        other_free  = (~other_men_q | other_done) & ~bist_hold;
   wire        load_read   = other_free & read_pending_q;
   wire        load_write  = other_free & ~read_pending_q & write_q & (write_issued_q != 2'd2);
   wire        write_last  = other_done & other_wen_q & other_address_q[0] & write_q;
@@ -153,7 +167,7 @@ module scar_coef_store (
         other_wen_q     <= 1'b1;
         other_address_q <= {~active_q, write_channel_q, write_issued_q[0]};
         other_din_q     <= write_issued_q[0] ? write_data_q[127:64] : write_data_q[63:0];
-      end else if (other_done) begin
+      end else if (other_done | bist_hold) begin
         other_men_q <= 1'b0;
       end
     end
@@ -176,20 +190,33 @@ module scar_coef_store (
   // The stall selects the other port's registers at the macro, so a stalled cycle is never lost to a read that
   // cannot complete.
   wire [63:0] ram_dout;
+  wire        bist_capture;
+  reg  [63:0] read_word_q;
 
   scar_sram_512x64 u_ram (
-    .clk  (clk),
-    .men  (sub_select | other_men_q),
-    .wen  (~sub_select & other_wen_q),
-    .ren  (sub_select | ~other_wen_q),
-    .addr (sub_select ? {sub_set_q, sub_channel_q, sub_half_q} : other_address_q),
-    .din  (other_din_q),
-    .dout (ram_dout)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .men           (sub_select | other_men_q),
+    .wen           (~sub_select & other_wen_q),
+    .ren           (sub_select | ~other_wen_q),
+    .addr          (sub_select ? {sub_set_q, sub_channel_q, sub_half_q} : other_address_q),
+    .din           (other_din_q),
+    .dout          (ram_dout),
+    .bist_start    (bist_start),
+    .bist_hold     (bist_hold),
+    .bist_capture  (bist_capture),
+    .bist_captured (read_word_q),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail),
+    .bist_record   (bist_record)
   );
 
   // READ CAPTURE
   // Each read has its own capture register, loaded in the cycle after the read is performed even when that
-  // cycle is stalled, because a read on the other port may change the RAM output in the same cycle.
+  // cycle is stalled, because a read on the other port may change the RAM output in the same cycle. The
+  // self-test compares its reads in the COEF read register.
   reg        word0_done_q;
   reg        word1_done_q;
   reg        read_done_q;
@@ -197,7 +224,6 @@ module scar_coef_store (
   reg        ack_q;
   reg [63:0] word0_q;
   reg [63:0] word1_q;
-  reg [63:0] read_word_q;
   wire       word0_clk;
   wire       word1_clk;
   wire       read_clk;
@@ -236,7 +262,7 @@ module scar_coef_store (
 
   scar_clock_gate u_read_gate (
     .clk     (clk),
-    .enable  (read_done_q),
+    .enable  (read_done_q | bist_capture),
     .scan_en (scan_en),
     .gclk    (read_clk)
   );

@@ -5,6 +5,7 @@ module scar_gram_lane #(
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
+  input  wire         test_mode,
   input  wire         stall,
   input  wire         slot_active,
   input  wire [2:0]   slot_phase,
@@ -16,7 +17,11 @@ module scar_gram_lane #(
   input  wire         sum_read,
   input  wire [8:0]   sum_address,
   output wire [55:0]  sum_data,
-  output wire         busy
+  output wire         busy,
+  input  wire         bist_start,
+  output wire         bist_done,
+  output wire         bist_fail,
+  output wire         bist_record
 );
 
   // ENTRY OPERANDS
@@ -228,6 +233,9 @@ module scar_gram_lane #(
   end
 
   // RAM INPUT REGISTERS
+  // The self-test's hold clears both enables whatever the stall, so that no access meets a change of the
+  // RAM's BIST mode.
+  wire       bist_hold;
   reg        lane_men_q;
   reg        refit_men_q;
   reg        wen_q;
@@ -287,8 +295,10 @@ module scar_gram_lane #(
       lane_men_q  <= 1'b0;
       refit_men_q <= 1'b0;
     end else begin
-      refit_men_q <= sum_read;
-      if (advance) begin
+      refit_men_q <= sum_read & ~bist_hold;
+      if (bist_hold) begin
+        lane_men_q <= 1'b0;
+      end else if (advance) begin
         lane_men_q <= lane_load & lane_men_next;
       end
     end
@@ -319,22 +329,34 @@ module scar_gram_lane #(
   // The stall gates lane accesses right at the macro, so an access already loaded is not lost.
   wire        ram_men = (lane_men_q & ~stall) | refit_men_q;
   wire [63:0] ram_dout;
+  wire        bist_capture;
+  reg   [7:0] read_high_q;
 
   scar_sram_512x64 u_bank (
-    .clk  (clk),
-    .men  (ram_men),
-    .wen  (wen_q),
-    .ren  (~wen_q),
-    .addr (address_q),
-    .din  ({{8{din_q[55]}}, din_q}),
-    .dout (ram_dout)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .men           (ram_men),
+    .wen           (wen_q),
+    .ren           (~wen_q),
+    .addr          (address_q),
+    .din           ({{8{din_q[55]}}, din_q}),
+    .dout          (ram_dout),
+    .bist_start    (bist_start),
+    .bist_hold     (bist_hold),
+    .bist_capture  (bist_capture),
+    .bist_captured ({read_high_q, read_q}),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail),
+    .bist_record   (bist_record)
   );
 
   // READ CAPTURE
   // Read data arrives late in the cycle, so it is registered at the pins with no logic in front, under a
   // clock gate. A lane read is captured at the next advancing edge, because the next read may be performed
-  // before the sum is formed and the bank keeps its output while the stall holds it. Refit reads are
-  // captured in the cycle after they are performed.
+  // before the sum is formed and the bank keeps its output while the stall holds it. Refit reads and
+  // self-test reads are captured in the cycle after they are performed.
   reg  lane_read_q;
   reg  refit_read_q;
   wire capture_clk;
@@ -353,13 +375,27 @@ module scar_gram_lane #(
 
   scar_clock_gate u_capture_gate (
     .clk     (clk),
-    .enable  ((lane_read_q & advance) | refit_read_q),
+    .enable  ((lane_read_q & advance) | refit_read_q | bist_capture),
     .scan_en (scan_en),
     .gclk    (capture_clk)
   );
 
   always @(posedge capture_clk) begin
     read_q <= ram_dout[55:0];
+  end
+
+  // Bits 63 to 56 hold the sign extension, which only the self-test reads
+  wire high_clk;
+
+  scar_clock_gate u_high_gate (
+    .clk     (clk),
+    .enable  (bist_capture),
+    .scan_en (scan_en),
+    .gclk    (high_clk)
+  );
+
+  always @(posedge high_clk) begin
+    read_high_q <= ram_dout[63:56];
   end
 
   // SUM READ RETURN

@@ -36,7 +36,11 @@ module scar_regs #(
   output wire         coef_rd_req,
   output wire [8:0]   coef_rd_index,
   input  wire         coef_rd_ack,
-  input  wire [31:0]  coef_rd_data
+  input  wire [31:0]  coef_rd_data,
+  output wire         bist_start,
+  input  wire [11:0]  bist_done,
+  input  wire [11:0]  bist_fail,
+  input  wire [11:0]  bist_record
 );
 
   localparam [2:0] STATE_IDLE    = 3'd0;
@@ -54,7 +58,7 @@ module scar_regs #(
   wire [7:0] revision;
 
   scar_revision #(
-    .VALUE (8'd3)
+    .VALUE (8'd4)
   ) u_revision (
     .revision (revision)
   );
@@ -112,24 +116,36 @@ module scar_regs #(
   wire decode_exp = (word_q[9:6] == 4'b0001);
   wire decode_table = (word_q[9:7] == 3'b001) | (word_q[9:7] == 3'b010);
   wire decode_coef = word_q[9];
+  wire decode_bist_ctrl = (word_q == 10'h182);
+  wire decode_bist_status = (word_q == 10'h183);
+  wire decode_bist_first = (word_q == 10'h184);
+  wire decode_bist_cycles = (word_q == 10'h185);
 
   // REFUSAL RULES
+  // A self-test starts only with ENABLE clear and no refit or test running, and while it runs ENABLE cannot
+  // be set and the coefficient RAM cannot be read.
   reg enable_q;
+  wire bist_busy;
 
   wire ridge_exponent_zero = (wdata_q[30:23] == 8'h00);
   wire ridge_exponent_full = (wdata_q[30:23] == 8'hFF);
   wire ridge_ok = ~wdata_q[31] & ~ridge_exponent_zero & ~ridge_exponent_full;
   wire window_ok = (wdata_q[31:7] == 25'd0) & (wdata_q[6:0] != 7'd0) & (wdata_q[6:0] <= 7'd64);
 
+  wire start_ok = ~enable_q & ~refit_busy & ~bist_busy;
+
   wire readable = decode_ctrl | decode_status | decode_irq_enable | decode_config | decode_ridge | decode_window
-                | decode_refit_cycles | decode_exp | decode_table | decode_coef;
-  wire writable = decode_ctrl | decode_status | decode_irq_enable | (decode_ridge & ridge_ok)
-                | (decode_window & window_ok) | decode_exp | (decode_table & ~enable_q);
+                | decode_refit_cycles | decode_exp | decode_table | (decode_coef & ~bist_busy)
+                | decode_bist_ctrl | decode_bist_status | decode_bist_first | decode_bist_cycles;
+  wire writable = (decode_ctrl & ~(wdata_q[0] & bist_busy)) | decode_status | decode_irq_enable
+                | (decode_ridge & ridge_ok) | (decode_window & window_ok) | decode_exp | (decode_table & ~enable_q)
+                | (decode_bist_ctrl & (~wdata_q[0] | start_ok)) | decode_bist_status;
   wire decode_refused = write_q ? ~writable : ~readable;
 
   // DECODED REQUEST
   // Loaded every cycle: the captured request and ENABLE are stable from the cycle after the capture
-  // until the access ends, so these are valid in the execute cycle.
+  // until the access ends, so these are valid in the execute cycle. The self-test's BUSY rises only
+  // with a START, which is itself such an access.
   reg is_ctrl_q;
   reg is_status_q;
   reg is_irq_enable_q;
@@ -140,6 +156,10 @@ module scar_regs #(
   reg is_exp_q;
   reg is_table_q;
   reg is_coef_q;
+  reg is_bist_ctrl_q;
+  reg is_bist_status_q;
+  reg is_bist_first_q;
+  reg is_bist_cycles_q;
   reg refused_q;
 
   always @(posedge clk) begin
@@ -153,13 +173,17 @@ module scar_regs #(
     is_exp_q <= decode_exp;
     is_table_q <= decode_table;
     is_coef_q <= decode_coef;
+    is_bist_ctrl_q <= decode_bist_ctrl;
+    is_bist_status_q <= decode_bist_status;
+    is_bist_first_q <= decode_bist_first;
+    is_bist_cycles_q <= decode_bist_cycles;
     refused_q <= decode_refused;
   end
 
   // EXECUTION
   wire in_exec = (state_q == STATE_EXEC);
   wire accepted_write = in_exec & write_q & ~refused_q;
-  wire coef_read = in_exec & ~write_q & is_coef_q;
+  wire coef_read = in_exec & ~write_q & is_coef_q & ~refused_q;
 
   // A table write is acknowledged at the edge that performs it, so that a core reset cannot separate the two
   wire table_access = in_exec & is_table_q & ~refused_q;
@@ -214,7 +238,8 @@ module scar_regs #(
 
   // CONTROL REGISTERS
   // CTRL.IRQ_FORCE (bit 1) holds the interrupt asserted for a software test of the interrupt line.
-  reg [5:0] irq_enable_q;
+  // Bit 6 of the interrupt enables is BIST_CTRL.IRQ_ENABLE, beside the six of IRQ_ENABLE.
+  reg [6:0] irq_enable_q;
   reg [6:0] window_q;
   reg irq_force_q;
 
@@ -222,7 +247,7 @@ module scar_regs #(
     if (!rst_n) begin
       enable_q <= 1'b0;
       irq_force_q <= 1'b0;
-      irq_enable_q <= 6'd0;
+      irq_enable_q <= 7'd0;
       window_q <= WINDOW_RESET;
     end else begin
       if (accepted_write & is_ctrl_q) begin
@@ -230,7 +255,10 @@ module scar_regs #(
         irq_force_q <= wdata_q[1];
       end
       if (accepted_write & is_irq_enable_q) begin
-        irq_enable_q <= wdata_q[5:0];
+        irq_enable_q[5:0] <= wdata_q[5:0];
+      end
+      if (accepted_write & is_bist_ctrl_q) begin
+        irq_enable_q[6] <= wdata_q[1];
       end
       if (accepted_write & is_window_q) begin
         window_q <= wdata_q[6:0];
@@ -289,19 +317,46 @@ module scar_regs #(
     end
   endgenerate
 
+  // SELF-TEST CONTROLLER
+  wire bist_start_request = accepted_write & is_bist_ctrl_q & wdata_q[0];
+  wire bist_finish;
+  wire [11:0] bist_ram_fail;
+  wire [3:0] bist_first_ram;
+  wire [14:0] bist_first_record;
+  wire [13:0] bist_cycles;
+
+  scar_bist_control u_bist_control (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .start_request (bist_start_request),
+    .start         (bist_start),
+    .unit_done     (bist_done),
+    .unit_fail     (bist_fail),
+    .unit_record   (bist_record),
+    .busy          (bist_busy),
+    .finish        (bist_finish),
+    .ram_fail      (bist_ram_fail),
+    .first_ram     (bist_first_ram),
+    .first_record  (bist_first_record),
+    .cycles        (bist_cycles)
+  );
+
   // STATUS FLAGS
-  reg [5:0] sticky_q;
+  // Bit 6 is BIST_STATUS.DONE, which a start also clears.
+  reg [6:0] sticky_q;
   reg [15:0] dropped_q;
   reg irq_q;
 
-  wire [5:0] status_events = {event_framing, event_pulse_limit, event_solve_fault, event_short_gap, event_overrun,
-                              event_refit_done};
-  wire [5:0] status_clear = wdata_q[5:0] & {6{accepted_write & is_status_q}};
+  wire [6:0] status_events = {bist_finish, event_framing, event_pulse_limit, event_solve_fault, event_short_gap,
+                              event_overrun, event_refit_done};
+  wire bist_done_clear = (accepted_write & is_bist_status_q & wdata_q[1]) | bist_start_request;
+  wire [6:0] status_clear = {bist_done_clear, wdata_q[5:0] & {6{accepted_write & is_status_q}}};
   wire dropped_full = (dropped_q == 16'hFFFF);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sticky_q <= 6'd0;
+      sticky_q <= 7'd0;
       dropped_q <= 16'd0;
       irq_q <= 1'b0;
     end else begin
@@ -318,17 +373,28 @@ module scar_regs #(
   end
 
   // READ DATA
-  wire [31:0] status_word = {dropped_q, 4'd0, refit_busy, set1_valid, set0_valid, active_set, 2'd0, sticky_q};
+  wire [31:0] status_word = {dropped_q, 4'd0, refit_busy, set1_valid, set0_valid, active_set, 2'd0, sticky_q[5:0]};
+
+  // The self-test's results read 0 while it runs
+  wire bist_results = ~bist_busy;
+  wire [31:0] bist_status_word = {4'd0, bist_ram_fail & {12{bist_results}}, 13'd0, bist_results & (|bist_ram_fail),
+                                  sticky_q[6], bist_busy};
+  wire [31:0] bist_first_word = {(|bist_ram_fail), 3'd0, bist_first_ram, 2'd0, bist_first_record[14:9], 7'd0,
+                                 bist_first_record[8:0]};
   wire [3:0] exp_entry = exp_table[{word_q[5:0], 2'b00} +: 4];
 
   wire [31:0] local_rdata = ({32{is_ctrl_q}} & {30'd0, irq_force_q, enable_q})
                           | ({32{is_status_q}} & status_word)
-                          | ({32{is_irq_enable_q}} & {26'd0, irq_enable_q})
+                          | ({32{is_irq_enable_q}} & {26'd0, irq_enable_q[5:0]})
                           | ({32{is_config_q}} & {16'd0, revision, 5'd0, LANE_COUNT})
                           | ({32{is_ridge_q}} & ridge_q)
                           | ({32{is_window_q}} & {25'd0, window_q})
                           | ({32{is_refit_cycles_q}} & refit_cycles)
-                          | ({32{is_exp_q}} & {28'd0, exp_entry});
+                          | ({32{is_exp_q}} & {28'd0, exp_entry})
+                          | ({32{is_bist_ctrl_q}} & {30'd0, irq_enable_q[6], 1'b0})
+                          | ({32{is_bist_status_q}} & bist_status_word)
+                          | ({32{is_bist_first_q & bist_results}} & bist_first_word)
+                          | ({32{is_bist_cycles_q & bist_results}} & {18'd0, bist_cycles});
 
   wire [31:0] exec_rdata = local_rdata & {32{~write_q}};
   wire [31:0] table_word = {24'd0, table_rdata} & {32{~write_q}};
