@@ -71,7 +71,7 @@ module scar_coef_store (
   // SUBTRACTION READS
   // Word 0 is read in phase 1 and word 1 in phase 2 of each slot. The registers hold through a stall and the
   // stall gates them at the macro, where the other port then takes the cycle. The self-test's hold clears
-  // the enables of both ports whatever the stall.
+  // the enables of both ports whatever the stall, on both sides of the stall's select.
   wire      bist_hold;
   reg       sub_men_q;
   reg       sub_half_q;
@@ -89,10 +89,10 @@ module scar_coef_store (
       sub_channel_q <= 7'd0;
       sub_valid_q   <= 1'b0;
     end else begin
-      if (bist_hold) begin
-        sub_men_q <= 1'b0;
-      end else if (advance) begin
-        sub_men_q <= slot_start | slot_second;
+      if (advance) begin
+        sub_men_q <= (slot_start | slot_second) & ~bist_hold;
+      end else begin
+        sub_men_q <= sub_men_q & ~bist_hold;
       end
       if (advance) begin
         sub_half_q <= slot_second;
@@ -121,9 +121,9 @@ module scar_coef_store (
   reg [127:0] write_data_q;
   reg   [1:0] write_issued_q;
   wire        other_done  = other_men_q & ~sub_select;
-  wire        other_free  = (~other_men_q | other_done) & ~bist_hold;
-  wire        load_read   = other_free & read_pending_q;
-  wire        load_write  = other_free & ~read_pending_q & write_q & (write_issued_q != 2'd2);
+  wire        other_free  = ~other_men_q | other_done;
+  wire        load_read   = other_free & read_pending_q & ~bist_hold;
+  wire        load_write  = other_free & ~read_pending_q & write_q & (write_issued_q != 2'd2) & ~bist_hold;
   wire        write_last  = other_done & other_wen_q & other_address_q[0] & write_q;
   wire        write_take  = coef_write_valid & ~write_q;
 

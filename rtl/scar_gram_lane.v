@@ -234,7 +234,7 @@ module scar_gram_lane #(
 
   // RAM INPUT REGISTERS
   // The self-test's hold clears both enables whatever the stall, so that no access meets a change of the
-  // RAM's BIST mode.
+  // RAM's BIST mode. It is applied on both sides of the stall's select, which stays last on the stall path.
   wire       bist_hold;
   reg        lane_men_q;
   reg        refit_men_q;
@@ -296,10 +296,10 @@ module scar_gram_lane #(
       refit_men_q <= 1'b0;
     end else begin
       refit_men_q <= sum_read & ~bist_hold;
-      if (bist_hold) begin
-        lane_men_q <= 1'b0;
-      end else if (advance) begin
-        lane_men_q <= lane_load & lane_men_next;
+      if (advance) begin
+        lane_men_q <= lane_load & lane_men_next & ~bist_hold;
+      end else begin
+        lane_men_q <= lane_men_q & ~bist_hold;
       end
     end
   end
