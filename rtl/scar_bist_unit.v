@@ -59,7 +59,7 @@ module scar_bist_unit (
   reg [4:0] timer_q;
   wire      lead         = ~run_q & ~tail_q;
   wire      lead_enable  = lead & (timer_q == 5'd2);
-  wire      lead_run     = lead & (timer_q == 5'd3);
+  wire      lead_run     = lead & (timer_q == 5'd4);
   wire      tail_disable = tail_q & (timer_q == 5'd1);
   wire      tail_release = tail_q & (timer_q == 5'd4);
   wire      tail_end     = tail_q & (timer_q == 5'd19);
