@@ -51,19 +51,22 @@ module scar_bist_unit (
 
   // PHASES
   // The timer counts the lead from the start and the tail from the last operation, and rests during the march.
+  // The tail releases hold, then searches the held word for its lowest failing bit, then sends the record.
   reg       hold_q;
   reg       enable_q;
   reg       run_q;
   reg       tail_q;
   reg       done_q;
-  reg [4:0] timer_q;
+  reg [6:0] timer_q;
   wire      lead         = ~run_q & ~tail_q;
-  wire      lead_enable  = lead & (timer_q == 5'd2);
-  wire      lead_run     = lead & (timer_q == 5'd4);
-  wire      tail_disable = tail_q & (timer_q == 5'd1);
-  wire      tail_release = tail_q & (timer_q == 5'd4);
-  wire      tail_end     = tail_q & (timer_q == 5'd19);
-  wire      sending      = tail_q & (timer_q >= 5'd4);
+  wire      lead_enable  = lead & (timer_q == 7'd2);
+  wire      lead_run     = lead & (timer_q == 7'd4);
+  wire      tail_disable = tail_q & (timer_q == 7'd1);
+  wire      tail_release = tail_q & (timer_q == 7'd4);
+  wire      tail_done    = tail_q & (timer_q == 7'd68);
+  wire      tail_end     = tail_q & (timer_q == 7'd83);
+  wire      search       = tail_q & (timer_q >= 7'd4) & (timer_q < 7'd68);
+  wire      sending      = tail_q & (timer_q >= 7'd68);
   wire      last_op;
 
   always @(posedge unit_clk or negedge rst_n) begin
@@ -74,14 +77,14 @@ module scar_bist_unit (
       run_q    <= 1'b0;
       tail_q   <= 1'b0;
       done_q   <= 1'b0;
-      timer_q  <= 5'd0;
+      timer_q  <= 7'd0;
     end else if (begin_test) begin
       active_q <= 1'b1;
       hold_q   <= 1'b1;
       done_q   <= 1'b0;
-      timer_q  <= 5'd0;
+      timer_q  <= 7'd0;
     end else begin
-      timer_q <= run_q ? 5'd0 : timer_q + 5'd1;
+      timer_q <= run_q ? 7'd0 : timer_q + 7'd1;
       if (lead_enable) begin
         enable_q <= 1'b1;
       end
@@ -97,6 +100,8 @@ module scar_bist_unit (
       end
       if (tail_release) begin
         hold_q <= 1'b0;
+      end
+      if (tail_done) begin
         done_q <= 1'b1;
       end
       if (tail_end) begin
@@ -110,7 +115,7 @@ module scar_bist_unit (
   // State of the next operation. M0 and M5 take one operation a word, M1 to M4 a read and a write. The
   // count runs up in every element and wraps at its end, and the down elements take its complement as the
   // address, so that each element starts on the right word without a load. The last operation leaves the
-  // state at the start of the march for the next test.
+  // state at the start of the march for the next test, and the search's 64 steps bring the count back to 0.
   reg       background_q;
   reg [2:0] element_q;
   reg [8:0] count_q;
@@ -135,6 +140,8 @@ module scar_bist_unit (
       element_q    <= M0;
       count_q      <= 9'd0;
       second_q     <= 1'b0;
+    end else if (search) begin
+      count_q[5:0] <= count_q[5:0] + 6'd1;
     end else if (run_q) begin
       second_q <= ~single & ~second_q;
       if (step) begin
@@ -178,7 +185,9 @@ module scar_bist_unit (
   end
 
   // COMPARE PIPELINE
-  // The expected word is carried as its even and odd bit values, from the data registers of the read.
+  // The expected word is carried as its even and odd bit values, from the data registers of the read. From
+  // the first mismatch on, the capture register and the expected values are kept for the search.
+  wire      keep;
   reg       capture_q;
   reg       compare_q;
   reg [1:0] expect_read_q;
@@ -198,98 +207,59 @@ module scar_bist_unit (
       capture_q         <= ren_q;
       compare_q         <= capture_q;
       expect_read_q     <= {din_odd_q, din_even_q};
-      expect_q          <= expect_read_q;
+      expect_q          <= keep ? expect_q : expect_read_q;
       address_read_q    <= pin_address_q;
       address_compare_q <= address_read_q;
     end
   end
 
-  // LOWEST MISMATCHING BIT
-  // By groups of four: a group mismatches when any of its members does, and its index is that of its lowest
-  // mismatching member above the group's own position.
-  function [1:0] lowest_of_four;
-    input [3:0] bits;
-    begin
-      lowest_of_four = bits[0] ? 2'd0 : (bits[1] ? 2'd1 : (bits[2] ? 2'd2 : 2'd3));
-    end
-  endfunction
-
-  function [3:0] lowest_group;
-    input [3:0] hits;
-    input [7:0] indices;
-    begin
-      if (hits[0]) begin
-        lowest_group = {2'd0, indices[1:0]};
-      end else if (hits[1]) begin
-        lowest_group = {2'd1, indices[3:2]};
-      end else if (hits[2]) begin
-        lowest_group = {2'd2, indices[5:4]};
-      end else begin
-        lowest_group = {2'd3, indices[7:6]};
-      end
-    end
-  endfunction
-
-  function [5:0] lowest_block;
-    input [3:0]  hits;
-    input [15:0] indices;
-    begin
-      if (hits[0]) begin
-        lowest_block = {2'd0, indices[3:0]};
-      end else if (hits[1]) begin
-        lowest_block = {2'd1, indices[7:4]};
-      end else if (hits[2]) begin
-        lowest_block = {2'd2, indices[11:8]};
-      end else begin
-        lowest_block = {2'd3, indices[15:12]};
-      end
-    end
-  endfunction
-
-  wire [63:0] difference = captured ^ {32{expect_q}};
-  reg  [15:0] group_hit;
-  reg  [31:0] group_index;
-  reg  [3:0]  block_hit;
-  reg  [15:0] block_index;
-  reg  [5:0]  first_bit;
-  integer     group;
+  // COMPARE
+  // Each half of the word holds one expected level, so a half mismatches when it is not all at that level.
+  reg  [31:0] even_bits_read;
+  reg  [31:0] odd_bits_read;
+  integer     bit_pair;
 
   always @(*) begin
-    for (group = 0; group < 16; group = group + 1) begin
-      group_hit[group] = |difference[4*group +: 4];
-      group_index[2*group +: 2] = lowest_of_four(difference[4*group +: 4]);
+    for (bit_pair = 0; bit_pair < 32; bit_pair = bit_pair + 1) begin
+      even_bits_read[bit_pair] = captured[2*bit_pair];
+      odd_bits_read[bit_pair]  = captured[2*bit_pair+1];
     end
-    for (group = 0; group < 4; group = group + 1) begin
-      block_hit[group] = |group_hit[4*group +: 4];
-      block_index[4*group +: 4] = lowest_group(group_hit[4*group +: 4], group_index[8*group +: 8]);
-    end
-    first_bit = lowest_block(block_hit, block_index);
   end
 
-  wire mismatch = compare_q & (|block_hit);
+  wire even_wrong = expect_q[0] ? ~(&even_bits_read) : (|even_bits_read);
+  wire odd_wrong  = expect_q[1] ? ~(&odd_bits_read) : (|odd_bits_read);
+  wire mismatch   = compare_q & (even_wrong | odd_wrong);
 
   // RESULT AND RECORD
   // The record holds the first failing address in bits 8 to 0 and its lowest failing bit in bits 14 to 9.
-  // After done it leaves bit 0 first, and zeros shift in behind it, so every test leaves it at 0.
+  // The bit is found after the march, one position a cycle, in the word that the capture register kept.
+  // After done the record leaves bit 0 first, and zeros shift in behind it, so every test leaves it at 0.
   reg        fail_q;
+  reg        found_q;
   reg [14:0] record_q;
   reg        record_out_q;
   wire       first_fail = mismatch & ~fail_q;
+  wire       position   = captured[count_q[5:0]] ^ expect_q[count_q[0]];
+  wire       bit_found  = search & fail_q & ~found_q & position;
   wire       record_clk;
+
+  assign keep = fail_q | mismatch;
 
   always @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_q       <= 1'b0;
+      found_q      <= 1'b0;
       record_out_q <= 1'b0;
     end else begin
       fail_q       <= ~begin_test & (fail_q | mismatch);
+      found_q      <= ~begin_test & (found_q | bit_found);
       record_out_q <= sending & record_q[0];
     end
   end
 
   scar_clock_gate u_record_gate (
     .clk     (clk),
-    .enable  (first_fail | sending | in_reset),
+    .enable  (first_fail | bit_found | sending | in_reset),
     .scan_en (scan_en),
     .gclk    (record_clk)
   );
@@ -297,14 +267,18 @@ module scar_bist_unit (
   always @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_q <= 15'd0;
+    end else if (sending) begin
+      record_q <= {1'b0, record_q[14:1]};
+    end else if (bit_found) begin
+      record_q[14:9] <= count_q[5:0];
     end else begin
-      record_q <= sending ? {1'b0, record_q[14:1]} : {first_bit, address_compare_q};
+      record_q <= {6'd0, address_compare_q};
     end
   end
 
   // OUTPUTS
   assign hold      = hold_q;
-  assign capture   = capture_q;
+  assign capture   = capture_q & ~keep;
   assign done      = done_q;
   assign fail      = fail_q;
   assign record    = record_out_q;
