@@ -674,7 +674,7 @@ release asked for (B1 to B7). Figures marked as estimates are the readers'.
      - ``A_BIST_EN`` has no arc. The RAM clock runs 1.46 to 1.49 ns ahead of the registers, so with a maximum delay
        of one period alone the RAM could see the rise one edge late, next to the first operation.
      - medium
-     - One more idle cycle: the first operation at E9, 10,269 cycles; the maximum delay stays.
+     - One more idle cycle: the first operation at E9; the maximum delay stays.
      - the sequence in the unit bench; the slack check on the ``A_BIST_EN`` pins
    * - B3
      - The march uses the BIST pins only, so the functional input pins of the RAMs and their wires (about 76 a RAM)
@@ -693,8 +693,9 @@ release asked for (B1 to B7). Figures marked as estimates are the readers'.
      - A count from the parts gives about 320 cells a unit and about 4,600 cells in all before hold repair, close to
        the 4% ceiling of 4,851 (estimate).
      - medium
-     - ``A_BIST_DIN`` from the background, polarity and address bit, not from 64 registers; the count is taken from
-       synthesis and the trial.
+     - ``A_BIST_DIN`` from two registers; the compare by AND and OR trees over each half and the failing bit found
+       after the march in the kept word, in place of a 64-bit encoder; the count is taken from synthesis and the
+       trial.
      - trial cell count
    * - B6
      - No outcome was given for markers during a test.

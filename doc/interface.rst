@@ -290,12 +290,12 @@ that no earlier release mapped and that no test probes as unmapped.
    * - 0x614
      - BIST_CYCLES
      - 0
-     - cycles from the start of the last test to its DONE (read-only)
+     - bits 13 to 0: cycles from the start of the last test to its DONE (read-only)
 
 RAM r is the bank of Gram lane r for r = 0 to 10, and RAM 11 is the coefficient RAM. The first failing RAM is the
 lowest-numbered RAM that failed, its address the first that mismatched in the march, and its bit the lowest
-mismatching bit of that word. VALID is set when any RAM failed. A test takes 10,269 cycles, so BIST_CYCLES reads
-10,269 after every completed test.
+mismatching bit of that word. VALID is set when any RAM failed. A test takes 10,333 cycles, so BIST_CYCLES reads
+10,333 after every completed test.
 
 RAM_FAIL, FAIL, FIRST and BIST_CYCLES are cleared when a test starts and are valid once DONE is set; while BUSY is
 set they read 0. A test leaves the RAMs holding test patterns, so both coefficient sets are invalid after it, as they

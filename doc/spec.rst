@@ -542,7 +542,7 @@ Memory self-test
 From release 1.6 the block tests its twelve RAMs at speed on the tester. Software starts the test over APB, all
 twelve RAMs run one march test at once at the functional clock, and the block reports a pass or fail for each RAM,
 with the first failing RAM, address and bit (*SCAR interface*, Memory self-test). The test runs through each RAM's
-own BIST port, so the functional RAM paths keep their timing, and it takes 10,269 cycles, 68.5 µs at 150 MHz.
+own BIST port, so the functional RAM paths keep their timing, and it takes 10,333 cycles, 68.9 µs at 150 MHz.
 
 Structure
 ~~~~~~~~~
@@ -552,10 +552,11 @@ band beside the RAM's pin edge. A unit holds:
 
 - the sequencer of the march, with its address counter, element and background;
 - the write data and expected data, both made from the background, the polarity and the address's lowest bit;
-- the compare of all 64 bits, a sticky fail flag and the record of the first failing address and bit;
+- the compare of all 64 bits, a sticky fail flag and the record of the first failing address and bit, whose bit is
+  found after the march in the word that the capture register keeps;
 - the registers that drive the BIST pins, ``A_BIST_EN`` among them, and the hold that keeps the functional port idle.
 
-One controller, ``scar_bist_control``, sits beside the register file. It starts all twelve units with one
+One controller, ``scar_bist_control``, sits inside the register file. It starts all twelve units with one
 registered start and collects their done and fail flags and the record of the first failing RAM. Every signal
 between the controller and a unit is registered at both ends, so no path crosses the die in less than a cycle.
 
@@ -566,7 +567,13 @@ where a capture register exists:
   function, so each lane gets eight capture flops on ``A_DOUT[63:56]``, loaded on self-test reads alone (88 flops);
 - in the coefficient store, ``read_word_q`` holds all 64 bits.
 
-Each capture register's clock gate also opens on a self-test read, one cycle after the read is performed.
+Each capture register's clock gate also opens on a self-test read, one cycle after the read is performed, until
+the first mismatch: from then on the capture register keeps the failing word.
+
+Each half of the word holds one expected level, the even bits one and the odd bits the other, so the compare is an
+AND and an OR tree over each half rather than 64 exclusive-ORs. After the march the unit steps through the 64 bit
+positions of the kept word, one a cycle, and records the first that differs. That costs a 64-to-1 multiplexer in
+place of a 64-bit priority encoder, about 130 cells less a unit.
 
 March
 ~~~~~
@@ -632,8 +639,12 @@ RAM samples its pins at each edge, so a register loaded at edge n drives the RAM
    * - E10,249
      - ``A_BIST_EN`` falls at the unit's register; the RAM sees it at E10,250, or at E10,251 at the latest
    * - E10,252
-     - hold falls and the unit's done rises; the unit starts to send its record, one bit a cycle
-   * - E10,269
+     - hold falls
+   * - E10,252 to E10,315
+     - the search of the kept word, bit position j at edge E10,252 + j
+   * - E10,316
+     - the unit's done rises; the unit starts to send its record, one bit a cycle
+   * - E10,333
      - the controller has the record of the first failing RAM: DONE set, BUSY cleared
 
 So no access of either port is performed at the edge before, at or after each change of ``A_BIST_EN``, as the RAM's
@@ -648,7 +659,9 @@ subtraction uses no coefficient, so frames that arrive during the test leave unc
 access can be pending, because a start is refused while a refit runs or ENABLE is set, and APB transfers are
 performed one at a time, so no COEF read waits at E0. With ENABLE clear no train opens and no refit starts, so
 markers during the test start nothing.
-The test runs 10,269 cycles from E0 to DONE, which ``BIST_CYCLES`` reads back.
+The test runs 10,333 cycles from E0 to DONE, which ``BIST_CYCLES`` reads back. Functional accesses may resume during
+the search, after hold falls at E10,252, because the search reads registers alone: with ENABLE clear and COEF reads refused
+while BUSY, no functional access loads a capture register then.
 
 A proof from reset (``make bist-proof``) shows these idle cycles on both ports of a RAM, with the unit and the
 functional enable registers as the RTL builds them, the stall and their other inputs left free. We chose a proof over a bench
@@ -664,8 +677,10 @@ A unit's fail flag is sticky from its first mismatch to the next start. Its reco
 compare that mismatched, in march order, and the lowest mismatching bit of that word (15 bits). After done, each
 unit sends its record on a line of its own, bit 0 first, one bit a cycle, and the controller takes the line of the
 lowest-numbered failing RAM. FIRST then gives that RAM, its address and bit. The RAMs are numbered 0 to 10 for the
-banks of lanes 0 to 10 and 11 for the coefficient RAM. The transfer costs 15 flops in each unit's record, 12 line
-flops at the controller and one 15-bit register, and no wide bus crosses the die.
+banks of lanes 0 to 10 and 11 for the coefficient RAM. The transfer costs the 15 record flops of each unit, behind a
+clock gate of their own, one flop at the controller for the selected line and one for its delay, and a 15-bit
+register, and no wide bus crosses the die. The twelve done lines meet in one AND at a single controller flop, since
+the units run in step.
 
 Clocking and power
 ~~~~~~~~~~~~~~~~~~
