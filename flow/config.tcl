@@ -186,9 +186,32 @@ set clock_max_skew 0.2
 set ram_clock_offset 1.5
 set ram_clock_buffer sg13g2_buf_16
 set ram_clock_trim_buffer sg13g2_buf_4
+
 # Registers on port paths stay within 2% of the period or 300 ps, whichever is more, of the mean arrival
 set port_skew_share 0.02
 set port_skew_floor 0.3
+
+# Every clock pin of the RAM's Liberty, the BIST port's A_BIST_CLK beside A_CLK. Both pins of a RAM share one net,
+# so they get the same tree, trim, hold margin and reports.
+proc ram_clock_pin_names {} {
+  set names {}
+  foreach pin [get_lib_pins -of_objects [get_lib_cells */$::ram_master] -filter "is_clock == 1"] {
+    dict set names [get_property $pin name] 1
+  }
+  if {[dict size $names] == 0} {
+    error "no clock pin of $::ram_master in the libraries read"
+  }
+  return [dict keys $names]
+}
+
+proc ram_clock_pins {} {
+  set rams [get_cells * -filter "ref_name == $::ram_master"]
+  set pins {}
+  foreach name [ram_clock_pin_names] {
+    lappend pins {*}[get_pins -of_objects $rams -filter "lib_pin_name == $name"]
+  }
+  return $pins
+}
 
 # TIMING REPAIR
 set setup_margin 0.05

@@ -54,8 +54,7 @@ write_verilog -remove_cells $fill_cells $out_dir/5_route.v
 
 # REPORTS
 # The figures are the SDC's: the repair margin at the RAM clock pins is taken off again
-set rams [get_cells * -filter "ref_name == $ram_master"]
-unset_clock_uncertainty -hold [get_pins -of_objects $rams -filter "lib_pin_name == A_CLK"]
+unset_clock_uncertainty -hold [ram_clock_pins]
 extract_parasitics -for_timing -ext_model_file $rc_rules
 report_utilization "route: utilization of the free area" $out_dir/reports/5_route_util.rpt
 set timing_report $out_dir/reports/5_route_timing.rpt

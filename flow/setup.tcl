@@ -59,6 +59,5 @@ proc read_constraints_with_tree {} {
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
-  set rams [get_cells * -filter "ref_name == $::ram_master"]
-  set_clock_uncertainty -hold $::ram_hold_uncertainty [get_pins -of_objects $rams -filter "lib_pin_name == A_CLK"]
+  set_clock_uncertainty -hold $::ram_hold_uncertainty [ram_clock_pins]
 }
