@@ -1,7 +1,7 @@
 # RAM CLOCK OFFSET
 # Runs in the clock-tree step once the tree stands and before timing repair, on placement estimates at the
 # slow corner. The RAM clock pins leave the register tree for a branch of their own from the clock port, and
-# the offset is then trimmed: a RAM that runs too far ahead gets buffers in front of its pin, and if every RAM
+# the offset is then trimmed: a RAM that runs too far ahead gets a buffer in front of its clock pins, and if every RAM
 # is short of the aim the register tree gets buffers behind its root.
 proc clock_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
@@ -27,21 +27,74 @@ proc mean_register_arrival {} {
   return [expr {$total / $count}]
 }
 
-proc ram_clock_pins {} {
-  return [get_pins -of_objects [get_cells * -filter "ref_name == $::ram_master"] -filter "lib_pin_name == A_CLK"]
+# Clock pins by RAM, in the order of the RAM's clock pin names
+proc clock_pins_by_ram {} {
+  set by_ram {}
+  foreach pin [ram_clock_pins] {
+    dict lappend by_ram [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  return $by_ram
+}
+
+proc is_tree_buffer {inst} {
+  return [expr {$inst ne "NULL" && [[$inst getMaster] getName] in $::clock_buffers}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc net_has_load {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A tree buffer whose output net has lost its last load goes with that net, and so does each buffer above
+# that the removal leaves without a load in turn. The root buffer stays.
+proc remove_unloaded_buffers {net} {
+  set removed {}
+  while {$net ne "NULL" && ![net_has_load $net]} {
+    set driver [net_driver $net]
+    if {![is_tree_buffer $driver] || [$driver getName] eq $::root_name} {
+      break
+    }
+    set input_net [[$driver findITerm A] getNet]
+    lappend removed "[$driver getName] ([[$driver getMaster] getName])"
+    foreach iterm [$driver getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+  return $removed
 }
 
 set block [ord::get_db_block]
 
 # RAM BRANCH
-# The leaf buffers that drove the RAM pins alone are removed with them. The branch gets a tree of its own,
-# which leaves the register tree as it stands.
+# The tree buffers that drove RAM clock pins alone are removed with them, up the tree. The branch gets a tree of its
+# own, which leaves the register tree as it stands. The tree builder sees one clock pin of each RAM, and the RAM's
+# other clock pins then join that pin's net, so both pins of a RAM always share one leaf.
 set port_net [$block findNet clk]
 set root_buffer [get_cells -of_objects [get_pins -of_objects [get_nets clk] -filter "direction == input"]]
 if {[llength $root_buffer] != 1} {
   error "ram_clock: the clk port drives [llength $root_buffer] cells, not the tree's root buffer alone"
 }
-set root_location [[$block findInst [get_full_name $root_buffer]] getLocation]
+set root_name [get_full_name $root_buffer]
+set root_location [[$block findInst $root_name] getLocation]
 set ram_net [odb::dbNet_create $block ram_clock]
 $ram_net setSigType CLOCK
 set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $ram_clock_buffer] ram_clock_root]
@@ -50,22 +103,36 @@ $branch_buffer setPlacementStatus PLACED
 [$branch_buffer findITerm A] connect $port_net
 [$branch_buffer findITerm X] connect $ram_net
 
-foreach pin [ram_clock_pins] {
-  set leaf_net [get_nets -of_objects $pin]
-  set leaf_buffer [get_cells -of_objects [get_pins -of_objects $leaf_net -filter "direction == output"]]
-  set iterm [$block findITerm [get_full_name $pin]]
-  $iterm disconnect
-  $iterm connect $ram_net
-  if {[llength [get_pins -of_objects $leaf_net -filter "direction == input"]] == 0} {
-    set leaf [$block findInst [get_full_name $leaf_buffer]]
-    foreach leaf_iterm [$leaf getITerms] {
-      $leaf_iterm disconnect
+set ram_pins [clock_pins_by_ram]
+set removed 0
+dict for {ram pins} $ram_pins {
+  set old_nets {}
+  foreach pin $pins {
+    set iterm [$block findITerm [get_full_name $pin]]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net ni $old_nets} {
+      lappend old_nets $net
     }
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy [$block findNet [get_full_name $leaf_net]]
+    $iterm disconnect
+  }
+  [$block findITerm [get_full_name [lindex $pins 0]]] connect $ram_net
+  foreach net $old_nets {
+    set buffers [remove_unloaded_buffers $net]
+    if {[llength $buffers] > 0} {
+      puts "ram_clock: $ram left [llength $buffers] tree buffers without a load, removed from the leaf up: [join $buffers {, }]"
+    }
+    incr removed [llength $buffers]
   }
 }
+puts "ram_clock: [llength [ram_clock_pins]] clock pins of [dict size $ram_pins] RAMs taken off the register tree,\
+  $removed tree buffers left without a load removed"
 clock_tree_synthesis -clk_nets ram_clock -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size
+dict for {ram pins} $ram_pins {
+  set leaf [[$block findITerm [get_full_name [lindex $pins 0]]] getNet]
+  foreach pin [lrange $pins 1 end] {
+    [$block findITerm [get_full_name $pin]] connect $leaf
+  }
+}
 
 # TRIM
 # A root delay moves every register by about 0.095 ns, so the trim adds them until the least offset is within
@@ -81,11 +148,11 @@ for {set pass 1} {$pass <= 12} {incr pass} {
   set mean [mean_register_arrival]
   set least ""
   set changed 0
-  foreach pin [ram_clock_pins] {
-    set offset [expr {$mean - [clock_arrival $pin]}]
+  dict for {ram pins} $ram_pins {
+    set offset [expr {$mean - [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin}]]}]
     if {$offset > $ram_clock_offset + $tolerance} {
       incr padding
-      insert_buffer -load_pins $pin -buffer_cell $ram_clock_trim_buffer \
+      insert_buffer -load_pins $pins -buffer_cell $ram_clock_trim_buffer \
         -buffer_name ram_clock_pad_$padding -net_name ram_clock_pad_$padding
       incr changed
     }
@@ -110,9 +177,17 @@ for {set pass 1} {$pass <= 12} {incr pass} {
 # ACHIEVED
 estimate_parasitics -placement
 set mean [mean_register_arrival]
-foreach pin [ram_clock_pins] {
-  set arrival [clock_arrival $pin]
-  puts [format "ram_clock: %s at %.3f ns, %.3f ns ahead of the mean register arrival %.3f ns (aim %.3f)" \
-    [get_full_name $pin] $arrival [expr {$mean - $arrival}] $mean $ram_clock_offset]
+dict for {ram pins} $ram_pins {
+  set nets [lsort -unique [lmap pin $pins {get_full_name [get_nets -of_objects $pin]}]]
+  if {[llength $nets] != 1} {
+    error "ram_clock: the clock pins of $ram are on [llength $nets] nets ([join $nets {, }])"
+  }
+  set arrivals [lmap pin $pins {clock_arrival $pin}]
+  foreach pin $pins arrival $arrivals {
+    puts [format "ram_clock: %s at %.3f ns, %.3f ns ahead of the mean register arrival %.3f ns (aim %.3f)" \
+      [get_full_name $pin] $arrival [expr {$mean - $arrival}] $mean $ram_clock_offset]
+  }
+  puts [format "ram_clock: %s clock pins on %s, %.1f ps apart" $ram [lindex $nets 0] \
+    [expr {1000 * ([tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]]
 }
 puts "ram_clock: $padding buffers in front of RAM pins, $delays behind the register tree's root"
