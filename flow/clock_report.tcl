@@ -106,8 +106,8 @@ dict for {clock by_corner} $arrivals {
 }
 
 # RAM CLOCK PINS
-# Each RAM's clock pin against the mean register arrival and against the registers that launch into its inputs
-# and capture its read data; the offset is how far the RAM clock runs ahead.
+# Each clock pin of a RAM against the mean register arrival and against the registers that launch into its
+# functional inputs and capture its read data; the offset is how far the RAM clock runs ahead.
 proc register_clock_pins {pins} {
   set clock_pins {}
   foreach pin $pins {
@@ -142,10 +142,14 @@ proc mean_arrival {pins corner} {
 }
 
 lappend lines "" "RAM clock offset aim: $ram_clock_offset ns ahead of the mean register arrival at the slow corner" \
-  [format "%-36s %-5s %9s %9s %8s %9s %8s %9s %8s" ram corner arrival offset launch_ns launch_off capture_ns capture_off \
-    regs]
+  [format "%-36s %-10s %-5s %9s %9s %8s %9s %8s %9s %8s" ram pin corner arrival offset launch_ns launch_off capture_ns \
+    capture_off regs]
+set clock_pins {}
+foreach pin [ram_clock_pins] {
+  dict lappend clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set pin_times {}
 foreach cell [get_cells * -filter "ref_name == $ram_master"] {
-  set pin [get_pins -of_objects $cell -filter "lib_pin_name == A_CLK"]
   set inputs {}
   foreach input [get_pins -of_objects $cell -filter "direction == input"] {
     if {[get_property $input lib_pin_name] in {A_MEN A_WEN A_REN A_ADDR A_DIN}
@@ -159,19 +163,71 @@ foreach cell [get_cells * -filter "ref_name == $ram_master"] {
   if {$launch eq "" || $capture eq ""} {
     error "clock_report: [get_full_name $cell] has no launch or no capture register"
   }
-  foreach corner $corners {
-    set found [rise_arrival $pin $corner]
-    if {$found eq ""} {
-      lappend lines [format "%-36s %-5s %9s" [get_full_name $cell] $corner "no clock"]
-      continue
+  foreach pin [dict get $clock_pins [get_full_name $cell]] {
+    set name [get_property $pin lib_pin_name]
+    foreach corner $corners {
+      set found [rise_arrival $pin $corner]
+      if {$found eq ""} {
+        lappend lines [format "%-36s %-10s %-5s %9s" [get_full_name $cell] $name $corner "no clock"]
+        continue
+      }
+      lassign $found clock time
+      dict set pin_times [get_full_name $cell] $corner $name $time
+      set launch_mean [mean_arrival $launch $corner]
+      set capture_mean [mean_arrival $capture $corner]
+      lappend lines [format "%-36s %-10s %-5s %9.3f %+9.3f %8.3f %+9.3f %8.3f %+9.3f %4d/%-4d" [get_full_name $cell] $name \
+        $corner $time [expr {[dict get $means $clock $corner] - $time}] $launch_mean [expr {$launch_mean - $time}] \
+        $capture_mean [expr {$capture_mean - $time}] [llength $launch] [llength $capture]]
     }
-    lassign $found clock time
-    set launch_mean [mean_arrival $launch $corner]
-    set capture_mean [mean_arrival $capture $corner]
-    lappend lines [format "%-36s %-5s %9.3f %+9.3f %8.3f %+9.3f %8.3f %+9.3f %4d/%-4d" [get_full_name $cell] $corner $time \
-      [expr {[dict get $means $clock $corner] - $time}] $launch_mean [expr {$launch_mean - $time}] \
-      $capture_mean [expr {$capture_mean - $time}] [llength $launch] [llength $capture]]
   }
+}
+
+# RAM CLOCK PIN DIFFERENCE
+# Both clock pins of a RAM share one net. The read is timed from A_CLK alone, while the RAM clocks a self-test read
+# from A_BIST_CLK, so the read slack is charged with their difference, which must stay within 20 ps at the slow
+# corner. A pin without a clock arrival counts as over.
+set pin_bound 0.020
+set names [ram_clock_pin_names]
+set header [format "%-36s %-5s" ram corner]
+foreach name $names {
+  append header [format " %10s" $name]
+}
+lappend lines "" "RAM clock pins: arrival in ns and difference in ps" "$header    diff_ps"
+set worst ""
+set missing {}
+foreach cell [get_cells * -filter "ref_name == $ram_master"] {
+  set ram [get_full_name $cell]
+  foreach corner $corners {
+    set line [format "%-36s %-5s" $ram $corner]
+    set times {}
+    foreach name $names {
+      if {[dict exists $pin_times $ram $corner $name]} {
+        set time [dict get $pin_times $ram $corner $name]
+        append line [format " %10.3f" $time]
+        lappend times $time
+      } else {
+        append line [format " %10s" "no clock"]
+        lappend missing "$ram/$name $corner"
+      }
+    }
+    if {[llength $times] == [llength $names]} {
+      set difference [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+      append line [format " %10.1f" [expr {1000 * $difference}]]
+      if {$corner eq "slow" && ($worst eq "" || $difference > [lindex $worst 0])} {
+        set worst [list $difference $ram]
+      }
+    }
+    lappend lines $line
+  }
+}
+if {$worst eq ""} {
+  set worst {0.0 none}
+}
+lappend lines [format "RAM clock pins apart at the slow corner: %.1f ps at most (%s) against a bound of %.0f ps%s" \
+  [expr {1000 * [lindex $worst 0]}] [lindex $worst 1] [expr {1000 * $pin_bound}] \
+  [expr {[lindex $worst 0] > $pin_bound || [llength $missing] > 0 ? ", OVER" : ""}]]
+if {[llength $missing] > 0} {
+  lappend lines "RAM clock pins without a clock arrival: [llength $missing] ([join [lrange $missing 0 5] {, }])"
 }
 
 # SKEW BOUND
