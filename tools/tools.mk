@@ -131,7 +131,7 @@ report_stage = cd $(CURDIR) && mkdir -p $(LAYOUT_DIR)/logs && FLOW_REPORT_DB=5_r
   $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null \
   || { tail -30 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
 
-$(LAYOUT_DIR)/reports/clock_5_route.rpt: $(LAYOUT_DIR)/5_route.odb flow/clock_report.tcl
+$(LAYOUT_DIR)/reports/clock_5_route.rpt: $(LAYOUT_DIR)/5_route.odb flow/clock_report.tcl flow/config.tcl flow/setup.tcl
 	$(call report_stage,clock_report)
 # The stall report times one corner a session, in functional mode
 $(LAYOUT_DIR)/reports/stall_5_route_%.rpt: $(LAYOUT_DIR)/5_route.odb flow/stall_report.tcl flow/config.tcl constraints/func.sdc
