@@ -26,17 +26,18 @@ if {$corner ne "" && ![dict exists $report_corner_libs $corner]} {
 }
 
 # DATABASE
+# The table session reads the slow corner's libraries too, for the RAM's clock pins.
 set db_file $out_dir/5_route.odb
 if {![file exists $db_file]} {
   error "clock_domains: no routed database $db_file"
 }
-if {$corner ne ""} {
-  define_corners $corner
-  foreach file [dict get $report_corner_libs $corner] {
-    read_liberty -corner $corner $kit/$file
-  }
+set library_corner [expr {$corner eq "" ? "slow" : $corner}]
+define_corners $library_corner
+foreach file [dict get $report_corner_libs $library_corner] {
+  read_liberty -corner $library_corner $kit/$file
 }
 read_db $db_file
+set ram_clock_names [ram_clock_pin_names]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -47,7 +48,7 @@ proc to_um {value} {
 # SINK KINDS
 # Clock pins end a domain and buffers carry it on. Antenna diodes load a net but clock nothing.
 proc pin_kind {master pin} {
-  if {$master eq $::ram_master && $pin eq "A_CLK"} {
+  if {$master eq $::ram_master && $pin in $::ram_clock_names} {
     return ram
   }
   if {[string match $::clock_gate_pattern $master] && $pin eq "CLK"} {
@@ -94,9 +95,8 @@ proc trace_domain {root_net top_level branch_roots} {
     }
     dict set seen $name 1
 
-    # A buffer whose loads were all taken off the tree keeps an output net with no load, and the router leaves
-    # that net without wire. The RAM branch step leaves one where a leaf buffer it removed was its parent's
-    # only load. Such a buffer is counted and listed as unloaded, and any other net without wire fails.
+    # A tree buffer whose output net has no load, which the router leaves without wire, is counted and listed as
+    # unloaded. Any other net without wire fails.
     set loads 0
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
@@ -155,17 +155,26 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+proc ram_clock_iterms {} {
+  set iterms {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $::ram_master} {
+      foreach name $::ram_clock_names {
+        lappend iterms [$inst findITerm $name]
+      }
+    }
+  }
+  return $iterms
+}
+
 # RAM BRANCHES
 # The RAM clock pins can hang on a tree of their own from the clock port. The buffer on the port's net above a
 # RAM clock pin heads a branch when its tree reaches RAM clock pins alone, and the port's net stays with the
 # ungated domain.
 proc ram_branches {clock port_net} {
   set roots {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] ne $::ram_master} {
-      continue
-    }
-    set net [[$inst findITerm A_CLK] getNet]
+  foreach clock_iterm [ram_clock_iterms] {
+    set net [$clock_iterm getNet]
     set root NULL
     for {set depth 0} {$net ne "NULL" && [$net getName] ne [$port_net getName] && $depth < 100} {incr depth} {
       set driver NULL
@@ -242,6 +251,34 @@ foreach clock {clk pclk} {
       }
       lappend queue [list $gate_net $sink_level $gate_inst]
     }
+  }
+}
+
+# RAM CLOCK PINS
+# Every clock pin of a RAM must be a sink of a RAM branch, on the same net as the RAM's other clock pins.
+set ram_pin_domain {}
+foreach domain $domains {
+  foreach sink [dict get $domain sinks] {
+    lassign $sink iterm kind
+    if {$kind eq "ram"} {
+      dict set ram_pin_domain [iterm_name $iterm] [dict get $domain kind]
+    }
+  }
+}
+set ram_nets {}
+foreach iterm [ram_clock_iterms] {
+  set name [iterm_name $iterm]
+  if {![dict exists $ram_pin_domain $name]} {
+    error "clock_domains: RAM clock pin $name is a sink of no clock domain"
+  }
+  if {[dict get $ram_pin_domain $name] ne "branch"} {
+    error "clock_domains: RAM clock pin $name is in the [dict get $ram_pin_domain $name] domain, not in a RAM branch"
+  }
+  dict lappend ram_nets [[$iterm getInst] getName] [[$iterm getNet] getName]
+}
+dict for {ram nets} $ram_nets {
+  if {[llength [lsort -unique $nets]] != 1} {
+    error "clock_domains: the clock pins of $ram are on [llength [lsort -unique $nets]] nets ([join [lsort -unique $nets] {, }])"
   }
 }
 
@@ -345,10 +382,14 @@ foreach domain $domains {
   set flop_y 0.0
   set box {}
   set times [dict create]
+  set ram_cells [dict create]
   foreach sink [dict get $domain sinks] {
     lassign $sink iterm kind level
     set inst [$iterm getInst]
     dict incr row ${kind}s
+    if {$kind eq "ram"} {
+      dict set ram_cells [$inst getName] 1
+    }
     set sink_kind $kind
     if {$kind eq "flop" && [string match spare_* [$inst getName]]} {
       dict incr row spares
@@ -375,6 +416,7 @@ foreach domain $domains {
       dict lappend times $latency_corner $sink_kind [dict get $latency $latency_corner $name]
     }
   }
+  dict set row ram_cells [dict size $ram_cells]
   dict set row levels [list [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels]]
   dict set row box $box
   dict set row sinks [expr {[dict get $row flops] + [dict get $row rams] + [dict get $row gates]}]
@@ -450,16 +492,16 @@ lappend lines "buffers from the clock port. Wire is the routed length of the dom
 lappend lines "sinks. A RAM branch starts at the buffer on the clock port's net, whose net is counted with the ungated domain."
 
 lappend lines "" "DOMAINS"
-set header [format "%-56s %-5s %6s %5s %4s %5s %6s %6s %7s %9s" domain clock flops spare rams gates levels buffers \
-  sinks wire_um]
+set header [format "%-56s %-5s %6s %5s %8s %4s %5s %6s %6s %7s %9s" domain clock flops spare ram_pins rams gates levels \
+  buffers sinks wire_um]
 foreach latency_corner $latency_corners {
   append header [format " %30s" "$latency_corner least/mean/most/skew"]
 }
 lappend lines $header
 foreach row $ordered {
-  set line [format "%-56s %-5s %6d %5d %4d %5d %6s %6d %7d %9.1f" [dict get $row name] [dict get $row clock] \
-    [dict get $row flops] [dict get $row spares] [dict get $row rams] [dict get $row gates] [join [dict get $row levels] -] \
-    [dict get $row buffers] [dict get $row sinks] [dict get $row wire]]
+  set line [format "%-56s %-5s %6d %5d %8d %4d %5d %6s %6d %7d %9.1f" [dict get $row name] [dict get $row clock] \
+    [dict get $row flops] [dict get $row spares] [dict get $row rams] [dict get $row ram_cells] [dict get $row gates] \
+    [join [dict get $row levels] -] [dict get $row buffers] [dict get $row sinks] [dict get $row wire]]
   foreach latency_corner $latency_corners {
     append line [format " %30s" [join [dict get $row $latency_corner] /]]
   }
@@ -549,9 +591,9 @@ if {$unloaded_count == 0} {
 
 # TOTALS
 lappend lines "" "TOTALS"
-lappend lines [format "%-6s %7s %9s %6s %6s %5s %5s %7s  %s" clock buffers wire_um gates flops spares rams sinks \
-  "least/mean/most/skew by corner"]
-set keys {buffers wire gates flops spares rams}
+lappend lines [format "%-6s %7s %9s %6s %6s %5s %8s %4s %7s  %s" clock buffers wire_um gates flops spares ram_pins rams \
+  sinks "least/mean/most/skew by corner"]
+set keys {buffers wire gates flops spares rams ram_cells}
 set all [dict create]
 foreach key $keys {
   dict set all $key 0
@@ -581,8 +623,8 @@ foreach clock {clk pclk} {
     dict set all $key [expr {[dict get $all $key] + [dict get $sum $key]}]
   }
 
-  set first [format "%-6s %7d %9.1f %6d %6d %5d %5d %7d" $clock [dict get $sum buffers] [dict get $sum wire] \
-    [dict get $sum gates] [dict get $sum flops] [dict get $sum spares] [dict get $sum rams] \
+  set first [format "%-6s %7d %9.1f %6d %6d %5d %8d %4d %7d" $clock [dict get $sum buffers] [dict get $sum wire] \
+    [dict get $sum gates] [dict get $sum flops] [dict get $sum spares] [dict get $sum rams] [dict get $sum ram_cells] \
     [expr {[dict get $sum flops] + [dict get $sum rams]}]]
   set indent [string repeat " " [string length $first]]
   foreach kind {{flop spare} spare ram} label {flops "spare flops" RAMs} {
@@ -601,8 +643,8 @@ foreach clock {clk pclk} {
   }
   lappend lines "$indent  buffers [join [lsort $cell_list] {, }]"
 }
-lappend lines [format "%-6s %7d %9.1f %6d %6d %5d %5d %7d" both [dict get $all buffers] [dict get $all wire] \
-  [dict get $all gates] [dict get $all flops] [dict get $all spares] [dict get $all rams] \
+lappend lines [format "%-6s %7d %9.1f %6d %6d %5d %8d %4d %7d" both [dict get $all buffers] [dict get $all wire] \
+  [dict get $all gates] [dict get $all flops] [dict get $all spares] [dict get $all rams] [dict get $all ram_cells] \
   [expr {[dict get $all flops] + [dict get $all rams]}]]
 
 set report_file $report_dir/clock_domains.txt
