@@ -10,3 +10,5 @@ source [file join $constraints ports.sdc]
 # modes hold scan_en constant, so this path exists in neither; here it would only be timed against
 # pclk through the whole scan_en tree.
 set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
+
+source [file join $constraints ram_test.sdc]

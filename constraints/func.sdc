@@ -8,3 +8,5 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join $constraints ports.sdc]
+
+source [file join $constraints ram_test.sdc]

@@ -7,3 +7,5 @@ source [file join $constraints clocks.sdc]
 # loads, and a driving cell here would be counted into every arc of the block's timing view.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+
+source [file join $constraints ram_test.sdc]
