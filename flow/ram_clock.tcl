@@ -103,19 +103,28 @@ $branch_buffer setPlacementStatus PLACED
 [$branch_buffer findITerm A] connect $port_net
 [$branch_buffer findITerm X] connect $ram_net
 
-set ram_pins [clock_pins_by_ram]
+# A clock pin that the netlist ties to a constant keeps its tie, and the clock reports flag it.
+set ram_pins {}
 set removed 0
-dict for {ram pins} $ram_pins {
+dict for {ram pins} [clock_pins_by_ram] {
   set old_nets {}
   foreach pin $pins {
     set iterm [$block findITerm [get_full_name $pin]]
     set net [$iterm getNet]
-    if {$net ne "NULL" && $net ni $old_nets} {
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      puts "ram_clock: [get_full_name $pin] is not on the clock tree and keeps its net"
+      continue
+    }
+    dict lappend ram_pins $ram $pin
+    if {$net ni $old_nets} {
       lappend old_nets $net
     }
     $iterm disconnect
   }
-  [$block findITerm [get_full_name [lindex $pins 0]]] connect $ram_net
+  if {![dict exists $ram_pins $ram]} {
+    error "ram_clock: no clock pin of $ram is on the clock tree"
+  }
+  [$block findITerm [get_full_name [lindex [dict get $ram_pins $ram] 0]]] connect $ram_net
   foreach net $old_nets {
     set buffers [remove_unloaded_buffers $net]
     if {[llength $buffers] > 0} {
@@ -124,8 +133,8 @@ dict for {ram pins} $ram_pins {
     incr removed [llength $buffers]
   }
 }
-puts "ram_clock: [llength [ram_clock_pins]] clock pins of [dict size $ram_pins] RAMs taken off the register tree,\
-  $removed tree buffers left without a load removed"
+puts "ram_clock: [llength [concat {*}[dict values $ram_pins]]] clock pins of [dict size $ram_pins] RAMs taken off the\
+  register tree, $removed tree buffers left without a load removed"
 clock_tree_synthesis -clk_nets ram_clock -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size
 dict for {ram pins} $ram_pins {
   set leaf [[$block findITerm [get_full_name [lindex $pins 0]]] getNet]
