@@ -416,10 +416,12 @@ arrival at the slow corner on the routed database (about 0.6 ns at the fast one)
 placement estimates and stops within 0.05 ns of it. The other RAM inputs have several ns to spare, and their input hold at
 the macro, up to 1.05 ns, gains the offset too.
 
-The clock-tree step builds it. The register tree is built first with its skew bounded, and the twelve ``A_CLK`` pins
-are then found by query, taken off it with the leaf buffers that drove them alone, and put on a tree of their own
-from the clock port. Buffers behind the register tree's root bring the offset to the aim, and a RAM that runs too far
-ahead would get buffers in front of its pin. ``make reports`` measures the achieved offset of every RAM at both
+The clock-tree step builds it. The register tree is built first with its skew bounded. The RAM clock pins, ``A_CLK``
+and from release 1.6 ``A_BIST_CLK``, are then found by one query of the RAM's Liberty, taken off the register tree,
+and put on a tree of their own from the clock port, one pin of each RAM for the tree builder and the other on the
+same leaf net. Every tree buffer that the move leaves without a load is removed, up the tree. Buffers behind the
+register tree's root bring the offset to the aim, and a RAM that runs too far ahead would get a buffer in front of
+both its clock pins. ``make reports`` measures the achieved offset of every RAM at both
 corners from the routed database, against the mean register arrival and against the registers that launch into its
 inputs and capture its read data. The skew figure of the clock report covers the registers alone, without the RAMs and
 clock gates.
