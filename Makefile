@@ -189,6 +189,24 @@ rc-faults:
 stream-hold-fault:
 	tests/stream_hold_fault.sh $(BUILD)/stream_hold_fault
 
+# The self-test's idle cycles proved from reset at the coefficient RAM and at a Gram bank in functional mode, and
+# A_BIST_EN held low by test_mode with both mode pins free
+BIST_PROOF_DIR := $(BUILD)/bist_proof
+BIST_PROOF_RUNS := coef_store.schedule coef_store.modes gram_lane.schedule gram_lane.modes
+BIST_PROOF_INPUTS := $(wildcard tb/formal/*) tb/unit/sg13g2_slgcp_1.v rtl/scar_clock_gate.v rtl/scar_bist_unit.v \
+  rtl/scar_sram_512x64.v rtl/scar_coef_store.v rtl/scar_gram_lane.v
+.PHONY: bist-proof
+bist-proof: $(foreach run,$(BIST_PROOF_RUNS),$(BIST_PROOF_DIR)/$(run).passed)
+
+$(BIST_PROOF_DIR)/%.passed: $(BIST_PROOF_INPUTS)
+	@rm -rf $@ $(@D)/$* && mkdir -p $(@D)
+	cd tb/formal && sby -f -d $(abspath $(@D))/$* bist_proof_$(basename $*).sby $(subst .,,$(suffix $*)) > /dev/null || true
+	@{ read result rest < $(@D)/$*/status; } 2> /dev/null || result=MISSING; \
+	  seconds=$$(sed -n 's/.*summary: Elapsed clock time.*(\([0-9]*\)).*/\1/p' $(@D)/$*/logfile.txt 2> /dev/null); \
+	  echo "$*: $$result in $${seconds:-?} s"; \
+	  test "$$result" = PASS || { grep -h 'failed assertion\|ERROR' $(@D)/$*/logfile.txt 2> /dev/null; exit 1; }
+	@touch $@
+
 # The change's close-up for the README: its nets and spares over the placement
 .PHONY: eco-picture
 eco-picture: $(ECO_FLOW_DIR)/5_route.def
