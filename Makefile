@@ -195,7 +195,7 @@ BIST_PROOF_DIR := $(BUILD)/bist_proof
 BIST_PROOF_RUNS := coef_store.schedule coef_store.modes gram_lane.schedule gram_lane.modes
 BIST_PROOF_INPUTS := $(wildcard tb/formal/*) tb/unit/sg13g2_slgcp_1.v rtl/scar_clock_gate.v rtl/scar_bist_unit.v \
   rtl/scar_sram_512x64.v rtl/scar_coef_store.v rtl/scar_gram_lane.v
-.PHONY: bist-proof
+.PHONY: bist-proof bist-proof-faults
 bist-proof: $(foreach run,$(BIST_PROOF_RUNS),$(BIST_PROOF_DIR)/$(run).passed)
 
 $(BIST_PROOF_DIR)/%.passed: $(BIST_PROOF_INPUTS)
@@ -206,6 +206,10 @@ $(BIST_PROOF_DIR)/%.passed: $(BIST_PROOF_INPUTS)
 	  echo "$*: $$result in $${seconds:-?} s"; \
 	  test "$$result" = PASS || { grep -h 'failed assertion\|ERROR' $(@D)/$*/logfile.txt 2> /dev/null; exit 1; }
 	@touch $@
+
+# The proofs seen to fail on copies of the RTL with planted faults, each on the property that its fault breaks
+bist-proof-faults:
+	tests/bist_proof_faults.sh $(BIST_PROOF_DIR)/faults
 
 # The change's close-up for the README: its nets and spares over the placement
 .PHONY: eco-picture
