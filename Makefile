@@ -410,7 +410,7 @@ ci-function:
 	signoff run signoff/scar.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) --no-print-directory sim-lanes
 	$(MAKE) --no-print-directory unit
-	$(MAKE) --no-print-directory stream-hold-fault rc-faults
+	$(MAKE) --no-print-directory stream-hold-fault rc-faults bist-proof bist-proof-faults
 else
 ci-function: $(ECO_SOURCES)/design.json
 	signoff run signoff/scar_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function

@@ -665,8 +665,11 @@ The test runs 10,333 cycles from E0 to DONE, which ``BIST_CYCLES`` reads back. F
 the search, after hold falls at E10,252, because the search reads registers alone: with ENABLE clear and COEF reads refused
 while BUSY, no functional access loads a capture register then.
 
-A proof from reset (``make bist-proof``) shows these idle cycles on both ports of a RAM, with the unit and the
-functional enable registers as the RTL builds them, the stall and their other inputs left free. We chose a proof over a bench
+A proof from reset (``make bist-proof``, in CI) shows these idle cycles on both ports of a RAM in functional mode
+(``scan_en`` and ``test_mode`` low), for the coefficient store and a Gram lane with their units as the RTL builds
+them, the stall, the start and every other input left free. It also shows the BIST enables low while a unit is
+idle, ``A_BIST_EN`` low with ``test_mode`` high, and the two clock pins on one net. The proof is unbounded (PDR)
+and takes a few seconds; ``make bist-proof-faults`` shows it failing on three planted faults. We chose a proof over a bench
 assertion because the gate-level runs drop assertions. Two exceptions are outside the proof and stated here: a core
 reset is asynchronous and can land next to a BIST access, and ``test_mode`` forces ``A_BIST_EN`` low at any time.
 After either, the RAM contents are undefined. The design tolerates that, because the coefficient sets are invalid
