@@ -176,14 +176,15 @@ set clock_cluster_diameter 60.0
 set clock_max_slew 0.16
 set clock_gate_pattern sg13g2_*lgcp_*
 # Skew at the registers is held to 250 ps at the slow corner. The tree builder spends skew on data paths
-# unless it is bounded, so it gets 200 ps.
+# unless it is bounded, and routing adds about 90 ps to its estimate, so it gets 150 ps.
 set clock_skew_bound 0.25
-set clock_max_skew 0.2
+set clock_max_skew 0.15
 # The RAM clock pins run this far ahead of the mean register arrival at the slow corner, since the read
 # data appears up to 6.6 ns after A_CLK there. They hang on a tree of their own from the clock port, and trim
 # buffers bring each to the aim. Placement estimates read the offset about 0.1 ns longer than the routed
-# extraction, which gave 1.26 to 1.30 ns for an aim of 1.4 (run 35c).
-set ram_clock_offset 1.5
+# extraction, which gave 1.26 to 1.30 ns for an aim of 1.4 (run 35c), and 1.41 to 1.44 ns for an aim of 1.5 in
+# release 1.6's trial (run 42a).
+set ram_clock_offset 1.55
 set ram_clock_buffer sg13g2_buf_16
 set ram_clock_trim_buffer sg13g2_buf_4
 

@@ -49,7 +49,9 @@ module scar_sram_512x64 (
 
   // RAM
   // A_DLY must be tied high, as the RAM's datasheet requires. A_BIST_CLK is on the net of A_CLK, because the
-  // macro clocks from A_BIST_CLK in BIST mode while its timing model times A_DOUT from A_CLK alone.
+  // macro clocks from A_BIST_CLK in BIST mode while its timing model times A_DOUT from A_CLK alone. The BIST
+  // bit mask follows the write enable, so every self-test write is a whole word, as with the functional mask
+  // tied high, without a tie cell on each of its 64 pins.
   RM_IHPSG13_1P_512x64_c2_bm_bist u_ram (
     .A_CLK       (clk),
     .A_MEN       (men),
@@ -67,7 +69,7 @@ module scar_sram_512x64 (
     .A_BIST_REN  (bist_ren),
     .A_BIST_ADDR (bist_addr),
     .A_BIST_DIN  (bist_din),
-    .A_BIST_BM   ({64{1'b1}})
+    .A_BIST_BM   ({64{bist_wen}})
   );
 
 endmodule
