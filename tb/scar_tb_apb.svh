@@ -9,6 +9,10 @@ localparam logic [11:0] ADDR_REFIT_CYCLES = 12'h018;
 localparam logic [11:0] ADDR_EXP = 12'h100;
 localparam logic [11:0] ADDR_C2S = 12'h200;
 localparam logic [11:0] ADDR_S2C = 12'h400;
+localparam logic [11:0] ADDR_BIST_CTRL = 12'h608;
+localparam logic [11:0] ADDR_BIST_STATUS = 12'h60C;
+localparam logic [11:0] ADDR_BIST_FIRST = 12'h610;
+localparam logic [11:0] ADDR_BIST_CYCLES = 12'h614;
 localparam logic [11:0] ADDR_COEF = 12'h800;
 
 localparam int FLAG_REFIT_DONE = 0;
@@ -23,7 +27,7 @@ localparam int STATUS_SET1_VALID = 10;
 localparam int STATUS_REFIT_BUSY = 11;
 
 localparam logic [31:0] RIDGE_ONE = 32'h3F80_0000;
-localparam logic [7:0] REVISION = 8'd3;  // release 1.3
+localparam logic [7:0] REVISION = 8'd4;  // release 1.6
 
 // Lane count that the top was built with, from +lanes. CONFIG and the model's cases are held to it.
 int solver_lanes = 1;
