@@ -72,11 +72,11 @@
       "+test=fault +seed=5",
       "+test=overrun +seed=6",
       "+test=enable +seed=7",
-      "+test=resets +seed=8",
-      "+test=regs +seed=9",
+      "+test=resets +seed=8 +then=bist_resets",
+      "+test=regs +seed=9 +then=bist_rules",
       "+test=framing +seed=10",
       "+test=pulse_limit +seed=11",
-      "+test=bypass +seed=12"
+      "+test=bypass +seed=12 +then=bist"
     ]
   },
   "spec": "doc/spec.rst",

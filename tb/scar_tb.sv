@@ -2,6 +2,7 @@ module scar_tb;
 
 // RUN SETTINGS
 string test_name = "bypass";
+string next_test_name = "";
 int unsigned seed = 1;
 real clk_period_ns = 7.8125;
 real pclk_period_ns = 20.0;
@@ -95,6 +96,7 @@ endfunction
 `include "scar_tb_stream.svh"
 `include "scar_tb_check.svh"
 `include "scar_tb_tests.svh"
+`include "scar_tb_bist.svh"
 
 // CLOCK GENERATION
 // Edges are placed on absolute times, so the 1 ps resolution rounds each edge but never accumulates.
@@ -156,8 +158,17 @@ initial begin
 
   power_up_reset();
   read_config();
+  run_test(test_name);
+  if ($value$plusargs("then=%s", next_test_name)) begin
+    restart_for_next_test(next_test_name);
+    run_test(next_test_name);
+  end
 
-  case (test_name)
+  finish_run();
+end
+
+task automatic run_test(input string name);
+  case (name)
     "workload":    test_workload();
     "stalls":      test_stalls();
     "gap":         test_gap();
@@ -170,11 +181,13 @@ initial begin
     "framing":     test_framing();
     "pulse_limit": test_pulse_limit();
     "bypass":      test_bypass();
-    default:       fail("plusargs", $sformatf("unknown test '%s'", test_name));
+    "bist":        test_bist();
+    "bist_rules":  test_bist_rules();
+    "bist_resets": test_bist_resets();
+    "bist_fault":  test_bist_fault();
+    default:       fail("plusargs", $sformatf("unknown test '%s'", name));
   endcase
-
-  finish_run();
-end
+endtask
 
 task automatic finish_run();
   print_figures();
