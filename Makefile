@@ -85,11 +85,19 @@ include tools/sim_scan.mk
 include tools/sim_lanes.mk
 include tools/sim_unit.mk
 include tools/sim_activity.mk
+include tools/sim_faults.mk
 
 # PROJECT SIMULATIONS OF NETLISTS
 .PHONY: scan-shift four-state
 scan-shift: $(SCAN_DIR)/shift.passed
 four-state: $(SCAN_DIR)/reset.passed
+
+# PLANTED RAM FAULTS
+# The self-test's planted-fault runs, which bind a fault module into the RAM models and so stay outside the
+# sign-off's bench: on the RTL in both simulators, and on the synthesized and routed netlists.
+.PHONY: bist-faults bist-faults-netlists
+bist-faults: $(FAULT_DIR)/rtl.passed $(FAULT_DIR)/verilator.passed
+bist-faults-netlists: $(FAULT_DIR)/synth.passed $(FAULT_DIR)/route.passed
 
 
 # SYNTHESIS
@@ -338,6 +346,7 @@ ifeq ($(ECO_CHANGES),)
 signoff: gds equiv-route reports spare-report spare-check
 	signoff run signoff/scar.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory scan-shift four-state SCAN_STAGE=5_route
+	$(MAKE) --no-print-directory bist-faults bist-faults-netlists
 else
 signoff: gds equiv-eco equiv-eco-netlist reports spare-report spare-check eco-check eco-timing
 	signoff run signoff/scar_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -355,8 +364,8 @@ eco-timing: $(ECO_FLOW_DIR)/reports/eco_timing_base.txt $(ECO_FLOW_DIR)/reports/
 
 # CONTINUOUS INTEGRATION
 # The bench, its coverage and its mutants on the release's RTL (the patched copy while eco/ holds a change),
-# the bench at two and four lanes, the unit benches, and the stream-hold and correlation checks seen to fail on
-# bad inputs; then the flow at full size through detailed routing,
+# the bench at two and four lanes, the unit benches, the self-test's planted-fault runs on the RTL, and the
+# stream-hold and correlation checks seen to fail on bad inputs; then the flow at full size through detailed routing,
 # held to the floorplan, scan and spare-cell targets, to the router's checks and to the slack that
 # signoff/pending allows, its constraints judged early on the placed design, and its routed netlist proved
 # equal to the RTL; the spare report and the spare netlist check seen to fail on bad copies of that layout;
@@ -388,6 +397,7 @@ ci-function:
 	signoff run signoff/scar.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) --no-print-directory sim-lanes
 	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory $(FAULT_DIR)/rtl.passed
 	$(MAKE) --no-print-directory stream-hold-fault rc-faults
 else
 ci-function: $(ECO_SOURCES)/design.json
