@@ -3,7 +3,7 @@
 module scar_regs_tb;
 
   localparam int LANES = 3;
-  localparam logic [7:0] REVISION = 8'd3;
+  localparam logic [7:0] REVISION = 8'd4;
   localparam real CLK_HALF = 3.90625;
   localparam real PCLK_HALF = 10.0;
   localparam real PCLK_PERIOD = 20.0;
