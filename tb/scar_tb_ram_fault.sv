@@ -1,10 +1,26 @@
 // PLANTED RAM FAULTS
 // Compiled beside the bench for the planted runs alone, because the sign-off's bench may not bind into the design.
 // The RAM instances keep their names in the netlists, so each instance finds its RAM from its own path there too.
-bind SRAM_1P_behavioral_bm_bist scar_tb_ram_fault u_planted_fault (.clock(CLK_MUX));
+bind SRAM_1P_behavioral_bm_bist scar_tb_ram_fault u_planted_fault (
+  .clock         (CLK_MUX),
+  .bist_enable   (A_BIST_EN),
+  .bist_men      (A_BIST_MEN),
+  .bist_wen      (A_BIST_WEN),
+  .bist_ren      (A_BIST_REN),
+  .function_men  (A_MEN),
+  .function_wen  (A_WEN),
+  .function_ren  (A_REN)
+);
 
 module scar_tb_ram_fault (
-  input wire clock
+  input wire clock,
+  input wire bist_enable,
+  input wire bist_men,
+  input wire bist_wen,
+  input wire bist_ren,
+  input wire function_men,
+  input wire function_wen,
+  input wire function_ren
 );
 
 `include "scar_tb_faults.svh"
@@ -113,6 +129,62 @@ module scar_tb_ram_fault (
         endcase
       end
     end
+  end
+
+  // RAM PORT RULES
+  // At every RAM and in every netlist: no access of either port at the edge before, at or after a change of
+  // A_BIST_EN, A_BIST_MEN, A_BIST_WEN and A_BIST_REN low while A_BIST_EN is, and each test's 10,240 operations,
+  // half of them writes, while A_BIST_EN is high for 10,243 edges.
+  // The planted runs put no core reset into a test, the one case that the rule leaves out.
+  bit enable_previous = 1'b0;
+  bit access_previous = 1'b0;
+  int quiet_edges = 0;
+  int enable_edges = 0;
+  int writes = 0;
+  int reads = 0;
+  int tests = 0;
+
+  always @(posedge clock) begin
+    bit enable;
+    bit access;
+    enable = bist_enable === 1'b1;
+    if (enable)
+      access = bist_men === 1'b1 && (bist_wen === 1'b1 || bist_ren === 1'b1);
+    else
+      access = function_men === 1'b1 && (function_wen === 1'b1 || function_ren === 1'b1);
+    if (enable != enable_previous) begin
+      if (access_previous)
+        $display("BENCH FAIL RAM %0d: access at the edge before A_BIST_EN changed to %b (%0.3f ns)", ram, enable,
+                 $realtime);
+      quiet_edges = 2;
+    end
+    if (quiet_edges > 0) begin
+      if (access)
+        $display("BENCH FAIL RAM %0d: access at an edge next to a change of A_BIST_EN (%0.3f ns)", ram, $realtime);
+      quiet_edges--;
+    end
+    if (!enable && (bist_men === 1'b1 || bist_wen === 1'b1 || bist_ren === 1'b1))
+      $display("BENCH FAIL RAM %0d: A_BIST_MEN %b, A_BIST_WEN %b, A_BIST_REN %b with A_BIST_EN low (%0.3f ns)", ram,
+               bist_men, bist_wen, bist_ren, $realtime);
+    if (enable) begin
+      enable_edges++;
+      if (access && bist_wen === 1'b1)
+        writes++;
+      else if (access)
+        reads++;
+    end else if (enable_previous) begin
+      tests++;
+      if (enable_edges != 10243 || writes != 5120 || reads != 5120)
+        $display("BENCH FAIL RAM %0d: test %0d had A_BIST_EN high for %0d edges with %0d writes and %0d reads", ram,
+                 tests, enable_edges, writes, reads);
+      else if (tests == 1)
+        $display("RAM %0d: A_BIST_EN high for %0d edges, %0d writes and %0d reads", ram, enable_edges, writes, reads);
+      enable_edges = 0;
+      writes = 0;
+      reads = 0;
+    end
+    enable_previous = enable;
+    access_previous = access;
   end
 
 endmodule
