@@ -74,7 +74,7 @@
       "+test=enable +seed=7",
       "+test=resets +seed=8 +then=bist_resets",
       "+test=regs +seed=9 +then=bist_rules",
-      "+test=framing +seed=10",
+      "+test=framing +seed=10 +then=bist_test_mode",
       "+test=pulse_limit +seed=11",
       "+test=bypass +seed=12 +then=bist"
     ]

@@ -39,6 +39,7 @@ wire apb_pslverr;
 wire irq;
 
 // TEST PORTS
+logic test_mode = 1'b0;
 wire [15:0] scan_out;
 
 scar dut (
@@ -64,7 +65,7 @@ scar dut (
   .apb_pready(apb_pready),
   .apb_pslverr(apb_pslverr),
   .irq(irq),
-  .test_mode(1'b0),
+  .test_mode(test_mode),
   .scan_en(1'b0),
   .scan_in(16'd0),
   .scan_out(scan_out)
@@ -181,10 +182,11 @@ task automatic run_test(input string name);
     "framing":     test_framing();
     "pulse_limit": test_pulse_limit();
     "bypass":      test_bypass();
-    "bist":        test_bist();
-    "bist_rules":  test_bist_rules();
-    "bist_resets": test_bist_resets();
-    "bist_fault":  test_bist_fault();
+    "bist":           test_bist();
+    "bist_rules":     test_bist_rules();
+    "bist_resets":    test_bist_resets();
+    "bist_test_mode": test_bist_test_mode();
+    "bist_fault":     test_bist_fault();
     default:       fail("plusargs", $sformatf("unknown test '%s'", name));
   endcase
 endtask

@@ -361,6 +361,51 @@ task automatic test_bist_resets();
   expect_irq_steady(1'b0, 8, "DONE set without IRQ_ENABLE after both resets");
 endtask
 
+// TEST_MODE IN A SELF-TEST
+// test_mode holds every A_BIST_EN low while it is high, so the operations of those cycles are not performed. Its
+// window lies in M1 of the solid background, whose reads then return the 0 that the last read left, so the first
+// mismatch is the r1 of M2 at the first address whose w1 was lost, in every bit of all twelve RAMs. The window's
+// place in the march is known to within the start write's span, which bounds that address.
+localparam int TEST_MODE_FROM = 700;
+localparam int TEST_MODE_CYCLES = 100;
+
+task automatic test_bist_test_mode();
+  int setup_cycle;
+  int end_cycle;
+  int raise_cycle;
+  int address_low;
+  int address_high;
+  logic [31:0] first;
+  watchdog_ns = $realtime + 0.4e6;
+
+  bist_write_start(BIST_IRQ_ENABLE, 1'b0, setup_cycle, end_cycle);
+  wait_cycle(end_cycle + TEST_MODE_FROM);
+  raise_cycle = cycle;
+  test_mode = 1'b1;
+  wait_cycle(raise_cycle + TEST_MODE_CYCLES);
+  test_mode = 1'b0;
+
+  // Operation k is performed at E0 + 8 + k, and E0 lies from the setup phase to 5 cycles before the completion.
+  address_low = (raise_cycle - (end_cycle - 5) - 8 - 513) / 2 - 1;
+  address_high = (raise_cycle - setup_cycle - 8 - 513 + 1) / 2 + 1;
+  wait_bist_irq(setup_cycle, end_cycle, "test with test_mode raised");
+  reg_expect(ADDR_BIST_STATUS, 32'hFFFF_FFFF, bist_status_word(12'hFFF, 1'b0, 1'b1));
+  reg_read(ADDR_BIST_FIRST, first);
+  if (first[31:9] !== 23'h40_0000 || first[8:0] < address_low || first[8:0] > address_high)
+    fail("bist", $sformatf("BIST_FIRST is 0x%08h after test_mode, expected RAM 0, bit 0 and an address from %0d to %0d",
+                           first, address_low, address_high));
+  reg_expect(ADDR_BIST_CYCLES, 32'hFFFF_FFFF, BIST_TEST_CYCLES);
+  $display("FIGURE bist_test_mode_first_address %0d", first[8:0]);
+
+  // The next test clears the results while it runs and passes.
+  reg_write(ADDR_BIST_STATUS, BIST_DONE);
+  bist_write_start(BIST_IRQ_ENABLE, 1'b0, setup_cycle, end_cycle);
+  expect_bist_busy("test after test_mode");
+  wait_bist_irq(setup_cycle, end_cycle, "test after test_mode");
+  expect_bist_results(12'h0, 32'h0, "after a test that followed test_mode");
+  reg_write(ADDR_BIST_STATUS, BIST_DONE);
+endtask
+
 // PLANTED FAULTS
 // The fault itself is planted by the RAM fault module, which is compiled in for these runs alone. A run without it
 // finds no fault and fails.
