@@ -2,6 +2,7 @@ module scar_tb;
 
 // RUN SETTINGS
 string test_name = "bypass";
+string next_test_name = "";
 int unsigned seed = 1;
 real clk_period_ns = 7.8125;
 real pclk_period_ns = 20.0;
@@ -38,6 +39,7 @@ wire apb_pslverr;
 wire irq;
 
 // TEST PORTS
+logic test_mode = 1'b0;
 wire [15:0] scan_out;
 
 scar dut (
@@ -63,7 +65,7 @@ scar dut (
   .apb_pready(apb_pready),
   .apb_pslverr(apb_pslverr),
   .irq(irq),
-  .test_mode(1'b0),
+  .test_mode(test_mode),
   .scan_en(1'b0),
   .scan_in(16'd0),
   .scan_out(scan_out)
@@ -95,6 +97,7 @@ endfunction
 `include "scar_tb_stream.svh"
 `include "scar_tb_check.svh"
 `include "scar_tb_tests.svh"
+`include "scar_tb_bist.svh"
 
 // CLOCK GENERATION
 // Edges are placed on absolute times, so the 1 ps resolution rounds each edge but never accumulates.
@@ -156,8 +159,17 @@ initial begin
 
   power_up_reset();
   read_config();
+  run_test(test_name);
+  if ($value$plusargs("then=%s", next_test_name)) begin
+    restart_for_next_test(next_test_name);
+    run_test(next_test_name);
+  end
 
-  case (test_name)
+  finish_run();
+end
+
+task automatic run_test(input string name);
+  case (name)
     "workload":    test_workload();
     "stalls":      test_stalls();
     "gap":         test_gap();
@@ -170,11 +182,14 @@ initial begin
     "framing":     test_framing();
     "pulse_limit": test_pulse_limit();
     "bypass":      test_bypass();
-    default:       fail("plusargs", $sformatf("unknown test '%s'", test_name));
+    "bist":           test_bist();
+    "bist_rules":     test_bist_rules();
+    "bist_resets":    test_bist_resets();
+    "bist_test_mode": test_bist_test_mode();
+    "bist_fault":     test_bist_fault();
+    default:       fail("plusargs", $sformatf("unknown test '%s'", name));
   endcase
-
-  finish_run();
-end
+endtask
 
 task automatic finish_run();
   print_figures();
