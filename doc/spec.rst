@@ -412,27 +412,28 @@ The RAM's read data appears up to 6.6 ns after ``A_CLK`` at the slow corner (6.8
 registered at the macro's pins, so with a balanced tree the single-cycle read needs a period of about 7.2 ns. The
 RAM clock pins therefore run ahead of the registers by design. We aim at 1.45 to 1.55 ns ahead of the mean register
 arrival at the slow corner on the routed database (about 0.6 ns at the fast one), which leaves the read about
-0.3 ns and the stall's ``A_MEN`` gate about 0.2 ns in the estimate (Stall budget). The flow aims at 1.5 ns on
-placement estimates and stops within 0.05 ns of it. The other RAM inputs have several ns to spare, and their input hold at
-the macro, up to 1.05 ns, gains the offset too.
+0.3 ns and the stall's ``A_MEN`` gate about 0.2 ns in the estimate (Stall budget). The flow aims at 1.55 ns on
+placement estimates, which read about 0.07 ns longer than the routed extraction, and stops within 0.05 ns of it.
+The other RAM inputs have several ns to spare, and their input hold at the macro, up to 1.05 ns, gains the offset
+too.
 
 The clock-tree step builds it. The register tree is built first with its skew bounded. The RAM clock pins, ``A_CLK``
 and from release 1.6 ``A_BIST_CLK``, are then found by one query of the RAM's Liberty, taken off the register tree,
 and put on a tree of their own from the clock port, one pin of each RAM for the tree builder and the other on the
 same leaf net. Every tree buffer that the move leaves without a load is removed, up the tree. Buffers behind the
 register tree's root bring the offset to the aim, and a RAM that runs too far ahead would get a buffer in front of
-both its clock pins. ``make reports`` measures the achieved offset of every RAM at both
-corners from the routed database, against the mean register arrival and against the registers that launch into its
-inputs and capture its read data. The skew figure of the clock report covers the registers alone, without the RAMs and
-clock gates.
+both its clock pins. ``make reports`` measures the achieved offset of every RAM at both corners from the routed
+database, against the mean register arrival and against the registers that launch into its inputs and capture its
+read data, and both clock pins' arrival with their difference. The skew figure of the clock report covers the
+registers alone, without the RAMs and clock gates.
 
 Clock tree
 ~~~~~~~~~~
 
 The register tree's skew is held to 250 ps at the slow corner, measured by ``make reports`` on the routed database
-over the registers alone. The tree builder is bounded at 200 ps, since routing adds to its estimate. The RAM
-branch and the clock gates are outside this figure, and the port registers keep their own limit of 300 ps from the
-mean.
+over the registers alone. The tree builder is bounded at 150 ps, since routing adds about 100 ps to its estimate.
+The RAM branch and the clock gates are outside this figure, and the port registers keep their own limit of 300 ps
+from the mean.
 
 ``make clock-domains`` gives the tree by gating domain. On release 1.5's routed database (run 41) it reads, in
 summary:
@@ -599,8 +600,8 @@ M5       up         r0            512
 Each background takes 5,120 operations, and the two take 10,240, one operation a cycle, with no gap between
 elements or backgrounds. Up runs from address 0 to 511, down from 511 to 0. The test detects stuck-at, transition and
 address decoder faults, and coupling faults between words, and the checkerboard adds coupling between neighbouring
-bits of a word and between neighbouring words at opposite levels. ``A_BIST_BM`` is all ones, since the function
-writes whole words.
+bits of a word and between neighbouring words at opposite levels. ``A_BIST_BM`` follows the BIST write enable, so
+every self-test write is a whole word, as every functional write is, without a tie cell on each of its 768 pins.
 
 The march reaches the RAM through its BIST pins and reads through ``A_DOUT``, so it tests the array, the decoders,
 the output stage and the read data wires. It does not test the functional input pins (``A_ADDR``, ``A_DIN``,
