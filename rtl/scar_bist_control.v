@@ -17,9 +17,19 @@ module scar_bist_control (
 );
 
   // CLOCK GATE
+  // The gate also opens during reset and one cycle after, through a register, so that the reset reaches no gate
   reg  busy_q;
+  reg  reset_q;
   wire control_clk;
-  wire in_reset = ~rst_n;
+  wire in_reset = reset_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_q <= 1'b1;
+    end else begin
+      reset_q <= 1'b0;
+    end
+  end
 
   scar_clock_gate u_control_gate (
     .clk     (clk),

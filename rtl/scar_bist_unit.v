@@ -28,20 +28,25 @@ module scar_bist_unit (
 
   // START AND CLOCK GATE
   reg  start_q;
+  reg  reset_q;
   reg  active_q;
   wire unit_clk;
-  wire in_reset   = ~rst_n;
   wire begin_test = start_q & ~active_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_q <= 1'b0;
+      reset_q <= 1'b1;
     end else begin
       start_q <= start;
+      reset_q <= 1'b0;
     end
   end
 
-  // The gate also opens during reset, so that a reset without a falling edge still clears the unit
+  // The gates also open during reset and one cycle after, so that a reset without a falling edge still clears
+  // the unit. The reset passes a register first, so that it reaches no gate directly.
+  wire in_reset = reset_q;
+
   scar_clock_gate u_unit_gate (
     .clk     (clk),
     .enable  (start_q | active_q | in_reset),
