@@ -354,6 +354,7 @@ module scar_accum_tb;
         .clk           (clk),
         .rst_n         (rst_n),
         .scan_en       (1'b0),
+        .test_mode     (1'b0),
         .stall         (stall),
         .slot_active   (slot_active),
         .slot_phase    (slot_phase),
@@ -365,7 +366,11 @@ module scar_accum_tb;
         .sum_read      (sum_read[bank]),
         .sum_address   (bank < 6 ? sum_address_west : sum_address_east),
         .sum_data      (lane_sum_data[56*bank +: 56]),
-        .busy          (lane_busy[bank])
+        .busy          (lane_busy[bank]),
+        .bist_start    (1'b0),
+        .bist_done     (),
+        .bist_fail     (),
+        .bist_record   ()
       );
     end
   endgenerate
@@ -396,6 +401,7 @@ module scar_accum_tb;
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (1'b0),
+    .test_mode          (1'b0),
     .stall              (stall),
     .enable             (enable),
     .slot_active        (slot_active),
@@ -415,7 +421,11 @@ module scar_accum_tb;
     .coef_rd_ack        (coef_rd_ack),
     .coef_rd_data       (coef_rd_data),
     .active_set         (active_set),
-    .set_valid          (set_valid)
+    .set_valid          (set_valid),
+    .bist_start         (1'b0),
+    .bist_done          (),
+    .bist_fail          (),
+    .bist_record        ()
   );
 
   scar_control u_control (
