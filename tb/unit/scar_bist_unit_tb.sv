@@ -8,9 +8,10 @@ module scar_bist_unit_tb;
   // Edges after U, the edge at which the unit's start register loads start
   localparam int HOLD_RISE = 1;
   localparam int ENABLE_RISE = 4;
-  localparam int FIRST_LOAD = 6;
-  localparam int ENABLE_FALL = 10247;
-  localparam int DONE_RISE = 10250;
+  localparam int FIRST_LOAD = 7;
+  localparam int ENABLE_FALL = 10248;
+  localparam int HOLD_FALL = 10251;
+  localparam int DONE_RISE = 10315;
   localparam int RECORD_BITS = 15;
   localparam int SCHEDULE_END = DONE_RISE + RECORD_BITS;
 
@@ -185,6 +186,7 @@ module scar_bist_unit_tb;
   logic [8:0] addr_previous;
   logic [63:0] din_previous;
   bit static_known = 1'b0;
+  bit shift_mode = 1'b0;
   int tests_checked = 0;
 
   always @(posedge clk)
@@ -228,7 +230,7 @@ module scar_bist_unit_tb;
     int k;
     int j;
     k = r - FIRST_LOAD;
-    if (hold !== (r >= HOLD_RISE && r < DONE_RISE))
+    if (hold !== (r >= HOLD_RISE && r < HOLD_FALL))
       error($sformatf("U+%0d: hold is %b", r, hold));
     if (bist_en !== ((r >= ENABLE_RISE && r < ENABLE_FALL) && !test_mode))
       error($sformatf("U+%0d: bist_en is %b with test_mode %b", r, bist_en, test_mode));
@@ -242,8 +244,10 @@ module scar_bist_unit_tb;
     end else if (bist_men !== 1'b0 || bist_wen !== 1'b0 || bist_ren !== 1'b0) begin
       error($sformatf("U+%0d: men %b wen %b ren %b outside the operations", r, bist_men, bist_wen, bist_ren));
     end
-    if (capture !== is_read(r - FIRST_LOAD - 1))
-      error($sformatf("U+%0d: capture is %b", r, capture));
+    if (capture !== (is_read(r - FIRST_LOAD - 1)
+                     && !(first_operation >= 0 && r >= first_operation + FIRST_LOAD + 2)))
+      error($sformatf("U+%0d: capture is %b, the bench's first mismatch being operation %0d", r, capture,
+                      first_operation));
     if (r > 0 && done !== (r >= DONE_RISE))
       error($sformatf("U+%0d: done is %b", r, done));
     j = r - DONE_RISE;
@@ -285,6 +289,9 @@ module scar_bist_unit_tb;
     r = schedule_position();
     if (!rst_n) begin
       check_idle_levels("in reset", 1'b0, 1'b0);
+    end else if (shift_mode) begin
+      if (bist_en !== 1'b0)
+        error("bist_en is high in shift mode");
     end else if (unit_start < 0) begin
       check_idle_levels("idle after reset", 1'b0, 1'b0);
       check_static("idle after reset");
@@ -480,10 +487,20 @@ module scar_bist_unit_tb;
     rst_n = 1'b1;
     idle(40);
 
-    // IDLE WITH THE CLOCK GATE OPEN
+    // SHIFT MODE
+    // Shift opens the clock gates and leaves the registers holding whatever the chains bring, so only A_BIST_EN
+    // is judged, low throughout, and a core reset follows, as after every scan test.
+    shift_mode = 1'b1;
     scan_en = 1'b1;
+    test_mode = 1'b1;
     idle(20);
     scan_en = 1'b0;
+    core_reset(5);
+    test_mode = 1'b0;
+    shift_mode = 1'b0;
+    idle(10);
+
+    // TEST_MODE ALONE WHILE IDLE
     test_mode = 1'b1;
     idle(10);
     test_mode = 1'b0;
@@ -495,7 +512,8 @@ module scar_bist_unit_tb;
     run_test("good RAM again", -1, 0);
 
     // START WHILE RUNNING
-    // The second pulses are loaded at U+3,003 and at U+10,249, the last edge with hold high.
+    // The second pulses are loaded at U+3,003, at U+10,250, the last edge with hold high, in the search, and at
+    // the last edge of the record transfer.
     fork
       run_test("good RAM with a second start", -1, 0);
       begin
@@ -504,7 +522,11 @@ module scar_bist_unit_tb;
         wait (start_count > count);
         wait_position(3001);
         pulse_start();
-        wait_position(DONE_RISE - 3);
+        wait_position(HOLD_FALL - 3);
+        pulse_start();
+        wait_position(HOLD_FALL + 30);
+        pulse_start();
+        wait_position(SCHEDULE_END - 3);
         pulse_start();
       end
     join
@@ -591,13 +613,28 @@ module scar_bist_unit_tb;
       end
     join
 
+    // Two neighbouring words fail in M5, where reads follow each other: the first word is recorded, so the
+    // capture register must not load the second
+    fork
+      run_test("two words failing in M5", 20, 30);
+      begin
+        int count;
+        count = start_count;
+        wait (start_count > count);
+        wait_position(FIRST_LOAD + 4610);
+        @(negedge clk);
+        u_ram.i_SRAM_1P_behavioral_bm_bist.memory[20][30] = 1'b1;
+        u_ram.i_SRAM_1P_behavioral_bm_bist.memory[21][2] = 1'b1;
+      end
+    join
+
     // A start clears the fail flag and the record, and a good RAM passes again
     plant(FAULT_NONE, 0, 0, 0);
     run_test("good RAM after the faults", -1, 0);
     idle(50);
 
     $display("FIGURE bist_unit_tests %0d", tests_checked);
-    if (errors == 0 && tests_checked == 16)
+    if (errors == 0 && tests_checked == 17)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL (%0d errors, %0d tests checked)", errors, tests_checked);
