@@ -88,6 +88,10 @@ module scar_regs_tb;
   wire [8:0] coef_rd_index;
   logic coef_rd_ack;
   logic [31:0] coef_rd_data;
+  wire bist_start;
+  logic [11:0] bist_done;
+  logic [11:0] bist_fail;
+  logic [11:0] bist_record;
 
   scar_resets u_resets (
     .clk        (clk),
@@ -160,7 +164,11 @@ module scar_regs_tb;
     .coef_rd_req       (coef_rd_req),
     .coef_rd_index     (coef_rd_index),
     .coef_rd_ack       (coef_rd_ack),
-    .coef_rd_data      (coef_rd_data)
+    .coef_rd_data      (coef_rd_data),
+    .bist_start        (bist_start),
+    .bist_done         (bist_done),
+    .bist_fail         (bist_fail),
+    .bist_record       (bist_record)
   );
 
   // FAILURES
@@ -251,6 +259,84 @@ module scar_regs_tb;
         coef_wait = $urandom_range(0, coef_max_wait);
       end
     end
+  end
+
+  // SELF-TEST UNITS STUB
+  // The twelve units' lines as the specification's Sequence gives them, in edges after E0, the edge at which
+  // the controller's start register loads: the units load the start at E1 and drop done at E2, a failing unit
+  // raises its fail line at UNIT_FAIL_EDGE, and every unit raises done at E10,316 and sends its record from
+  // there, bit 0 first, one bit a cycle. unit_failing and unit_records plan the outcome.
+  localparam int UNIT_FAIL_EDGE = 4000;
+  localparam int UNIT_DONE_EDGE = 10316;
+  logic [11:0] unit_failing = 12'd0;
+  logic [14:0] unit_records [0:11];
+  logic unit_start_q;
+  int unit_edge = -1;                     // edges after E0 while the units run, else -1
+  int bist_starts = 0;
+  int bist_e0 = -1;
+  int clk_edges = 0;
+
+  always @(posedge clk) begin
+    clk_edges <= clk_edges + 1;
+  end
+
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      unit_start_q <= 1'b0;
+      bist_done <= 12'd0;
+      bist_fail <= 12'd0;
+      bist_record <= 12'd0;
+      unit_edge = -1;
+    end else begin
+      unit_start_q <= bist_start;
+      if (bist_start) begin
+        if (monitors_on && (unit_start_q || unit_edge >= 0)) begin
+          fail("a self-test start reached the units while they ran");
+        end
+        bist_starts++;
+        bist_e0 = clk_edges - 1;
+      end
+      if (unit_start_q && unit_edge < 0) begin
+        unit_edge = 2;
+        bist_done <= 12'd0;
+        bist_fail <= 12'd0;
+      end else if (unit_edge >= 0) begin
+        unit_edge++;
+        if (unit_edge == UNIT_FAIL_EDGE) begin
+          bist_fail <= unit_failing;
+        end
+        if (unit_edge == UNIT_DONE_EDGE) begin
+          bist_done <= 12'hFFF;
+        end
+        if (unit_edge >= UNIT_DONE_EDGE && unit_edge < UNIT_DONE_EDGE + 15) begin
+          for (int r = 0; r < 12; r++) begin
+            bist_record[r] <= unit_failing[r] & unit_records[r][unit_edge - UNIT_DONE_EDGE];
+          end
+        end else begin
+          bist_record <= 12'd0;
+        end
+        if (unit_edge == UNIT_DONE_EDGE + 15) begin
+          unit_edge = -1;
+        end
+      end
+    end
+  end
+
+  // Edges, counted as bist_e0, at which core_irq rose and bridge_ack last rose
+  int irq_rise_edge = -1;
+  int ack_rise_edge = -1;
+  bit core_irq_before = 1'b0;
+  bit bridge_ack_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_irq === 1'b1 && !core_irq_before) begin
+      irq_rise_edge = clk_edges - 1;
+    end
+    if (bridge_ack === 1'b1 && !bridge_ack_before) begin
+      ack_rise_edge = clk_edges - 1;
+    end
+    core_irq_before = (core_irq === 1'b1);
+    bridge_ack_before = (bridge_ack === 1'b1);
   end
 
   // PROTOCOL MONITORS
@@ -368,6 +454,12 @@ module scar_regs_tb;
   bit [15:0] model_dropped;
   bit [7:0] model_c2s [0:127];
   bit [7:0] model_s2c [0:127];
+  bit model_bist_irq_enable;
+  bit model_bist_busy;
+  bit model_bist_done;
+  bit [11:0] model_bist_ram_fail;
+  bit [31:0] model_bist_first;
+  bit [13:0] model_bist_cycles;
 
   task automatic model_core_reset();
     model_enable = 1'b0;
@@ -384,6 +476,12 @@ module scar_regs_tb;
       model_c2s[i] = 8'd0;
       model_s2c[i] = 8'd0;
     end
+    model_bist_irq_enable = 1'b0;
+    model_bist_busy = 1'b0;
+    model_bist_done = 1'b0;
+    model_bist_ram_fail = 12'd0;
+    model_bist_first = 32'd0;
+    model_bist_cycles = 14'd0;
   endtask
 
   function automatic bit ridge_acceptable(input bit [31:0] value);
@@ -402,7 +500,8 @@ module scar_regs_tb;
     error = 1'b0;
     rdata = 32'd0;
     if (word == 0) begin
-      if (write) {model_irq_force, model_enable} = wdata[1:0];
+      if (write && wdata[0] && model_bist_busy) error = 1'b1;
+      else if (write) {model_irq_force, model_enable} = wdata[1:0];
       else rdata = {30'd0, model_irq_force, model_enable};
     end else if (word == 1) begin
       if (write) begin
@@ -442,10 +541,35 @@ module scar_regs_tb;
       end else begin
         rdata = (word < 256) ? model_c2s[word - 128] : model_s2c[word - 256];
       end
+    end else if (word == 386) begin
+      if (write && wdata[0] && (model_enable || refit_busy || model_bist_busy)) begin
+        error = 1'b1;
+      end else if (write) begin
+        model_bist_irq_enable = wdata[1];
+        if (wdata[0]) begin
+          model_bist_busy = 1'b1;
+          model_bist_done = 1'b0;
+          model_bist_ram_fail = 12'd0;
+          model_bist_first = 32'd0;
+          model_bist_cycles = 14'd0;
+        end
+      end else begin
+        rdata = {30'd0, model_bist_irq_enable, 1'b0};
+      end
+    end else if (word == 387) begin
+      if (write && wdata[1]) model_bist_done = 1'b0;
+      else if (!write) rdata = {4'd0, model_bist_ram_fail, 13'd0, model_bist_ram_fail != 12'd0, model_bist_done,
+                                model_bist_busy};
+    end else if (word == 388) begin
+      if (write) error = 1'b1;
+      else rdata = model_bist_first;
+    end else if (word == 389) begin
+      if (write) error = 1'b1;
+      else rdata = {18'd0, model_bist_cycles};
     end else if (word < 512) begin
       error = 1'b1;
     end else begin
-      if (write) error = 1'b1;
+      if (write || model_bist_busy) error = 1'b1;
       else rdata = coef_value(word - 512);
     end
   endtask
@@ -839,6 +963,237 @@ module scar_regs_tb;
     check_access(1'b0, 12'h004, 32'd0);
   endtask
 
+  // SELF-TEST REGISTERS
+  // The stub runs the units, and the model holds BUSY from an accepted START until the edge at which the
+  // controller must set DONE, E10,333, when it takes the planned results.
+  localparam logic [11:0] BIST_CTRL = 12'h608;
+  localparam logic [11:0] BIST_STATUS = 12'h60C;
+  localparam logic [11:0] BIST_FIRST = 12'h610;
+  localparam logic [11:0] BIST_CYCLES = 12'h614;
+  localparam int BIST_TEST_CYCLES = 10333;
+
+  task automatic plan_bist(input logic [11:0] failing);
+    unit_failing = failing;
+    for (int r = 0; r < 12; r++) begin
+      unit_records[r] = failing[r] ? 15'($urandom()) : 15'd0;
+    end
+  endtask
+
+  function automatic bit [31:0] planned_first();
+    for (int r = 0; r < 12; r++) begin
+      if (unit_failing[r]) begin
+        return {1'b1, 3'd0, 4'(r), 2'd0, unit_records[r][14:9], 7'd0, unit_records[r][8:0]};
+      end
+    end
+    return 32'd0;
+  endfunction
+
+  // A BIST_CTRL write with START, which must reach the units exactly once when it is accepted
+  task automatic bist_start_write(input logic [31:0] wdata, input bit accepted);
+    int starts_before;
+    starts_before = bist_starts;
+    check_access(1'b1, BIST_CTRL, wdata | 32'h1);
+    if (bist_starts != starts_before + (accepted ? 1 : 0)) begin
+      fail($sformatf("BIST_CTRL write 0x%08h gave %0d starts, expected %0d", wdata | 32'h1,
+                     bist_starts - starts_before, accepted ? 1 : 0));
+    end
+    if (!accepted) begin
+      repeat (20) @(posedge clk);
+      if (unit_edge >= 0 && !model_bist_busy) fail("the units run after a refused START");
+    end
+  endtask
+
+  // A COEF read in a test: refused with data 0, and never sent to the coefficient store
+  task automatic bist_coef_read_refused(input logic [11:0] address);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    int cycles;
+    int reads_before;
+    reads_before = coef_reads;
+    apb_access(1'b0, address, 32'd0, rdata, error, aborted, cycles);
+    repeat (20) @(posedge clk);
+    if (aborted || !error || rdata !== 32'd0 || coef_reads != reads_before) begin
+      fail($sformatf("COEF read of 0x%03h in a test: aborted %0d, error %0d, data 0x%08h, %0d reads", address,
+                     aborted, error, rdata, coef_reads - reads_before));
+    end
+    @(posedge pclk);
+  endtask
+
+  // Waits for the end of the running test and takes its results into the model
+  task automatic finish_bist(input bit irq_expected);
+    while (clk_edges <= bist_e0 + BIST_TEST_CYCLES + 2) begin
+      @(posedge clk);
+    end
+    #(DRIVE_DELAY);
+    model_bist_busy = 1'b0;
+    model_bist_done = 1'b1;
+    model_bist_ram_fail = unit_failing;
+    model_bist_first = planned_first();
+    model_bist_cycles = 14'(BIST_TEST_CYCLES);
+    if (irq_expected && irq_rise_edge - bist_e0 != BIST_TEST_CYCLES + 1) begin
+      fail($sformatf("core_irq rose %0d edges after E0, expected %0d, the edge after DONE", irq_rise_edge - bist_e0,
+                     BIST_TEST_CYCLES + 1));
+    end
+    @(posedge pclk);
+  endtask
+
+  task automatic check_bist_registers();
+    for (int word = 386; word < 390; word++) begin
+      check_access(1'b0, word * 4, 32'd0);
+    end
+  endtask
+
+  task automatic test_bist_registers();
+    // Reset values, read-only words and writes that start nothing
+    check_bist_registers();
+    check_access(1'b1, BIST_FIRST, 32'hFFFF_FFFF);
+    check_access(1'b1, BIST_CYCLES, 32'h0000_285D);
+    check_access(1'b1, BIST_STATUS, 32'hFFFF_FFFF);
+    check_access(1'b1, BIST_CTRL, 32'hFFFF_FFFE);
+    check_access(1'b0, BIST_CTRL, 32'd0);
+    check_access(1'b1, BIST_CTRL, 32'd0);
+    if (bist_starts != 0) fail("a self-test started without START");
+    check_bist_registers();
+
+    // START refused while ENABLE is set and while a refit is busy, IRQ_ENABLE kept
+    check_access(1'b1, BIST_CTRL, 32'h2);
+    check_access(1'b1, 12'h000, 32'd1);
+    bist_start_write(32'h0, 1'b0);
+    check_access(1'b1, 12'h000, 32'd0);
+    refit_busy = 1'b1;
+    bist_start_write(32'h0, 1'b0);
+    check_access(1'b0, 12'h004, 32'd0);
+    refit_busy = 1'b0;
+    check_bist_registers();
+
+    // A test with two failing RAMs, and the requests that meet it
+    plan_bist(12'h220);
+    bist_start_write(32'h2, 1'b1);
+    check_bist_registers();
+    bist_start_write(32'h0, 1'b0);
+    check_access(1'b0, BIST_CTRL, 32'd0);
+    check_access(1'b1, 12'h000, 32'd1);
+    check_access(1'b1, 12'h000, 32'd3);
+    check_access(1'b1, 12'h000, 32'd2);
+    if (irq !== 1'b1) fail("irq low after IRQ_FORCE was set in a test");
+    check_access(1'b1, 12'h000, 32'd0);
+    check_access(1'b0, 12'h000, 32'd0);
+    bist_coef_read_refused(12'h800);
+    bist_coef_read_refused(12'hFFC);
+    check_access(1'b1, 12'h800 + $urandom_range(0, 511) * 4, 32'h1234_5678);
+    check_access(1'b1, 12'h010, 32'h4100_0000);
+    check_access(1'b0, 12'h010, 32'd0);
+    check_access(1'b1, 12'h200 + $urandom_range(0, 255) * 4, $urandom());
+    check_access(1'b1, 12'h100 + $urandom_range(0, 63) * 4, $urandom());
+    check_access(1'b1, BIST_STATUS, 32'h2);
+    while (clk_edges < bist_e0 + UNIT_FAIL_EDGE + 10) begin
+      @(posedge clk);
+    end
+    check_bist_registers();
+    finish_bist(1'b1);
+    check_bist_registers();
+    if (irq !== 1'b1) fail("irq low with DONE and IRQ_ENABLE set");
+    check_access(1'b1, BIST_CTRL, 32'h0);
+    repeat (8) @(posedge pclk);
+    if (irq !== 1'b0) fail("irq high after IRQ_ENABLE was cleared");
+    check_access(1'b1, BIST_CTRL, 32'h2);
+    repeat (8) @(posedge pclk);
+    if (irq !== 1'b1) fail("irq low after IRQ_ENABLE was set with DONE set");
+    check_access(1'b1, BIST_STATUS, 32'hFFFF_FFFD);
+    check_access(1'b1, BIST_STATUS, 32'h2);
+    repeat (8) @(posedge pclk);
+    if (irq !== 1'b0) fail("irq high after DONE was cleared");
+    check_bist_registers();
+
+    // The lowest and the highest RAM alone, every RAM, and none, each without IRQ_ENABLE
+    check_access(1'b1, BIST_CTRL, 32'h0);
+    for (int trial = 0; trial < 4; trial++) begin
+      plan_bist(trial == 0 ? 12'h001 : (trial == 1 ? 12'h800 : (trial == 2 ? 12'hFFF : 12'h000)));
+      bist_start_write(32'h0, 1'b1);
+      finish_bist(1'b0);
+      check_bist_registers();
+      if (irq !== 1'b0) fail("irq high with DONE set and IRQ_ENABLE clear");
+    end
+
+    // Core reset in a test: everything clears, the units stop, and the next test runs in full
+    plan_bist(12'h010);
+    bist_start_write(32'h2, 1'b1);
+    repeat ($urandom_range(100, 9000)) @(posedge clk);
+    #($urandom_range(0, 7812) * 0.001);
+    rst_n = 1'b0;
+    #(reset_length);
+    rst_n = 1'b1;
+    model_core_reset();
+    repeat (8) @(posedge pclk);
+    check_bist_registers();
+    while (clk_edges <= bist_e0 + BIST_TEST_CYCLES + 40) begin
+      @(posedge clk);
+    end
+    check_bist_registers();
+    if (irq !== 1'b0) fail("irq high after a test stopped by a core reset");
+    plan_bist(12'h400);
+    bist_start_write(32'h2, 1'b1);
+    finish_bist(1'b1);
+    check_bist_registers();
+
+    // APB reset in a test: the test runs on, and its results are read after the reset
+    check_access(1'b1, BIST_STATUS, 32'h2);
+    plan_bist(12'h084);
+    bist_start_write(32'h2, 1'b1);
+    repeat ($urandom_range(100, 9000)) @(posedge clk);
+    #($urandom_range(0, 19999) * 0.001);
+    presetn = 1'b0;
+    #(reset_length);
+    presetn = 1'b1;
+    repeat (8) @(posedge pclk);
+    check_bist_registers();
+    finish_bist(1'b1);
+    check_bist_registers();
+    check_access(1'b1, BIST_STATUS, 32'h2);
+
+    // A DONE clear in the cycle that DONE is set leaves it set. The clear is swept over that edge, and its
+    // acknowledge gives the edge that performed it.
+    check_access(1'b1, BIST_CTRL, 32'h0);
+    begin
+      int same_edge;
+      int earlier;
+      int later;
+      logic [31:0] rdata;
+      bit error;
+      bit aborted;
+      int cycles;
+      int done_edge;
+      same_edge = 0;
+      earlier = 0;
+      later = 0;
+      for (int lead = 16; lead >= 2; lead--) begin
+        plan_bist(12'h002);
+        bist_start_write(32'h0, 1'b1);
+        done_edge = bist_e0 + BIST_TEST_CYCLES;
+        while (clk_edges < done_edge - lead) begin
+          @(posedge clk);
+        end
+        #($urandom_range(0, 7812) * 0.001);
+        @(posedge pclk);
+        apb_access(1'b1, BIST_STATUS, 32'h2, rdata, error, aborted, cycles);
+        if (aborted || error) fail("DONE clear around the edge that sets DONE refused");
+        finish_bist(1'b0);
+        model_bist_done = (ack_rise_edge <= done_edge);
+        if (ack_rise_edge == done_edge) same_edge++;
+        else if (ack_rise_edge < done_edge) earlier++;
+        else later++;
+        check_bist_registers();
+        check_access(1'b1, BIST_STATUS, 32'h2);
+      end
+      $display("DONE clears before, at and after the edge that sets DONE: %0d %0d %0d", earlier, same_edge,
+               later);
+      if (same_edge == 0 || earlier == 0 || later == 0) begin
+        fail("the DONE clear sweep did not cross the edge that sets DONE");
+      end
+    end
+  endtask
+
   // RANDOM TRAFFIC
   task automatic random_address(output logic [11:0] address, output bit write, output logic [31:0] wdata);
     int group;
@@ -876,6 +1231,9 @@ module scar_regs_tb;
       random_address(address, write, wdata);
       if (address == 12'h004) begin
         wdata = wdata & 32'hFFFF_FFC0;
+      end
+      if (address[11:2] == 10'd386) begin
+        wdata[0] = 1'b0;
       end
       check_access(write, address, wdata);
     end
@@ -1137,6 +1495,7 @@ module scar_regs_tb;
       test_register_map();
       test_status();
       test_set_wins();
+      test_bist_registers();
       test_random(3000);
     end else if (test_name == "core_reset") begin
       test_random(100);
