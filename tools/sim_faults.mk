@@ -3,7 +3,7 @@
 # sign-off's bench may not reach into the design, so these runs are made here: Poppy on the RTL and on the
 # synthesized and routed netlists, Verilator on the RTL. Each run gets the first clock's period of design.json, as
 # the sign-off gives it, and passes on exit 0 with BENCH PASS as its last line and no BENCH FAIL line, since the
-# fault module reports on lines of its own.
+# fault module reports on lines of its own. Verilator's closing lines, which begin with "- ", are not counted.
 FAULT_DIR ?= $(BUILD)/faults
 FAULT_NAMES ?= stuck0 stuck1 rise fall decoder coupling two
 FAULT_BENCH = $(BENCH_FILES) tb/scar_tb_ram_fault.sv
@@ -15,7 +15,7 @@ FAULT_POPPY = $(SIMULATOR) sim $(SIM_LIBRARIES) $(BENCH_INCLUDES) --timescale 1n
 fault_runs = mkdir -p $(FAULT_DIR) && rm -f $@ && status=0; seed=20; for fault in $(FAULT_NAMES); do \
   seed=$$((seed + 1)); log=$(FAULT_DIR)/$(1)_$$fault.log; start=$$(date +%s); \
   $(2) +test=bist_fault +fault=$$fault +seed=$$seed +period_ns=$(FAULT_PERIOD_NS) > $$log 2>&1; result=$$?; \
-  last=$$(tail -1 $$log); echo "$(1) +fault=$$fault: $$last ($$(( $$(date +%s) - start )) s)"; \
+  last=$$(grep -v '^- ' $$log | tail -1); echo "$(1) +fault=$$fault: $$last ($$(( $$(date +%s) - start )) s)"; \
   test $$result -eq 0 && test "$$last" = "BENCH PASS" && ! grep -q '^BENCH FAIL' $$log \
     || { status=1; grep -m 3 '^BENCH FAIL' $$log; }; \
 done; test $$status -eq 0 && touch $@
