@@ -4,7 +4,7 @@ localparam logic [31:0] BIST_IRQ_ENABLE = 32'h2;
 localparam logic [31:0] BIST_BUSY = 32'h1;
 localparam logic [31:0] BIST_DONE = 32'h2;
 localparam logic [31:0] BIST_FAIL = 32'h4;
-localparam int BIST_TEST_CYCLES = 10268;
+localparam int BIST_TEST_CYCLES = 10333;
 
 // The start's E0 lies between the setup phase of its write and 3.5 pclk periods before the master sees the write
 // complete, and irq follows DONE within four pclk cycles. So irq rises at least BIST_TEST_CYCLES after the setup
@@ -385,9 +385,9 @@ task automatic test_bist_test_mode();
   wait_cycle(raise_cycle + TEST_MODE_CYCLES);
   test_mode = 1'b0;
 
-  // Operation k is performed at E0 + 8 + k, and E0 lies from the setup phase to 5 cycles before the completion.
-  address_low = (raise_cycle - (end_cycle - 5) - 8 - 513) / 2 - 1;
-  address_high = (raise_cycle - setup_cycle - 8 - 513 + 1) / 2 + 1;
+  // Operation k is performed at E0 + 9 + k, and E0 lies from the setup phase to 5 cycles before the completion.
+  address_low = (raise_cycle - (end_cycle - 5) - 9 - 513) / 2 - 1;
+  address_high = (raise_cycle - setup_cycle - 9 - 513 + 1) / 2 + 1;
   wait_bist_irq(setup_cycle, end_cycle, "test with test_mode raised");
   reg_expect(ADDR_BIST_STATUS, 32'hFFFF_FFFF, bist_status_word(12'hFFF, 1'b0, 1'b1));
   reg_read(ADDR_BIST_FIRST, first);
@@ -410,6 +410,9 @@ endtask
 // The fault itself is planted by the RAM fault module, which is compiled in for these runs alone. A run without it
 // finds no fault and fails.
 `include "scar_tb_faults.svh"
+
+// Every planted fault has failed a compare by then, and the march still runs, so the results must read 0
+localparam int BIST_FAULTS_MET = 6000;
 
 task automatic test_bist_fault();
   string fault_name;
@@ -441,6 +444,8 @@ task automatic test_bist_fault();
   note($sformatf("fault %s: expecting RAM_FAIL 0x%03h and BIST_FIRST 0x%08h", fault_name, ram_fail, first));
 
   bist_write_start(BIST_IRQ_ENABLE, 1'b0, setup_cycle, end_cycle);
+  wait_cycle(end_cycle + BIST_FAULTS_MET);
+  expect_bist_busy({"test past the first mismatch of fault ", fault_name});
   wait_bist_irq(setup_cycle, end_cycle, {"fault ", fault_name});
   expect_bist_results(ram_fail, first, {"fault ", fault_name});
 

@@ -7,6 +7,7 @@ bind SRAM_1P_behavioral_bm_bist scar_tb_ram_fault u_planted_fault (
   .bist_men      (A_BIST_MEN),
   .bist_wen      (A_BIST_WEN),
   .bist_ren      (A_BIST_REN),
+  .bist_bm       (A_BIST_BM),
   .function_men  (A_MEN),
   .function_wen  (A_WEN),
   .function_ren  (A_REN)
@@ -18,6 +19,7 @@ module scar_tb_ram_fault (
   input wire bist_men,
   input wire bist_wen,
   input wire bist_ren,
+  input wire [63:0] bist_bm,
   input wire function_men,
   input wire function_wen,
   input wire function_ren
@@ -134,7 +136,7 @@ module scar_tb_ram_fault (
   // RAM PORT RULES
   // At every RAM and in every netlist: no access of either port at the edge before, at or after a change of
   // A_BIST_EN, A_BIST_MEN, A_BIST_WEN and A_BIST_REN low while A_BIST_EN is, and each test's 10,240 operations,
-  // half of them writes, while A_BIST_EN is high for 10,243 edges.
+  // half of them writes, while A_BIST_EN is high for 10,244 edges. Every self-test write has A_BIST_BM all ones.
   // The planted runs put no core reset into a test, the one case that the rule leaves out.
   bit enable_previous = 1'b0;
   bit access_previous = 1'b0;
@@ -166,6 +168,8 @@ module scar_tb_ram_fault (
     if (!enable && (bist_men === 1'b1 || bist_wen === 1'b1 || bist_ren === 1'b1))
       $display("BENCH FAIL RAM %0d: A_BIST_MEN %b, A_BIST_WEN %b, A_BIST_REN %b with A_BIST_EN low (%0.3f ns)", ram,
                bist_men, bist_wen, bist_ren, $realtime);
+    if (enable && access && bist_wen === 1'b1 && bist_bm !== {64{1'b1}})
+      $display("BENCH FAIL RAM %0d: a self-test write with A_BIST_BM 0x%016h (%0.3f ns)", ram, bist_bm, $realtime);
     if (enable) begin
       enable_edges++;
       if (access && bist_wen === 1'b1)
@@ -174,7 +178,7 @@ module scar_tb_ram_fault (
         reads++;
     end else if (enable_previous) begin
       tests++;
-      if (enable_edges != 10243 || writes != 5120 || reads != 5120)
+      if (enable_edges != 10244 || writes != 5120 || reads != 5120)
         $display("BENCH FAIL RAM %0d: test %0d had A_BIST_EN high for %0d edges with %0d writes and %0d reads", ram,
                  tests, enable_edges, writes, reads);
       else if (tests == 1)
