@@ -348,8 +348,9 @@ REFIT_DONE, and the limit ``refit_cycles × L ≤ 51,600`` holds it to the quote
 Memories
 --------
 
-All twelve RAMs are RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 × 191.34 µm) behind ``scar_sram_512x64``, with the bit mask
-all ones, the BIST port inactive and A_DLY tied to 1.
+All twelve RAMs are RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 × 191.34 µm) behind ``scar_sram_512x64``, with the
+functional bit mask all ones and A_DLY tied to 1. From release 1.6 the wrapper also holds the RAM's self-test unit on
+the BIST port (Memory self-test).
 
 .. list-table::
    :header-rows: 1

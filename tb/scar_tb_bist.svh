@@ -152,12 +152,15 @@ task automatic test_bist();
   reg_expect(ADDR_BIST_STATUS, 32'hFFFF_FFFF, 32'h0);
 
   // TEST WITH ITS INTERRUPT
+  // Its start and its interrupt bound the window in which the power check takes the test's own power
+  $display("FIGURE bist_start_ns %0d", $rtoi($realtime));
   bist_write_start(BIST_IRQ_ENABLE, 1'b0, setup_cycle, end_cycle);
   expect_bist_busy("in a test");
   reg_expect(ADDR_BIST_CTRL, 32'hFFFF_FFFF, BIST_IRQ_ENABLE);
   if (irq !== 1'b0)
     fail("irq", "irq is high in a test");
   wait_bist_irq(setup_cycle, end_cycle, "test with IRQ_ENABLE");
+  $display("FIGURE bist_end_ns %0d", $rtoi($realtime));
   expect_bist_results(12'h0, 32'h0, "after a test with good RAMs");
   $display("FIGURE bist_irq_after_start_cycles %0d", bist_irq_cycles);
 
