@@ -51,6 +51,11 @@ Run  Commit       Lanes   Stage  Outline      WNS ns  TNS ns  Hold ns  Overflow 
 36c  (11)         1       route  62%, frozen  +0.281  0       +0.043   (10)      (8)  4.90
 36d  (11)         1       route  62%, frozen  +0.325  0       +0.039   (10)      (8)  4.90
 36e  ``54a40fb``  1       route  62%, frozen  +0.371  0       +0.041   (10)      (8)  4.90
+37   ``54a40fb``  1       sign.  62%, frozen  +0.276  0       +0.023   (10)      0    4.90
+38   ``2623714``  1       rel.   62%, frozen  +0.276  0       +0.023   (10)      0    4.90
+39   ``2623714``  1       slack  62%, frozen  +1.422  0       +0.023   n/a       n/a  4.90
+40   ``2623714``  1       drc    62%, frozen  n/a     n/a     n/a      n/a       0    4.90
+41   (12)         1       rep.   62%, frozen  n/a     n/a     n/a      n/a       n/a  4.90
 ===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
@@ -89,6 +94,13 @@ capacity after global routing's repair: 3,826 in 34, 4,502 in 35a, 3,152 in 35c,
 in 36c, 1,859 in 36d and 1,361 in 36e, all finished by detailed routing with no violation. (11) scripts between
 ``5269cae`` and ``54a40fb`` that were not committed as they stood; each record gives the change.
 
+Run 37 is release 1.5's sign-off with ``--record`` on run 36e's layout, rebuilt, and run 38 its whole sign-off with
+``--release`` from a clean clone of ``2623714``, which rebuilt the same layout byte for byte. Run 39 is the command's
+slack check on that layout with clk at 7.8125 ns (``make slack-128mhz``), so its WNS is at 128 MHz. Run 40 is the
+kit's extra DRC rules on release 1.5's GDS. Run 41 is the reports on release 1.5's routed
+database: the clock tree by gating domain, the slack classes with the command's extraction, the spare cells and
+power by unit. (12) the report scripts of the commit that records it, on the layout of ``2623714``.
+
 Runs 01 to 03 used the RTL of ``b067ec9`` and the layout scripts as they stood before commit ``4ced3cb``, which
 took in their fixes.
 
@@ -97,8 +109,10 @@ Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_firs
 ``09_extra_rules.rst``, ``10_release.rst``, ``12_eco.rst``, ``13_signoff.rst``, ``14_release.rst``,
 ``15_spares_layout.rst``, ``16_earlier_releases.rst``, ``17_signoff.rst``, ``18_extra_rules.rst``,
 ``19_release.rst``, ``20_eco_stage.rst``, ``21_signoff.rst``, ``22_signoff.rst``, ``23_release.rst``,
-``24_baseline.rst``, ``25_power_changes.rst`` (runs 25 to 30), ``31_signoff.rst``, ``32_release.rst``, ``33_extra_rules.rst``.
+``24_baseline.rst``, ``25_power_changes.rst`` (runs 25 to 30), ``31_signoff.rst``, ``32_release.rst``,
+``33_extra_rules.rst``, ``34_trial.rst``, ``35_ram_clock.rst``, ``36_subtraction_and_skew.rst`` (runs 36a to 36e),
+``37_signoff.rst``, ``38_release.rst``, ``39_slack_128mhz.rst``, ``40_extra_rules.rst``, ``41_reports.rst``.
 ``signoff.csv`` holds the main figures written by the sign-off command's ``--record``. The rows named ``scar`` are
-release 1.4's, written by run 31 and compared by run 32; release 1.0's and release 1.2's are in their commits. The rows named ``scar-eco`` are
+release 1.5's, written by run 37 and compared by run 38; release 1.0's, 1.2's and 1.4's are in their commits. The rows named ``scar-eco`` are
 release 1.3's, written by run 22 and no longer compared, since release 1.4 has no change configuration; release
 1.1's are in its commit.
