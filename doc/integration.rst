@@ -3,11 +3,10 @@ SCAR integration notes
 
 SCAR is handed over as one hardened block of 2,885.27 × 1,697.22 µm with its supplies on TopMetal1. The chip places it
 with the south edge facing the front-end sequencer and the west edge facing the stimulator and the APB. These notes
-give what the chip needs beyond *SCAR interface*. Release 1.4 is a new layout of release 1.3's function, which it
-folds into the RTL, and draws 35.1 mW on the workload against release 1.3's 62.6 mW (*SCAR power*). Its outline,
-pins, pin order and supply straps are those of every earlier release; its placement, clock tree, scan chains and
-masks are its own. The figures below are release 1.4's, from its sign-off run 31 (runs/), unless a figure names
-another run.
+give what the chip needs beyond *SCAR interface*. Release 1.6 is release 1.5's 150 MHz block with a memory
+self-test of its twelve RAMs, run over APB (Memory self-test below), on a new layout. Its outline, pins, pin order
+and supply straps are those of every earlier release; its placement, clock tree, scan chains and masks are its own.
+The figures below are release 1.6's, from its sign-off run 43 (runs/), unless a figure names another run.
 
 Views
 -----
@@ -189,6 +188,27 @@ Test
 In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz. Chains 0 to 14 run on clk, 1,123
 or 1,124 flops each, and chain 15 on pclk with 89 flops, 16,938 in all. The chains hold the 264 spare flops too. ``scan_out`` is held low while ``scan_en`` is low, so the
 chains are not seen at the outputs in functional mode.
+
+Memory self-test
+----------------
+
+From release 1.6 the block tests its twelve RAMs at speed (*SCAR specification*, Memory self-test; registers in
+*SCAR interface*). The tester or the chip's software runs it over APB with the functional clocks running:
+
+#. Hold ``test_mode`` and ``scan_en`` low and leave CTRL.ENABLE clear (a START is refused while it is set or a
+   refit runs).
+#. Write BIST_CTRL with START (bit 0), and IRQ_ENABLE (bit 1) to have ``irq`` rise at the end.
+#. Wait for ``irq`` or poll BIST_STATUS until BUSY clears and DONE is set: 10,333 clk cycles, 68.9 µs at 150 MHz
+   (80.7 µs at 128 MHz), plus the APB transfers.
+#. Read BIST_STATUS: FAIL (bit 2) and one RAM_FAIL bit for each RAM (bits 27 to 16); on a fail, BIST_FIRST gives
+   the lowest-numbered failing RAM, its first failing address and its lowest failing bit. BIST_CYCLES reads 10,333.
+#. Clear DONE (write 1 to bit 1 of BIST_STATUS) and set ENABLE to resume. The coefficient sets are invalid after a
+   test, so the output equals the input until the next train has been refitted.
+
+Frames keep flowing during the test and leave unchanged. A core reset stops a test at once and leaves the RAMs'
+contents undefined; an APB reset lets it finish. The test reaches the RAM arrays, decoders and read data through
+the BIST port; the functional input pins of the RAMs and their wires are left to the chip's functional patterns,
+since scan covers only the flops that drive them. During the test every RAM is accessed in every cycle: POWER_FIGURE
 
 Changes after tape-out
 ----------------------

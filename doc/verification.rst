@@ -4,8 +4,9 @@ SCAR verification
 The testbench ``tb/scar_tb.sv`` was written from *SCAR specification* and *SCAR interface*, separately from the RTL.
 It drives the ports only, checks every output beat against the reference model's expected data in ``tests/cases``, and
 measures the latency and refit figures from the ports. The sign-off command runs it on the RTL, on the synthesized and
-on the routed netlist, for coverage and for mutants. Release 1.4 folded release 1.3's patch into tb/, so the top bench
-and ``tests/cases`` equal the locked copies, which the sign-off's ``lock`` check compares. The unit benches in
+on the routed netlist, for coverage and for mutants. Release 1.4 folded release 1.3's patch into tb/, and release 1.6
+added the self-test's tests to it (Memory self-test below); the sign-off's ``lock`` check compares the limits and
+``tests/cases`` with the locked copies. The unit benches in
 ``tb/unit`` and the netlist benches in ``tb/scan`` are not locked. Release 1.4 changed one of them: the sample-path
 unit bench connects the stream input's new ``scan_en`` port and checks that the stream's data registers change only
 after a beat and that no frame-buffer register loads without one (*SCAR design review*, Q8).
@@ -103,6 +104,73 @@ All twelve runs took 42 to 47 s of Verilator time in release 1.0's sign-off runs
 13) and 46 s (run 14) on release 1.1's patched copy, against the 40 s that the sign-off command advises. With release
 1.2's CONFIG checks they took 45 s (run 17) and 37 s (run 19). The added reads lengthen ``resets`` by about a sixth of its simulated time and
 leave the other runs as they were.
+
+Memory self-test
+----------------
+
+Release 1.6 adds the memory self-test, and the bench left the lock for this release, because its new registers and
+REVISION 4 needed new tests and the locked copy probed the old register map. ``tests/cases`` stays locked and
+unchanged. Against release 1.5 the bench's diff adds tests, the REVISION value, the new registers and the ties of
+the new ports; every earlier test and check stays. Two harness changes go with it: ``test_mode`` is driven by the
+bench, and the main block became a task so that a run can go on to a second test.
+
+The sign-off command takes at most twelve runs, which release 1.5 already used, so each new test follows one of
+the twelve runs as its ``+then=`` test, after both resets, from a cleared bench state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - What the added test checks
+   * - ``bypass``, then ``bist``
+     - reset values and refused words; a test with its interrupt (BUSY, BIST_CYCLES 10,333, ``irq`` timed from the
+       START write, all twelve RAMs pass); DONE cleared by writing 1; IRQ_ENABLE; a test without the interrupt;
+       then the workload case bit-exact, so the refit after a test is checked against the model
+   * - ``regs``, then ``bist_rules``
+     - START refused with ENABLE set, with a refit running and during a test; a CTRL write with ENABLE refused and
+       one with IRQ_FORCE accepted; COEF reads refused with data 0; bypass frames during a test with ready low a
+       third of the time, none lost
+   * - ``resets``, then ``bist_resets``
+     - a core reset in a test (everything cleared, no late DONE, the next test passes); an APB reset in a test (the
+       test finishes, results read after); both resets together
+   * - ``framing``, then ``bist_test_mode``
+     - ``test_mode`` raised for 100 cycles in a test fails every RAM, with FIRST at RAM 0 and bit 0; a clean test
+       follows
+
+The planted RAM faults need a module bound into the RAM model, which the command's design check refuses inside the
+design, so they run outside it: ``make bist-faults`` on the RTL in both simulators, and ``make bist-faults-netlists``
+on the synthesized and routed netlists, both in ``make signoff`` and the first in CI. Each is a run of its own and
+passes only when the test reports FAIL, exactly that RAM's RAM_FAIL bit and FIRST with the RAM, address and bit
+worked out from the march:
+
+==========  ===========================  ====================  ===================
+Fault       RAM                          Planted at            First failure
+==========  ===========================  ====================  ===================
+stuck0      6, the farthest bank         address 183, bit 60   183, bit 60
+stuck1      11, the coefficient RAM      496, bit 17           496, bit 17
+rise        2                            162, bit 33           162, bit 33
+fall        4                            348, bit 57           348, bit 57
+decoder     9                            69 and 457            457, bit 0
+coupling    10                           257 on 256, bit 7     256, bit 7
+two         2 and 11                     rise and stuck1       RAM 2
+==========  ===========================  ====================  ===================
+
+The fault module also checks, at every RAM, the idle edges around each change of ``A_BIST_EN``, the BIST enables low
+while it is low, the bit mask all ones on every self-test write, and each test's 10,240 operations with
+``A_BIST_EN`` high for 10,244 edges. The unit bench ``bist_unit`` checks every edge of the schedule, all 10,240
+operations with their order, address and data, the capture, the search and the record, idle levels, ignored
+starts, core resets, shift mode, and nine planted faults, among them a bridge between two bits that only the
+checkerboard finds. The register unit bench models the four registers and their refusals with a stub of the units,
+and sweeps a DONE clear over the edge that sets DONE. ``make bist-proof`` proves the idle cycles
+(*SCAR specification*, Memory self-test).
+
+Each new check was seen to fail on a bad input: a planted fault in a run that expects none, a cycle count off by one
+in each bench, a wrong expected record, the fault runs without the fault module, and eleven mutated copies of the RTL
+(a bit-mask bit held low, ``A_BIST_EN`` falling one edge late, results visible while BUSY, the capture not kept,
+``test_mode`` not gating ``A_BIST_EN``, a start taken during the search, DONE one edge early, a DONE clear winning
+over DONE, START taken during a refit or a test, a COEF read allowed during a test), all run by hand outside make.
+``make bist-proof-faults`` fails the proof on three planted faults.
 
 Release 1.3
 -----------
@@ -374,6 +442,20 @@ Project scripts
 Known weaknesses
 ----------------
 
+- The self-test's RAM-side rules (idle edges, enables, bit mask, operation count) are checked only in the planted
+  runs, which carry the fault module; the twelve command runs do not, and the proof covers the idle cycles alone.
+  The planted runs are outside the command, so its mutant draw sees only the ``test_mode`` failure of the self-test
+  (all RAMs, bit 0); mutants of the record's bit field or the per-RAM fail logic may survive there.
+- One planted fault of each kind at a fixed place; none is found only by the checkerboard in the top bench, and the
+  top bench has no coupling between bits of one word (the unit bench has one).
+- START refused during a refit is tried only with ENABLE also set, since clearing ENABLE stops the refit; random
+  register traffic never starts a test, so the refusals are checked by directed tests at chosen times. The top bench
+  bounds the test's length only through BIST_CYCLES and an ``irq`` window of about 8 cycles; the exact edges are
+  checked by the unit and register benches.
+- A unit whose clock gate is held open without a start, which ``scan_en`` high with ``test_mode`` low does, runs a
+  march on its own without hold. That combination is no mode of the block; in shift mode ``test_mode`` holds
+  ``A_BIST_EN`` low.
+- The planted netlist runs ran in the four-state simulator only.
 - Seven mutants survive in run 31, within the bars (90.0% and 80.0% caught, against 85% and 70%), and one more was
   proved equivalent by the command. The draws changed with release 1.4's RTL, so the numbers differ from release
   1.3's (8, 90, 97, 107).
