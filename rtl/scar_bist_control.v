@@ -102,7 +102,9 @@ module scar_bist_control (
         count_q  <= 4'd0;
         cycles_q <= 14'd0;
       end else begin
-        cycles_q <= cycles_q + 14'd1;
+        if (busy_q) begin
+          cycles_q <= cycles_q + 14'd1;
+        end
         if (~all_done_q) begin
           armed_q <= 1'b1;
         end
