@@ -622,25 +622,25 @@ release asked for (B1 to B7). Figures marked as estimates are the readers'.
      - high
      - ``A_BIST_CLK`` on the same net as ``A_CLK``; the five scripts find the RAM's clock pins by one query;
        ``make reports`` gives both pins' arrival and their difference, at most 20 ps.
-     - ``make reports``, ``make clock-domains``
+     - ``make reports``, ``make clock-domains`` (runs 42, 43)
    * - T2
      - With ENABLE clear the coefficient store still reads in phases 1 and 2 of every slot, so a change of
        ``A_BIST_EN`` meets a functional read in about 9% of changes (estimate). A COEF read is a second source.
      - high
      - A registered hold gates every RAM's functional enables, at least two cycles before and after ``A_BIST_EN``
        changes; a COEF read during a test is refused.
-     - the idle proof; bench runs with frames and COEF reads during a test
+     - the idle proof; the bench's ``bist_rules`` test, with frames and COEF reads during a test
    * - T3
      - ``read_q`` holds bits 55 to 0, so bits 63 to 56 of the banks (45,056 bits, 11.5%) would go untested.
      - medium-high
      - Eight capture flops a bank on ``A_DOUT[63:56]``, loaded on self-test reads; the compare covers 64 bits.
-     - a planted fault in bits 56 to 63
+     - the planted faults stuck0 (bit 60) and fall (bit 57)
    * - T4
      - The typical Liberty charges each ``A_BIST_CLK`` edge 0.354 pJ with ``A_BIST_REN`` high alone, 0.64 mW over
        twelve RAMs, over the idle budget of 0.5 mW.
      - medium
      - ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` low while idle and from reset, address and data still.
-     - the power check on the workload
+     - the power check on the workload (run 43)
    * - T5
      - The register unit bench probes every word from 0x01C to 0x0FC and every ninth word from 0x600 as unmapped,
        so registers at 0x024 would fail it.
@@ -669,7 +669,8 @@ release asked for (B1 to B7). Figures marked as estimates are the readers'.
      - high
      - Hold clears the enable registers ahead of the stall's load enable; the proof models the registers as built,
        with the stall free.
-     - the idle proof; a bench run with ready low from E3 to E5 and a read pending
+     - the idle proof, with the stall free, and its planted fault (a) in ``make bist-proof-faults``; the bench's
+       frames during a test with ready low on a third of cycles
    * - B2
      - ``A_BIST_EN`` has no arc. The RAM clock runs 1.46 to 1.49 ns ahead of the registers, so with a maximum delay
        of one period alone the RAM could see the rise one edge late, next to the first operation.
@@ -688,7 +689,7 @@ release asked for (B1 to B7). Figures marked as estimates are the readers'.
        (estimate), 3.3 times the workload, and the IR drop on it had no figure.
      - medium
      - The test's power and its IR drop are measured on its activity and given as figures.
-     - the self-test power run
+     - the self-test power run (run 45)
    * - B5
      - A count from the parts gives about 320 cells a unit and about 4,600 cells in all before hold repair, close to
        the 4% ceiling of 4,851 (estimate).
@@ -696,7 +697,7 @@ release asked for (B1 to B7). Figures marked as estimates are the readers'.
      - ``A_BIST_DIN`` from two registers; the compare by AND and OR trees over each half and the failing bit found
        after the march in the kept word, in place of a 64-bit encoder; the count is taken from synthesis and the
        trial.
-     - trial cell count
+     - the cell counts of runs 42 and 43
    * - B6
      - No outcome was given for markers during a test.
      - low

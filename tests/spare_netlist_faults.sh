@@ -10,7 +10,7 @@ folder=${2:-$(dirname "$0")/../build/spare_netlist_faults}
 eco=${3:-}
 changes=${4:-}
 eco_spares=${5:-}
-revision=3
+revision=4
 : "${FLOW_HOME:?is not set, so the cell Liberty cannot be found}"
 kit=$FLOW_HOME/platforms/ihp-sg13g2/lib
 libraries="$kit/sg13g2_stdcell_slow_1p08V_125C.lib $kit/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
@@ -91,14 +91,14 @@ if [ "$failed" -ne 0 ]; then
 fi
 
 # REVISION BIT FOLDED TO A NEW NET
-# Bit 1 of revision 3 reads the tie-high. Its output is left open and the read gate's pin goes to a
+# Bit 2 of revision 4 reads the tie-high. Its output is left open and the read gate's pin goes to a
 # net that nothing drives.
-high='\u_regs.u_revision.bits[1].high '
-low='\u_regs.u_revision.bits[2].low '
-other_high='\u_regs.u_revision.bits[2].high '
+high='\u_regs.u_revision.bits[2].high '
+low='\u_regs.u_revision.bits[0].low '
+other_high='\u_regs.u_revision.bits[0].high '
 edit_copy folded_open "$good" "($high)" "()" ".L_HI("
 edit_copy folded_open "$folder/folded_open.v" "($high)" "(revision_folded)"
-run_case folded_open "$folder/folded_open.v" 1 "revision bit 1: 0 of its two tie outputs have loads"
+run_case folded_open "$folder/folded_open.v" 1 "revision bit 2: 0 of its two tie outputs have loads"
 rm -f "$folder/folded_open.v"
 
 # REVISION BIT FOLDED TO THE SHARED TIE-HIGH
@@ -109,15 +109,15 @@ shared=$(awk '$1 == "sg13g2_tiehi" && $2 !~ /^(spare_|\\u_regs\.u_revision\.)/ {
 echo "shared tie-high net $shared"
 edit_copy folded_shared "$good" "($high)" "()" ".L_HI("
 edit_copy folded_shared "$folder/folded_shared.v" "($high)" "($shared)"
-run_case folded_shared "$folder/folded_shared.v" 1 "revision bit 1: 0 of its two tie outputs have loads"
+run_case folded_shared "$folder/folded_shared.v" 1 "revision bit 2: 0 of its two tie outputs have loads"
 rm -f "$folder/folded_shared.v"
 
 # REVISION BIT SET TO THE WRONG VALUE
-# The read gate of bit 2 moves from the tie-low to the tie-high beside it, which makes revision 7. The
-# copy fails against revision 3 and passes against 7.
+# The read gate of bit 0 moves from the tie-low to the tie-high beside it, which makes revision 5. The
+# copy fails against revision 4 and passes against 5.
 edit_copy wrong_value "$good" "($low)" "($other_high)" "!.L_LO("
-run_case wrong_value "$folder/wrong_value.v" 1 "revision bit 2 reads 1 from its high tie"
-run_case wrong_value_7 "$folder/wrong_value.v" 0 "SPARE CHECK PASS" 7
+run_case wrong_value "$folder/wrong_value.v" 1 "revision bit 0 reads 1 from its high tie"
+run_case wrong_value_5 "$folder/wrong_value.v" 0 "SPARE CHECK PASS" 5
 rm -f "$folder/wrong_value.v"
 
 # ONE SPARE CELL REMOVED
