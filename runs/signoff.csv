@@ -1,5 +1,15 @@
 name,figure,value
+scar,bench_after_bist_beats_checked,160
+scar,bench_after_bist_frames_checked,10
+scar,bench_after_bist_frames_lost,0
+scar,bench_after_bist_measured_cycles,39450
+scar,bench_after_bist_ready_low_cycles,0
+scar,bench_after_bist_ready_low_percent,0
 scar,bench_beat_latency_cycles,11
+scar,bench_bist_end_ns,208187
+scar,bench_bist_irq_after_start_cycles,10331
+scar,bench_bist_start_ns,139175
+scar,bench_bist_test_mode_first_address,95
 scar,bench_frame_latency_cycles,1031
 scar,bench_refit_cycles,34895
 scar,bench_solver_lanes,1
@@ -9,21 +19,21 @@ scar,bench_workload_frames_lost,0
 scar,bench_workload_measured_cycles,39450
 scar,bench_workload_ready_low_cycles,13194
 scar,bench_workload_ready_low_percent,33.4
-scar,cell_area_um2,2.08898e+06
+scar,cell_area_um2,2.20085e+06
 scar,core_area_um2,4.72178e+06
 scar,die_area_um2,4.89694e+06
 scar,die_aspect,1.7
-scar,excepted_endpoints,14388
-scar,exceptions,10
-scar,hold_slack_ns,0.023188
+scar,excepted_endpoints,16548
+scar,exceptions,11
+scar,hold_slack_ns,0.064863
 scar,max_delays_ns,46.6667
 scar,period_ns,6.6667
-scar,power_mw,40.2609
+scar,power_mw,40.8144
 scar,refit_lane_cycles,35445
-scar,setup_slack_ns,0.276447
-scar,synth_cells,91048
-scar,timed_endpoints,84596
-scar,wire_length_um,8.0976e+06
+scar,setup_slack_ns,0.108233
+scar,synth_cells,95579
+scar,timed_endpoints,94826
+scar,wire_length_um,8.38522e+06
 scar-eco,bench_beat_latency_cycles,11
 scar-eco,bench_frame_latency_cycles,1031
 scar-eco,bench_refit_cycles,34894
