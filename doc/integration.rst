@@ -12,7 +12,7 @@ Views
 -----
 
 ``make views`` writes the views of the routed block into ``build/views``. They are built, not committed. While eco/
-holds a change, they are made from the change's routed database; release 1.4 holds none, so its views come from its
+holds a change, they are made from the change's routed database; release 1.6 holds none, so its views come from its
 own routed database.
 
 .. list-table::
@@ -140,16 +140,16 @@ VDD and VSS are vertical TopMetal1 straps, 2.2 µm wide and 75.6 µm apart, over
 grid joins them from TopMetal2, which the block leaves free. The block uses every layer from Metal1 to TopMetal1 over
 its outline, so the chip routes across it on TopMetal2 only.
 
-In release 1.4 the workload of the testbench draws 35.1 mW (run 31), and the block's own static drop is 0.083%
-(0.99 mV) with the supply fed at every strap. The 3% per rail of the specification covers the chip's grid and the block together, so the chip's share
+In release 1.6 the workload of the testbench draws 40.8 mW at 150 MHz (run 43), and the block's own static drop is
+0.087% (1.04 mV) with the supply fed at every strap. The 3% per rail of the specification covers the chip's grid and the block together, so the chip's share
 is what remains.
 
 Clocks and resets
 -----------------
 
-Insertion delay and skew are release 1.5's, from ``make reports`` on its routed database (run 37). The register
-tree's skew is bounded and four buffers behind its root set the RAM clock offset, so the insertion delay is 0.22 ns
-longer than release 1.4's (2.368 / 1.030 ns, 455 / 246 ps).
+Insertion delay and skew are release 1.6's, from ``make reports`` on its routed database (run 43). The register
+tree's skew is bounded and buffers behind its root set the RAM clock offset (release 1.5: 2.588 / 1.134 ns,
+274 / 111 ps).
 
 .. list-table::
    :header-rows: 1
@@ -160,15 +160,15 @@ longer than release 1.4's (2.368 / 1.030 ns, 455 / 246 ps).
      - Skew, slow / fast
    * - ``clk``
      - 6.6667 ns
-     - 2.588 / 1.134 ns
-     - 274 / 111 ps
+     - 2.701 / 1.170 ns
+     - 290 / 113 ps
    * - ``pclk``
      - 20 ns, asynchronous to clk
-     - 1.088 / 0.470 ns
-     - 35 / 31 ps
+     - 1.150 / 0.500 ns
+     - 72 / 31 ps
 
-The RAM clock pins are reached 1.46 to 1.49 ns (slow) and 0.62 to 0.64 ns (fast) earlier than the registers, by
-design (*SCAR specification*, RAM clock offset). They hang on a tree of their own from the ``clk`` pin, which
+The RAM clock pins (``A_CLK`` and ``A_BIST_CLK`` of each RAM, on one net) are reached 1.49 to 1.52 ns (slow) and
+0.62 to 0.63 ns (fast) earlier than the registers, by design (*SCAR specification*, RAM clock offset). They hang on a tree of their own from the ``clk`` pin, which
 therefore drives two buffers, the roots of the register tree and of the RAM tree. The fast corner pairs the RAM's
 view at −55 °C with the cells' at −40 °C, as the kit provides them. Port budgets count from the mean
 arrival at the registers, and the timing views carry the insertion delay in their arcs, so the chip balances its tree
@@ -177,16 +177,17 @@ to the block's pins with the views, not with an ideal clock.
 ``rst_n`` and ``presetn`` assert asynchronously and must stay low for at least 32 clk cycles and 8 pclk cycles.
 
 Software tells the releases apart by CONFIG.REVISION (bits 15 to 8), which reads 0 in release 1.0, 1 in release 1.1,
-2 in release 1.2 and 3 in releases 1.3 to 1.5. The six releases have the same pins, outline, supplies and timing
-views' interface. Release 1.5 differs from release 1.4 in its clock (150 MHz) alone, so CONFIG cannot tell them
-apart. From release 1.3, CTRL bit 1 (IRQ_FORCE) holds ``irq`` high for a test of the interrupt line; in earlier
-releases the bit reads 0 and a write to it has no effect.
+2 in release 1.2, 3 in releases 1.3 to 1.5 and 4 in release 1.6. The seven releases have the same pins, outline,
+supplies and timing views' interface. Release 1.5 differs from release 1.4 in its clock (150 MHz) alone, so CONFIG
+cannot tell them apart. From release 1.3, CTRL bit 1 (IRQ_FORCE) holds ``irq`` high for a test of the interrupt
+line; in earlier releases the bit reads 0 and a write to it has no effect. Release 1.6 adds the memory self-test and
+its registers at 0x608 to 0x614, which read as unmapped in earlier releases.
 
 Test
 ----
 
-In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz. Chains 0 to 14 run on clk, 1,123
-or 1,124 flops each, and chain 15 on pclk with 89 flops, 16,938 in all. The chains hold the 264 spare flops too. ``scan_out`` is held low while ``scan_en`` is low, so the
+In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz. Chains 0 to 14 run on clk,
+1,203 or 1,204 flops each, and chain 15 on pclk with 89 flops, 18,140 in all (release 1.6). The chains hold the 264 spare flops too. ``scan_out`` is held low while ``scan_en`` is low, so the
 chains are not seen at the outputs in functional mode.
 
 Memory self-test
@@ -226,4 +227,5 @@ exist can be made in metal (*SCAR specification*, Changes after release).
 
 Release 1.3 was the first such change, on release 1.2's database: five cells of the module ``spare_91`` gave
 CTRL.IRQ_FORCE and one tie pin moved to set REVISION 3. Release 1.4 synthesizes that logic from the RTL, so a netlist
-of release 1.4 needs no instance map, and all 2,376 spare cells of its 132 modules are free.
+of release 1.4 or later needs no instance map, and all 2,376 spare cells of the 132 modules are free in releases 1.4
+to 1.6.

@@ -436,7 +436,7 @@ over the registers alone. The tree builder is bounded at 150 ps, since routing a
 The RAM branch and the clock gates are outside this figure, and the port registers keep their own limit of 300 ps
 from the mean.
 
-``make clock-domains`` gives the tree by gating domain. On release 1.5's routed database (run 41) it reads, in
+``make clock-domains`` gives the tree by gating domain. On release 1.6's routed database (run 43) it reads, in
 summary:
 
 .. list-table::
@@ -451,40 +451,39 @@ summary:
      - Latency slow, ns
      - Latency typical, ns
    * - clk, ungated
-     - 1,794 flops, 262 spare flops, 571 gates
-     - 841
-     - 11 to 18
-     - 107,794 µm
-     - 2.436 to 2.641
-     - 1.563 to 1.685
+     - 1,825 flops, 262 spare flops, 607 gates
+     - 906
+     - 10 to 17
+     - 112,837 µm
+     - 2.521 to 2.752
+     - 1.613 to 1.759
    * - clk, RAM branch
-     - 12 RAM clock pins
-     - 19
-     - 6
-     - 9,837 µm
-     - 1.095 to 1.125
-     - 0.723 to 0.735
-   * - clk, 571 gated domains
-     - 15,091 flops
-     - 6,211
-     - 15 to 17
-     - 535,052 µm
-     - 2.467 to 2.710
-     - 1.593 to 1.739
+     - 24 clock pins of 12 RAMs
+     - 20
+     - 7
+     - 10,053 µm
+     - 1.181 to 1.214
+     - 0.776 to 0.788
+   * - clk, 607 gated domains
+     - 16,226 flops
+     - 6,371
+     - 15 to 16
+     - 513,607 µm
+     - 2.549 to 2.811
+     - 1.630 to 1.795
    * - pclk, ungated and two gates
      - 89 flops, 2 spare flops
-     - 34
-     - 2 to 6
-     - 4,740 µm
-     - 1.064 to 1.099
-     - 0.680 to 0.715
+     - 39
+     - 2 to 7
+     - 6,716 µm
+     - 1.102 to 1.174
+     - 0.705 to 0.756
 
-The RAM branch starts at ``ram_clock_root`` on the clock port's net. Its pins run 1.463 to 1.493 ns ahead of the
-mean register latency at the slow corner, and 0.929 to 0.941 ns at the typical one. The ungated domain counts the
-four delay buffers behind the register root. Half of the gated domains (320 of 571) hold 8 flops or fewer, and the
-largest gated domain skew is 154 ps. Two buffers of the ungated domain drive nothing (``clkbuf_11_5__f_clk`` and
-``clkbuf_11_10__f_clk``): the RAM clock step removed the leaf buffers below them, which had driven only RAM clock
-pins, and left their parents in place. The report lists them apart.
+The RAM branch starts at ``ram_clock_root`` on the clock port's net. Its pins run 1.487 to 1.520 ns ahead of the
+mean latency of the clock's flops at the slow corner, and 0.940 to 0.953 ns at the typical one; both pins of each
+RAM share one leaf net. The ungated domain counts the delay buffers behind the register root. No tree buffer is
+left without a load; in release 1.5 (run 41) the RAM step had left two, and it now removes them up the tree. Over
+all flops the slow corner's skew is 290 ps, as ``make reports`` gives it.
 
 ``rst_n`` (core) and ``presetn`` (APB) assert asynchronously and release through ``scar_reset_sync`` in their own
 domain. With ``test_mode`` high the pins control the internal resets directly. Each reset must be held low for at least

@@ -442,6 +442,18 @@ Project scripts
 Known weaknesses
 ----------------
 
+- Run 43 (release 1.6) drew new mutants; 90.0% and 80.0% were caught, within the bars. Survivors: 10, 91, 99 and 103
+  are release 1.5's 8, 90, 97 and 101 under new numbers (below). Three are the self-test's:
+
+  - 107, ``run_q`` stuck at 0 in the unit's ``lead`` term: while the march runs, the timer is held at 0, so the
+    lead's compares with 2 and 4 are false whatever ``lead`` is, and after it ``tail_q`` is set. The mutant is
+    equivalent.
+  - 7, ``fail_line_q[2]`` stuck at 0 in the controller's choice of the lowest failing RAM, and 24, ``~fail_q`` stuck
+    at 0 in the unit's first-failure term, so that a later mismatch overwrites the record. The planted run ``two``
+    (RAMs 2 and 11) would report RAM 11 under mutant 7, but the planted runs are outside the command, and its own
+    runs fail every RAM at once (``bist_test_mode``), where RAM 0 is the lowest and the window check of the address
+    is loose. No better test in the command's runs was written before the release; both stay open.
+
 - The self-test's RAM-side rules (idle edges, enables, bit mask, operation count) are checked only in the planted
   runs, which carry the fault module; the twelve command runs do not, and the proof covers the idle cycles alone.
   The planted runs are outside the command, so its mutant draw sees only the ``test_mode`` failure of the self-test

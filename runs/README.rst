@@ -56,6 +56,13 @@ Run  Commit       Lanes   Stage  Outline      WNS ns  TNS ns  Hold ns  Overflow 
 39   ``2623714``  1       slack  62%, frozen  +1.422  0       +0.023   n/a       n/a  4.90
 40   ``2623714``  1       drc    62%, frozen  n/a     n/a     n/a      n/a       0    4.90
 41   (12)         1       rep.   62%, frozen  n/a     n/a     n/a      n/a       n/a  4.90
+42a  (13)         1       route  62%, frozen  +0.242  0       +0.058   (14)      (8)  4.90
+42b  (13)         1       route  62%, frozen  +0.245  0       +0.071   (14)      (8)  4.90
+42c  (13)         1       route  62%, frozen  +0.154  0       +0.058   (14)      (8)  4.90
+42d  (13)         1       route  62%, frozen  +0.258  0       +0.066   (14)      (8)  4.90
+43   ``0f79d25``  1       sign.  62%, frozen  +0.108  0       +0.065   (14)      0    4.90
+44   ``5d5cbf6``  1       rel.   62%, frozen  +0.108  0       +0.065   (14)      0    4.90
+45   ``5d5cbf6``  1       power  62%, frozen  n/a     n/a     n/a      n/a       n/a  4.90
 ===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
@@ -101,6 +108,14 @@ kit's extra DRC rules on release 1.5's GDS. Run 41 is the reports on release 1.5
 database: the clock tree by gating domain, the slack classes with the command's extraction, the spare cells and
 power by unit. (12) the report scripts of the commit that records it, on the layout of ``2623714``.
 
+Runs 42a to 42d are release 1.6's trial layouts with the self-test; the WNS and hold of 42a and 42b are the
+command's slack check, of 42c and 42d the flow's own. Run 43 is release 1.6's sign-off with ``--record`` on the
+layout rebuilt from the RTL of ``0f79d25`` (the release commit ``5d5cbf6`` adds the renewed ``signoff.csv``), run 44
+its whole sign-off with ``--release`` from a clean clone of ``5d5cbf6``, and run 45 the self-test's own power on
+that layout (``signoff/scar_bist_power.toml``). (13) scripts between ``479aa2e`` and ``9871e71``, each change given
+in the record. (14) tracks over the adjusted capacity after global routing's repair: 2,484 in 42a, 1,342 in 42b,
+1,481 in 42c; all finished by detailed routing with no violation. Run 44 rebuilt run 43's layout (its record).
+
 Runs 01 to 03 used the RTL of ``b067ec9`` and the layout scripts as they stood before commit ``4ced3cb``, which
 took in their fixes.
 
@@ -111,8 +126,9 @@ Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_firs
 ``19_release.rst``, ``20_eco_stage.rst``, ``21_signoff.rst``, ``22_signoff.rst``, ``23_release.rst``,
 ``24_baseline.rst``, ``25_power_changes.rst`` (runs 25 to 30), ``31_signoff.rst``, ``32_release.rst``,
 ``33_extra_rules.rst``, ``34_trial.rst``, ``35_ram_clock.rst``, ``36_subtraction_and_skew.rst`` (runs 36a to 36e),
-``37_signoff.rst``, ``38_release.rst``, ``39_slack_128mhz.rst``, ``40_extra_rules.rst``, ``41_reports.rst``.
+``37_signoff.rst``, ``38_release.rst``, ``39_slack_128mhz.rst``, ``40_extra_rules.rst``, ``41_reports.rst``,
+``42_trial.rst`` (runs 42a to 42d), ``43_signoff.rst``, ``44_release.rst``, ``45_bist_power.rst``.
 ``signoff.csv`` holds the main figures written by the sign-off command's ``--record``. The rows named ``scar`` are
-release 1.5's, written by run 37 and compared by run 38; release 1.0's, 1.2's and 1.4's are in their commits. The rows named ``scar-eco`` are
+release 1.6's, written by run 43 and compared by run 44; release 1.0's, 1.2's, 1.4's and 1.5's are in their commits. The rows named ``scar-eco`` are
 release 1.3's, written by run 22 and no longer compared, since release 1.4 has no change configuration; release
 1.1's are in its commit.

@@ -3,6 +3,6 @@
 include = "signoff/scar.toml"
 
 [power]
-workload = "test=bypass"
+workload = "test=bypass,seed=12,then=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
