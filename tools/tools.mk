@@ -76,7 +76,7 @@ $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/5_1_global_route.sha256
 	$(call router_stage,global_route)
 
 $(FLOW_DIR)/5_route.sha256: $(FLOW_DIR)/5_1_global_route.odb FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/5_1_global_route.odb $(FLOW_COMMON) flow/route.tcl,$(ROUTER_VERSION))
+	$(call content_stamp,$@,$(FLOW_DIR)/5_1_global_route.odb $(FLOW_COMMON) flow/route.tcl flow/skew_trim.tcl,$(ROUTER_VERSION))
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sha256
 	$(call router_stage,route)
 
@@ -147,6 +147,17 @@ $(LAYOUT_DIR)/reports/slack_paths_5_route_slow.txt: $(LAYOUT_DIR)/5_route.odb fl
 	  FLOW_SDC=constraints/func.sdc FLOW_OUT=$(LAYOUT_DIR) FLOW_SLACK_MARGIN=$(SLACK_MARGIN) $(if $(SLACK_SPEF),FLOW_SPEF=$(SLACK_SPEF)) \
 	  FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/logs/slack_paths.log \
 	  flow/slack_paths.tcl > /dev/null || { tail -30 $(LAYOUT_DIR)/logs/slack_paths.log; exit 1; }
+
+# Setup and hold data checks of the A_BIST_EN pins at one corner, on the sign-off's extraction of that corner
+BIST_ENABLE_SPEF_DIR ?= $(BUILD)/signoff/scar/parasitics
+BIST_ENABLE_SDC ?= constraints/func.sdc
+bist_enable_spef = $(BIST_ENABLE_SPEF_DIR)/$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).spef
+BIST_ENABLE_DIR ?= $(LAYOUT_DIR)/reports
+$(BIST_ENABLE_DIR)/bist_enable_%.rpt: $(LAYOUT_DIR)/5_route.odb flow/bist_enable_paths.tcl flow/config.tcl $(SDC_FILES) FORCE
+	cd $(CURDIR) && mkdir -p $(@D) $(LAYOUT_DIR)/logs && rm -f $@ && FLOW_OUT=$(LAYOUT_DIR) FLOW_REPORT_CORNER=$* FLOW_REPORT=$@ \
+	  FLOW_SPEF=$(call bist_enable_spef,$*) FLOW_SDC=$(BIST_ENABLE_SDC) FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) \
+	  -no_splash -exit -log $(@D)/bist_enable_$*.log flow/bist_enable_paths.tcl > /dev/null \
+	  || { grep -h "bist_enable_paths\|Warning\|WARNING" $(@D)/bist_enable_$*.log | head -20; exit 1; }
 
 # Clock tree by gating domain: each corner's sink latency in a session of its own, then the table from both
 clock_domains_session = cd $(CURDIR) && mkdir -p $(CLOCK_DOMAINS_DIR)/reports $(CLOCK_DOMAINS_DIR)/logs && \
