@@ -128,6 +128,15 @@ slack-128mhz:
 	signoff run signoff/scar.toml -D func_sdc=$(SLOWER_GRADE_SDC) --only parasitics,slack -j $(THREADS) \
 	  --out $(BUILD)/signoff/slack_128mhz
 
+# The A_BIST_EN pins' data checks at both corners on the sign-off's extraction, and the check seen to fail on bad
+# constraints
+.PHONY: bist-enable-paths bist-enable-faults
+bist-enable-paths: $(BIST_ENABLE_DIR)/bist_enable_slow.rpt $(BIST_ENABLE_DIR)/bist_enable_fast.rpt
+	tail -n 27 $(BIST_ENABLE_DIR)/bist_enable_slow.rpt $(BIST_ENABLE_DIR)/bist_enable_fast.rpt
+
+bist-enable-faults:
+	tests/bist_enable_faults.sh $(BUILD)/bist_enable_faults
+
 # Setup endpoints of the core clock by class of path
 SLACK_MARGIN ?= 1.6
 SLACK_SPEF ?=

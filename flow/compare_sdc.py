@@ -17,6 +17,7 @@ kinds = {
     "driver": (("port",), ("cell", "pin", "rise", "fall")),
     "derate": (("options",), ("value",)),
     "exception": (("command", "options", "from", "through", "to"), ("value",)),
+    "data_check": (("from", "to", "check"), ("value",)),
     "propagated": (("object",), ()),
     "other": (("command",), ("count",)),
 }
@@ -95,6 +96,7 @@ for mode in modes:
         + ", ".join(f"{name} {period} ns" for (name,), (period, *_) in sorted(reference["clock"].items()))
         + f"), {len(reference['uncertainty'])} uncertainties, {len(delays)} port delays on {len(ports)} ports, "
         f"{len(reference['case'])} case values, {len(reference['exception'])} exceptions, "
+        f"{len(reference['data_check'])} data checks, "
         f"{len(reference['load'])} loads, {len(reference['driver'])} driving cells, "
         f"{len(reference['derate'])} derates, compared at {' and '.join(corners)}")
     for clock, pins in sorted(references.items()):

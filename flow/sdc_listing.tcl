@@ -220,6 +220,27 @@ set sdc_recorder {
     proc $command {args} "exception $command \$args"
   }
 
+  # DATA CHECKS
+  # One record for each pair of pins and check, with the edges given as options
+  proc set_data_check {args} {
+    set ends {-from -rise_from -fall_from -to -rise_to -fall_to}
+    set found [parse $args [concat $ends -clock]]
+    set value [ns [lindex [dict get $found ""] 0]]
+    set from_option [lindex [dict keys $found *from] 0]
+    set to_option [lindex [dict keys $found *to] 0]
+    if {$from_option eq "" || $to_option eq "" || [dict exists $found -clock]} {
+      unknown set_data_check
+      return
+    }
+    foreach from [join [dict get $found $from_option]] {
+      foreach to [join [dict get $found $to_option]] {
+        foreach check [sides $found {setup hold}] {
+          record data_check $from_option=$from $to_option=$to $check $value
+        }
+      }
+    }
+  }
+
   # Any other command is counted by name
   proc unknown {command args} {
     dict incr ::others $command

@@ -37,6 +37,9 @@ copy_views reference_pin
 sed -i '/^set_input_delay 3\.100000 .* -max .*{smp_in_data\[0\]}/s/ -reference_pin \[get_pins {[^}]*}\]//' \
   $bad/reference_pin/scar_func.sdc
 
+copy_views data_check
+sed -i '0,/ -hold 7\.066700/s// -hold 0.400000/' $bad/data_check/scar_func.sdc
+
 # READ-BACK
 # The views must pass and every copy must fail with its own message. Arguments go on to make.
 passed=0
@@ -68,6 +71,7 @@ check port_delay $bad/port_delay 1 \
   "scar_func.sdc at slow: delay input smp_in_data[0] max rise clk rise has value 3.000000, the block's constraints 3.100000" "$@"
 check reference_pin $bad/reference_pin 1 \
   "scar_func.sdc at slow: delay input smp_in_data[0] max rise clk rise has reference -" "$@"
+check data_check $bad/data_check 1 "has value 0.400000, the block's constraints 7.066700" "$@"
 
 echo "$passed passed, $failed failed"
 test $failed -eq 0
