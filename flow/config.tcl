@@ -185,6 +185,18 @@ set clock_max_skew 0.15
 # extraction, which gave 1.26 to 1.30 ns for an aim of 1.4 (run 35c), and 1.41 to 1.44 ns for an aim of 1.5 in
 # release 1.6's trial (run 42a).
 set ram_clock_offset 1.55
+# Leaves more than this ahead of the latest register on the routed extraction get a buffer in front of their
+# driver, about 0.09 ns at the slow corner and 0.04 ns at the fast one, or failing that a smaller driver. A change
+# must leave the leaf's registers this much setup slack on their outputs and hold slack on their inputs at either
+# corner: the repair margins and 0.05 ns for the nets that are routed again.
+set skew_trim_aim 0.23
+set skew_trim_buffer sg13g2_buf_1
+set skew_trim_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set skew_trim_setup_guard 0.10
+set skew_trim_hold_guard 0.07
+# Window of the RAM offset on the routed extraction at the slow corner
+set ram_offset_low 1.45
+set ram_offset_high 1.55
 set ram_clock_buffer sg13g2_buf_16
 set ram_clock_trim_buffer sg13g2_buf_4
 

@@ -3,16 +3,6 @@
 # slow corner. The RAM clock pins leave the register tree for a branch of their own from the clock port, and
 # the offset is then trimmed: a RAM that runs too far ahead gets a buffer in front of its clock pins, and if every RAM
 # is short of the aim the register tree gets buffers behind its root.
-proc clock_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
-  foreach line [split $text \n] {
-    if {[regexp {^\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
-      return [expr {($early + $late) / 2.0}]
-    }
-  }
-  error "ram_clock: no clk arrival at [get_full_name $pin]"
-}
-
 proc mean_register_arrival {} {
   set total 0.0
   set count 0

@@ -12,6 +12,8 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $out_dir/reports/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 write_db $out_dir/5_2_detailed_route.odb
 
+source $flow_dir/skew_trim.tcl
+
 # FILL
 # Plain fill cells only: the kit's decap cells break rule M1.b.
 filler_placement $fill_cells

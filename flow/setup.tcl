@@ -51,6 +51,19 @@ if {[info exists input_db]} {
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# CLOCK ARRIVAL
+# A clock pin's arrival is the mean of its early and late rising latency at the slow corner, as the port budgets
+# count it
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+  foreach line [split $text \n] {
+    if {[regexp {^\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  error "no clk arrival at [get_full_name $pin]"
+}
+
 # CONSTRAINTS BEHIND THE CLOCK TREE
 # Port budgets count from the mean clock arrival at the registers once the tree stands, so the
 # SDC is read again. The RAM clock pins get a wider hold uncertainty, which makes repair keep the

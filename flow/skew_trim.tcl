@@ -1,0 +1,301 @@
+# SKEW TRIM
+# The tree is balanced on placement estimates, which read the register clock 0.07 to 0.26 ns later than the
+# routed extraction, by an amount that differs from branch to branch. So the routed tree is measured on the
+# extraction, and each leaf whose registers arrive more than skew_trim_aim ahead of the latest register gets one
+# buffer in front of its driver. The leaf's registers lose that delay on their outgoing setup paths and their
+# incoming hold paths, so a leaf without the slack for it is left as it is, and so is a leaf that a clock gate drives,
+# since a buffer there would move the gate's clock pin. The RAM offset is set on the same extraction first.
+proc leaf_arrivals {} {
+  set leaves {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq $::ram_master || [string match $::clock_gate_pattern $master]} {
+      continue
+    }
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [clock_arrival $pin]
+  }
+  return $leaves
+}
+
+proc arrival_range {leaves} {
+  set times [concat {*}[dict values $leaves]]
+  return [list [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc leaf_slack {net kind} {
+  set least ""
+  foreach clock_pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set cell [get_cells -of_objects $clock_pin]
+    foreach pin [get_pins -of_objects $cell -filter "direction == [dict get {setup output hold input} $kind]"] {
+      if {$pin eq $clock_pin} {
+        continue
+      }
+      set slack [get_property $pin [dict get {setup slack_max hold slack_min} $kind]]
+      if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e20} {
+        continue
+      }
+      if {$least eq "" || $slack < $least} {
+        set least $slack
+      }
+    }
+  }
+  return $least
+}
+
+proc ram_offsets {} {
+  set leaves [leaf_arrivals]
+  set times [concat {*}[dict values $leaves]]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set offsets {}
+  foreach pin [ram_clock_pins] {
+    if {[get_property $pin lib_pin_name] eq "A_CLK"} {
+      dict set offsets [get_full_name [get_cells -of_objects $pin]] [expr {$mean - [clock_arrival $pin]}]
+    }
+  }
+  return $offsets
+}
+
+proc offset_range {offsets} {
+  set values [dict values $offsets]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# The tree buffer size for a new buffer that brings the offsets' middle, or one RAM's offset, nearest the window's
+proc best_size {buffer {ram ""}} {
+  set best ""
+  set middle [expr {($::ram_offset_low + $::ram_offset_high) / 2.0}]
+  foreach cell $::clock_buffers {
+    replace_cell $buffer $cell
+    set offsets [ram_offsets]
+    if {$ram eq ""} {
+      lassign [offset_range $offsets] least most
+      set distance [expr {abs(($least + $most) / 2.0 - $middle)}]
+    } else {
+      set distance [expr {abs([dict get $offsets $ram] - $middle)}]
+    }
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $cell $distance]
+    }
+  }
+  replace_cell $buffer [lindex $best 0]
+  return [lindex $best 0]
+}
+
+proc leaf_clock_pins {net} {
+  return [get_pins -of_objects [get_nets $net] -filter "lib_pin_name == CLK"]
+}
+
+# Passed, with the leaf's worst setup slack on its outputs and hold slack on its inputs, after a change
+proc leaf_guards {net} {
+  set setup [leaf_slack $net setup]
+  set hold [leaf_slack $net hold]
+  set passed [expr {($setup eq "" || $setup >= $::skew_trim_setup_guard) && ($hold eq "" || $hold >= $::skew_trim_hold_guard)}]
+  return [list $passed $setup $hold]
+}
+
+extract_parasitics -for_timing -ext_model_file $rc_rules
+set trim_report [open $out_dir/reports/5_route_skew_trim.rpt w]
+global_route -start_incremental
+set new_buffers {}
+set touched {}
+
+# RAM CLOCK OFFSET
+# The offset is aimed on placement estimates, which read it 0.06 to 0.14 ns longer than the routed extraction. A
+# window missed below gets a buffer behind the register tree's root, which delays every register, and a RAM above the
+# window a buffer in front of both its clock pins. Each takes the tree buffer size that centres the offsets best.
+set offsets [ram_offsets]
+lassign [offset_range $offsets] least most
+puts $trim_report [format "RAM offsets before: %.3f to %.3f ns, window %.3f to %.3f ns" $least $most $ram_offset_low \
+  $ram_offset_high]
+if {$least < $ram_offset_low} {
+  set root_buffer [get_cells -of_objects [get_pins -of_objects [get_nets clk] -filter "direction == input"] \
+    -filter "name != ram_clock_root"]
+  if {[llength $root_buffer] != 1} {
+    error "skew_trim: the clk port drives [llength $root_buffer] register tree roots"
+  }
+  set root_net [get_nets -of_objects [get_pins -of_objects $root_buffer -filter "direction == output"]]
+  set root_loads [get_full_name $root_net]
+  insert_buffer -net $root_net -buffer_cell $clock_root_buffer -buffer_name skew_trim_root -net_name skew_trim_root
+  set root_delay [get_cells -of_objects [get_pins -of_objects $root_net -filter "direction == input"]]
+  set cell [best_size [get_full_name $root_delay]]
+  dict set new_buffers [get_full_name $root_delay] 1
+  lappend touched $root_loads [get_full_name [get_nets -of_objects [get_pins -of_objects $root_delay -filter "direction == output"]]]
+  lassign [offset_range [ram_offsets]] least most
+  puts $trim_report [format "RAM offsets: %s (%s) behind the register root, %.3f to %.3f ns" [get_full_name $root_delay] $cell \
+    $least $most]
+}
+foreach ram [dict keys $offsets] {
+  if {[dict get [ram_offsets] $ram] <= $ram_offset_high} {
+    continue
+  }
+  set pins {}
+  foreach pin [ram_clock_pins] {
+    if {[get_full_name [get_cells -of_objects $pin]] eq $ram} {
+      lappend pins $pin
+    }
+  }
+  set ram_net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+
+  # Another size of the driver of the RAM's leaf, which may clock a second RAM, first, then a pad
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets $ram_net] -filter "direction == output"]]
+  set original [get_property $driver ref_name]
+  set leaf_rams [lsort -unique [lmap pin [get_pins -of_objects [get_nets $ram_net] -filter "direction == input"] {
+    get_full_name [get_cells -of_objects $pin]}]]
+  set middle [expr {($ram_offset_low + $ram_offset_high) / 2.0}]
+  set best ""
+  if {$original in $clock_buffers && [llength [lsearch -all -inline -not -exact [lmap name $leaf_rams {
+      dict exists $offsets $name}] 1]] == 0} {
+    foreach cell $skew_trim_sizes {
+      replace_cell [get_full_name $driver] $cell
+      set trimmed_offsets [ram_offsets]
+      set values [lmap name $leaf_rams {dict get $trimmed_offsets $name}]
+      set distance [expr {abs([tcl::mathop::+ {*}$values] / [llength $values] - $middle)}]
+      if {[tcl::mathfunc::min {*}$values] >= $ram_offset_low && [tcl::mathfunc::max {*}$values] <= $ram_offset_high &&
+          ($best eq "" || $distance < [lindex $best 2])} {
+        set best [list $cell [dict get $trimmed_offsets $ram] $distance]
+      }
+    }
+    replace_cell [get_full_name $driver] [expr {$best eq "" ? $original : [lindex $best 0]}]
+  }
+  if {$best ne ""} {
+    dict set new_buffers [get_full_name $driver] 1
+    lappend touched $ram_net [get_full_name [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]]
+    puts $trim_report [format "RAM offsets: %s from %s to %s in front of %s, now %.3f ns ahead" [get_full_name $driver] \
+      $original [lindex $best 0] $ram [lindex $best 1]]
+    continue
+  }
+  insert_buffer -load_pins $pins -buffer_cell $ram_clock_trim_buffer -buffer_name skew_trim_ram -net_name skew_trim_ram
+  set pad [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]
+  [$block findNet [get_full_name [get_nets -of_objects [lindex $pins 0]]]] setSigType CLOCK
+  set cell [best_size [get_full_name $pad] $ram]
+  dict set new_buffers [get_full_name $pad] 1
+  lappend touched $ram_net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+  puts $trim_report [format "RAM offsets: %s (%s) in front of %s, now %.3f ns ahead" [get_full_name $pad] $cell $ram \
+    [dict get [ram_offsets] $ram]]
+}
+
+# LEAVES
+set leaves [leaf_arrivals]
+lassign [arrival_range $leaves] registers least latest
+set early_limit [expr {$latest - $skew_trim_aim}]
+puts $trim_report [format "before: %d registers from %.3f to %.3f ns, skew %.3f ns; leaves earlier than %.3f ns are trimmed" \
+  $registers $least $latest [expr {$latest - $least}] $early_limit]
+
+set trimmed {}
+dict for {net times} $leaves {
+  set earliest [tcl::mathfunc::min {*}$times]
+  if {$earliest >= $early_limit} {
+    continue
+  }
+  set driver_pin [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+  set driver [get_cells -of_objects $driver_pin]
+  set driver_name [get_full_name $driver]
+  if {[get_property $driver ref_name] ni $clock_buffers} {
+    puts $trim_report [format "kept: %s (%s, %s), %d registers at %.3f ns, driven by no tree buffer" $net $driver_name \
+      [get_property $driver ref_name] [llength $times] $earliest]
+    continue
+  }
+  set input_pin [get_pins -of_objects $driver -filter "direction == input"]
+  if {[llength $input_pin] != 1} {
+    error "skew_trim: $driver_name has [llength $input_pin] input pins"
+  }
+  set driver_inst [$block findInst $driver_name]
+  set parent [get_full_name [get_nets -of_objects $input_pin]]
+  set parent_net [$block findNet $parent]
+  insert_buffer -load_pins [list [get_full_name $input_pin]] -buffer_cell $skew_trim_buffer \
+    -buffer_name skew_trim -net_name skew_trim
+  set new_net [get_full_name [get_nets -of_objects $input_pin]]
+  set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $new_net] -filter "direction == output"]]]
+  [$block findNet $new_net] setSigType CLOCK
+  lassign [leaf_guards $net] passed setup hold
+  if {$passed} {
+    lappend trimmed [list $net $driver_name [llength $times] $earliest $buffer]
+    dict set new_buffers $buffer 1
+    lappend touched $parent $new_net
+    continue
+  }
+
+  # Without the slack for a buffer, the buffer comes out again and a smaller driver is tried
+  set buffer_inst [$block findInst $buffer]
+  foreach term {A X} {
+    [$buffer_inst findITerm $term] disconnect
+  }
+  odb::dbInst_destroy $buffer_inst
+  odb::dbNet_destroy [$block findNet $new_net]
+  [$driver_inst findITerm A] connect $parent_net
+  set original [get_property $driver ref_name]
+  set best ""
+  foreach cell $skew_trim_sizes {
+    if {$cell eq $original} {
+      continue
+    }
+    replace_cell $driver_name $cell
+    set arrival [tcl::mathfunc::min {*}[lmap pin [leaf_clock_pins $net] {clock_arrival $pin}]]
+    if {[lindex [leaf_guards $net] 0] && $arrival > $earliest && $arrival < $latest &&
+        ($best eq "" || $arrival > [lindex $best 1])} {
+      set best [list $cell $arrival]
+    }
+  }
+  if {$best eq ""} {
+    replace_cell $driver_name $original
+    puts $trim_report [format "kept: %s (%s), %d registers at %.3f ns, setup slack %s, hold slack %s with a buffer" $net \
+      $driver_name [llength $times] $earliest $setup $hold]
+    continue
+  }
+  replace_cell $driver_name [lindex $best 0]
+  dict set new_buffers $driver_name 1
+  lappend trimmed [list $net $driver_name [llength $times] $earliest "$original to [lindex $best 0]"]
+  lappend touched $parent $net
+}
+
+# Only the new and resized buffers move while they are legalized, so no other routed cell leaves its wires
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_buffers [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach name [lsort -unique $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $out_dir/reports/5_route_trim_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# ACHIEVED
+extract_parasitics -for_timing -ext_model_file $rc_rules
+set after [leaf_arrivals]
+foreach entry $trimmed {
+  lassign $entry net driver count earliest buffer
+  puts $trim_report [format "trimmed: %s (%s), %d registers from %.3f to %.3f ns by %s" $net $driver $count $earliest \
+    [tcl::mathfunc::min {*}[dict get $after $net]] $buffer]
+}
+lassign [arrival_range $after] registers least latest
+set skew [expr {$latest - $least}]
+puts $trim_report [format "after: %d registers from %.3f to %.3f ns, skew %.3f ns%s; %d leaves trimmed" \
+  $registers $least $latest $skew [expr {$skew > $clock_skew_bound ? " OVER $clock_skew_bound" : ""}] [llength $trimmed]]
+lassign [offset_range [ram_offsets]] least_offset most_offset
+puts $trim_report [format "RAM offsets after: %.3f to %.3f ns%s" $least_offset $most_offset \
+  [expr {$least_offset < $ram_offset_low || $most_offset > $ram_offset_high ? " OUTSIDE the window" : ""}]]
+set setup ""
+set hold ""
+foreach entry $trimmed {
+  foreach kind {setup hold} {
+    set slack [leaf_slack [lindex $entry 0] $kind]
+    if {$slack ne "" && ([set $kind] eq "" || $slack < [set $kind])} {
+      set $kind $slack
+    }
+  }
+}
+puts $trim_report "trimmed leaves' registers after: worst setup slack on their outputs $setup ns, worst hold slack on their inputs $hold ns"
+close $trim_report
+puts [format "skew_trim: %d leaves trimmed, register skew %.3f ns on the extraction" [llength $trimmed] \
+  [expr {$latest - $least}]]
