@@ -1194,6 +1194,57 @@ module scar_regs_tb;
     end
   endtask
 
+  // FIRST FAILING RAM
+  // The lowest RAM is given with each set, not worked out from it, so that the model's own choice is checked too.
+  task automatic check_first_ram(input logic [11:0] failing, input int lowest);
+    logic [31:0] status;
+    logic [31:0] first;
+    bit status_error;
+    bit first_error;
+    bit status_aborted;
+    bit first_aborted;
+    int cycles;
+    plan_bist(failing);
+    bist_start_write(32'h0, 1'b1);
+    finish_bist(1'b0);
+    check_bist_registers();
+
+    apb_access(1'b0, BIST_STATUS, 32'd0, status, status_error, status_aborted, cycles);
+    @(posedge pclk);
+    apb_access(1'b0, BIST_FIRST, 32'd0, first, first_error, first_aborted, cycles);
+    @(posedge pclk);
+    if (status_aborted || first_aborted || status_error || first_error) begin
+      fail($sformatf("RAMs 0x%03h failing: BIST_STATUS or BIST_FIRST read aborted or refused", failing));
+    end
+    if (status[27:16] !== failing || status[2:0] !== 3'b110) begin
+      fail($sformatf("RAMs 0x%03h failing: BIST_STATUS 0x%08h, expected RAM_FAIL 0x%03h with FAIL and DONE", failing,
+                     status, failing));
+    end
+    if (first[31] !== 1'b1 || first[27:24] !== 4'(lowest) || first[21:16] !== unit_records[lowest][14:9]
+        || first[8:0] !== unit_records[lowest][8:0]) begin
+      fail($sformatf("RAMs 0x%03h failing: BIST_FIRST 0x%08h, expected RAM %0d with its record 0x%04h", failing,
+                     first, lowest, unit_records[lowest]));
+    end
+    $display("RAMs 0x%03h failing: BIST_STATUS 0x%08h, BIST_FIRST 0x%08h", failing, status, first);
+  endtask
+
+  // Every RAM is the lowest failing one twice, alone and below a random set of higher RAMs
+  task automatic test_bist_first();
+    logic [11:0] failing;
+    check_first_ram(12'h804, 2);
+    check_first_ram(12'hFFE, 1);
+    for (int r = 0; r < 12; r++) begin
+      check_first_ram(12'h001 << r, r);
+    end
+    for (int r = 0; r < 12; r++) begin
+      failing = (12'h001 << r) | (12'($urandom()) & (12'hFFE << r));
+      if (r < 11) begin
+        failing[$urandom_range(r + 1, 11)] = 1'b1;
+      end
+      check_first_ram(failing, r);
+    end
+  endtask
+
   // RANDOM TRAFFIC
   task automatic random_address(output logic [11:0] address, output bit write, output logic [31:0] wdata);
     int group;
@@ -1507,6 +1558,8 @@ module scar_regs_tb;
       sweep_resets(1);
       quiet_resets();
       test_random(200);
+    end else if (test_name == "bist_first") begin
+      test_bist_first();
     end else if (test_name == "both_resets") begin
       test_random(100);
       sweep_resets(2);
