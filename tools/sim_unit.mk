@@ -5,7 +5,7 @@
 # BENCH FAIL. UNIT_BENCHES may name fewer benches.
 UNIT_DIR ?= $(BUILD)/unit
 UNIT_BENCHES ?= $(patsubst tb/unit/scar_%_tb.sv,%,$(wildcard tb/unit/scar_*_tb.sv))
-UNIT_TESTS_regs := registers core_reset apb_reset both_resets
+UNIT_TESTS_regs := registers core_reset apb_reset both_resets bist_first
 UNIT_TESTS_solver_lane := stream random abort
 UNIT_RUNS := $(foreach bench,$(UNIT_BENCHES),$(or $(addprefix $(bench)=,$(UNIT_TESTS_$(bench))),$(bench)))
 UNIT_RTL := $(addprefix $(UNIT_SOURCES)/,$(RTL_FILES))
