@@ -628,13 +628,33 @@ module scar_bist_unit_tb;
       end
     join
 
+    // Two words with stuck bits: word 400 fails first, in M1, with bits 38 and 50 held at 1, and word 100 fails
+    // from M2 on, with bit 4 held at 0. Word 100 holds the lower address, the lower bit and, in M5 of the
+    // checkerboard, the last mismatch, so only the first failure's record is 400 and bit 38.
+    fault_kind = FAULT_NONE;
+    fork
+      run_test("two words with stuck bits", 400, 38);
+      begin
+        int count;
+        count = start_count;
+        wait (start_count > count);
+        wait_position(0);
+        while (test_running()) begin
+          @(negedge clk);
+          u_ram.i_SRAM_1P_behavioral_bm_bist.memory[400][38] <= 1'b1;
+          u_ram.i_SRAM_1P_behavioral_bm_bist.memory[400][50] <= 1'b1;
+          u_ram.i_SRAM_1P_behavioral_bm_bist.memory[100][4] <= 1'b0;
+        end
+      end
+    join
+
     // A start clears the fail flag and the record, and a good RAM passes again
     plant(FAULT_NONE, 0, 0, 0);
     run_test("good RAM after the faults", -1, 0);
     idle(50);
 
     $display("FIGURE bist_unit_tests %0d", tests_checked);
-    if (errors == 0 && tests_checked == 17)
+    if (errors == 0 && tests_checked == 18)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL (%0d errors, %0d tests checked)", errors, tests_checked);
