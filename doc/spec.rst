@@ -413,8 +413,9 @@ The RAM's read data appears up to 6.6 ns after ``A_CLK`` at the slow corner (6.8
 registered at the macro's pins, so with a balanced tree the single-cycle read needs a period of about 7.2 ns. The
 RAM clock pins therefore run ahead of the registers by design. We aim at 1.45 to 1.55 ns ahead of the mean register
 arrival at the slow corner on the routed database (about 0.6 ns at the fast one), which leaves the read about
-0.3 ns and the stall's ``A_MEN`` gate about 0.2 ns in the estimate (Stall budget). The flow aims at 1.55 ns on
-placement estimates, which read about 0.07 ns longer than the routed extraction, and stops within 0.05 ns of it.
+0.3 ns and the stall's ``A_MEN`` gate about 0.2 ns in the estimate (Stall budget). The clock-tree step aims at
+1.55 ns on placement estimates and stops within 0.05 ns of it. The estimates read 0.06 to 0.14 ns longer than the
+routed extraction, so from release 1.7 the routing step's trim brings the routed offset into the window (Skew trim).
 The other RAM inputs have several ns to spare, and their input hold at the macro, up to 1.05 ns, gains the offset
 too.
 
@@ -489,6 +490,43 @@ all flops the slow corner's skew is 290 ps, as ``make reports`` gives it.
 domain. With ``test_mode`` high the pins control the internal resets directly. Each reset must be held low for at least
 32 clk cycles and 8 pclk cycles, long enough for both synchronizers and the handshake to return to idle. What each
 domain sees when the other resets alone is in *SCAR interface*, section Resets.
+
+Skew trim
+~~~~~~~~~
+
+Release 1.6's routed tree (run 46) shows where the routed skew comes from. Its trunk runs on Metal4 and Metal5, as
+the flow's clock estimate assumes (77% of 362 mm), and its short leaf nets run on Metal2 and Metal3 (78% of 261 mm).
+Against the routed extraction, the placement estimate on which the tree builder balances reads every register's
+clock late, by 0.07 to 0.26 ns. The error differs from branch to branch and builds up over ten or more buffer levels,
+and the routed wire by layer explains only 39% of its spread, so no single wire setting brings the estimate to the
+extraction.
+
+From release 1.7 the flow trims the tree on the routed database, in a stage of the routing step after detailed
+routing. It measures every register's clock and every RAM's offset on the flow's extraction at the slow corner, as
+``make reports`` does, and acts in two steps.
+
+- RAM offset. If the least offset is below 1.45 ns, a tree buffer goes behind the register tree's root, which delays
+  every register alike. A RAM then above 1.55 ns gets another size of its leaf driver (which may clock a second RAM),
+  or failing that a pad in front of both its clock pins. Each takes the tree buffer size that brings the offsets
+  nearest 1.50 ns.
+- Leaves. Each clk leaf whose registers arrive more than 0.23 ns ahead of the latest register gets one
+  ``sg13g2_buf_1`` in front of its driver, about 0.09 ns at the slow corner and 0.04 ns at the fast one. The
+  change must leave the leaf's registers 0.10 ns of setup slack on their outputs and 0.07 ns of hold slack on their
+  inputs at either corner (the repair margins and 0.05 ns for the nets routed again), in both modes, since the
+  flow leaves ``scan_en`` free. Otherwise the buffer comes out again and a smaller driver is tried, and a leaf that
+  neither suits is kept. A leaf that a clock gate drives is kept too, since a buffer there would move the gate's
+  clock pin.
+
+The new and resized buffers are legalized with every other cell held, the nets that change are routed again, and
+``reports/5_route_skew_trim.rpt`` gives the arrival range and offsets before and after, every leaf trimmed or kept,
+and the trimmed registers' worst slack afterwards, with OVER where the skew is still above 250 ps. The 0.02 ns left
+under the bound covers the routes that change, which moved the skew by 3 ps in trial 47. Each buffer draws about
+2 µW on the workload (a clock tree buffer's share in run 43), so the aim trims the fewest leaves that meet the bound
+with that margin: 60 leaves in trial 47f, against 251 at an aim of 0.20 ns. Every later step (fill, the GDS, the
+netlist, the views and the sign-off) reads the trimmed database.
+
+The estimate reads the RAM offset 0.06 to 0.14 ns longer than the routed extraction (runs 42 and 47), more than the
+window's width allows for, so the aim of 1.55 ns on estimates stays and the routed offset is set by the trim.
 
 Registers
 ---------
@@ -652,9 +690,26 @@ RAM samples its pins at each edge, so a register loaded at edge n drives the RAM
 
 So no access of either port is performed at the edge before, at or after each change of ``A_BIST_EN``, as the RAM's
 datasheet requires, and hold is high from three cycles before ``A_BIST_EN`` rises to three cycles after it falls.
-``A_BIST_EN`` has no timing arc at the macro, so the schedule leaves a whole cycle for its wire: a maximum delay of
-one clk period to the ``A_BIST_EN`` pins bounds its arrival, and the RAM may see each change one edge late without
-an access next to it.
+The RAM may therefore see each change of ``A_BIST_EN`` one edge late without an access next to it.
+
+``A_BIST_EN`` has no timing check in the RAM's Liberty. It selects the port whose enables the RAM samples, so from
+release 1.7 the constraints check it against its own RAM's ``A_CLK`` with the setup and hold of those enables: 1.0
+and 0.4 ns, the largest entries of ``A_MEN``'s tables in the slow Liberty (0.974 and 0.376 ns), at every corner.
+Setup is checked at the RAM's first edge after the launch and hold at the launching edge, against the RAM's own
+clock, which runs about 1.5 ns ahead of the registers. This is stricter than the schedule needs, since the idle
+edges would allow a change to arrive one edge late. A data check is made on the same edge of both pins, so the SDC
+gives the setup margin less one period and the hold margin plus one period (-5.667 and 7.067 ns at 150 MHz).
+
+Release 1.6 bounded the pins with a maximum delay of one period. A pin without a check is no endpoint to the static
+timer, which warns and then times the path to it as an internal endpoint: in the command's slack check (+2.222 ns
+at the slow corner, run 46) and in the flow. The hand-off timer read the views' SDC with the same twelve warnings,
+which fails ``make views-check``. With the data check the pins are endpoints, and no reader warns.
+``make bist-enable-paths`` reports the twelve pins' setup and hold paths at the slow and fast corners on the
+sign-off's extraction, and fails on a warning while the constraints are read, a missing check or a negative slack.
+It also fails where a check's required time does not fall within the period that starts at the launching edge's RAM
+clock, which catches margins written without the period. ``make bist-enable-faults`` shows it failing on six bad
+constraint files (a setup or hold margin beyond the slack, a setup or hold margin without the period, release 1.6's
+maximum delay, no check).
 
 Hold also clears an access that the stall holds back (a subtraction read loaded at E2 and stalled from E3 on), so no
 held access is performed after the stall ends. The access is lost, which does no harm: with ENABLE clear the
@@ -702,8 +757,8 @@ Each unit's registers are behind a clock gate that opens from the start to the e
 units draw no clock power while idle. While idle and from reset ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN``
 are low and ``A_BIST_ADDR`` and ``A_BIST_DIN`` hold still, because the RAM's timing model charges each
 ``A_BIST_CLK`` edge by those levels (0.354 pJ with ``A_BIST_REN`` high alone, 0.64 mW over the twelve RAMs).
-``A_BIST_EN`` comes from a register in the unit, ANDed with ``test_mode`` low at the RAM. It has no timing arc at the
-macro, so a maximum delay of one clk period is set to the ``A_BIST_EN`` pins.
+``A_BIST_EN`` comes from a register in the unit, ANDed with ``test_mode`` low at the RAM, and is bounded by the data
+check of Sequence.
 
 During the test every RAM performs an access in every cycle. The power check's method gives the test's own power
 on its activity, with the static IR drop on that activity, as figures (Memory self-test power in *SCAR integration
