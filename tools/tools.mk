@@ -148,6 +148,14 @@ $(LAYOUT_DIR)/reports/slack_paths_5_route_slow.txt: $(LAYOUT_DIR)/5_route.odb fl
 	  FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/logs/slack_paths.log \
 	  flow/slack_paths.tcl > /dev/null || { tail -30 $(LAYOUT_DIR)/logs/slack_paths.log; exit 1; }
 
+# Every clk register's clock on the placement estimate and on the extraction (the sign-off's where RC_SPEF names it),
+# with the clock nets and their drivers, in one router session
+$(RC_DIR)/clock_estimate.tsv: $(RC_DB) flow/clock_estimate.tcl $(FLOW_COMMON) $(wildcard $(RC_SPEF))
+	cd $(CURDIR) && mkdir -p $(@D)/logs && FLOW_OUT=$(dir $(RC_DB)) FLOW_CLOCK_DB=$(RC_DB) FLOW_CLOCK_TABLE=$(abspath $@) \
+	  FLOW_SPEF=$(wildcard $(RC_SPEF)) FLOW_SDC=constraints/flow.sdc FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) \
+	  -no_splash -exit -log $(@D)/logs/clock_estimate.log flow/clock_estimate.tcl > /dev/null \
+	  || { tail -30 $(@D)/logs/clock_estimate.log; rm -f $@; exit 1; }
+
 # Setup and hold data checks of the A_BIST_EN pins at one corner, on the sign-off's extraction of that corner
 BIST_ENABLE_SPEF_DIR ?= $(BUILD)/signoff/scar/parasitics
 BIST_ENABLE_SDC ?= constraints/func.sdc
