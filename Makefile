@@ -198,6 +198,13 @@ $(RC_DIR)/reports/rc_correlation.txt: $(RC_DIR)/nets.tsv $(RC_SPEF) flow/rc_comp
 	python3 flow/rc_compare.py $< $(RC_SPEF) flow/config.tcl $@.new $(foreach net,$(RC_NETS),'$(net)')
 	mv $@.new $@
 
+# The clock tree's placement estimate against the extraction, register by register, with each path's wire by layer
+.PHONY: clock-estimate
+clock-estimate: $(RC_DIR)/reports/clock_estimate.txt
+$(RC_DIR)/reports/clock_estimate.txt: $(RC_DIR)/clock_estimate.tsv $(RC_DIR)/nets.tsv flow/clock_estimate.py
+	mkdir -p $(@D)
+	python3 flow/clock_estimate.py $< $(RC_DIR)/nets.tsv $@
+
 rc-faults:
 	tests/rc_correlation_faults.sh $(BUILD)/rc_faults
 

@@ -281,6 +281,27 @@ def main(arguments):
         value = fitted[layer] / 1e3 if layer in fitted else layer_rc[layer]
         out(f"  {layer} {value:.5e}")
 
+    # CLOCK NETS
+    # The tree builder's leaf nets (drivers named clkbuf_leaf_*) apart from the rest of the tree, where the flow
+    # estimates every clock net on clock_wire_layers
+    out("")
+    out("CLOCK NETS BY LAYER (routed um and share; wire capacitance in fF, extracted against the estimates)")
+    out(f"{'nets':8} {'count':>6} " + " ".join(f"{layer:>15}" for layer in layers)
+        + f" {'extracted':>10} {'placement':>10} {'global':>10}")
+    clock_rows = [entry for entry in rows if entry["type"] == "CLOCK"]
+    groups = (("leaf", [entry for entry in clock_rows if entry["driver"].startswith("clkbuf_leaf")]),
+              ("other", [entry for entry in clock_rows if not entry["driver"].startswith("clkbuf_leaf")]))
+    for group, members in groups:
+        if not members:
+            out(f"{group:8} {0:6d} no routed clock net")
+            continue
+        totals = numpy.array([entry["lengths"] for entry in members]).sum(axis=0)
+        out(f"{group:8} {len(members):6d} "
+            + " ".join(f"{length:8.0f} {length / totals.sum():5.1%}" for length in totals)
+            + f" {sum(entry['wire'] for entry in members):10.0f}"
+            + f" {sum(entry['placement_wire_ff'] for entry in members):10.0f}"
+            + f" {sum(entry['global_wire_ff'] for entry in members):10.0f}")
+
     # ERRORS
     out("")
     out("SHORTFALL STATISTICS (count, mean, 95th percentile, worst)")
