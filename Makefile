@@ -451,6 +451,8 @@ ci-flow: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/floorplan_check.txt
 	$(MAKE) --no-print-directory spare-report spare-check spare-faults LAYOUT_DIR=$(FLOW_DIR)
 	signoff run signoff/scar.toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out $(BUILD)/signoff/ci_early
 	$(MAKE) --no-print-directory equiv-route
+	signoff run signoff/scar.toml --only parasitics -j $(THREADS) --out $(BUILD)/signoff/ci_parasitics
+	$(MAKE) --no-print-directory bist-enable-paths bist-enable-faults BIST_ENABLE_SPEF_DIR=$(BUILD)/signoff/ci_parasitics/parasitics
 ifneq ($(ECO_CHANGES),)
 	$(MAKE) --no-print-directory eco
 	python3 flow/check_route.py $(ECO_FLOW_DIR)/reports/5_route_checks.rpt
