@@ -708,3 +708,126 @@ release asked for (B1 to B7). Figures marked as estimates are the readers'.
      - low
      - The offset step works on each RAM's clock net; ``make reports`` shows both pins on one net.
      - ``make reports``
+
+Release 1.7
+-----------
+
+Release 1.7 makes release 1.6 ready for hand-off without a change of RTL. Four findings on release 1.6 (F1 to F4)
+set its work. The plan for F1 to F3 (*SCAR specification*, Skew trim, RAM clock offset and Memory self-test) was then
+read by one reader who had only the requirements, the plan and the records of runs 42 to 44, and who worked eight
+cases through them: hold at the fast corner after the leaves move, the RAM offsets, the stall's paths to the RAM
+enables, the port registers, the gated domains, scan shift, the workload's power and the timer's treatment of the
+``A_BIST_EN`` constraint. Its findings are U1 to U12. Figures marked as estimates are the reader's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``make views-check`` fails on release 1.6's views: the hand-off timer reads the maximum delay to the twelve
+       ``A_BIST_EN`` pins with a warning each ("not a valid endpoint"), and the check fails on any warning.
+     - high
+     - The pins are bounded by a data check against their RAM's ``A_CLK``, which no reader warns about; the
+       views' SDC stays the functional SDC, and the read-back compares data checks as a kind of their own.
+     - ``make views views-check`` on the release (run 50); ``tests/bad_sdc.sh`` with a changed data check
+   * - F2
+     - No report showed whether the ``A_BIST_EN`` wires were timed under the maximum delay.
+     - high
+     - Run 46 shows it on release 1.6's database: the command's slack check and the flow's timer time the paths as
+       internal endpoints after the warning (+2.222 ns at the slow corner), the hand-off timer warns. The data check
+       replaces the maximum delay, and ``make bist-enable-paths`` reports the twelve pins at both corners on the
+       sign-off's extraction.
+     - run 46; ``make bist-enable-paths`` and ``make bist-enable-faults`` (runs 47, 50); the command's slack check
+   * - F3
+     - Skew at the registers is 290 ps at the slow corner against 250 ps, and no attempt acted on its cause.
+     - high
+     - Measured first (run 46): the clock wire runs where the estimate assumes on the trunk, and the estimate's error
+       varies branch by branch. A trim on the routed database acts on the measured arrivals.
+     - ``make reports`` on the release (runs 48 to 50); ``reports/5_route_skew_trim.rpt``
+   * - F4
+     - Mutants 7 (the lowest failing RAM) and 24 (the first failure's record) survive the command's bench.
+     - medium
+     - Unit-bench tests: the register bench's ``bist_first`` and the self-test unit bench's two stuck words. Both
+       mutants stay survivors of the command's draw (*SCAR verification*, Known weaknesses).
+     - the unit benches, with each mutant applied by hand (run 47)
+   * - U1
+     - The plan's text did not say on which edges the timer makes a data check's setup and hold, and a hold margin
+       written without the added period would pass and check nothing.
+     - high
+     - The timer makes setup on the RAM edge that matches the launch and hold one edge earlier (run 46), which the
+       specification now states. ``make bist-enable-paths`` fails where a check's required time does not fall in the
+       period from the launching edge's RAM clock, and two bad files without the period fail it.
+     - ``make bist-enable-faults`` (run 47)
+   * - U2
+     - The trim's hold rule left 0.01 ns at the slow corner, its corner and checks were not stated, and nothing
+       re-timed the design after the re-route.
+     - medium
+     - The rule is judged after each change, at both corners in one session, on every data, scan and reset input
+       and every output: 0.10 ns of setup and 0.07 ns of hold must remain, or the buffer comes out again. The trim
+       report gives the trimmed registers' worst slack afterwards; the sign-off times the result.
+     - ``reports/5_route_skew_trim.rpt``; the command's slack check (runs 48, 49)
+   * - U3
+     - The offset step stops within 0.05 ns of its aim on estimates that read 0.06 to 0.14 ns long, so the routed
+       offset can leave the window with no check failing. Trial 47a routed at 1.405 to 1.458 ns.
+     - medium
+     - The trim sets the offset on the extraction: a buffer behind the register root where the least offset is
+       low, another size of a RAM leaf's driver where a RAM is high, and the report marks a window left.
+     - ``make reports`` offsets on the release (runs 48 to 50)
+   * - U4
+     - A leaf that a clock gate drives would get the buffer on the gate's clock pin, which moves the gate against
+       its enable.
+     - medium
+     - Such a leaf is kept, and the trim report says so.
+     - ``reports/5_route_skew_trim.rpt``
+   * - U5
+     - Scope and outcome of the trim were open: pclk leaves, the measurement after the re-route, the database
+       that later steps read.
+     - medium
+     - clk registers alone; the arrivals after are measured on a new extraction with OVER above 250 ps; every later
+       step reads the trimmed database, which is ``5_route``.
+     - ``reports/5_route_skew_trim.rpt``; the run records' hashes
+   * - U6
+     - The 0.2 mW allowance was not derived against the number of buffers.
+     - low
+     - About 2 µW a buffer: the aim of 0.23 ns trims 60 leaves in trial 47f, against 251 at 0.20 ns.
+     - the command's power check (runs 48, 49)
+   * - U7
+     - The 128 MHz slack check was not run on release 1.6, and the data check's margins depend on the period.
+     - low
+     - The margins are written from ``clk_period``, so the 128 MHz SDC gets its own; ``make slack-128mhz`` runs on
+       the release. *SCAR integration notes* says that the views' values are the 150 MHz ones.
+     - ``make slack-128mhz`` (run 50)
+   * - U8
+     - The margins come from the slow Liberty's ``A_MEN`` alone.
+     - low
+     - Kept: the slow Liberty's entries are the larger at both corners, and address, data and mask matter only with
+       an enable high, while both ports' enables are low at the edges around a change (the idle proof).
+     - ``make bist-proof``; ``make bist-enable-paths`` at the fast corner
+   * - U9
+     - A report that fails on negative slack repeats part of the command's slack check.
+     - low
+     - Refused: the release asks for the bound to be seen to fail on a bad value, and the report is the flow's own
+       reading of its constraint, as the flow's other slack reports are. The command's check is neither called nor
+       copied.
+     - ``make bist-enable-faults``
+   * - U10
+     - The stall's farthest enable is not reported apart from the worst.
+     - low
+     - ``make reports`` gives the stall's worst and farthest endpoints at both corners (stall report).
+     - ``make reports`` (run 50)
+   * - U11
+     - The RAM offset's derivation quotes 6.6 ns read data, 6.8 ns with the derate.
+     - low
+     - Not changed in this release: the Liberty's ``A_DOUT`` delay runs from 6.31 to 6.73 ns over its table, and the
+       command's slack check times the read with its derate in every sign-off.
+     - the command's slack check
+   * - U12
+     - The records did not say where each open item is tracked.
+     - low
+     - The README's open items say which run closes or measures each.
+     - README

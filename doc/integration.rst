@@ -3,16 +3,17 @@ SCAR integration notes
 
 SCAR is handed over as one hardened block of 2,885.27 × 1,697.22 µm with its supplies on TopMetal1. The chip places it
 with the south edge facing the front-end sequencer and the west edge facing the stimulator and the APB. These notes
-give what the chip needs beyond *SCAR interface*. Release 1.6 is release 1.5's 150 MHz block with a memory
-self-test of its twelve RAMs, run over APB (Memory self-test below), on a new layout. Its outline, pins, pin order
-and supply straps are those of every earlier release; its placement, clock tree, scan chains and masks are its own.
-The figures below are release 1.6's, from its sign-off run 43 (runs/), unless a figure names another run.
+give what the chip needs beyond *SCAR interface*. Release 1.7 is release 1.6's 150 MHz block with the memory
+self-test of its twelve RAMs (Memory self-test below), with the same RTL, on a new layout whose clock tree is trimmed
+on the routed extraction and whose ``A_BIST_EN`` wires are bounded by a data check. Its outline, pins, pin order and
+supply straps are those of every earlier release; its placement, clock tree, scan chains and masks are its own. The
+figures below are release 1.7's, from its sign-off run 48 (runs/), unless a figure names another run.
 
 Views
 -----
 
 ``make views`` writes the views of the routed block into ``build/views``. They are built, not committed. While eco/
-holds a change, they are made from the change's routed database; release 1.6 holds none, so its views come from its
+holds a change, they are made from the change's routed database; release 1.7 holds none, so its views come from its
 own routed database.
 
 .. list-table::
@@ -79,6 +80,14 @@ through ``scar.v`` and ``scar.spef`` counts each budget from that pin's arrival.
 only ``scar.v`` and the kit's cell and RAM Liberty to be read. The driving cell of the inputs is named without its
 library, so that the Liberty of either corner serves.
 
+Inside the block the RAMs' ``A_BIST_EN`` pins, which the RAM's Liberty gives no check, are bounded by a data check
+against each RAM's own ``A_CLK`` (*SCAR specification*, Memory self-test): 1.0 ns of setup before the RAM's next edge
+and 0.4 ns of hold after the launching one. ``scar_func.sdc`` carries the 24 ``set_data_check`` lines as the timer
+writes them, with a rising and a falling line for each pin and check, and the values of the 150 MHz grade
+(-5.667 ns setup and 7.067 ns hold, which hold the period). A chip that times the block flat at another period must
+read the block's constraints at that period rather than these lines. In release 1.6 the pins had a maximum delay,
+which no timer took without a warning; a timer reads the data checks without one.
+
 ``scar.pg.v`` connects the RAMs' supplies by the names of the RAM's LEF (``VDD!``, ``VDDARRAY!``, ``VSS!``). The
 kit's RAM Liberty names them without the ``!``, and its cell Liberty has no supply pins, so a timer that reads
 ``scar.pg.v`` warns on every supply connection. ``scar.v`` has no supply connections and reads without them. The read-back
@@ -96,7 +105,7 @@ bounding box. Each shift view must hold the scan arcs above, with each chain's `
 ``scan_out``, and the functional views no arc at ``scan_out``, ``scan_en`` or ``test_mode``. The static timer also
 reads each mode's SDC on ``scar.v``, once with the slow and once with the fast cell and RAM Liberty and nothing else.
 Its clocks, uncertainties and port delays (minimum and maximum, edge, clock and reference pin), case values,
-exceptions, loads, driving cells and derates must equal those of the block's own constraints as the router reads them
+exceptions, data checks, loads, driving cells and derates must equal those of the block's own constraints as the router reads them
 on the routed database with both corners and the tree built. A difference, a view that can't be read or a listing
 that doesn't parse fails the target, and so does an SDC that sources a file, uses an unknown command or draws a
 warning. Timing values and the SPEF are not compared. The counts go to ``build/views_check/summary.txt`` and
@@ -140,16 +149,16 @@ VDD and VSS are vertical TopMetal1 straps, 2.2 µm wide and 75.6 µm apart, over
 grid joins them from TopMetal2, which the block leaves free. The block uses every layer from Metal1 to TopMetal1 over
 its outline, so the chip routes across it on TopMetal2 only.
 
-In release 1.6 the workload of the testbench draws 40.8 mW at 150 MHz (run 43), and the block's own static drop is
-0.087% (1.04 mV) with the supply fed at every strap. The 3% per rail of the specification covers the chip's grid and the block together, so the chip's share
+In release 1.7 the workload of the testbench draws 41.2 mW at 150 MHz (run 48), and the block's own static drop is
+0.136% (1.63 mV) with the supply fed at every strap. The 3% per rail of the specification covers the chip's grid and the block together, so the chip's share
 is what remains.
 
 Clocks and resets
 -----------------
 
-Insertion delay and skew are release 1.6's, from ``make reports`` on its routed database (run 43). The register
-tree's skew is bounded and buffers behind its root set the RAM clock offset (release 1.5: 2.588 / 1.134 ns,
-274 / 111 ps).
+Insertion delay and skew are release 1.7's, from ``make reports`` on its routed database (run 48). The register
+tree is trimmed on the routed extraction and buffers behind its root set the RAM clock offset (release 1.6:
+2.701 / 1.170 ns, 290 / 113 ps).
 
 .. list-table::
    :header-rows: 1
@@ -160,15 +169,15 @@ tree's skew is bounded and buffers behind its root set the RAM clock offset (rel
      - Skew, slow / fast
    * - ``clk``
      - 6.6667 ns
-     - 2.701 / 1.170 ns
-     - 290 / 113 ps
+     - 2.807 / 1.215 ns
+     - 229 / 102 ps
    * - ``pclk``
      - 20 ns, asynchronous to clk
-     - 1.150 / 0.500 ns
-     - 72 / 31 ps
+     - 1.029 / 0.449 ns
+     - 26 / 19 ps
 
-The RAM clock pins (``A_CLK`` and ``A_BIST_CLK`` of each RAM, on one net) are reached 1.49 to 1.52 ns (slow) and
-0.62 to 0.63 ns (fast) earlier than the registers, by design (*SCAR specification*, RAM clock offset). They hang on a tree of their own from the ``clk`` pin, which
+The RAM clock pins (``A_CLK`` and ``A_BIST_CLK`` of each RAM, on one net) are reached 1.49 to 1.54 ns (slow) and
+0.62 to 0.65 ns (fast) earlier than the registers, by design (*SCAR specification*, RAM clock offset). They hang on a tree of their own from the ``clk`` pin, which
 therefore drives two buffers, the roots of the register tree and of the RAM tree. The fast corner pairs the RAM's
 view at −55 °C with the cells' at −40 °C, as the kit provides them. Port budgets count from the mean
 arrival at the registers, and the timing views carry the insertion delay in their arcs, so the chip balances its tree
@@ -177,17 +186,18 @@ to the block's pins with the views, not with an ideal clock.
 ``rst_n`` and ``presetn`` assert asynchronously and must stay low for at least 32 clk cycles and 8 pclk cycles.
 
 Software tells the releases apart by CONFIG.REVISION (bits 15 to 8), which reads 0 in release 1.0, 1 in release 1.1,
-2 in release 1.2, 3 in releases 1.3 to 1.5 and 4 in release 1.6. The seven releases have the same pins, outline,
+2 in release 1.2, 3 in releases 1.3 to 1.5 and 4 in releases 1.6 and 1.7. The eight releases have the same pins, outline,
 supplies and timing views' interface. Release 1.5 differs from release 1.4 in its clock (150 MHz) alone, so CONFIG
 cannot tell them apart. From release 1.3, CTRL bit 1 (IRQ_FORCE) holds ``irq`` high for a test of the interrupt
 line; in earlier releases the bit reads 0 and a write to it has no effect. Release 1.6 adds the memory self-test and
-its registers at 0x608 to 0x614, which read as unmapped in earlier releases.
+its registers at 0x608 to 0x614, which read as unmapped in earlier releases. Release 1.7 differs from release 1.6 in its
+layout and constraints alone, so CONFIG cannot tell them apart.
 
 Test
 ----
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz. Chains 0 to 14 run on clk,
-1,203 or 1,204 flops each, and chain 15 on pclk with 89 flops, 18,140 in all (release 1.6). The chains hold the 264 spare flops too. ``scan_out`` is held low while ``scan_en`` is low, so the
+1,203 or 1,204 flops each, and chain 15 on pclk with 89 flops, 18,140 in all (releases 1.6 and 1.7). The chains hold the 264 spare flops too. ``scan_out`` is held low while ``scan_en`` is low, so the
 chains are not seen at the outputs in functional mode.
 
 Memory self-test
@@ -229,4 +239,4 @@ exist can be made in metal (*SCAR specification*, Changes after release).
 Release 1.3 was the first such change, on release 1.2's database: five cells of the module ``spare_91`` gave
 CTRL.IRQ_FORCE and one tie pin moved to set REVISION 3. Release 1.4 synthesizes that logic from the RTL, so a netlist
 of release 1.4 or later needs no instance map, and all 2,376 spare cells of the 132 modules are free in releases 1.4
-to 1.6.
+to 1.7.

@@ -437,12 +437,12 @@ over the registers alone. The tree builder is bounded at 150 ps, since routing a
 The RAM branch and the clock gates are outside this figure, and the port registers keep their own limit of 300 ps
 from the mean.
 
-``make clock-domains`` gives the tree by gating domain. On release 1.6's routed database (run 43) it reads, in
-summary:
+``make clock-domains`` gives the tree by gating domain. On release 1.7's routed database (run 50) it reads, in
+summary, with release 1.6's (run 43) in brackets:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 10 10 12 18 18
+   :widths: 22 10 12 10 14 16 16
 
    * - Domain
      - Sinks
@@ -453,38 +453,42 @@ summary:
      - Latency typical, ns
    * - clk, ungated
      - 1,825 flops, 262 spare flops, 607 gates
-     - 906
-     - 10 to 17
-     - 112,837 µm
-     - 2.521 to 2.752
-     - 1.613 to 1.759
+     - 976 (906)
+     - 12 to 19 (10 to 17)
+     - 114,880 µm (112,837)
+     - 2.700 to 2.894 (2.521 to 2.752)
+     - 1.715 to 1.838 (1.613 to 1.759)
    * - clk, RAM branch
      - 24 clock pins of 12 RAMs
-     - 20
-     - 7
-     - 10,053 µm
-     - 1.181 to 1.214
-     - 0.776 to 0.788
+     - 22 (20)
+     - 8 (7)
+     - 10,142 µm (10,053)
+     - 1.263 to 1.314 (1.181 to 1.214)
+     - 0.821 to 0.854 (0.776 to 0.788)
    * - clk, 607 gated domains
      - 16,226 flops
-     - 6,371
-     - 15 to 16
-     - 513,607 µm
-     - 2.549 to 2.811
-     - 1.630 to 1.795
+     - 6,908 (6,371)
+     - 16 to 18 (15 to 16)
+     - 547,806 µm (513,607)
+     - 2.699 to 2.929 (2.549 to 2.811)
+     - 1.735 to 1.871 (1.630 to 1.795)
    * - pclk, ungated and two gates
      - 89 flops, 2 spare flops
-     - 39
-     - 2 to 7
-     - 6,716 µm
-     - 1.102 to 1.174
-     - 0.705 to 0.756
+     - 35 (39)
+     - 2 to 6 (2 to 7)
+     - 4,817 µm (6,716)
+     - 1.015 to 1.041 (1.102 to 1.174)
+     - 0.651 to 0.672 (0.705 to 0.756)
 
-The RAM branch starts at ``ram_clock_root`` on the clock port's net. Its pins run 1.487 to 1.520 ns ahead of the
-mean latency of the clock's flops at the slow corner, and 0.940 to 0.953 ns at the typical one; both pins of each
-RAM share one leaf net. The ungated domain counts the delay buffers behind the register root. No tree buffer is
-left without a load; in release 1.5 (run 41) the RAM step had left two, and it now removes them up the tree. Over
-all flops the slow corner's skew is 290 ps, as ``make reports`` gives it.
+Release 1.7's ungated domain holds the trim's buffers (57 of its 60 ``sg13g2_buf_1`` leaves' buffers, and the
+``sg13g2_buf_16`` behind the register root, one level more), and the gated domains three; the tree builder's own
+buffers grew by 548 on the new placement, most behind the solver context's entry gates and the frame buffer's beat
+gates.
+
+The RAM branch starts at ``ram_clock_root`` on the clock port's net. In release 1.7 its pins run 1.493 to 1.544 ns
+ahead of the mean latency of the clock's flops at the slow corner, and both pins of each RAM share one leaf net. No
+tree buffer is left without a load. Over all flops the slow corner's skew is 229 ps, as ``make reports`` gives it
+(290 ps in release 1.6).
 
 ``rst_n`` (core) and ``presetn`` (APB) assert asynchronously and release through ``scar_reset_sync`` in their own
 domain. With ``test_mode`` high the pins control the internal resets directly. Each reset must be held low for at least

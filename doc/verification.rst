@@ -449,10 +449,17 @@ Known weaknesses
     lead's compares with 2 and 4 are false whatever ``lead`` is, and after it ``tail_q`` is set. The mutant is
     equivalent.
   - 7, ``fail_line_q[2]`` stuck at 0 in the controller's choice of the lowest failing RAM, and 24, ``~fail_q`` stuck
-    at 0 in the unit's first-failure term, so that a later mismatch overwrites the record. The planted run ``two``
-    (RAMs 2 and 11) would report RAM 11 under mutant 7, but the planted runs are outside the command, and its own
-    runs fail every RAM at once (``bist_test_mode``), where RAM 0 is the lowest and the window check of the address
-    is loose. No better test in the command's runs was written before the release; both stay open.
+    at 0 in lane 8's unit, so that ``first_fail`` never rises. Under 24 the record's clock gate stays shut at the
+    first mismatch, so the record keeps address 0 with the right lowest bit; no later mismatch overwrites it, as
+    release 1.6's notes had it. Both survive the command's draw, because its runs fail every RAM at once
+    (``bist_test_mode``), where RAM 0 is the lowest and its record is read, and none of them can fail one RAM alone.
+    From release 1.7 the unit benches catch both (run 47): the register bench's ``bist_first`` test fails chosen
+    RAMs, among them RAMs 2 and 11 with RAMs 0 and 1 passing, and checks ``RAM_FAIL`` and ``BIST_FIRST`` with every
+    RAM as the lowest failing one; the self-test unit bench's test with two stuck words checks that the record keeps
+    the first failure (address 400, bit 38) against a later word with a lower address and a lower bit. Each mutant,
+    applied by hand to a copy of the RTL, fails its unit bench, and mutant 7 fails the planted run ``two`` as well.
+    Mutant 24 in lane 8's unit alone passes ``two``, whose faults are in RAMs 2 and 11; applied to all twelve units
+    it fails it. Release 1.6's unit benches already caught both.
 
 - The self-test's RAM-side rules (idle edges, enables, bit mask, operation count) are checked only in the planted
   runs, which carry the fault module; the twelve command runs do not, and the proof covers the idle cycles alone.
