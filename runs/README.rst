@@ -63,6 +63,15 @@ Run  Commit       Lanes   Stage  Outline      WNS ns  TNS ns  Hold ns  Overflow 
 43   ``0f79d25``  1       sign.  62%, frozen  +0.108  0       +0.065   (14)      0    4.90
 44   ``5d5cbf6``  1       rel.   62%, frozen  +0.108  0       +0.065   (14)      0    4.90
 45   ``5d5cbf6``  1       power  62%, frozen  n/a     n/a     n/a      n/a       n/a  4.90
+46   ``5d5cbf6``  1       meas.  62%, frozen  n/a     n/a     n/a      n/a       n/a  4.90
+47r  (15)         1       route  62%, frozen  +0.108  0       +0.068   n/a       (8)  4.90
+47a  (15)         1       route  62%, frozen  +0.098  0       +0.055   n/a       (8)  4.90
+47e  (15)         1       route  62%, frozen  +0.109  0       +0.037   n/a       (8)  4.90
+47f  (15)         1       route  62%, frozen  +0.192  0       +0.055   n/a       0    4.90
+48   ``9ad7f56``  1       sign.  62%, frozen  +0.163  0       +0.035   n/a       0    4.90
+49   ``b0b2260``  1       rel.   62%, frozen  +0.163  0       +0.035   n/a       0    4.90
+50   ``b0b2260``  1       rep.   62%, frozen  n/a     n/a     n/a      n/a       n/a  4.90
+51   ``9ad7f56``  1       drc    62%, frozen  n/a     n/a     n/a      n/a       0    4.90
 ===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
@@ -116,6 +125,13 @@ that layout (``signoff/scar_bist_power.toml``). (13) scripts between ``479aa2e``
 in the record. (14) tracks over the adjusted capacity after global routing's repair: 2,484 in 42a, 1,342 in 42b,
 1,481 in 42c; all finished by detailed routing with no violation. Run 44 rebuilt run 43's layout (its record).
 
+Run 46 measured release 1.6's clock tree and ``A_BIST_EN`` constraint on its routed database. Runs 47r to 47f are
+release 1.7's trial layouts (the rest in the record); the WNS and hold of 47r and 47e are the command's slack check,
+of 47a and 47f the flow's own. (15) scripts between ``ae88aeb`` and ``b979549``. Run 48 is release 1.7's sign-off with
+``--record`` at ``9ad7f56``, run 49 its release run from a clean clone of ``b0b2260`` (which adds reporting scripts,
+CI and the renewed ``signoff.csv``), run 50 the reports on that database and run 51 the kit's extra DRC rules on its
+GDS.
+
 Runs 01 to 03 used the RTL of ``b067ec9`` and the layout scripts as they stood before commit ``4ced3cb``, which
 took in their fixes.
 
@@ -127,8 +143,11 @@ Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_firs
 ``24_baseline.rst``, ``25_power_changes.rst`` (runs 25 to 30), ``31_signoff.rst``, ``32_release.rst``,
 ``33_extra_rules.rst``, ``34_trial.rst``, ``35_ram_clock.rst``, ``36_subtraction_and_skew.rst`` (runs 36a to 36e),
 ``37_signoff.rst``, ``38_release.rst``, ``39_slack_128mhz.rst``, ``40_extra_rules.rst``, ``41_reports.rst``,
-``42_trial.rst`` (runs 42a to 42d), ``43_signoff.rst``, ``44_release.rst``, ``45_bist_power.rst``.
+``42_trial.rst`` (runs 42a to 42d), ``43_signoff.rst``, ``44_release.rst``, ``45_bist_power.rst``,
+``46_release16_measurements.rst``, ``47_trial.rst`` (runs 47r to 47f), ``48_signoff.rst``, ``49_release.rst``,
+``50_reports.rst``, ``51_extra_rules.rst``.
 ``signoff.csv`` holds the main figures written by the sign-off command's ``--record``. The rows named ``scar`` are
-release 1.6's, written by run 43 and compared by run 44; release 1.0's, 1.2's, 1.4's and 1.5's are in their commits. The rows named ``scar-eco`` are
+release 1.7's, written by run 48 and compared by run 49; release 1.0's, 1.2's, 1.4's, 1.5's and 1.6's are in their
+commits. The rows named ``scar-eco`` are
 release 1.3's, written by run 22 and no longer compared, since release 1.4 has no change configuration; release
 1.1's are in its commit.
