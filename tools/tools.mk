@@ -46,7 +46,7 @@ $(ECO_SYNTH_DIR)/scar.v: $(ECO_SYNTH_DIR)/inputs.sha256
 FLOW_COMMON := flow/config.tcl flow/setup.tcl $(SDC_FILES) /opt/signoff/sdc.tcl
 # A stage that stops leaves no database, so that the next call runs it again.
 router_stage = cd $(CURDIR) && rm -f $@ && mkdir -p $(FLOW_DIR)/logs && \
-  FLOW_NETLIST=$(SYNTH_DIR)/scar.v FLOW_SDC=constraints/flow.sdc FLOW_OUT=$(FLOW_DIR) FLOW_THREADS=$(THREADS) $(if $(FLOW_CORE),FLOW_CORE='$(FLOW_CORE)') \
+  FLOW_NETLIST=$(SYNTH_DIR)/scar.v FLOW_SDC=constraints/flow.sdc FLOW_OUT=$(FLOW_DIR) FLOW_THREADS=$(THREADS) $(if $(FLOW_CORE),FLOW_CORE='$(FLOW_CORE)') $(if $(STEP_SAVES),FLOW_STEP_SAVES=$(STEP_SAVES)) \
   $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null \
   || { tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 
@@ -138,6 +138,30 @@ $(LAYOUT_DIR)/reports/stall_5_route_%.rpt: $(LAYOUT_DIR)/5_route.odb flow/stall_
 	cd $(CURDIR) && mkdir -p $(LAYOUT_DIR)/logs && FLOW_REPORT_CORNER=$* FLOW_SDC=constraints/func.sdc FLOW_OUT=$(LAYOUT_DIR) \
 	  FLOW_THREADS=$(THREADS) $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/logs/stall_report_$*.log \
 	  flow/stall_report.tcl > /dev/null || { tail -30 $(LAYOUT_DIR)/logs/stall_report_$*.log; exit 1; }
+
+# Each saved step of a layout built with STEP_SAVES=1: cells, utilization by region, slack at the step's estimate
+# and the path classes of the cells on each endpoint's worst path, one router session a step, side by side
+STEP_LIST := 1_floorplan.odb:none:floorplan steps/3_1_ports.odb:placement:ports \
+  steps/3_2_timing_driven.odb:placement:timing_driven 3_place.odb:placement:place_repair \
+  steps/4_1_tree.odb:placement_tree:tree steps/4_2_repair_design.odb:placement_tree:cts_repair_design \
+  steps/4_3_repair_setup.odb:placement_tree:cts_repair_setup 4_cts.odb:placement_tree:cts_repair_hold \
+  steps/5_1_0_route.odb:global_route:global_route steps/5_1_1_repair_design.odb:global_route:grt_repair_design \
+  steps/5_1_2_repair_setup.odb:global_route:grt_repair_setup 5_1_global_route.odb:global_route:grt_repair_hold \
+  5_2_detailed_route.odb:extraction:detailed_route 5_route.odb:extraction:skew_trim
+$(LAYOUT_DIR)/reports/steps/done: $(LAYOUT_DIR)/5_route.odb flow/step_report.tcl $(FLOW_COMMON) flow/regions.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	cd $(CURDIR) && for step in $(STEP_LIST); do \
+	  set -- $$(echo $$step | tr : ' '); \
+	  test -f $(LAYOUT_DIR)/$$1 || { echo "stage-cells: $(LAYOUT_DIR)/$$1 is missing (build with STEP_SAVES=1)"; exit 1; }; \
+	  { FLOW_OUT=$(LAYOUT_DIR) FLOW_SDC=constraints/flow.sdc FLOW_THREADS=2 FLOW_STEP_DB=$$1 FLOW_STEP_ESTIMATE=$$2 \
+	    FLOW_STEP_TABLE=$(@D)/$$3 $(ROUTER) -threads 2 -no_splash -exit -log $(@D)/$$3.log flow/step_report.tcl \
+	    > /dev/null 2>&1 && touch $(@D)/$$3.passed; } & \
+	done; wait; \
+	for step in $(STEP_LIST); do \
+	  set -- $$(echo $$step | tr : ' '); \
+	  test -f $(@D)/$$3.passed || { echo "stage-cells: the report of step $$3 failed, see $(@D)/$$3.log"; exit 1; }; \
+	done
+	touch $@
 
 # Setup endpoints of the core clock within SLACK_MARGIN, at the slow corner in functional mode, on the sign-off's
 # parasitics where SLACK_SPEF names them
