@@ -1,6 +1,8 @@
 BUILD := build
 L ?= 1
 THREADS ?= 6
+# STEP_SAVES=1 makes each layout stage write a database after every step that adds or sizes cells as well
+STEP_SAVES ?=
 
 ifeq ($(L),1)
 SYNTH_DIR := $(BUILD)/synth
@@ -144,6 +146,15 @@ SLACK_SPEF ?=
 slack-classes: $(LAYOUT_DIR)/reports/slack_paths_5_route_slow.txt flow/slack_classes.py
 	python3 flow/slack_classes.py $< > $(LAYOUT_DIR)/reports/slack_classes_slow.txt
 	cat $(LAYOUT_DIR)/reports/slack_classes_slow.txt
+
+# Cells, area, slack and utilization step by step, from the synthesized netlist to the routed database, of a layout
+# built with STEP_SAVES=1
+.PHONY: stage-cells
+stage-cells: $(LAYOUT_DIR)/reports/steps/done flow/stage_cells.py flow/slack_classes.py
+	python3 flow/stage_cells.py $(SYNTH_DIR)/scar.v \
+	  $(foreach step,$(STEP_LIST),$(lastword $(subst :, ,$(step)))=$(LAYOUT_DIR)/reports/steps/$(lastword $(subst :, ,$(step)))) \
+	  > $(LAYOUT_DIR)/reports/stage_cells.txt
+	tail -18 $(LAYOUT_DIR)/reports/stage_cells.txt
 
 # Clock tree by gating domain
 .PHONY: clock-domains

@@ -17,10 +17,13 @@ read_constraints_with_tree
 
 # RAM CLOCK OFFSET
 source $flow_dir/ram_clock.tcl
+save_step 4_1_tree
 
 # TIMING REPAIR
 repair_design
+save_step 4_2_repair_design
 repair_timing -setup -setup_margin $setup_margin
+save_step 4_3_repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

@@ -18,9 +18,12 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 
 # REPAIR ON GLOBAL ROUTES
+save_step 5_1_0_route
 global_route -start_incremental
 repair_design -cap_margin $cap_margin
+save_step 5_1_1_repair_design
 repair_timing -setup -setup_margin $setup_margin
+save_step 5_1_2_repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_1_congestion_repair.rpt

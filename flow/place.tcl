@@ -101,9 +101,11 @@ set_dont_touch [get_cells scan_enable_buffer_*]
 # PORT BUFFERS
 # Every port that switches meets a buffer of its own beside its pin.
 buffer_ports -inputs -outputs
+save_step 3_1_ports
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+save_step 3_2_timing_driven
 
 # REPAIR AND LEGALIZATION
 place_revision_ties

@@ -51,6 +51,17 @@ if {[info exists input_db]} {
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# STEP DATABASES
+# With FLOW_STEP_SAVES=1 each stage also writes its database after every step that adds or sizes cells, into
+# steps/ beside the stage databases, so that the steps can be compared (make stage-cells). Writing reads the
+# database only, so the stage's own result does not change.
+proc save_step {name} {
+  if {[info exists ::env(FLOW_STEP_SAVES)] && $::env(FLOW_STEP_SAVES) eq "1"} {
+    file mkdir $::out_dir/steps
+    write_db $::out_dir/steps/$name.odb
+  }
+}
+
 # CLOCK ARRIVAL
 # A clock pin's arrival is the mean of its early and late rising latency at the slow corner, as the port budgets
 # count it
