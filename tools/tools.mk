@@ -209,10 +209,29 @@ $(CLOCK_DOMAINS_DIR)/reports/clock_domains.txt: $(CLOCK_DOMAINS_DIR)/reports/clo
 $(FLOW_DIR)/3_place.v $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb ;
 $(FLOW_DIR)/5_route.v $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_route.odb ;
 
-$(FLOW_DIR)/floorplan_check.txt: $(FLOW_DIR)/3_place.odb FORCE
-	cd $(CURDIR) && FLOW_OUT=$(FLOW_DIR) FLOW_CHECK_DB=$(FLOW_DIR)/3_place.odb $(if $(FLOW_CORE),FLOW_CORE='$(FLOW_CORE)') \
+# The floorplan check on each stage's database, each against that stage's utilization limits
+FLOORPLAN_STAGES := 3_place 4_cts 5_1_global_route 5_route
+$(FLOW_DIR)/floorplan_check_%.txt: $(FLOW_DIR)/%.odb FORCE
+	cd $(CURDIR) && FLOW_OUT=$(FLOW_DIR) FLOW_CHECK_DB=$(FLOW_DIR)/$*.odb $(if $(FLOW_CORE),FLOW_CORE='$(FLOW_CORE)') \
 	  $(ROUTER) -no_splash -exit flow/check_floorplan.tcl > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
+# The routing stage with a copy of the flow's scripts (TRIAL_FLOW) from the global route in TRIAL_OUT, for trials
+# that force a failure (tests/ram_offset_stop.sh)
+.PHONY: route-trial
+route-trial:
+	cd $(CURDIR) && FLOW_NETLIST=$(SYNTH_DIR)/scar.v FLOW_SDC=constraints/flow.sdc FLOW_OUT=$(TRIAL_OUT) FLOW_THREADS=$(THREADS) \
+	  $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(TRIAL_OUT)/route.log $(TRIAL_FLOW)/route.tcl > /dev/null \
+	  || { tail -5 $(TRIAL_OUT)/route.log; exit 1; }
+
+# One database against the check (CHECK_DB), and a crowded copy of one for tests/floorplan_faults.sh
+.PHONY: floorplan-check-one floorplan-crowd
+floorplan-check-one:
+	cd $(CURDIR) && FLOW_OUT=$(dir $(CHECK_DB)) FLOW_CHECK_DB=$(CHECK_DB) $(ROUTER) -no_splash -exit flow/check_floorplan.tcl
+floorplan-crowd:
+	cd $(CURDIR) && FLOW_CROWD_IN=$(CROWD_IN) FLOW_CROWD_OUT=$(CROWD_OUT) FLOW_CROWD_REGION=$(CROWD_REGION) \
+	  $(ROUTER) -no_splash -exit tests/floorplan_crowd.tcl
+$(FLOW_DIR)/floorplan_check.txt: $(foreach stage,$(FLOORPLAN_STAGES),$(FLOW_DIR)/floorplan_check_$(stage).txt)
+	cat $^ > $@
 
 # Hand-off views: the abstract, parasitics and netlists in one session, then each corner's timing
 # view in a session of its own
