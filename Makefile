@@ -139,13 +139,24 @@ bist-enable-paths: $(BIST_ENABLE_DIR)/bist_enable_slow.rpt $(BIST_ENABLE_DIR)/bi
 bist-enable-faults:
 	tests/bist_enable_faults.sh $(BUILD)/bist_enable_faults
 
+# The floorplan check's utilization limits against crowded copies of the layout's databases
+.PHONY: floorplan-faults
+floorplan-faults: $(FLOW_DIR)/5_route.odb
+	tests/floorplan_faults.sh $(FLOW_DIR) $(BUILD)/floorplan_faults
+
 # Setup endpoints of the core clock by class of path
 SLACK_MARGIN ?= 1.6
 SLACK_SPEF ?=
 .PHONY: slack-classes
+# Release 1.7 had no setup endpoint within 0.1 ns of failing on the sign-off's extraction (run 52), and no later
+# release may have more.
+NEAR_LIMIT ?= 0
 slack-classes: $(LAYOUT_DIR)/reports/slack_paths_5_route_slow.txt flow/slack_classes.py
-	python3 flow/slack_classes.py $< > $(LAYOUT_DIR)/reports/slack_classes_slow.txt
-	cat $(LAYOUT_DIR)/reports/slack_classes_slow.txt
+	python3 flow/slack_classes.py $< --near-limit $(NEAR_LIMIT) > $(LAYOUT_DIR)/reports/slack_classes_slow.txt; \
+	  status=$$?; cat $(LAYOUT_DIR)/reports/slack_classes_slow.txt; exit $$status
+.PHONY: slack-classes-faults
+slack-classes-faults: $(LAYOUT_DIR)/reports/slack_paths_5_route_slow.txt
+	tests/slack_classes_faults.sh $< $(NEAR_LIMIT) $(BUILD)/slack_classes_faults
 
 # Cells, area, slack and utilization step by step, from the synthesized netlist to the routed database, of a layout
 # built with STEP_SAVES=1

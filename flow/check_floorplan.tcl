@@ -139,326 +139,343 @@ foreach inst [$block getInsts] {
   }
 }
 check placed [expr {$unplaced == 0}] "$unplaced instances not placed"
+# Each stage's database is held to that stage's limits, region by region
+set stage [file rootname [file tail $design]]
 set table [utilization_table]
-dict for {name row} $table {
-  set kind [lindex [split $name _] 0]
-  set limit [dict get $utilization_limits $kind]
-  set percent [expr {100.0 * [dict get $row cells] / [dict get $row free]}]
-  check utilization/$name [expr {$percent <= 100.0 * $limit}] \
-    [format "%.1f%% of the free area (limit %.0f%%)" $percent [expr {100.0 * $limit}]]
-}
-
-# PINS
-proc port_side {bterm} {
-  set box [$bterm getBBox]
-  set die [$::block getDieArea]
-  if {[$box yMin] == [$die yMin]} {
-    return south
-  } elseif {[$box yMax] == [$die yMax]} {
-    return north
-  } elseif {[$box xMin] == [$die xMin]} {
-    return west
-  } elseif {[$box xMax] == [$die xMax]} {
-    return east
-  }
-  return inside
-}
-
-set sequencer_order {}
-foreach lane {0 1 2 3 controls 4 5 6 7} {
-  if {$lane eq "controls"} {
-    lappend sequencer_order smp_in_valid smp_in_sof cln_out_valid cln_out_sof cln_out_ready
-    continue
-  }
-  foreach port {smp_in_data cln_out_data} {
-    for {set bit 0} {$bit < 16} {incr bit} {
-      lappend sequencer_order "$port\[[expr {16 * $lane + $bit}]\]"
-    }
-  }
-}
-set south {}
-set wrong_side {}
-foreach bterm [$block getBTerms] {
-  set name [plain_name [$bterm getName]]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$bterm getBPins]] == 0} {
-    lappend wrong_side "$name unplaced"
-    continue
-  }
-  set side [port_side $bterm]
-  if {$name in $sequencer_order} {
-    set expected south
-  } elseif {[regexp {^(test_mode|scan_)} $name]} {
-    set expected east
-  } else {
-    set expected west
-  }
-  if {$side ne $expected} {
-    lappend wrong_side "$name $side"
-  }
-  if {$side eq "south"} {
-    set box [$bterm getBBox]
-    lappend south [list [expr {([$box xMin] + [$box xMax]) / 2}] $name]
-  }
-}
-check pin_sides [expr {[llength $wrong_side] == 0}] \
-  "south: streams, west: clocks, resets, APB, irq and markers, east: scan, north: none; misplaced [lrange $wrong_side 0 5]"
-set found_order {}
-foreach entry [lsort -integer -index 0 $south] {
-  lappend found_order [lindex $entry 1]
-}
-set first_difference ""
-for {set i 0} {$i < [llength $sequencer_order]} {incr i} {
-  if {[lindex $sequencer_order $i] ne [lindex $found_order $i]} {
-    set first_difference "position $i: [lindex $sequencer_order $i] expected, [lindex $found_order $i] found"
-    break
-  }
-}
-check pin_order [expr {$found_order eq $sequencer_order}] \
-  "[llength $found_order] south pins west to east $first_difference"
-set columns [floorplan_regions]
-lassign [dict get $columns centre] column_x1 - column_x2 -
-set sorted [lsort -integer -index 0 $south]
-set gaps {}
-for {set i 1} {$i < [llength $sorted]} {incr i} {
-  lappend gaps [to_um [expr {[lindex $sorted $i 0] - [lindex $sorted [expr {$i - 1}] 0]}]]
-}
-set inside [expr {[llength $sorted] > 0 && [lindex $sorted 0 0] >= $column_x1 && [lindex $sorted end 0] <= $column_x2}]
-set min_gap [tcl::mathfunc::min 0 {*}$gaps]
-set max_gap [tcl::mathfunc::max 0 {*}$gaps]
-if {[llength $gaps] > 0} {
-  set min_gap [tcl::mathfunc::min {*}$gaps]
-}
-check pin_pitch [expr {$inside && abs($min_gap - $south_pin_pitch) <= 0.5 && abs($max_gap - $south_pin_pitch) <= 0.5}] \
-  [format "south pins %.2f to %.2f um apart (about %.1f), within the centre column: %s" \
-    $min_gap $max_gap $south_pin_pitch [expr {$inside ? "yes" : "no"}]]
-
-# SCAN CHAINS
-# Repair may put buffers or inverter pairs into chain and scan_en nets; these are followed.
-proc is_repeater {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![regexp {_(buf|inv)_\d+$} [$master getName]]} {
-    return 0
-  }
-  return 1
-}
-
-proc repeater_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
-proc loads_through_buffers {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+if {![dict exists $utilization_limits $stage]} {
+  check utilization/$stage 0 "no utilization limits for a database named $stage"
+} else {
+  set limits [dict get $utilization_limits $stage]
+  dict for {name row} $table {
+    set percent [expr {100.0 * [dict get $row cells] / [dict get $row free]}]
+    if {![dict exists $limits $name]} {
+      check utilization/$stage/$name 0 [format "%.1f%% of the free area, and no limit for the region" $percent]
       continue
     }
-    set inst [$iterm getInst]
-    set output [expr {[is_repeater $inst] ? [repeater_output $inst] : "NULL"}]
-    if {$output ne "NULL"} {
-      lappend loads {*}[loads_through_buffers $output]
+    set limit [dict get $limits $name]
+    check utilization/$stage/$name [expr {$percent <= 100.0 * $limit}] \
+      [format "%.1f%% of the free area (limit %.0f%%)" $percent [expr {100.0 * $limit}]]
+  }
+}
+
+# Pins, scan chains and layers are checked on the placement database alone: later stages put repair buffers into
+# the chains, and the routed database's wires are checked by the routing stage and the sign-off.
+set notes {}
+if {$stage ne "3_place"} {
+  lappend notes "not checked on $stage: pins, scan chains and layers (checked on 3_place)"
+} else {
+  # PINS
+  proc port_side {bterm} {
+    set box [$bterm getBBox]
+    set die [$::block getDieArea]
+    if {[$box yMin] == [$die yMin]} {
+      return south
+    } elseif {[$box yMax] == [$die yMax]} {
+      return north
+    } elseif {[$box xMin] == [$die xMin]} {
+      return west
+    } elseif {[$box xMax] == [$die xMax]} {
+      return east
+    }
+    return inside
+  }
+
+  set sequencer_order {}
+  foreach lane {0 1 2 3 controls 4 5 6 7} {
+    if {$lane eq "controls"} {
+      lappend sequencer_order smp_in_valid smp_in_sof cln_out_valid cln_out_sof cln_out_ready
+      continue
+    }
+    foreach port {smp_in_data cln_out_data} {
+      for {set bit 0} {$bit < 16} {incr bit} {
+        lappend sequencer_order "$port\[[expr {16 * $lane + $bit}]\]"
+      }
+    }
+  }
+  set south {}
+  set wrong_side {}
+  foreach bterm [$block getBTerms] {
+    set name [plain_name [$bterm getName]]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$bterm getBPins]] == 0} {
+      lappend wrong_side "$name unplaced"
+      continue
+    }
+    set side [port_side $bterm]
+    if {$name in $sequencer_order} {
+      set expected south
+    } elseif {[regexp {^(test_mode|scan_)} $name]} {
+      set expected east
     } else {
-      lappend loads $iterm
+      set expected west
+    }
+    if {$side ne $expected} {
+      lappend wrong_side "$name $side"
+    }
+    if {$side eq "south"} {
+      set box [$bterm getBBox]
+      lappend south [list [expr {([$box xMin] + [$box xMax]) / 2}] $name]
     }
   }
-  return $loads
-}
+  check pin_sides [expr {[llength $wrong_side] == 0}] \
+    "south: streams, west: clocks, resets, APB, irq and markers, east: scan, north: none; misplaced [lrange $wrong_side 0 5]"
+  set found_order {}
+  foreach entry [lsort -integer -index 0 $south] {
+    lappend found_order [lindex $entry 1]
+  }
+  set first_difference ""
+  for {set i 0} {$i < [llength $sequencer_order]} {incr i} {
+    if {[lindex $sequencer_order $i] ne [lindex $found_order $i]} {
+      set first_difference "position $i: [lindex $sequencer_order $i] expected, [lindex $found_order $i] found"
+      break
+    }
+  }
+  check pin_order [expr {$found_order eq $sequencer_order}] \
+    "[llength $found_order] south pins west to east $first_difference"
+  set columns [floorplan_regions]
+  lassign [dict get $columns centre] column_x1 - column_x2 -
+  set sorted [lsort -integer -index 0 $south]
+  set gaps {}
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    lappend gaps [to_um [expr {[lindex $sorted $i 0] - [lindex $sorted [expr {$i - 1}] 0]}]]
+  }
+  set inside [expr {[llength $sorted] > 0 && [lindex $sorted 0 0] >= $column_x1 && [lindex $sorted end 0] <= $column_x2}]
+  set min_gap [tcl::mathfunc::min 0 {*}$gaps]
+  set max_gap [tcl::mathfunc::max 0 {*}$gaps]
+  if {[llength $gaps] > 0} {
+    set min_gap [tcl::mathfunc::min {*}$gaps]
+  }
+  check pin_pitch [expr {$inside && abs($min_gap - $south_pin_pitch) <= 0.5 && abs($max_gap - $south_pin_pitch) <= 0.5}] \
+    [format "south pins %.2f to %.2f um apart (about %.1f), within the centre column: %s" \
+      $min_gap $max_gap $south_pin_pitch [expr {$inside ? "yes" : "no"}]]
 
-proc reaches_port {net port} {
-  foreach bterm [$net getBTerms] {
-    if {[plain_name [$bterm getName]] eq $port} {
-      return 1
+  # SCAN CHAINS
+  # Repair may put buffers or inverter pairs into chain and scan_en nets; these are followed.
+  proc is_repeater {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {_(buf|inv)_\d+$} [$master getName]]} {
+      return 0
     }
+    return 1
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [is_repeater $inst]} {
-      set output [repeater_output $inst]
-      if {$output ne "NULL" && [reaches_port $output $port]} {
-        return 1
+
+  proc repeater_output {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        return [$iterm getNet]
       }
     }
-    # The chain end passes the gate that holds scan_out low outside shift
-    if {[string match scan_out_buffer_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL" && [reaches_port $output $port]} {
-        return 1
+    return "NULL"
+  }
+
+  proc loads_through_buffers {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [expr {[is_repeater $inst] ? [repeater_output $inst] : "NULL"}]
+      if {$output ne "NULL"} {
+        lappend loads {*}[loads_through_buffers $output]
+      } else {
+        lappend loads $iterm
       }
     }
+    return $loads
   }
-  return 0
-}
 
-proc driven_from_port {net port} {
-  for {set depth 0} {$depth < 64} {incr depth} {
+  proc reaches_port {net port} {
     foreach bterm [$net getBTerms] {
       if {[plain_name [$bterm getName]] eq $port} {
         return 1
       }
     }
-    set next "NULL"
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [is_repeater $inst]} {
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal]} {
-            set next [$input getNet]
+      if {[$iterm isInputSignal] && [is_repeater $inst]} {
+        set output [repeater_output $inst]
+        if {$output ne "NULL" && [reaches_port $output $port]} {
+          return 1
+        }
+      }
+      # The chain end passes the gate that holds scan_out low outside shift
+      if {[string match scan_out_buffer_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [reaches_port $output $port]} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
+
+  proc driven_from_port {net port} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[plain_name [$bterm getName]] eq $port} {
+          return 1
+        }
+      }
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [is_repeater $inst]} {
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+              set next [$input getNet]
+            }
+          }
+        }
+      }
+      if {$next eq "NULL"} {
+        return 0
+      }
+      set net $next
+    }
+    return 0
+  }
+
+  set flops [scan_flop_instances]
+  set in_chain {}
+  set lengths {}
+  set chain_faults {}
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set net [[find_port "scan_in\[$chain\]"] getNet]
+    set members {}
+    set domains {}
+    while {$net ne "NULL"} {
+      set next ""
+      foreach iterm [loads_through_buffers $net] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq "" || [dict exists $in_chain $next]} {
+        break
+      }
+      dict set in_chain $next $chain
+      lappend members $next
+      set clock_net [[$next findITerm CLK] getNet]
+      dict set domains [clock_source_port $clock_net] 1
+      set net [[$next findITerm Q] getNet]
+    }
+    set expected_clock ""
+    dict for {port range} $scan_clock_chains {
+      lassign $range first last
+      if {$chain >= $first && $chain <= $last} {
+        set expected_clock $port
+      }
+    }
+    if {[llength $members] == 0} {
+      lappend chain_faults "chain $chain empty"
+      continue
+    }
+    if {[dict keys $domains] ne [list $expected_clock]} {
+      lappend chain_faults "chain $chain clocks [dict keys $domains], $expected_clock expected"
+    }
+    if {![reaches_port $net "scan_out\[$chain\]"]} {
+      lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
+    }
+    if {[string match $sync_first_stage_pattern [lindex $members end]]} {
+      lappend chain_faults "chain $chain ends on a synchronizer's first stage"
+    }
+    dict lappend lengths $expected_clock [llength $members]
+  }
+  set loose [expr {[llength $flops] - [dict size $in_chain]}]
+  check scan_chains [expr {[llength $chain_faults] == 0 && $loose == 0}] \
+    "$scan_chain_count chains, [dict size $in_chain] of [llength $flops] scan flops stitched; faults: [lrange $chain_faults 0 4]"
+  set balance_faults {}
+  dict for {clock counts} $lengths {
+    set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+    if {$spread > 2} {
+      lappend balance_faults "$clock lengths $counts"
+    }
+  }
+  check scan_balance [expr {[llength $balance_faults] == 0}] "lengths $lengths $balance_faults"
+  set plain_flops 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $scan_flops [[$inst getMaster] getName]]} {
+      incr plain_flops
+    }
+  }
+  set scan_enable_faults 0
+  foreach inst $flops {
+    set net [[$inst findITerm SCE] getNet]
+    if {$net eq "NULL" || ![driven_from_port $net scan_en]} {
+      incr scan_enable_faults
+    }
+  }
+  check scan_flops [expr {$plain_flops == 0 && $scan_enable_faults == 0}] \
+    "$plain_flops flops without scan, $scan_enable_faults scan flops not on scan_en"
+
+  # LAYERS
+  set layer_order {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend layer_order [$layer getName]
+    }
+  }
+  proc layer_index {name} {
+    return [lsearch -exact $::layer_order $name]
+  }
+  lassign $route_layers route_bottom route_top
+  check routing_layers [expr {$signal_layers eq {Metal1 Metal5} && [layer_index $route_bottom] >= [layer_index Metal1] \
+    && $route_top eq "Metal5" && $supply_top_layer eq "TopMetal1"}] \
+    "signals $route_bottom to $route_top (allowed [join $signal_layers " to "]), supply up to $supply_top_layer"
+  set high_signal {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_top_layer : "Metal5"}]
+        if {[layer_index $layer] > [layer_index $limit]} {
+          lappend high_signal "[plain_name [$bterm getName]] pin on $layer"
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [layer_index [$layer getName]] > [layer_index $supply_top_layer]} {
+            lappend high_signal "[$net getName] strap on [$layer getName]"
+          }
+        }
+      }
+    } elseif {[$net getWire] ne "NULL"} {
+      foreach shape [odb::getWireShapes [$net getWire]] {
+        if {![$shape isVia] && [layer_index [[$shape getTechLayer] getName]] > [layer_index Metal5]} {
+          lappend high_signal "[plain_name [$net getName]] wire on [[$shape getTechLayer] getName]"
+          break
+        }
+      }
+    }
+  }
+  check layer_use [expr {[llength $high_signal] == 0}] \
+    "[llength $high_signal] pins or wires above their layer [lrange $high_signal 0 4]"
+  set supply_pins {}
+  foreach net_name [list $power_net $ground_net] {
+    set layers {}
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            dict set layers [[$box getTechLayer] getName] 1
           }
         }
       }
     }
-    if {$next eq "NULL"} {
-      return 0
-    }
-    set net $next
+    lappend supply_pins "$net_name [dict keys $layers]"
+    set ok_$net_name [expr {[dict keys $layers] eq [list $supply_top_layer]}]
   }
-  return 0
+  check supply_pins [expr {[set ok_$power_net] && [set ok_$ground_net]}] "block supply pins: [join $supply_pins {, }]"
 }
-
-set flops [scan_flop_instances]
-set in_chain {}
-set lengths {}
-set chain_faults {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set net [[find_port "scan_in\[$chain\]"] getNet]
-  set members {}
-  set domains {}
-  while {$net ne "NULL"} {
-    set next ""
-    foreach iterm [loads_through_buffers $net] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq "" || [dict exists $in_chain $next]} {
-      break
-    }
-    dict set in_chain $next $chain
-    lappend members $next
-    set clock_net [[$next findITerm CLK] getNet]
-    dict set domains [clock_source_port $clock_net] 1
-    set net [[$next findITerm Q] getNet]
-  }
-  set expected_clock ""
-  dict for {port range} $scan_clock_chains {
-    lassign $range first last
-    if {$chain >= $first && $chain <= $last} {
-      set expected_clock $port
-    }
-  }
-  if {[llength $members] == 0} {
-    lappend chain_faults "chain $chain empty"
-    continue
-  }
-  if {[dict keys $domains] ne [list $expected_clock]} {
-    lappend chain_faults "chain $chain clocks [dict keys $domains], $expected_clock expected"
-  }
-  if {![reaches_port $net "scan_out\[$chain\]"]} {
-    lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
-  }
-  if {[string match $sync_first_stage_pattern [lindex $members end]]} {
-    lappend chain_faults "chain $chain ends on a synchronizer's first stage"
-  }
-  dict lappend lengths $expected_clock [llength $members]
-}
-set loose [expr {[llength $flops] - [dict size $in_chain]}]
-check scan_chains [expr {[llength $chain_faults] == 0 && $loose == 0}] \
-  "$scan_chain_count chains, [dict size $in_chain] of [llength $flops] scan flops stitched; faults: [lrange $chain_faults 0 4]"
-set balance_faults {}
-dict for {clock counts} $lengths {
-  set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
-  if {$spread > 2} {
-    lappend balance_faults "$clock lengths $counts"
-  }
-}
-check scan_balance [expr {[llength $balance_faults] == 0}] "lengths $lengths $balance_faults"
-set plain_flops 0
-foreach inst [$block getInsts] {
-  if {[dict exists $scan_flops [[$inst getMaster] getName]]} {
-    incr plain_flops
-  }
-}
-set scan_enable_faults 0
-foreach inst $flops {
-  set net [[$inst findITerm SCE] getNet]
-  if {$net eq "NULL" || ![driven_from_port $net scan_en]} {
-    incr scan_enable_faults
-  }
-}
-check scan_flops [expr {$plain_flops == 0 && $scan_enable_faults == 0}] \
-  "$plain_flops flops without scan, $scan_enable_faults scan flops not on scan_en"
-
-# LAYERS
-set layer_order {}
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    lappend layer_order [$layer getName]
-  }
-}
-proc layer_index {name} {
-  return [lsearch -exact $::layer_order $name]
-}
-lassign $route_layers route_bottom route_top
-check routing_layers [expr {$signal_layers eq {Metal1 Metal5} && [layer_index $route_bottom] >= [layer_index Metal1] \
-  && $route_top eq "Metal5" && $supply_top_layer eq "TopMetal1"}] \
-  "signals $route_bottom to $route_top (allowed [join $signal_layers " to "]), supply up to $supply_top_layer"
-set high_signal {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_top_layer : "Metal5"}]
-      if {[layer_index $layer] > [layer_index $limit]} {
-        lappend high_signal "[plain_name [$bterm getName]] pin on $layer"
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [layer_index [$layer getName]] > [layer_index $supply_top_layer]} {
-          lappend high_signal "[$net getName] strap on [$layer getName]"
-        }
-      }
-    }
-  } elseif {[$net getWire] ne "NULL"} {
-    foreach shape [odb::getWireShapes [$net getWire]] {
-      if {![$shape isVia] && [layer_index [[$shape getTechLayer] getName]] > [layer_index Metal5]} {
-        lappend high_signal "[plain_name [$net getName]] wire on [[$shape getTechLayer] getName]"
-        break
-      }
-    }
-  }
-}
-check layer_use [expr {[llength $high_signal] == 0}] \
-  "[llength $high_signal] pins or wires above their layer [lrange $high_signal 0 4]"
-set supply_pins {}
-foreach net_name [list $power_net $ground_net] {
-  set layers {}
-  set net [$block findNet $net_name]
-  if {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          dict set layers [[$box getTechLayer] getName] 1
-        }
-      }
-    }
-  }
-  lappend supply_pins "$net_name [dict keys $layers]"
-  set ok_$net_name [expr {[dict keys $layers] eq [list $supply_top_layer]}]
-}
-check supply_pins [expr {[set ok_$power_net] && [set ok_$ground_net]}] "block supply pins: [join $supply_pins {, }]"
 
 # SUMMARY
 set passed 0
@@ -471,10 +488,14 @@ foreach result $results {
   }
 }
 file mkdir $out_dir/reports
-set channel [open $out_dir/reports/check_floorplan.rpt w]
+set channel [open $out_dir/reports/check_floorplan_$stage.rpt w]
 foreach result $results {
   lassign $result name ok detail
   puts $channel "[expr {$ok ? "PASS" : "FAIL"}] $name: $detail"
+}
+foreach note $notes {
+  puts $channel "NOTE $note"
+  puts "NOTE $note"
 }
 puts $channel "check_floorplan: $passed passed, $failed failed"
 close $channel

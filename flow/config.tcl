@@ -117,9 +117,19 @@ set scan_out_buffer sg13g2_and2_2
 set scan_data_pin SCD
 
 # PLACEMENT
-# Limits on cell area over free area after placement; repair adds up to ten points to the
-# synthesized netlist's target
-set utilization_limits {core 0.72 band 0.80 centre 0.80}
+# Limits on cell area over free area, region by region, at each stage that places cells: release 1.7's figures
+# (make stage-cells on its layout) rounded up to the next whole percent, so that no region of a later layout is
+# denser than release 1.7's was at the same stage. A stage's limits apply only to its own database.
+set utilization_limits {
+  3_place          {band_west_0 0.69 band_west_1 0.67 band_west_2 0.69 band_east_0 0.68 band_east_1 0.69
+                    band_east_2 0.70 centre 0.72 core 0.71}
+  4_cts            {band_west_0 0.73 band_west_1 0.65 band_west_2 0.74 band_east_0 0.72 band_east_1 0.70
+                    band_east_2 0.75 centre 0.77 core 0.75}
+  5_1_global_route {band_west_0 0.74 band_west_1 0.66 band_west_2 0.74 band_east_0 0.73 band_east_1 0.72
+                    band_east_2 0.76 centre 0.78 core 0.76}
+  5_route          {band_west_0 0.74 band_west_1 0.66 band_west_2 0.74 band_east_0 0.73 band_east_1 0.72
+                    band_east_2 0.76 centre 0.78 core 0.76}
+}
 set place_density 0.68
 set place_seed 1
 set band_mouth_blockage 0
@@ -194,6 +204,8 @@ set skew_trim_buffer sg13g2_buf_1
 set skew_trim_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set skew_trim_setup_guard 0.10
 set skew_trim_hold_guard 0.07
+# Hold fixes for a trimmed leaf's inputs that miss the hold guard, smallest delay first
+set skew_trim_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
 # Window of the RAM offset on the routed extraction at the slow corner
 set ram_offset_low 1.45
 set ram_offset_high 1.55

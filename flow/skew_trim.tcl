@@ -3,8 +3,11 @@
 # routed extraction, by an amount that differs from branch to branch. So the routed tree is measured on the
 # extraction, and each leaf whose registers arrive more than skew_trim_aim ahead of the latest register gets one
 # buffer in front of its driver. The leaf's registers lose that delay on their outgoing setup paths and their
-# incoming hold paths, so a leaf without the slack for it is left as it is, and so is a leaf that a clock gate drives,
-# since a buffer there would move the gate's clock pin. The RAM offset is set on the same extraction first.
+# incoming hold paths. A leaf that then misses the hold guard takes a smaller step (a smaller driver) where one
+# passes both guards, and else keeps the buffer and gets a hold fix on each input that misses; only a leaf without
+# the setup slack for any step is left as it is, and so is a leaf that a clock gate drives, since a buffer there
+# would move the gate's clock pin. The RAM offset is set on the same extraction first, and the stage stops if it
+# ends outside its window.
 proc leaf_arrivals {} {
   set leaves {}
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
@@ -93,6 +96,65 @@ proc leaf_guards {net} {
   return [list $passed $setup $hold]
 }
 
+# Delay cells in front of each input of the leaf's registers whose hold slack is under the guard, one at a time and
+# from the smallest, while the input keeps the setup guard; returns the new cells, or "" if an input stays short
+proc hold_fix {net} {
+  set added {}
+  foreach clock_pin [leaf_clock_pins $net] {
+    set cell [get_cells -of_objects $clock_pin]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {$pin eq $clock_pin} {
+        continue
+      }
+      set hold [get_property $pin slack_min]
+      if {$hold eq "" || $hold eq "INF" || abs($hold) > 1e20 || $hold >= $::skew_trim_hold_guard} {
+        continue
+      }
+      set fixed 0
+      foreach step [lrange $::skew_trim_hold_cells 0 end] {
+        insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell $step -buffer_name skew_trim_hold \
+          -net_name skew_trim_hold
+        set fix [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        lappend added [get_full_name $fix] [get_full_name [get_nets -of_objects $pin]] \
+          [get_full_name [get_nets -of_objects [get_pins -of_objects $fix -filter "direction == input"]]]
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$setup < $::skew_trim_setup_guard} {
+          return ""
+        }
+        if {$hold >= $::skew_trim_hold_guard} {
+          set fixed 1
+          break
+        }
+      }
+      if {!$fixed} {
+        return ""
+      }
+    }
+  }
+  return $added
+}
+
+# Worst hold slack of the paths from the input ports into clk registers, with the mean register arrival that the port budgets count
+# from when the constraints were last read
+proc port_hold {} {
+  set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {
+    expr {[llength [get_clocks -quiet [get_full_name $port]]] ? "" : [get_full_name $port]}}] ""]
+  foreach path [find_timing_paths -from [get_ports $inputs] -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -sort_by_slack] {
+    if {[get_full_name [get_property $path endpoint_clock]] eq "clk"} {
+      return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  error "skew_trim: no hold path from an input port to a clk register"
+}
+
+proc mean_arrival {} {
+  set times [concat {*}[dict values [leaf_arrivals]]]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 extract_parasitics -for_timing -ext_model_file $rc_rules
 set trim_report [open $out_dir/reports/5_route_skew_trim.rpt w]
 global_route -start_incremental
@@ -115,6 +177,8 @@ if {$least < $ram_offset_low} {
   }
   set root_net [get_nets -of_objects [get_pins -of_objects $root_buffer -filter "direction == output"]]
   set root_loads [get_full_name $root_net]
+  set mean_before [mean_arrival]
+  lassign [port_hold] hold_before start_before end_before
   insert_buffer -net $root_net -buffer_cell $clock_root_buffer -buffer_name skew_trim_root -net_name skew_trim_root
   set root_delay [get_cells -of_objects [get_pins -of_objects $root_net -filter "direction == input"]]
   set cell [best_size [get_full_name $root_delay]]
@@ -123,6 +187,21 @@ if {$least < $ram_offset_low} {
   lassign [offset_range [ram_offsets]] least most
   puts $trim_report [format "RAM offsets: %s (%s) behind the register root, %.3f to %.3f ns" [get_full_name $root_delay] $cell \
     $least $most]
+
+  # Port paths against their reference: the root buffer moves every register and so the mean arrival that the port
+  # budgets count from. Hold from the ports is read with the old reference and again with the constraints read anew.
+  lassign [port_hold] hold_old_reference start_old end_old
+  read_constraints_with_tree
+  set mean_after [mean_arrival]
+  lassign [port_hold] hold_after start_after end_after
+  puts $trim_report [format "port hold: mean register arrival %.3f ns, worst hold from a port %+.3f ns (%s to %s)" \
+    $mean_before $hold_before $start_before $end_before]
+  puts $trim_report [format "port hold: with the root buffer on the same reference %+.3f ns (%s to %s)" \
+    $hold_old_reference $start_old $end_old]
+  puts $trim_report [format "port hold: with the root buffer, mean %.3f ns (moved %+.3f ns) and the budgets counted from it, %+.3f ns (%s to %s)" \
+    $mean_after [expr {$mean_after - $mean_before}] $hold_after $start_after $end_after]
+} else {
+  puts $trim_report "port hold: no root buffer, the RAM offsets start within their window"
 }
 foreach ram [dict keys $offsets] {
   if {[dict get [ram_offsets] $ram] <= $ram_offset_high} {
@@ -214,6 +293,8 @@ dict for {net times} $leaves {
     lappend touched $parent $new_net
     continue
   }
+  set buffer_setup $setup
+  set buffer_hold $hold
 
   # Without the slack for a buffer, the buffer comes out again and a smaller driver is tried
   set buffer_inst [$block findInst $buffer]
@@ -238,8 +319,30 @@ dict for {net times} $leaves {
   }
   if {$best eq ""} {
     replace_cell $driver_name $original
+    # With the setup guard met, the buffer goes back in and the inputs that miss the hold guard get a hold fix
+    if {$buffer_setup eq "" || $buffer_setup >= $skew_trim_setup_guard} {
+      set driver_input [get_pins -of_objects [get_cells $driver_name] -filter "direction == input"]
+      insert_buffer -load_pins [list [get_full_name $driver_input]] -buffer_cell $skew_trim_buffer \
+        -buffer_name skew_trim -net_name skew_trim
+      set new_net [get_full_name [get_nets -of_objects $driver_input]]
+      set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $new_net] -filter "direction == output"]]]
+      [$block findNet $new_net] setSigType CLOCK
+      set fixes [hold_fix $net]
+      if {$fixes ne "" && [lindex [leaf_guards $net] 0]} {
+        lappend trimmed [list $net $driver_name [llength $times] $earliest "$buffer and [expr {[llength $fixes] / 3}] hold fixes"]
+        dict set new_buffers $buffer 1
+        lappend touched $parent $new_net
+        foreach {fix load_net drive_net} $fixes {
+          dict set new_buffers $fix 1
+          lappend touched $load_net $drive_net
+        }
+        continue
+      }
+      error "skew_trim: leaf $net misses the hold guard ($buffer_hold ns with a buffer) and neither a smaller driver\
+        nor a hold fix on its inputs meets both guards"
+    }
     puts $trim_report [format "kept: %s (%s), %d registers at %.3f ns, setup slack %s, hold slack %s with a buffer" $net \
-      $driver_name [llength $times] $earliest $setup $hold]
+      $driver_name [llength $times] $earliest $buffer_setup $buffer_hold]
     continue
   }
   replace_cell $driver_name [lindex $best 0]
@@ -297,5 +400,15 @@ foreach entry $trimmed {
 }
 puts $trim_report "trimmed leaves' registers after: worst setup slack on their outputs $setup ns, worst hold slack on their inputs $hold ns"
 close $trim_report
+
+# The trim's own bounds on the routed result: every RAM offset in its window, and each trimmed register's inputs at
+# least the hold guard after the move (that is, the guard plus the move before it)
+if {$least_offset < $ram_offset_low || $most_offset > $ram_offset_high} {
+  error [format "skew_trim: RAM offsets %.3f to %.3f ns leave the window %.3f to %.3f ns" $least_offset $most_offset \
+    $ram_offset_low $ram_offset_high]
+}
+if {$hold ne "" && $hold < $skew_trim_hold_guard} {
+  error "skew_trim: a trimmed leaf's register has $hold ns of hold slack on its inputs, under the guard of $skew_trim_hold_guard ns"
+}
 puts [format "skew_trim: %d leaves trimmed, register skew %.3f ns on the extraction" [llength $trimmed] \
   [expr {$latest - $least}]]
