@@ -845,6 +845,94 @@ and join TopMetal1. Over the cell rows there are no Metal5 straps: the grid gene
 rails without via stacks across the whole width that block Metal2 to Metal4. Static drop stays within 3% per rail
 at the workload's power.
 
+Area recovery
+-------------
+
+Release 1.8 recovers cell area on release 1.7 with the same RTL (CONFIG 0x0000_0401), outline, pins, RAM places,
+regions, grid, clocks and period. Its targets are a placed cell area of at most 2,091,881 µm² (5% below release 1.7's
+2,201,983 µm²) and at most 40.814 mW on the workload, release 1.6's figure. Neither may be bought with slack: the
+sign-off's extraction must keep a worst setup slack of at least +0.10 ns in ``func`` at the slow corner, no more setup
+endpoints within 0.1 ns of failing than release 1.7 (none), and a worst hold slack of at least +0.035 ns. Margins,
+budgets, corners, modes, the workload and the benches stay as they are, and so do the spares (1% to 2% of the logic by
+area, every kind within 150 µm of every logic cell) and this specification's bounds on skew, port registers and RAM
+offsets.
+
+Where release 1.7's area goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 52 rebuilt release 1.7 with a database after every step that adds or sizes cells (``make stage-cells``). Of the
+2.20 mm², the synthesized netlist holds 1.63 mm² and the scan swap adds 0.26 mm² to its registers. The remaining
+0.31 mm² is the layout's:
+
+================================  ========  ===========================================================
+What                              µm²       Where it comes from
+================================  ========  ===========================================================
+Setup buffers                     155,340   113,723 kept from timing-driven placement, the rest from the
+                                            tree stage and global routing
+Clock tree                        106,861   7,877 buffers; 56% of the leaves drive three registers or fewer
+Scan-enable tree                  38,930    2,682 ``sg13g2_buf_4``, although ``scan_en`` is constant in both
+                                            sign-off modes
+Spares                            36,404    fixed by the spare rules
+Fanout buffers                    26,668    repair_design at placement, tree stage and global routing
+Hold buffers                      7,270     927 of them padded ends that met the hold margin already
+Other (ties, ports, slew, trim)   15,160
+================================  ========  ===========================================================
+
+Three causes stand out in the records. A single synthesized tie cell drives the reset pins of the 10,104 registers
+without a reset, and timing-driven placement meets the fanout limit on that constant net with a tree of 1,911 buffers.
+The clock tree builder's 60 µm cluster diameter leaves most leaves short of their eight registers, and every extra
+leaf brings its share of the levels above. And the flow times paths that sign-off does not: ``scan_en`` into the
+``SCE`` pins and ``test_mode`` into the reset pins, both held constant in every sign-off mode, are the flow's worst
+ends at global routing (−0.29 to −0.55 ns), so each repair aims at ends it cannot mend.
+
+Plan
+~~~~
+
+We take the causes in the order of their measured shares, change one thing at a time and measure each change on a
+routed database with the command's area, power and slack checks and ``make slack-classes``, in a run of its own. The
+repairs after a change vary from one placement to the next by some 15,000 µm² and 0.2 ns (run 53), so a change is
+judged by the cells it removes at its own step and then kept only if the routed result holds the slack floor; the
+accepted changes are confirmed together on one routed database.
+
+1. Timing-driven placement's buffering (113,723 µm² kept). Placement without it, repaired on the tree's estimates
+   instead, is tried first.
+2. The clock tree (106,861 µm²). A cluster diameter that lets the leaves fill to eight registers, and the buffer sizes
+   the builder may use. The tree must keep the skew within 250 ps and the port registers within 300 ps of the mean at
+   the slow corner, and the RAM offsets in 1.45 to 1.55 ns, after the trim.
+3. The scan-enable tree (38,930 µm²). The leaves, which drive eight ``SE`` pins within a scan stripe, take the
+   smallest buffer. Their nets carry no timed transition, and the slew and capacitance limits stay checked by the
+   command. The upper levels keep ``sg13g2_buf_4`` for their long wires.
+4. The tie net. After the first placement each run of up to eight loads along the scan stripes gets a tie cell of its
+   own beside it, so no tree is built on a constant.
+5. The repairs' aim. The flow's constraints drop setup and recovery from ``scan_en`` and ``test_mode``, which no sign-off
+   mode has, and keep their hold and removal, which the shift and reset-bypass paths need. The sign-off's constraints
+   do not change.
+6. Sizing down. A power recovery after setup repair at global routing sizes cells down and removes buffers where
+   slack allows, never below the repair's own setup margin at the global-routing estimate.
+7. Hold buffers at their cause. The ports and the RAM inputs hold most of the hold margin; the pads beyond the margin
+   go only if the command's hold stays at least +0.035 ns.
+8. Synthesis at high effort, which gave 0.7% less synthesized area for the same estimated slack.
+9. The capacitance guard. Global routing from release 1.7's ``4_cts.odb`` with the margin at 0 and at 32% (run 53)
+   gives the guard's own buffers, and the unguarded variant, routed and extracted, the nets near their limit. The guard
+   stays at 32% unless a narrower guard by class of net covers the worst error there.
+
+Each change's cause, cells, area, slack, endpoints near failing, power and run go into one table in the release's
+record. A target still missed after three different attempts, each founded on a measured cause, stays pending with
+its best figure, and the release then ends in SIGNOFF OPEN with that target alone open.
+
+Skew trim with fewer hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trim's root buffer sets the RAM offsets and stays. The port budgets count from the mean register arrival, which
+the root buffer moves with every register, so the trim reads the worst hold from a port into a clk register before the
+root buffer, after it on the old reference, and after it with the constraints read again, and reports all three. A
+leaf that misses the hold guard with its buffer takes a smaller driver where one meets both guards, and otherwise keeps
+the buffer and gets a hold fix (``sg13g2_buf_1``, then the delay cells) on each register input that misses, while that
+input keeps the setup guard; only a leaf without setup slack for any step is kept as it was. After the trim and its
+reroute, every trimmed register's inputs must keep the hold guard, that is the guard plus the move before it, and every
+RAM offset must lie in its window, or the routing stage stops with an error. ``tests/ram_offset_stop.sh`` forces a
+window that no trim can reach and sees the stage stop.
+
 Changes after release
 ---------------------
 

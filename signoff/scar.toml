@@ -54,10 +54,24 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB addresses are byte addresses of 32-bit words, and the interface ignores bits 1 and 0"
 
-# Release 1.4 draws at most 56.3 mW on the workload, 10% below release 1.3's 62.568 mW (run 24)
+# Release 1.8: 5% less placed cell area than release 1.7 (2,201,983 um2, run 48), no more power on the workload than
+# release 1.6 (40.814 mW, run 43), and no slack spent below release 1.7's floor: setup +0.10 ns in func at the slow
+# corner and hold +0.035 ns. The count of setup endpoints within 0.1 ns of failing is make slack-classes' own figure.
+[[goal]]
+figure = "cell_area_um2"
+max = 2091881
+
 [[goal]]
 figure = "power_mw"
-max = 56.3
+max = 40.814
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.035
 
 # The kit's extra DRC rules take hours on this die and are left out, as a release of over 10,000 cells
 # leaves them out; the runs table records where they were run on their own and what they found.
