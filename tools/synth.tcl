@@ -40,7 +40,7 @@ read_sdc -read_dir /opt/signoff [dict get $argv sdc]
 if {[dict exists $argv like]} {
   synthesize -like [dict get $argv like] -stages $out/stages
 } else {
-  synthesize -stages $out/stages
+  synthesize -effort high -stages $out/stages
 }
 write_netlist $out/scar.v
 write_reference -findings $out/reference/scar.findings $out/reference/scar.v

@@ -61,7 +61,7 @@ $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/2_pdn.sha256
 	$(call router_stage,pdn)
 
 $(FLOW_DIR)/3_place.sha256: $(FLOW_DIR)/2_pdn.odb FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/2_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/scan.tcl flow/spares.tcl,$(ROUTER_VERSION))
+	$(call content_stamp,$@,$(FLOW_DIR)/2_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/scan.tcl flow/spares.tcl flow/ties.tcl,$(ROUTER_VERSION))
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.sha256
 	$(call router_stage,place)
 
