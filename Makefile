@@ -475,6 +475,9 @@ ci-flow: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/floorplan_check.txt
 	$(MAKE) --no-print-directory equiv-route
 	signoff run signoff/scar.toml --only parasitics -j $(THREADS) --out $(BUILD)/signoff/ci_parasitics
 	$(MAKE) --no-print-directory bist-enable-paths bist-enable-faults BIST_ENABLE_SPEF_DIR=$(BUILD)/signoff/ci_parasitics/parasitics
+	$(MAKE) --no-print-directory slack-classes slack-classes-faults LAYOUT_DIR=$(FLOW_DIR) \
+	  SLACK_SPEF=$(BUILD)/signoff/ci_parasitics/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory floorplan-faults
 ifneq ($(ECO_CHANGES),)
 	$(MAKE) --no-print-directory eco
 	python3 flow/check_route.py $(ECO_FLOW_DIR)/reports/5_route_checks.rpt

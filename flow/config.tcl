@@ -111,7 +111,10 @@ set scan_flops {
 # Only the synchronizer wrappers name a register stage1
 set sync_first_stage_pattern {*.stage1*}
 set scan_stripe_height 60.0
+# scan_en is constant in both sign-off modes, so its tree is held only to the slew and capacitance limits: the leaves,
+# eight SE pins along a stripe, take the smallest buffer, and the levels above keep the larger one for their wires
 set scan_enable_buffer sg13g2_buf_4
+set scan_enable_leaf_buffer sg13g2_buf_1
 set scan_enable_fanout 8
 set scan_out_buffer sg13g2_and2_2
 set scan_data_pin SCD
@@ -138,6 +141,11 @@ set band_mouth_density 50
 # Nets of a RAM pin with more pins than this (ties, clock) keep their cells free
 set ram_side_net_pins 4
 set ram_side_density 0.7
+
+# TIES
+# Tie cells whose nets placement splits, and the most loads that a tie cell keeps (the kit's fanout limit)
+set tie_masters {sg13g2_tiehi sg13g2_tielo}
+set tie_net_fanout 8
 
 # SPARE CELLS
 # Every row point lies within spare_reach of each kind of spare. The lattice pitch keeps a few
@@ -180,10 +188,12 @@ set spare_ties {
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks.
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Release 1.7's 60 um left 56% of the leaves with three registers or fewer; at 120 um they fill (run 53b).
 set clock_cluster_size 8
-set clock_cluster_diameter 60.0
-# Slew aim at the register clock pins at the slow corner, about 100 ps at the typical one
-set clock_max_slew 0.16
+set clock_cluster_diameter 120.0
+# Slew aim at the register clock pins at the slow corner. The sign-off bound is 150 ps at the typical corner, about
+# two thirds of the slow corner's slew; 0.16 ns took deeper trees of larger buffers (run 53q).
+set clock_max_slew 0.20
 set clock_gate_pattern sg13g2_*lgcp_*
 # Skew at the registers is held to 250 ps at the slow corner. The tree builder spends skew on data paths
 # unless it is bounded, and routing adds about 90 ps to its estimate, so it gets 150 ps.

@@ -3,6 +3,7 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/regions.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/spares.tcl
+source $flow_dir/ties.tcl
 
 # BAND MOUTHS
 # Where the bands congest at their opening, a soft blockage there keeps the density down.
@@ -102,6 +103,9 @@ set_dont_touch [get_cells scan_enable_buffer_*]
 # Every port that switches meets a buffer of its own beside its pin.
 buffer_ports -inputs -outputs
 save_step 3_1_ports
+
+# TIE NETS
+split_tie_nets
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed

@@ -266,7 +266,6 @@ proc scan_enable_tree {} {
       lappend loads $iterm
     }
   }
-  set master [[ord::get_db] findMaster $::scan_enable_buffer]
   set level 0
   set created 0
   while {[llength $loads] > $::scan_enable_fanout} {
@@ -276,6 +275,7 @@ proc scan_enable_tree {} {
       lappend keyed [list $stripe $along $iterm]
     }
     set sorted [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    set master [[ord::get_db] findMaster [expr {$level == 0 ? $::scan_enable_leaf_buffer : $::scan_enable_buffer}]]
     set drivers {}
     for {set i 0} {$i < [llength $sorted]} {incr i $::scan_enable_fanout} {
       set group [lrange $sorted $i [expr {$i + $::scan_enable_fanout - 1}]]

@@ -6,8 +6,8 @@
 # incoming hold paths. A leaf that then misses the hold guard takes a smaller step (a smaller driver) where one
 # passes both guards, and else keeps the buffer and gets a hold fix on each input that misses; only a leaf without
 # the setup slack for any step is left as it is, and so is a leaf that a clock gate drives, since a buffer there
-# would move the gate's clock pin. The RAM offset is set on the same extraction first, and the stage stops if it
-# ends outside its window.
+# would move the gate's clock pin. The RAM offset is set on the same extraction first, and the stage stops if an
+# offset ends outside its window or the skew over its bound.
 proc leaf_arrivals {} {
   set leaves {}
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
@@ -401,11 +401,14 @@ foreach entry $trimmed {
 puts $trim_report "trimmed leaves' registers after: worst setup slack on their outputs $setup ns, worst hold slack on their inputs $hold ns"
 close $trim_report
 
-# The trim's own bounds on the routed result: every RAM offset in its window, and each trimmed register's inputs at
-# least the hold guard after the move (that is, the guard plus the move before it)
+# The trim's own bounds on the routed result: every RAM offset in its window, the register skew within its bound, and
+# each trimmed register's inputs at least the hold guard after the move and any hold fix
 if {$least_offset < $ram_offset_low || $most_offset > $ram_offset_high} {
   error [format "skew_trim: RAM offsets %.3f to %.3f ns leave the window %.3f to %.3f ns" $least_offset $most_offset \
     $ram_offset_low $ram_offset_high]
+}
+if {$skew > $clock_skew_bound} {
+  error [format "skew_trim: register skew %.3f ns on the extraction, over the bound of %.3f ns" $skew $clock_skew_bound]
 }
 if {$hold ne "" && $hold < $skew_trim_hold_guard} {
   error "skew_trim: a trimmed leaf's register has $hold ns of hold slack on its inputs, under the guard of $skew_trim_hold_guard ns"
