@@ -831,3 +831,103 @@ enables, the port registers, the gated domains, scan shift, the workload's power
      - low
      - The README's open items say which run closes or measures each.
      - README
+
+Release 1.8
+-----------
+
+Release 1.8 recovers cell area on release 1.7 without a change of RTL. Its plan (*SCAR specification*, Area recovery)
+was read by one reader who had only the requirements, the plan, the README and the records of runs 46 to 48 and 52,
+and who worked eight cases through it: the setup paths that each kind of buffer serves, the capacitance guard, hold at
+the ports and RAM inputs, the skew trim when hold buffers go, the clock tree and the RAM offsets, the spares' share,
+scan on a new placement and the workload's power. Its findings are A1 to A11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Sizing down after setup repair at the repair's own margin on the global-routing estimate spends slack: that
+       estimate reads RAM reads up to 0.163 ns and Gram lanes up to 0.171 ns better than the extraction.
+     - high
+     - The recovery was tried at the repair margin and at 0.30 ns; the router took every step of it back while
+       any end missed (runs 53f, 53j, 53l, 53n), and one trial at the repair margin ended at −0.245 ns. It is not in
+       the flow. Each change's slack goes into the record by class.
+     - run 53; ``make slack-classes`` on the release
+   * - A2
+     - The plan's table counted the timing-driven placement's buffers gross: net of the 74,630 µm² of synthesized
+       buffers that it removes, the clock tree is the largest share, and the tie tree was claimed twice.
+     - medium
+     - The table is restated net, the clock tree was taken first, and the tie change is credited with what it
+       removed at its own step (6,285 µm²). Placement without the timing-driven buffers was tried and rejected
+       (run 53a).
+     - run 53
+   * - A3
+     - One routed sample per change cannot resolve a slack floor of 0.063 ns against a spread of 0.2 ns between
+       placements, and the plan had no fallback.
+     - medium
+     - A change is judged by the cells that it removes at its own step, every trial gives its routed slack, and the
+       chosen set is confirmed on the release's own layout by the whole sign-off. If that confirmation misses the
+       floor, the last accepted change is dropped and the set confirmed again. Several placements per change were not
+       run.
+     - runs 53, 54, 55
+   * - A4
+     - Hold pads at the ports judged before the root buffer: a port end that loses its pad ends below zero once the
+       root buffer moves every register.
+     - medium
+     - No hold pad is removed in release 1.8. The trim reports port hold around its root buffer: on release 1.7's
+       global route it moved the worst clk port path (``smp_in_data[18]``) by −0.005 ns on the same reference and
+       −0.012 ns with the constraints read again. The release's own tree needs no root buffer.
+     - run 53t; the command's slack check
+   * - A5
+     - The trim's stop rule, as written, would stop on every leaf that takes a hold fix, and the stage did not stop
+       on skew.
+     - medium
+     - The rule is judged after the trim, its hold fixes and its reroute: every trimmed register input at least the
+       hold guard. The stage also stops on register skew over 250 ps and on any RAM offset outside its window. Port
+       registers and RAM inputs stay with the command's clocks and slack checks.
+     - ``flow/skew_trim.tcl``; run 53m (the stage stopped); ``tests/ram_offset_stop.sh`` (run 53u)
+   * - A6
+     - On a new tree the root buffer alone cannot aim the RAM offsets, and the window is wider than the RAM reads'
+       setup headroom.
+     - medium
+     - The whole offset step stays (root buffer sized on the extraction, RAM leaf drivers resized or padded). The
+       RAM reads are held by the slack floor, which the command and ``make slack-classes`` judge on every release.
+     - runs 54, 55
+   * - A7
+     - A narrower capacitance guard risks release 1.2's 313.4 fF failure for at most 3.9% of the cut.
+     - medium
+     - The guard stays at 32%. The unguarded trial has no net above 70% of its limit, so it gives no error to set a
+       narrower guard from.
+     - run 53e
+   * - A8
+     - A change's run skips checks that the change touches (electrical, clocks, spares, shift bench,
+       ``A_BIST_EN``).
+     - medium
+     - Candidates ran with the command's placement, parasitics, slack, power, clocks and electrical checks, and the
+       release with the whole sign-off, the spare reports, the scan shift bench and ``make bist-enable-paths``. The
+       ``A_BIST_EN`` data checks are in the plan's list of bounds.
+     - runs 53, 54 to 56
+   * - A9
+     - The density allows some 17 registers in a 60 µm cluster, so the diameter alone cannot explain the small
+       leaves.
+     - low
+     - Measured instead: at 120 µm the leaves with three registers or fewer fell from 56% to 21%, the tree from 7,877
+       to 4,650 buffers and the skew before the trim from 321 to 262 ps, so the diameter was binding.
+     - run 53b
+   * - A10
+     - Hold and removal from ``scan_en`` and ``test_mode`` need not stay timed in the flow: no shift path starts at
+       either port.
+     - low
+     - Taken: the flow's constraints drop every path from the two ports. Shift paths start at a register and stay.
+     - run 53n
+   * - A11
+     - ``tests/ram_offset_stop.sh`` is a test of a build script.
+     - low
+     - Kept: the release asks for a trial with a forced failure, and the record rebuilds from the script. It is not
+       part of CI.
+     - run 53u

@@ -345,8 +345,22 @@ Project scripts
      - from all registers at X, no control output unknown after reset
      - a disconnected reset; the chain ends without reset before ``scan_out`` was gated
    * - ``flow/check_floorplan.tcl``
-     - utilization by region, pair gaps and blockages, pin sides and order, RAM orientation, chains, layers
-     - swapped pins, a turned RAM, a missing blockage, a cut chain
+     - utilization by region, pair gaps and blockages, pin sides and order, RAM orientation, chains, layers; from
+       release 1.8 the utilization of each region on the placement, clock tree, global and detailed routing
+       databases against that stage's limits (pins, chains and layers on the placement database alone)
+     - swapped pins, a turned RAM, a missing blockage, a cut chain; a routed and a placed database with one region's
+       buffers swapped to eight-fold drive, and a database of no known stage (``tests/floorplan_faults.sh``,
+       ``make floorplan-faults``, in CI)
+   * - ``flow/slack_classes.py`` (``make slack-classes``)
+     - setup endpoints by class on the sign-off's extraction, failing above release 1.7's count of endpoints within
+       0.1 ns of failing (none)
+     - a listing with one endpoint moved to 0.05 ns, a line cut short and an empty listing
+       (``tests/slack_classes_faults.sh``, ``make slack-classes-faults``, in CI)
+   * - ``flow/skew_trim.tcl`` (routing stage)
+     - stops the stage when a RAM offset ends outside 1.45 to 1.55 ns, the register skew over 250 ps or a trimmed
+       register's inputs under the hold guard
+     - a copy of the flow with a window of 2.5 to 2.6 ns, which no trim can reach (``tests/ram_offset_stop.sh``,
+       run 53u); two trial placements whose late gated domain drove the trim out of the window (runs 53m, 53r)
    * - ``flow/check_route.py``, ``flow/check_slack.py``
      - router violations, antenna nets, unrouted nets and negative slack not listed in ``signoff/pending``
      - made-up reports with violations and with a missing figure
@@ -441,6 +455,15 @@ Project scripts
 
 Known weaknesses
 ----------------
+
+- The skew trim can only delay early leaves. Two of release 1.8's trial placements (runs 53m and 53r) routed one
+  gated domain of lane 8 (``read_high_q``, driven straight from its clock gate, and the self-test record) 0.3 ns
+  later than the rest; the trim then moved over 3,000 leaves, the RAM offsets left their window and the routing
+  stage stopped, as it should. The release's own layout routes that domain with the rest. A placement that repeats
+  it needs a change of that branch (a buffer behind the gate), which the trim does not make.
+- Release 1.8's trials were each run on one placement. Their repairs vary by some 15,000 µm² and 0.2 ns from one
+  placement to the next (run 53), so the smaller changes are judged by the cells that they remove at their own
+  step, not by the routed total.
 
 - Run 43 (release 1.6) drew new mutants; 90.0% and 80.0% were caught, within the bars. Survivors: 10, 91, 99 and 103
   are release 1.5's 8, 90, 97 and 101 under new numbers (below). Three are the self-test's:

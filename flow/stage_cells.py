@@ -24,6 +24,7 @@ ADDED_KINDS = [
     ("clock tree", r"^clk(buf|load|inv)"),
     ("setup buffer", r"^rebuffer\d+$"),
     ("setup clone", r"^(clone|split)\d+"),
+    ("rebuilt logic", r"^remap"),
     ("fanout buffer", r"^fanout\d+$"),
     ("slew buffer", r"^load_slew\d+$"),
     ("capacitance buffer", r"^max_cap\d+$"),
