@@ -864,19 +864,22 @@ Run 52 rebuilt release 1.7 with a database after every step that adds or sizes c
 2.20 mm², the synthesized netlist holds 1.63 mm² and the scan swap adds 0.26 mm² to its registers. The remaining
 0.31 mm² is the layout's:
 
-================================  ========  ===========================================================
-What                              µm²       Where it comes from
-================================  ========  ===========================================================
-Setup buffers                     155,340   113,723 kept from timing-driven placement, the rest from the
-                                            tree stage and global routing
-Clock tree                        106,861   7,877 buffers; 56% of the leaves drive three registers or fewer
-Scan-enable tree                  38,930    2,682 ``sg13g2_buf_4``, although ``scan_en`` is constant in both
-                                            sign-off modes
-Spares                            36,404    fixed by the spare rules
-Fanout buffers                    26,668    repair_design at placement, tree stage and global routing
-Hold buffers                      7,270     927 of them padded ends that met the hold margin already
-Other (ties, ports, slew, trim)   15,160
-================================  ========  ===========================================================
+=====================================  ========  ======================================================
+Step                                   µm²       What it adds
+=====================================  ========  ======================================================
+Spares, scan enable, port buffers      78,135    2,376 spares (fixed by the spare rules), 2,682
+                                                 ``sg13g2_buf_4`` on ``scan_en``, constant in both
+                                                 sign-off modes
+Timing-driven placement                63,907    19,619 buffers, less 74,630 of synthesized buffers
+                                                 that it takes out
+Placement's repair                     22,020    fanout and slew buffers, ties at RAM pins
+Clock tree                             107,059   7,877 buffers; 56% of the leaves drive three registers
+                                                 or fewer
+Tree stage's repairs                   12,406    setup, design and hold repair
+Global routing's repairs               28,194    17,926 of it nets near their limits, 7,080 hold
+Skew trim                              419
+**Total**                              312,139
+=====================================  ========  ======================================================
 
 Three causes stand out in the records. A single synthesized tie cell drives the reset pins of the 10,104 registers
 without a reset, and timing-driven placement meets the fanout limit on that constant net with a tree of 1,911 buffers.
@@ -894,11 +897,11 @@ repairs after a change vary from one placement to the next by some 15,000 µm² 
 judged by the cells it removes at its own step and then kept only if the routed result holds the slack floor; the
 accepted changes are confirmed together on one routed database.
 
-1. Timing-driven placement's buffering (113,723 µm² kept). Placement without it, repaired on the tree's estimates
-   instead, is tried first.
-2. The clock tree (106,861 µm²). A cluster diameter that lets the leaves fill to eight registers, and the buffer sizes
+1. The clock tree (107,059 µm², the largest share). A cluster diameter that lets the leaves fill to eight registers, and the buffer sizes
    the builder may use. The tree must keep the skew within 250 ps and the port registers within 300 ps of the mean at
    the slow corner, and the RAM offsets in 1.45 to 1.55 ns, after the trim.
+2. Timing-driven placement's buffering (63,907 µm² net). Placement without it, repaired on the tree's estimates
+   instead, is tried.
 3. The scan-enable tree (38,930 µm²). The leaves, which drive eight ``SE`` pins within a scan stripe, take the
    smallest buffer. Their nets carry no timed transition, and the slew and capacitance limits stay checked by the
    command. The upper levels keep ``sg13g2_buf_4`` for their long wires.
@@ -919,6 +922,17 @@ accepted changes are confirmed together on one routed database.
 Each change's cause, cells, area, slack, endpoints near failing, power and run go into one table in the release's
 record. A target still missed after three different attempts, each founded on a measured cause, stays pending with
 its best figure, and the release then ends in SIGNOFF OPEN with that target alone open.
+
+Result
+~~~~~~
+
+Of the plan's steps, the flow keeps the clock tree's fuller leaves (120 µm clusters) with a slew aim of 0.20 ns at the
+slow corner (101 ps at the typical one, against the sign-off's 150 ps), the smallest scan-enable leaves, tie cells of
+eight loads, no path from ``scan_en`` or ``test_mode`` in its own constraints, and synthesis at high effort (run 53).
+The timing-driven placement keeps its repair, the capacitance guard stays at 32%, no hold buffer is taken out, and
+no power recovery runs: the router took every trial of it back. Release 1.8 places 2,122,218 µm², 3.6% below release
+1.7, and draws 39.201 mW, with setup +0.422 ns and hold +0.064 ns. The area goal is missed by 30,337 µm² after three
+attempts, and stays open; what limits it is in run 53.
 
 Skew trim with fewer hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

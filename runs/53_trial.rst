@@ -183,7 +183,7 @@ reach. The routing stage stopped in 41 s, before writing ``5_route.odb``:
    RAM offsets after: 1.563 to 1.617 ns OUTSIDE the window
 
 In 53m and 53r the same stop ended trials whose routed tree put one gated domain 0.3 ns late (*SCAR verification*,
-Known weaknesses). Only in 53m did a leaf take the hold-fix branch (one leaf, four fixes) before the stage stopped; in
+Known weaknesses). In 53m one leaf and in 53r thirteen took the hold-fix branch before the stage stopped; in
 the release's layout every trimmed leaf met both guards with its buffer.
 
 Attempts on the area goal

@@ -72,6 +72,16 @@ Run  Commit       Lanes   Stage  Outline      WNS ns  TNS ns  Hold ns  Overflow 
 49   ``b0b2260``  1       rel.   62%, frozen  +0.163  0       +0.035   n/a       0    4.90
 50   ``b0b2260``  1       rep.   62%, frozen  n/a     n/a     n/a      n/a       n/a  4.90
 51   ``9ad7f56``  1       drc    62%, frozen  n/a     n/a     n/a      n/a       0    4.90
+52   ``c1b591f``  1       meas.  62%, frozen  +0.163  0       +0.035   (16)      n/a  4.90
+53a  (17)         1       route  62%, frozen  +0.035  0       +0.030   (16)      (8)  4.90
+53b  (17)         1       route  62%, frozen  +0.184  0       +0.042   (16)      (8)  4.90
+53c  (17)         1       route  62%, frozen  −0.060  −0.27   +0.050   (16)      (8)  4.90
+53g  (17)         1       route  62%, frozen  +0.349  0       +0.044   (16)      (8)  4.90
+53h  (17)         1       route  62%, frozen  +0.231  0       +0.044   (16)      (8)  4.90
+53k  (17)         1       route  62%, frozen  +0.275  0       +0.055   (16)      (8)  4.90
+53n  (17)         1       route  62%, frozen  +0.277  0       +0.034   (16)      (8)  4.90
+53q  (17)         1       route  62%, frozen  +0.422  0       +0.064   (16)      0    4.90
+54   ``0b373fe``  1       sign.  62%, frozen  +0.422  0       +0.064   (16)      0    4.90
 ===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
@@ -132,6 +142,12 @@ of 47a and 47f the flow's own. (15) scripts between ``ae88aeb`` and ``b979549``.
 CI and the renewed ``signoff.csv``), run 50 the reports on that database and run 51 the kit's extra DRC rules on its
 GDS.
 
+Run 52 rebuilt release 1.7 with a database after every step and measured it step by step (the command's figures).
+Runs 53a to 53v are release 1.8's trials, nine of them in the table, the rest in the record; their WNS and hold are
+the router's extraction after the skew trim, but 53q's, which are the command's. (16) tracks over the adjusted
+capacity after global routing's repair: 3,513 in 52, 2,513 in 53q; all finished by detailed routing with no
+violation. (17) worktrees of ``c1b591f`` (53a to 53g) and ``8d7c105`` (53h on) with the change that the record names.
+
 Runs 01 to 03 used the RTL of ``b067ec9`` and the layout scripts as they stood before commit ``4ced3cb``, which
 took in their fixes.
 
@@ -145,7 +161,7 @@ Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_firs
 ``37_signoff.rst``, ``38_release.rst``, ``39_slack_128mhz.rst``, ``40_extra_rules.rst``, ``41_reports.rst``,
 ``42_trial.rst`` (runs 42a to 42d), ``43_signoff.rst``, ``44_release.rst``, ``45_bist_power.rst``,
 ``46_release16_measurements.rst``, ``47_trial.rst`` (runs 47r to 47f), ``48_signoff.rst``, ``49_release.rst``,
-``50_reports.rst``, ``51_extra_rules.rst``.
+``50_reports.rst``, ``51_extra_rules.rst``, ``52_release17_stages.rst``, ``53_trial.rst`` (runs 53a to 53v), ``54_signoff.rst``.
 ``signoff.csv`` holds the main figures written by the sign-off command's ``--record``. The rows named ``scar`` are
 release 1.7's, written by run 48 and compared by run 49; release 1.0's, 1.2's, 1.4's, 1.5's and 1.6's are in their
 commits. The rows named ``scar-eco`` are
