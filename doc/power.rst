@@ -244,3 +244,11 @@ Buffers: the flow's repair on global routes inserted 1,499 buffers in run 25 (ol
 (fitted values, 32%), and the routed netlist holds 19,689 and 20,493 buffers besides the clock tree's. On release
 1.4's database (run 31) no net lies above 70% of its limit; the nearest is at 58.8% (176.5 fF). The guard does not
 cover slew, since extracted slews were not read; the electrical check passed on both.
+
+Release 1.8 measured the guard's share on release 1.7's tree stage (run 53e): global routing with the margin at 0
+inserted 2,520 µm² fewer buffers at its repair than with 32%, and after the setup and hold repairs that followed the
+routed area was the same within 110 µm². Routed and extracted by the command, the unguarded layout has no net above
+70% of its limit (the nearest 67.2%), so it gives no error to set a narrower guard from, and the guard stays at 32%.
+
+Release 1.8 draws 39.201 mW on the workload against release 1.7's 41.196 mW (runs 48, 54). The clock share fell from
+15.279 to 13.587 mW with 3,647 fewer tree buffers, and the rest with the smaller netlist and fewer repair buffers.

@@ -82,6 +82,9 @@ Run  Commit       Lanes   Stage  Outline      WNS ns  TNS ns  Hold ns  Overflow 
 53n  (17)         1       route  62%, frozen  +0.277  0       +0.034   (16)      (8)  4.90
 53q  (17)         1       route  62%, frozen  +0.422  0       +0.064   (16)      0    4.90
 54   ``0b373fe``  1       sign.  62%, frozen  +0.422  0       +0.064   (16)      0    4.90
+55   ``d1be5ac``  1       rel.   62%, frozen  +0.422  0       +0.064   (16)      0    4.90
+56   ``d1be5ac``  1       rep.   62%, frozen  n/a     n/a     n/a      n/a       n/a  4.90
+57   ``0b373fe``  1       drc    62%, frozen  n/a     n/a     n/a      n/a       0    4.90
 ===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
@@ -142,7 +145,9 @@ of 47a and 47f the flow's own. (15) scripts between ``ae88aeb`` and ``b979549``.
 CI and the renewed ``signoff.csv``), run 50 the reports on that database and run 51 the kit's extra DRC rules on its
 GDS.
 
-Run 52 rebuilt release 1.7 with a database after every step and measured it step by step (the command's figures).
+Run 54 is release 1.8's sign-off with ``--record`` at ``0b373fe``, run 55 its release run from a clean clone of
+``d1be5ac`` (which adds the renewed ``signoff.csv`` and run records), run 56 the reports on that database and run 57
+the kit's extra DRC rules on its GDS. Run 52 rebuilt release 1.7 with a database after every step and measured it step by step (the command's figures).
 Runs 53a to 53v are release 1.8's trials, nine of them in the table, the rest in the record; their WNS and hold are
 the router's extraction after the skew trim, but 53q's, which are the command's. (16) tracks over the adjusted
 capacity after global routing's repair: 3,513 in 52, 2,513 in 53q; all finished by detailed routing with no
@@ -161,9 +166,9 @@ Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_firs
 ``37_signoff.rst``, ``38_release.rst``, ``39_slack_128mhz.rst``, ``40_extra_rules.rst``, ``41_reports.rst``,
 ``42_trial.rst`` (runs 42a to 42d), ``43_signoff.rst``, ``44_release.rst``, ``45_bist_power.rst``,
 ``46_release16_measurements.rst``, ``47_trial.rst`` (runs 47r to 47f), ``48_signoff.rst``, ``49_release.rst``,
-``50_reports.rst``, ``51_extra_rules.rst``, ``52_release17_stages.rst``, ``53_trial.rst`` (runs 53a to 53v), ``54_signoff.rst``.
+``50_reports.rst``, ``51_extra_rules.rst``, ``52_release17_stages.rst``, ``53_trial.rst`` (runs 53a to 53v), ``54_signoff.rst``, ``55_release.rst``, ``56_reports.rst``, ``57_extra_rules.rst``.
 ``signoff.csv`` holds the main figures written by the sign-off command's ``--record``. The rows named ``scar`` are
-release 1.7's, written by run 48 and compared by run 49; release 1.0's, 1.2's, 1.4's, 1.5's and 1.6's are in their
-commits. The rows named ``scar-eco`` are
+release 1.8's, written by run 54 and compared by run 55; release 1.0's, 1.2's, 1.4's, 1.5's, 1.6's and 1.7's are in
+their commits. The rows named ``scar-eco`` are
 release 1.3's, written by run 22 and no longer compared, since release 1.4 has no change configuration; release
 1.1's are in its commit.
