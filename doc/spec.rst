@@ -437,8 +437,8 @@ over the registers alone. The tree builder is bounded at 150 ps, since routing a
 The RAM branch and the clock gates are outside this figure, and the port registers keep their own limit of 300 ps
 from the mean.
 
-``make clock-domains`` gives the tree by gating domain. On release 1.7's routed database (run 50) it reads, in
-summary, with release 1.6's (run 43) in brackets:
+``make clock-domains`` gives the tree by gating domain. On release 1.8's routed database (run 56) it reads, in
+summary, with release 1.7's (run 50) in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -453,42 +453,42 @@ summary, with release 1.6's (run 43) in brackets:
      - Latency typical, ns
    * - clk, ungated
      - 1,825 flops, 262 spare flops, 607 gates
-     - 976 (906)
-     - 12 to 19 (10 to 17)
-     - 114,880 µm (112,837)
-     - 2.700 to 2.894 (2.521 to 2.752)
-     - 1.715 to 1.838 (1.613 to 1.759)
+     - 657 (976)
+     - 11 to 18 (12 to 19)
+     - 105,530 µm (114,880)
+     - 2.514 to 2.713 (2.700 to 2.894)
+     - 1.616 to 1.743 (1.715 to 1.838)
    * - clk, RAM branch
      - 24 clock pins of 12 RAMs
-     - 22 (20)
-     - 8 (7)
-     - 10,142 µm (10,053)
-     - 1.263 to 1.314 (1.181 to 1.214)
-     - 0.821 to 0.854 (0.776 to 0.788)
+     - 19 (22)
+     - 6 (8)
+     - 9,678 µm (10,142)
+     - 1.094 to 1.174 (1.263 to 1.314)
+     - 0.719 to 0.770 (0.821 to 0.854)
    * - clk, 607 gated domains
      - 16,226 flops
-     - 6,908 (6,371)
-     - 16 to 18 (15 to 16)
-     - 547,806 µm (513,607)
-     - 2.699 to 2.929 (2.549 to 2.811)
-     - 1.735 to 1.871 (1.630 to 1.795)
+     - 3,588 (6,908)
+     - 15 to 17 (16 to 18)
+     - 472,054 µm (547,806)
+     - 2.527 to 2.743 (2.699 to 2.929)
+     - 1.633 to 1.767 (1.735 to 1.871)
    * - pclk, ungated and two gates
      - 89 flops, 2 spare flops
-     - 35 (39)
-     - 2 to 6 (2 to 7)
-     - 4,817 µm (6,716)
-     - 1.015 to 1.041 (1.102 to 1.174)
-     - 0.651 to 0.672 (0.705 to 0.756)
+     - 34 (35)
+     - 4 to 8 (2 to 6)
+     - 5,732 µm (4,817)
+     - 1.354 to 1.379 (1.015 to 1.041)
+     - 0.872 to 0.882 (0.651 to 0.672)
 
-Release 1.7's ungated domain holds the trim's buffers (57 of its 60 ``sg13g2_buf_1`` leaves' buffers, and the
-``sg13g2_buf_16`` behind the register root, one level more), and the gated domains three; the tree builder's own
-buffers grew by 548 on the new placement, most behind the solver context's entry gates and the frame buffer's beat
-gates.
+Release 1.8's tree fills its leaves with up to eight registers within 120 µm (60 µm before) and aims at a slew of
+0.20 ns at the slow corner (0.16 ns before), so the gated domains take half the buffers of release 1.7's. The pclk
+tree, small in either release, is one to two levels deeper at the new slew aim. The ungated domain holds the trim's
+buffers (the ``sg13g2_buf_16`` behind the register root, one level more, and most of its 29 ``sg13g2_buf_1``).
 
-The RAM branch starts at ``ram_clock_root`` on the clock port's net. In release 1.7 its pins run 1.493 to 1.544 ns
+The RAM branch starts at ``ram_clock_root`` on the clock port's net. In release 1.8 its pins run 1.466 to 1.546 ns
 ahead of the mean latency of the clock's flops at the slow corner, and both pins of each RAM share one leaf net. No
 tree buffer is left without a load. Over all flops the slow corner's skew is 229 ps, as ``make reports`` gives it
-(290 ps in release 1.6).
+(229 ps in release 1.7).
 
 ``rst_n`` (core) and ``presetn`` (APB) assert asynchronously and release through ``scar_reset_sync`` in their own
 domain. With ``test_mode`` high the pins control the internal resets directly. Each reset must be held low for at least
