@@ -97,7 +97,8 @@ Trials
      -
      - 2,172,125
      - −0.245 / +0.054
-     - rejected: the subtraction's pair sum missed; recovery not used further
+     - rejected: setup repair left the subtraction's pair sum at −0.617 ns on the estimate, and the recovery
+       after it changed nothing
    * - 53m
      - 53g with 53h and 53c
      -
