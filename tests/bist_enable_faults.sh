@@ -16,9 +16,10 @@ copy_constraints() {
 copy_constraints setup_margin
 sed -i 's/^set ram_test_setup .*/set ram_test_setup 6.0/' $out/setup_margin/constraints/ram_test.sdc
 
-# A hold margin beyond the paths' slack at both corners
+# A hold margin beyond the paths' slack at both corners (release 1.8's worst is 1.62 ns over the 0.4 ns margin at the
+# slow corner)
 copy_constraints hold_margin
-sed -i 's/^set ram_test_hold .*/set ram_test_hold 2.0/' $out/hold_margin/constraints/ram_test.sdc
+sed -i 's/^set ram_test_hold .*/set ram_test_hold 3.0/' $out/hold_margin/constraints/ram_test.sdc
 
 # Margins without the period, which put setup and hold on the wrong edges
 copy_constraints setup_edge
