@@ -41,3 +41,14 @@ Views
   Result: PASS
 
 The router's five warnings on the abstract are those described in *SCAR integration notes*, as in release 1.7.
+
+CI
+--
+
+A CI dry run of ``d1be5ac`` (a clean clone, an empty HOME, ``.ci/run``, which builds the same layout at eight threads)
+failed after 1,587 s in ``make bist-enable-faults``: ``hold_margin: exit 0, expected to fail with 'hold slack'``.
+That bad copy of the constraints sets a hold margin of 2.0 ns, meant to lie beyond the paths' slack at both corners;
+release 1.8's worst ``A_BIST_EN`` hold at the slow corner is 1.62 ns over the 0.4 ns margin, so the copy left
++0.02 ns and the report passed. The copy now sets 3.0 ns (``71ccca9``) and fails with ``hold slack -0.762 ns at
+slow``; the CI dry run of ``71ccca9`` passed in 1,779 s (release 1.7: 2,141 s), with ``make slack-classes`` on its
+extraction (no endpoint within 0.1 ns) and the floorplan and slack-classes bad inputs.
