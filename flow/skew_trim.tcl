@@ -2,8 +2,8 @@
 # The tree is balanced on placement estimates, which read the register clock 0.07 to 0.26 ns later than the
 # routed extraction, by an amount that differs from branch to branch. So the routed tree is measured on the
 # extraction, and each leaf whose registers arrive more than skew_trim_aim ahead of the latest register gets one
-# buffer in front of its driver. The leaf's registers lose that delay on their outgoing setup paths and their
-# incoming hold paths. A leaf that then misses the hold guard takes a smaller step (a smaller driver) where one
+# buffer in front of its driver, or two where one leaves it short of that limit. The leaf's registers lose that delay
+# on their outgoing setup paths and their incoming hold paths. A leaf that then misses the hold guard takes a smaller step (a smaller driver) where one
 # passes both guards, and else keeps the buffer and gets a hold fix on each input that misses; only a leaf without
 # the setup slack for any step is left as it is, and so is a leaf that a clock gate drives, since a buffer there
 # would move the gate's clock pin. The RAM offset is set on the same extraction first, and the stage stops if an
@@ -288,9 +288,35 @@ dict for {net times} $leaves {
   [$block findNet $new_net] setSigType CLOCK
   lassign [leaf_guards $net] passed setup hold
   if {$passed} {
-    lappend trimmed [list $net $driver_name [llength $times] $earliest $buffer]
     dict set new_buffers $buffer 1
     lappend touched $parent $new_net
+
+    # A leaf that one buffer leaves short of the limit takes a second one in front of it, kept only if the leaf
+    # still meets both guards
+    set steps $buffer
+    set arrival [tcl::mathfunc::min {*}[lmap pin [leaf_clock_pins $net] {clock_arrival $pin}]]
+    if {$arrival < $early_limit} {
+      set buffer_input [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]
+      insert_buffer -load_pins [list [get_full_name $buffer_input]] -buffer_cell $skew_trim_buffer \
+        -buffer_name skew_trim -net_name skew_trim
+      set second_net [get_full_name [get_nets -of_objects $buffer_input]]
+      set second [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $second_net] -filter "direction == output"]]]
+      [$block findNet $second_net] setSigType CLOCK
+      if {[lindex [leaf_guards $net] 0]} {
+        set steps "$buffer and $second"
+        dict set new_buffers $second 1
+        lappend touched $second_net
+      } else {
+        set second_inst [$block findInst $second]
+        foreach term {A X} {
+          [$second_inst findITerm $term] disconnect
+        }
+        odb::dbInst_destroy $second_inst
+        odb::dbNet_destroy [$block findNet $second_net]
+        [[$block findInst $buffer] findITerm A] connect $parent_net
+      }
+    }
+    lappend trimmed [list $net $driver_name [llength $times] $earliest $steps]
     continue
   }
   set buffer_setup $setup
