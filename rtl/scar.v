@@ -170,6 +170,7 @@ module scar #(
   wire         refit_done;
   wire         solve_fault;
   wire [5:0]   status_event;
+  wire         frame_dropped;
   wire         refit_busy;
   wire [31:0]  refit_cycles;
 
@@ -195,6 +196,7 @@ module scar #(
     .refit_done       (refit_done),
     .solve_fault      (solve_fault),
     .status_event     (status_event),
+    .frame_dropped    (frame_dropped),
     .refit_busy       (refit_busy),
     .refit_cycles     (refit_cycles)
   );
@@ -347,6 +349,7 @@ module scar #(
     .event_solve_fault (status_event[3]),
     .event_pulse_limit (status_event[4]),
     .event_framing     (status_event[5]),
+    .event_dropped     (frame_dropped),
     .active_set        (active_set),
     .set0_valid        (set_valid[0]),
     .set1_valid        (set_valid[1]),

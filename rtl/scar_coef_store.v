@@ -71,7 +71,9 @@ module scar_coef_store (
   // SUBTRACTION READS
   // Word 0 is read in phase 1 and word 1 in phase 2 of each slot. The registers hold through a stall and the
   // stall gates them at the macro, where the other port then takes the cycle. The self-test's hold clears
-  // the enables of both ports whatever the stall, on both sides of the stall's select.
+  // the enables of both ports whatever the stall, on both sides of the stall's select. A held read that the
+  // hold clears also clears the slot's valid flag, because its capture register still holds the previous
+  // channel's word. The products start in phase 4, so the slot then uses no coefficient at all.
   wire      bist_hold;
   reg       sub_men_q;
   reg       sub_half_q;
@@ -101,6 +103,8 @@ module scar_coef_store (
           sub_channel_q <= slot_channel;
           sub_valid_q   <= slot_valid;
         end
+      end else if (bist_hold & sub_men_q) begin
+        sub_valid_q <= 1'b0;
       end
     end
   end

@@ -21,6 +21,7 @@ module scar_control (
   input  wire         refit_done,
   input  wire         solve_fault,
   output wire [5:0]   status_event,
+  output wire         frame_dropped,
   output wire         refit_busy,
   output wire [31:0]  refit_cycles
 );
@@ -203,11 +204,14 @@ module scar_control (
   assign refit_cycles = refit_cycles_q;
 
   // STATUS EVENTS
+  // Every received frame that is not kept is dropped, by an overrun or cut short, and counts once in DROPPED.
   reg [5:0] event_q;
+  reg       dropped_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_q <= 6'd0;
+      event_q   <= 6'd0;
+      dropped_q <= 1'b0;
     end else begin
       event_q[0] <= refit_done;
       event_q[1] <= rx_frame_end & rx_overrun;
@@ -215,9 +219,11 @@ module scar_control (
       event_q[3] <= solve_fault;
       event_q[4] <= rx_frame_end & over_limit;
       event_q[5] <= rx_framing_error;
+      dropped_q  <= rx_frame_end & ~rx_frame_kept;
     end
   end
 
-  assign status_event = event_q;
+  assign status_event  = event_q;
+  assign frame_dropped = dropped_q;
 
 endmodule

@@ -80,6 +80,7 @@ module scar_frame_buffer (
   end
 
   // RECEPTION EVENTS
+  // A frame cut short is dropped with FRAMING alone, so OVERRUN marks only a complete frame that was not stored.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_frame_end     <= 1'b0;
@@ -91,7 +92,7 @@ module scar_frame_buffer (
     end else begin
       rx_frame_end     <= frame_ends;
       rx_frame_kept    <= frame_stored;
-      rx_overrun       <= frame_ends & ~frame_keep;
+      rx_overrun       <= last_beat & ~frame_keep;
       rx_framing_error <= stray_beat | frame_cut;
       rx_pulse         <= frame_ends & (pulse_seen | marker_pulse);
       rx_train_end     <= frame_ends & (train_end_seen | marker_train_end);

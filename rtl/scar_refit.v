@@ -252,6 +252,23 @@ module scar_refit #(
     end
   end
 
+  // RIDGE OF THE RUNNING REFIT
+  // RIDGE is copied when the refit starts, because a RIDGE write during a refit takes effect from the next one.
+  wire       ridge_load = (state_q == IDLE) & enable & refit_start;
+  wire       ridge_clk;
+  reg [31:0] ridge_q;
+
+  scar_clock_gate u_ridge_gate (
+    .clk     (clk),
+    .enable  (ridge_load),
+    .scan_en (scan_en),
+    .gclk    (ridge_clk)
+  );
+
+  always @(posedge ridge_clk) begin
+    ridge_q <= ridge;
+  end
+
   // SOLVER LANES
   genvar index;
 
@@ -262,7 +279,7 @@ module scar_refit #(
         .rst_n          (rst_n),
         .scan_en        (scan_en),
         .abort          (~enable),
-        .ridge          (ridge),
+        .ridge          (ridge_q),
         .load_ready     (load_ready[index]),
         .load_start     (load_start[index]),
         .load_channel   (channel_q),

@@ -23,6 +23,7 @@ module scar_regs #(
   input  wire         event_solve_fault,
   input  wire         event_pulse_limit,
   input  wire         event_framing,
+  input  wire         event_dropped,
   input  wire         active_set,
   input  wire         set0_valid,
   input  wire         set1_valid,
@@ -58,7 +59,7 @@ module scar_regs #(
   wire [7:0] revision;
 
   scar_revision #(
-    .VALUE (8'd4)
+    .VALUE (8'd5)
   ) u_revision (
     .revision (revision)
   );
@@ -361,11 +362,11 @@ module scar_regs #(
       irq_q <= 1'b0;
     end else begin
       sticky_q <= (sticky_q & ~status_clear) | status_events;
-      if (event_overrun & status_clear[1]) begin
+      if (event_dropped & status_clear[1]) begin
         dropped_q <= 16'd1;
       end else if (status_clear[1]) begin
         dropped_q <= 16'd0;
-      end else if (event_overrun & ~dropped_full) begin
+      end else if (event_dropped & ~dropped_full) begin
         dropped_q <= dropped_q + 16'd1;
       end
       irq_q <= (|(sticky_q & irq_enable_q)) | irq_force_q;

@@ -82,7 +82,7 @@ extra_rules = false
 # is planted on purpose: REVISION reading 2, and IRQ_FORCE cut from irq
 [[fault]]
 name = "revision_two"
-build = "sed -i \"s/\\.VALUE (8'd4)/.VALUE (8'd2)/\" rtl/scar_regs.v && grep -q \"\\.VALUE (8'd2)\" rtl/scar_regs.v"
+build = "sed -i \"s/\\.VALUE (8'd5)/.VALUE (8'd2)/\" rtl/scar_regs.v && grep -q \"\\.VALUE (8'd2)\" rtl/scar_regs.v"
 fails = "bench"
 
 [[fault]]

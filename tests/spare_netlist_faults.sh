@@ -10,7 +10,7 @@ folder=${2:-$(dirname "$0")/../build/spare_netlist_faults}
 eco=${3:-}
 changes=${4:-}
 eco_spares=${5:-}
-revision=4
+revision=5
 : "${FLOW_HOME:?is not set, so the cell Liberty cannot be found}"
 kit=$FLOW_HOME/platforms/ihp-sg13g2/lib
 libraries="$kit/sg13g2_stdcell_slow_1p08V_125C.lib $kit/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
@@ -91,11 +91,11 @@ if [ "$failed" -ne 0 ]; then
 fi
 
 # REVISION BIT FOLDED TO A NEW NET
-# Bit 2 of revision 4 reads the tie-high. Its output is left open and the read gate's pin goes to a
+# Bit 2 of revision 5 reads the tie-high. Its output is left open and the read gate's pin goes to a
 # net that nothing drives.
 high='\u_regs.u_revision.bits[2].high '
-low='\u_regs.u_revision.bits[0].low '
-other_high='\u_regs.u_revision.bits[0].high '
+low='\u_regs.u_revision.bits[1].low '
+other_high='\u_regs.u_revision.bits[1].high '
 edit_copy folded_open "$good" "($high)" "()" ".L_HI("
 edit_copy folded_open "$folder/folded_open.v" "($high)" "(revision_folded)"
 run_case folded_open "$folder/folded_open.v" 1 "revision bit 2: 0 of its two tie outputs have loads"
@@ -113,11 +113,11 @@ run_case folded_shared "$folder/folded_shared.v" 1 "revision bit 2: 0 of its two
 rm -f "$folder/folded_shared.v"
 
 # REVISION BIT SET TO THE WRONG VALUE
-# The read gate of bit 0 moves from the tie-low to the tie-high beside it, which makes revision 5. The
-# copy fails against revision 4 and passes against 5.
+# The read gate of bit 1 moves from the tie-low to the tie-high beside it, which makes revision 7. The
+# copy fails against revision 5 and passes against 7.
 edit_copy wrong_value "$good" "($low)" "($other_high)" "!.L_LO("
-run_case wrong_value "$folder/wrong_value.v" 1 "revision bit 0 reads 1 from its high tie"
-run_case wrong_value_5 "$folder/wrong_value.v" 0 "SPARE CHECK PASS" 5
+run_case wrong_value "$folder/wrong_value.v" 1 "revision bit 1 reads 1 from its high tie"
+run_case wrong_value_7 "$folder/wrong_value.v" 0 "SPARE CHECK PASS" 7
 rm -f "$folder/wrong_value.v"
 
 # ONE SPARE CELL REMOVED

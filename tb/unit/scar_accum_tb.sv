@@ -8,6 +8,7 @@ package accum_tb_pkg;
   int              loads = 0;
   int              checked_sums = 0;
   int              faults = 0;
+  logic [31:0]     refit_ridge = 32'h3F80_0000;
 
   function automatic bit fault_channel(int channel);
     return (channel % 41) == 7;
@@ -34,7 +35,8 @@ package accum_tb_pkg;
 
 endpackage
 
-// Stand-in solver lane: checks the order and contents of the sums and answers value_at_ack a varying delay
+// Stand-in solver lane: checks the order and contents of the sums and the ridge of the refit's start, and answers
+// after a varying delay
 module scar_solver_lane (
   input  wire         clk,
   input  wire         rst_n,
@@ -74,6 +76,9 @@ module scar_solver_lane (
     end else begin
       if (sum_valid && state != LOAD) begin
         fail("sum delivered to a lane that is not loading");
+      end
+      if ((state == LOAD || state == SOLVE) && ridge !== refit_ridge) begin
+        fail($sformatf("channel %0d sees ridge %08h, the refit started with %08h", channel, ridge, refit_ridge));
       end
       case (state)
         IDLE: begin
@@ -155,33 +160,38 @@ module scar_accum_tb;
   reg [255:0] exp_table = '0;
   reg [31:0]  ridge = 32'h3F800000;
   bit         enable_set = 0;
+  bit [31:0]  ridge_set = 32'h3F800000;
   bit [6:0]   window_len_set = 7'd64;
   bit [255:0] exp_table_set = '0;
   bit         rx_set = 0;
   bit         rx_kept_set = 0;
   bit         rx_pulse_set = 0;
   bit         rx_train_end_set = 0;
+  bit         rx_cut_set = 0;
   bit         framing_set = 0;
   bit         read_set = 0;
   bit [8:0]   read_index_set = 0;
 
   always @(posedge clk) begin
     enable           <= enable_set;
+    ridge            <= ridge_set;
     window_len       <= window_len_set;
     exp_table        <= exp_table_set;
     rx_frame_end     <= rx_set;
     rx_frame_kept    <= rx_set & rx_kept_set;
-    rx_overrun       <= rx_set & ~rx_kept_set;
+    rx_overrun       <= rx_set & ~rx_kept_set & ~rx_cut_set;
     rx_pulse         <= rx_set & rx_pulse_set;
     rx_train_end     <= rx_set & rx_train_end_set;
-    rx_framing_error <= framing_set;
+    rx_framing_error <= framing_set | (rx_set & rx_cut_set);
     coef_rd_req      <= read_set;
     coef_rd_index    <= read_index_set;
   end
 
   // STALL
-  // 0 none, 1 random with stall_percent, 2 random stretches, 3 a long stall from the last phase of every frame
+  // 0 none, 1 random with stall_percent, 2 random stretches, 3 a long stall from the last phase of every frame,
+  // 4 a stall from phase 2 of channel hold_channel that lasts until the mode changes
   int  stall_mode = 0;
+  int  hold_channel = 0;
   int  stall_percent = 33;
   int  stretch = 0;
   reg  stall = 1'b0;
@@ -211,6 +221,7 @@ module scar_accum_tb;
           stall <= 1'b0;
         end
       end
+      4: stall <= stall | (slot_active && slot_channel == 7'(hold_channel) && slot_phase == 3'd1);
       default: stall <= 1'b0;
     endcase
   end
@@ -290,12 +301,12 @@ module scar_accum_tb;
     return 16'($urandom);
   endfunction
 
-  // One received frame: kept if a buffer half is free, otherwise dropped as an overrun
-  task automatic receive(int delay, bit pulse, bit train_end, bit drop = 0);
+  // One received frame: kept if a buffer half is free, otherwise dropped as an overrun, or dropped when cut short
+  task automatic receive(int delay, bit pulse, bit train_end, bit drop = 0, bit cut = 0);
     bit kept;
     repeat (delay) @(posedge clk);
     @(negedge clk);
-    kept = (kept_count - done_count) < 2 && !drop;
+    kept = (kept_count - done_count) < 2 && !drop && !cut;
     if (kept) begin
       for (int c = 0; c < 128; c++) begin
         for (int i = 0; i < 9; i++) begin
@@ -308,8 +319,10 @@ module scar_accum_tb;
     rx_kept_set      = kept;
     rx_pulse_set     = pulse;
     rx_train_end_set = train_end;
+    rx_cut_set       = cut;
     @(negedge clk);
-    rx_set = 0;
+    rx_set     = 0;
+    rx_cut_set = 0;
   endtask
 
   task automatic wait_idle();
@@ -338,6 +351,9 @@ module scar_accum_tb;
   wire [127:0] coef_words;
   reg         coef_rd_req = 0;
   reg  [8:0]  coef_rd_index = 0;
+  reg         bist_start = 0;
+  wire        store_bist_done;
+  wire        frame_dropped;
 
   wire        coef_rd_ack;
   wire [31:0] coef_rd_data;
@@ -367,7 +383,7 @@ module scar_accum_tb;
         .sum_address   (bank < 6 ? sum_address_west : sum_address_east),
         .sum_data      (lane_sum_data[56*bank +: 56]),
         .busy          (lane_busy[bank]),
-        .bist_start    (1'b0),
+        .bist_start    (bist_start),
         .bist_done     (),
         .bist_fail     (),
         .bist_record   ()
@@ -422,8 +438,8 @@ module scar_accum_tb;
     .coef_rd_data       (coef_rd_data),
     .active_set         (active_set),
     .set_valid          (set_valid),
-    .bist_start         (1'b0),
-    .bist_done          (),
+    .bist_start         (bist_start),
+    .bist_done          (store_bist_done),
     .bist_fail          (),
     .bist_record        ()
   );
@@ -450,6 +466,7 @@ module scar_accum_tb;
     .refit_done       (refit_done),
     .solve_fault      (solve_fault),
     .status_event     (status_event),
+    .frame_dropped    (frame_dropped),
     .refit_busy       (refit_busy),
     .refit_cycles     (refit_cycles)
   );
@@ -478,6 +495,8 @@ module scar_accum_tb;
   longint          expect_start_cycle = -1;
   int              expected_event [6];
   int              seen_event [6];
+  int              expected_dropped = 0;
+  int              seen_dropped = 0;
   int              expected_refits = 0;
   int              frames_accumulated = 0;
   bit              expect_acc;
@@ -513,7 +532,7 @@ module scar_accum_tb;
     return 0;
   endfunction
 
-  function automatic void model_receive(bit kept, bit pulse, bit train_end);
+  function automatic void model_receive(bit kept, bit pulse, bit train_end, bit cut);
     bit   frame_train;
     tag_t tag;
     int   exponent;
@@ -538,7 +557,12 @@ module scar_accum_tb;
     tag.train = frame_train ? train_number : -1;
     tag.close = frame_train && train_end;
     if (!kept) begin
-      expected_event[1]++;
+      expected_dropped++;
+      if (cut) begin
+        expected_event[5]++;
+      end else begin
+        expected_event[1]++;
+      end
     end else begin
       tags.push_back(tag);
       if (frame_train) begin
@@ -664,6 +688,7 @@ module scar_accum_tb;
       if (refit_start) begin
         start_cycle = cycle;
         next_load = 0;
+        refit_ridge = ridge;
         if (enable) begin
           set_is_valid[1-active] = 0;
           waiting = 0;
@@ -676,7 +701,7 @@ module scar_accum_tb;
         model_proc_done();
       end
       if (rx_frame_end) begin
-        model_receive(rx_frame_kept, rx_pulse, rx_train_end);
+        model_receive(rx_frame_kept, rx_pulse, rx_train_end, rx_framing_error);
       end
       if (refit_done) begin
         if (!model_running) begin
@@ -705,6 +730,7 @@ module scar_accum_tb;
       for (int i = 0; i < 6; i++) begin
         seen_event[i] += status_event[i];
       end
+      seen_dropped += frame_dropped;
 
       // Prefetched words, at the slot's first edge and the four sampling edges
       if (slot_active && !stall && slot_phase == 3'd0) begin
@@ -825,6 +851,14 @@ module scar_accum_tb;
     receive(50, 0, 0);
     train(14, 6, 1700);
     wait_idle();
+
+    // RIDGE written while the refit runs, which must go on with the value of its start
+    repeat (3000) @(posedge clk);
+    if (!refit_running) begin
+      fail("no refit running when RIDGE is written");
+    end
+    @(negedge clk);
+    ridge_set = 32'h5380_0000;
     wait_refit();
     check_refit_cycles();
     receive(50, 0, 0);
@@ -940,13 +974,79 @@ module scar_accum_tb;
     wait_idle();
     wait_refit();
 
-    // Framing errors are passed on
+    // Framing errors are passed on, and a frame cut short is dropped without an overrun
     @(negedge clk);
     framing_set = 1;
     @(negedge clk);
     framing_set = 0;
     expected_event[5]++;
+    receive(40, 0, 0, 0, 1);
+    receive(1100, 0, 0);
+    wait_idle();
     repeat (4) @(posedge clk);
+  endtask
+
+  // A self-test started while the stall holds the second prefetch read of channel 56, in the second
+  // accumulated frame of a train, so that it also holds a lane's read of entry 0. The hold cancels both.
+  // The channel must then take no coefficient, and the next train's refit must see none of the lanes'
+  // cancelled read-modify-writes.
+  task automatic scenario_hold();
+    int timeout;
+    $display("scenario hold");
+    set_window(8, 1);
+    @(negedge clk);
+    enable_set = 1;
+    stall_mode = 0;
+    apb_run = 0;
+
+    // Active set
+    receive(40, 1, 0);
+    receive(1100, 0, 1);
+    wait_idle();
+    wait_refit();
+    receive(40, 0, 0);
+    wait_idle();
+
+    // Stall in phase 2 of the channel, ENABLE cleared, then the test
+    receive(40, 1, 0);
+    wait_idle();
+    hold_channel = 56;
+    stall_mode = 4;
+    receive(40, 0, 0);
+    while (!stall) @(posedge clk);
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    enable_set = 0;
+    repeat (40) @(posedge clk);
+    @(negedge clk);
+    bist_start = 1;
+    @(negedge clk);
+    bist_start = 0;
+    timeout = 0;
+    while (store_bist_done !== 1'b1 && timeout < 20000) begin
+      @(posedge clk);
+      timeout++;
+    end
+    if (store_bist_done !== 1'b1) begin
+      fail("self-test did not finish");
+    end
+    repeat (40) @(posedge clk);
+    slot_words = '0;
+    @(negedge clk);
+    stall_mode = 0;
+    wait_idle();
+
+    // A new train after the test, from the first term of every entry
+    @(negedge clk);
+    enable_set = 1;
+    receive(40, 1, 0);
+    receive(1100, 0, 0);
+    receive(1100, 0, 1);
+    wait_idle();
+    wait_refit();
+    receive(40, 0, 0);
+    wait_idle();
+    apb_run = 1;
   endtask
 
   initial begin
@@ -965,6 +1065,9 @@ module scar_accum_tb;
     if (test == "all" || test == "control") begin
       scenario_control();
     end
+    if (test == "all" || test == "hold") begin
+      scenario_hold();
+    end
     apb_run = 0;
     repeat (60) @(posedge clk);
 
@@ -973,6 +1076,9 @@ module scar_accum_tb;
       if (seen_event[i] != expected_event[i]) begin
         fail($sformatf("status event %0d seen %0d times, expected %0d", i, seen_event[i], expected_event[i]));
       end
+    end
+    if (seen_dropped != expected_dropped) begin
+      fail($sformatf("dropped-frame event seen %0d times, expected %0d", seen_dropped, expected_dropped));
     end
     if (refits_done != expected_refits - (test == "control" || test == "all" ? 1 : 0)) begin
       $display("note: %0d refits done of %0d started", refits_done, expected_refits);
@@ -987,6 +1093,7 @@ module scar_accum_tb;
     $display("FIGURE dropped_close_waiting_current_done %0d %0d %0d", close_cases[0], close_cases[1], close_cases[2]);
     $display("FIGURE events_done_overrun_gap_fault_limit_framing %0d %0d %0d %0d %0d %0d", seen_event[0],
              seen_event[1], seen_event[2], seen_event[3], seen_event[4], seen_event[5]);
+    $display("FIGURE dropped_frames %0d", seen_dropped);
     $display("FIGURE refit_cycles %0d", refit_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -3,7 +3,7 @@
 module scar_regs_tb;
 
   localparam int LANES = 3;
-  localparam logic [7:0] REVISION = 8'd4;
+  localparam logic [7:0] REVISION = 8'd5;
   localparam real CLK_HALF = 3.90625;
   localparam real PCLK_HALF = 10.0;
   localparam real PCLK_PERIOD = 20.0;
@@ -74,6 +74,7 @@ module scar_regs_tb;
   logic event_solve_fault = 1'b0;
   logic event_pulse_limit = 1'b0;
   logic event_framing = 1'b0;
+  logic event_dropped = 1'b0;
   logic active_set = 1'b0;
   logic set0_valid = 1'b0;
   logic set1_valid = 1'b0;
@@ -151,6 +152,7 @@ module scar_regs_tb;
     .event_solve_fault (event_solve_fault),
     .event_pulse_limit (event_pulse_limit),
     .event_framing     (event_framing),
+    .event_dropped     (event_dropped),
     .active_set        (active_set),
     .set0_valid        (set0_valid),
     .set1_valid        (set1_valid),
@@ -643,7 +645,8 @@ module scar_regs_tb;
   endtask
 
   // EVENTS
-  task automatic pulse_events(input bit [5:0] events, input int cycles);
+  // Bits 5 to 0 are the flags' events, bit 6 the dropped-frame event that DROPPED counts.
+  task automatic pulse_events(input bit [6:0] events, input int cycles);
     @(posedge clk);
     #(DRIVE_DELAY);
     event_refit_done = events[0];
@@ -652,6 +655,7 @@ module scar_regs_tb;
     event_solve_fault = events[3];
     event_pulse_limit = events[4];
     event_framing = events[5];
+    event_dropped = events[6];
     repeat (cycles) @(posedge clk);
     #(DRIVE_DELAY);
     event_refit_done = 1'b0;
@@ -660,9 +664,10 @@ module scar_regs_tb;
     event_solve_fault = 1'b0;
     event_pulse_limit = 1'b0;
     event_framing = 1'b0;
+    event_dropped = 1'b0;
     @(posedge clk);
-    model_sticky = model_sticky | events;
-    if (events[1]) begin
+    model_sticky = model_sticky | events[5:0];
+    if (events[6]) begin
       model_dropped = (int'(model_dropped) + cycles > 65535) ? 16'hFFFF : 16'(int'(model_dropped) + cycles);
     end
   endtask
@@ -871,10 +876,12 @@ module scar_regs_tb;
       event_solve_fault = (k == 3);
       event_pulse_limit = (k == 4);
       event_framing = (k == 5);
+      event_dropped = (k == 1);
       @(posedge clk);
       set_time = $realtime;
       #(DRIVE_DELAY);
       {event_refit_done, event_overrun, event_short_gap, event_solve_fault, event_pulse_limit, event_framing} = 6'd0;
+      event_dropped = 1'b0;
       model_sticky = 6'h3F;
       if (k == 1) model_dropped = model_dropped + 16'd1;
       wait_irq(1'b1, set_time);
@@ -888,17 +895,30 @@ module scar_regs_tb;
     end
 
     // DROPPED counts, saturates and clears with OVERRUN
-    pulse_events(6'b000010, 37);
+    pulse_events(7'b1000010, 37);
     check_access(1'b0, 12'h004, 32'd0);
     check_access(1'b1, 12'h004, 32'h0000_0001);
     check_access(1'b0, 12'h004, 32'd0);
     check_access(1'b1, 12'h004, 32'h0000_0002);
     check_access(1'b0, 12'h004, 32'd0);
-    pulse_events(6'b000010, 70000);
+    pulse_events(7'b1000010, 70000);
     check_access(1'b0, 12'h004, 32'd0);
-    pulse_events(6'b000010, 3);
+    pulse_events(7'b1000010, 3);
     check_access(1'b0, 12'h004, 32'd0);
     check_access(1'b1, 12'h004, 32'h0000_003F);
+    check_access(1'b0, 12'h004, 32'd0);
+
+    // Frames cut short: DROPPED counts them with FRAMING alone, clearing FRAMING keeps the count, and clearing
+    // OVERRUN clears it. An overrun event without its dropped frame counts nothing.
+    pulse_events(7'b1100000, 5);
+    check_access(1'b0, 12'h004, 32'd0);
+    pulse_events(7'b1000010, 2);
+    check_access(1'b0, 12'h004, 32'd0);
+    check_access(1'b1, 12'h004, 32'h0000_0020);
+    check_access(1'b0, 12'h004, 32'd0);
+    pulse_events(7'b0000010, 4);
+    check_access(1'b0, 12'h004, 32'd0);
+    check_access(1'b1, 12'h004, 32'h0000_0002);
     check_access(1'b0, 12'h004, 32'd0);
 
     // IRQ_FORCE with every flag clear, then with flags that are not enabled
@@ -938,10 +958,12 @@ module scar_regs_tb;
           #(DRIVE_DELAY);
           event_overrun = 1'b1;
           event_framing = 1'b1;
+          event_dropped = 1'b1;
           @(posedge clk);
           #(DRIVE_DELAY);
           event_overrun = 1'b0;
           event_framing = 1'b0;
+          event_dropped = 1'b0;
         end
       join
       @(posedge pclk);

@@ -155,7 +155,7 @@ module scar_sample_path_tb;
   int           checks = 0;
   int           beats_out = 0;
   int           frames_kept_model = 0;
-  int           frames_dropped_model = 0;
+  int           frames_overrun_model = 0;
   int           frames_cut_model = 0;
   int           framing_model = 0;
   int           max_beat_latency = -1;
@@ -292,9 +292,10 @@ module scar_sample_path_tb;
     kept_frames.push_back(frame);
   endfunction
 
+  // A frame cut short sets FRAMING alone, whether or not it was being stored
   function automatic void frame_ends(int pin_cycle, logic cut);
     logic [5:0] event_bits;
-    event_bits = {1'b1, !cut && rx_keep, !rx_keep, cut, rx_pulse_seen, rx_train_end_seen};
+    event_bits = {1'b1, !cut && rx_keep, !cut && !rx_keep, cut, rx_pulse_seen, rx_train_end_seen};
     expected_rx[pin_cycle + 2] = event_bits;
     rx_pulse_seen = 1'b0;
     rx_train_end_seen = 1'b0;
@@ -305,9 +306,8 @@ module scar_sample_path_tb;
       frames_kept_model++;
       frame_last_pin[rx_frame] = pin_cycle;
       keep_frame(rx_frame);
-    end
-    if (!rx_keep) begin
-      frames_dropped_model++;
+    end else begin
+      frames_overrun_model++;
     end
   endfunction
 
@@ -818,9 +818,13 @@ module scar_sample_path_tb;
     send_frames(8, 300, 1, 0, 0, 1);
     drain();
 
-    // Overrun with the output held off
+    // Overrun with the output held off, then a frame cut short while both halves are full
     ready_mode = 3;
     send_frames(4, 1000, 2, 0, 0, 1);
+    frame = new_frame(2, 0);
+    send_frame(frame, 6, 0, 1);
+    frame = new_frame(2, 0);
+    send_frame(frame, 16, 0, 1);
     idle(2000);
     ready_mode = 0;
     drain();
@@ -863,8 +867,8 @@ module scar_sample_path_tb;
       $display("stall cycles seen in phase %0d: %0d", p, stall_phase_seen[p]);
     end
     $display("stall cycles outside a slot: %0d", idle_stall_cycles);
-    $display("frames sent %0d, kept %0d, dropped %0d, cut %0d, stray beats %0d, beats out %0d, stall cycles %0d",
-             frames_sent, frames_kept_model, frames_dropped_model, frames_cut_model, framing_model, beats_out,
+    $display("frames sent %0d, kept %0d, overrun %0d, cut %0d, stray beats %0d, beats out %0d, stall cycles %0d",
+             frames_sent, frames_kept_model, frames_overrun_model, frames_cut_model, framing_model, beats_out,
              stall_cycles);
     $display("FIGURE beat_latency_cycles %0d", max_clean_beat_latency);
     $display("beat latency without back-pressure: %0d to %0d cycles, with back-pressure up to %0d",
