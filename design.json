@@ -70,10 +70,10 @@
       "+test=workload +seed=1",
       "+test=stalls +seed=2",
       "+test=gap +seed=3",
-      "+test=short_gap +seed=4",
-      "+test=fault +seed=5",
-      "+test=overrun +seed=6",
-      "+test=enable +seed=7",
+      "+test=short_gap +seed=4 +then=bist_stall",
+      "+test=fault +seed=5 +then=bist_stall_waited",
+      "+test=overrun +seed=6 +then=cut_frames",
+      "+test=enable +seed=7 +then=ridge_write",
       "+test=resets +seed=8 +then=bist_resets",
       "+test=regs +seed=9 +then=bist_rules",
       "+test=framing +seed=10 +then=bist_test_mode",

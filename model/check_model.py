@@ -220,6 +220,23 @@ def check_frame_model():
     check("disable discards train", not model.refits and all(
         np.array_equal(model.frames[f]["output"], frames[f]) for f in range(6)))
 
+    # Clearing ENABLE after a refit has finished, before its set is active, cancels the activation
+    model = run(setup, frames[:2], markers[:2], [True] * 2, {})
+    model.finish_refit()
+    before = model.read(0x004)
+    model.write(0x000, 0)
+    model.write(0x000, 1)
+    for number in range(2, 4):
+        model.process(model.receive(frames[number], 0, 0, True), lambda refit: True)
+    after = model.read(0x004)
+    check("disable cancels activation", after & 0x700 == before & 0x100, f"STATUS {before:#x} then {after:#x}")
+
+    # A RIDGE write during a refit is left to the next refit
+    large = fp_from_float(2.0 ** 40)
+    model = run(setup, frames, markers, [True] * 6, {1: 4}, writes={2: [(0x010, large)]})
+    reference = solve_channel([int(v) for v in model.banks[21]], fp_from_float(64.0))[0]
+    check("ridge of the refit start", model.ridge == large and list(model.refits[0].coefs[21]) == list(reference))
+
     probe = ScarModel()
     check("ridge zero refused", not probe.write(0x010, 0))
     check("ridge subnormal refused", not probe.write(0x010, 0x00000010))

@@ -17,6 +17,8 @@ START_DELAY = 4
 WAIT_DELAY = 4
 SUM_READ_CYCLES = 44 * CHANNELS
 TIMING_MARGIN = 16
+# RIDGE written by the bench in the ridge case while its first refit runs (2^40)
+RIDGE_WRITTEN = 0x53800000
 
 
 # SCHEDULE
@@ -78,7 +80,7 @@ def outcomes(case, lanes):
     leaves = []
 
     def explore(activation):
-        model = run(case["setup"], case["frames"], case["markers"], kept, activation, lanes)
+        model = run(case["setup"], case["frames"], case["markers"], kept, activation, lanes, case.get("writes"))
         open_refits = [refit for refit in model.refits if refit.number not in activation]
         if not open_refits:
             leaves.append((activation, model))
@@ -146,6 +148,20 @@ def write_case(directory, name, case, lanes):
             probe.set_valid = [True, False]
             probe.active_set = 0
             write_hex(os.path.join(path, f"coef_{epoch}.hex"), probe.coef_view(), 8)
+
+    # Sensitivity of the bench's checks: refits whose coefficients differ in every channel, and frames whose
+    # every channel the set of the first refit changes
+    if "distinct_refits" in case:
+        first, second = case["distinct_refits"]
+        same = [channel for channel in range(CHANNELS)
+                if np.array_equal(refits[first].coefs[channel], refits[second].coefs[channel])]
+        assert not same, f"refits {first} and {second} give the same coefficients in channels {same}"
+    for number in case.get("changed_frames", ()):
+        vectors = probe.gather(np.asarray(frames[number], dtype=np.int64))
+        correction = (np.sum(refits[1].coefs * vectors[:, 1:], axis=1) + 2048) >> 12
+        cleaned = np.clip(vectors[:, 0] - correction, -32768, 32767)
+        unchanged = np.flatnonzero(cleaned == vectors[:, 0]).tolist()
+        assert not unchanged, f"frame {number} leaves channels {unchanged} unchanged under refit 1"
 
     # Consistency of the outcome models with the indexed files
     for _, model in leaves:
@@ -374,12 +390,57 @@ def overrun_case(lanes):
     }
 
 
+def ridge_case(lanes):
+    gap = 51600 // lanes
+    rng = np.random.default_rng(606)
+    c2s, s2c = identity_tables()
+    timing = [0, 1100, 1100, gap + 100, FRAME_PERIOD, FRAME_PERIOD, 1100, 1100, gap + 100, FRAME_PERIOD]
+    markers = [(1, 0), (0, 0), (0, 1), (0, 0), (0, 0), (1, 0), (0, 0), (0, 1), (0, 0), (0, 0)]
+    exponents = [(1, 2), (1, 0), (1, 1)] + [(0, 0)] * 61
+    frames = recording(rng, len(timing), {0, 5}, c2s)
+    # The second train repeats the first, so that its refit differs only by the RIDGE written during the first
+    frames[5:8] = frames[0:3]
+    return {
+        "setup": setup_writes(fp_from_float(2.0 ** 16), 3, exponents, c2s, s2c),
+        "frames": frames,
+        "markers": markers,
+        "timing": timing,
+        "writes": {3: [(RIDGE, RIDGE_WRITTEN)]},
+        "distinct_refits": (1, 2),
+    }
+
+
+def bist_stall_case(lanes):
+    gap = 51600 // lanes
+    rng = np.random.default_rng(707)
+    c2s, s2c = identity_tables()
+    train = 8
+    timing = [0] + [1100] * (train - 1) + [gap + 100, FRAME_PERIOD, 200]
+    count = len(timing)
+    markers = [(int(f == 0), int(f == train - 1)) for f in range(count)]
+    exponents = [(1, t % 4) for t in range(train)] + [(0, 0)] * (64 - train)
+    base = neural(rng, count)
+    gains = artifact_gains(rng, c2s, (3.5, 6.0))
+    shape = artifact(offsets_after({0}, count), 5200.0, 1.6)
+    # A strong artifact without a marker in the frames after the train, so that the set changes every channel
+    shape[train:] = [2600.0, -3400.0, 3000.0]
+    return {
+        "setup": setup_writes(fp_from_float(2.0 ** 16), train, exponents, c2s, s2c),
+        "frames": to_samples(base + np.outer(shape, gains)),
+        "markers": markers,
+        "timing": timing,
+        "changed_frames": (train + 1, train + 2),
+    }
+
+
 CASES = {
     "workload": workload_case,
     "gap": gap_case,
     "short_gap": short_gap_case,
     "fault": fault_case,
     "overrun": overrun_case,
+    "ridge": ridge_case,
+    "bist_stall": bist_stall_case,
 }
 
 

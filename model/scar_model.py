@@ -157,8 +157,10 @@ class ScarModel:
                     train.decision = False
             if self.running_refit is not None and not self.running_refit.finished:
                 self.running_refit.finished = True
-                self.running_refit.target_set = None
             self.running_refit = None
+            # A finished set that still waits for activation is dropped, so ACTIVE_SET keeps its value
+            for refit in self.refits:
+                refit.target_set = None
 
     def read(self, address):
         address &= 0xFFC

@@ -187,6 +187,10 @@ task automatic run_test(input string name);
     "bist_resets":    test_bist_resets();
     "bist_test_mode": test_bist_test_mode();
     "bist_fault":     test_bist_fault();
+    "ridge_write":       test_ridge_write();
+    "bist_stall":        test_bist_stall();
+    "bist_stall_waited": test_bist_stall_waited();
+    "cut_frames":        test_cut_frames();
     default:       fail("plusargs", $sformatf("unknown test '%s'", name));
   endcase
 endtask

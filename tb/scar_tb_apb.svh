@@ -27,7 +27,7 @@ localparam int STATUS_SET1_VALID = 10;
 localparam int STATUS_REFIT_BUSY = 11;
 
 localparam logic [31:0] RIDGE_ONE = 32'h3F80_0000;
-localparam logic [7:0] REVISION = 8'd4;  // release 1.6
+localparam logic [7:0] REVISION = 8'd5;  // release 1.9
 
 // Lane count that the top was built with, from +lanes. CONFIG and the model's cases are held to it.
 int solver_lanes = 1;

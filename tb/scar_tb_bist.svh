@@ -409,6 +409,115 @@ task automatic test_bist_test_mode();
   reg_write(ADDR_BIST_STATUS, BIST_DONE);
 endtask
 
+// SELF-TEST STARTED IN A STALL
+// A frame of the bist_stall case waits with ready low, ENABLE is cleared and a test is started while the stall holds
+// the sample path, and ready rises after DONE. Beats assembled before the stall must leave cleaned with the active
+// set, the beat of the held slot channel by channel cleaned or unchanged, and the later beats unchanged. The stall
+// holds channel 56 of a lone frame (bist_stall), where it holds the slot's second coefficient read, or slot 0 of a
+// frame that waited for its predecessor (bist_stall_waited).
+bit taken_capture_on = 1'b0;
+logic [127:0] taken_beats[$];
+
+always @(posedge clk)
+  if (taken_capture_on && rst_n && cln_out_valid === 1'b1 && cln_out_ready)
+    taken_beats.push_back(cln_out_data);
+
+task automatic test_bist_stall();
+  run_bist_stall(1, 4);
+endtask
+
+task automatic test_bist_stall_waited();
+  run_bist_stall(2, 13);
+endtask
+
+task automatic run_bist_stall(input int frames, input int taken_last);
+  logic [31:0] status;
+  int close;
+  watchdog_ns = $realtime + 0.5e6 + 2.0 * train_gap_cycles() * clk_period_ns;
+  start_case("bist_stall");
+  close = first_close();
+  if (case_frame_count != close + 4 || !case_markers[0][0] || markers_between(close + 1, close + 3)
+      || case_set_max != 1) begin
+    fail("case", "the bist_stall case does not hold a train and three unmarked frames after it");
+    return;
+  end
+
+  drive_case(0, close, cycle + 200);
+  wait_refit_count(set_count_base + 1, train_gap_cycles(), "train of the bist_stall case");
+  drive_case(close + 1, close + 1, cycle + 200);
+  wait_output_drain(2000);
+  read_status(status);
+  if (!status[STATUS_SET0_VALID + status[STATUS_ACTIVE_SET]])
+    fail("status", $sformatf("STATUS 0x%08h after the activating frame: the refit's set is not active", status));
+
+  stall_through_bist(close + 2, close + 1 + frames, taken_last);
+  expect_status(32'hFFFF_0E3E, 32'h0, "at the end");
+endtask
+
+// Frames first to last, ready low from just after beat taken_last of the first frame has been taken, so that the
+// next beat waits in the output register, the one after it in the assembly register, and the stall holds the
+// first channel of the beat after that.
+task automatic stall_through_bist(input int first, input int last, input int taken_last);
+  int fall;
+  int setup_cycle;
+  int end_cycle;
+  taken_beats.delete();
+  taken_capture_on = 1'b1;
+  channels_may_bypass = 1'b1;
+  drive_case(first, last, cycle + 200);
+  fall = case_last_cycle[first] + 4 + 8 * (8 * taken_last + 7) + 14;
+  hold_ready_low(fall, 3 * BIST_TEST_CYCLES);
+
+  wait_cycle(fall + 300);
+  if (!out_frame_open || out_beat != taken_last + 1 || cln_out_valid !== 1'b1)
+    fail("bench", $sformatf("frame %0d: %0d beats taken when ENABLE is cleared, expected %0d with the next offered",
+                            first, out_frame_open ? out_beat : 0, taken_last + 1));
+  reg_write(ADDR_CTRL, 32'h0);
+  bist_write_start(32'h0, 1'b0, setup_cycle, end_cycle);
+  poll_bist_done(BIST_TEST_CYCLES + 2000, "test started in a stall");
+  release_ready();
+  expect_bist_results(12'h0, 32'h0, "after a test started in a stall");
+  reg_write(ADDR_BIST_STATUS, BIST_DONE);
+  wait_output_drain(4000);
+  taken_capture_on = 1'b0;
+  channels_may_bypass = 1'b0;
+  check_held_frames(first, last, taken_last + 3);
+endtask
+
+// Beat held, counted over the frames' beats in order, is the one whose first channel the stall held.
+task automatic check_held_frames(input int first, input int last, input int held);
+  logic [127:0] cleaned;
+  logic [127:0] unchanged;
+  logic [15:0] value;
+  int frame;
+  int beat;
+  int channel;
+  if (taken_beats.size() != 16 * (last - first + 1)) begin
+    fail("output", $sformatf("%0d beats taken from frames %0d to %0d", taken_beats.size(), first, last));
+    return;
+  end
+  foreach (taken_beats[index]) begin
+    frame = first + index / 16;
+    beat = index % 16;
+    cleaned = case_expected_beat(case_set_max, case_kept_index[frame], beat);
+    unchanged = case_expected_beat(0, case_kept_index[frame], beat);
+    for (int lane = 0; lane < 8; lane++) begin
+      value = taken_beats[index][16 * lane +: 16];
+      channel = 8 * beat + lane;
+      if (index < held && value !== cleaned[16 * lane +: 16])
+        fail("data", $sformatf("frame %0d channel %0d, assembled before the stall, left as %0d, cleaned %0d",
+                               frame, channel, $signed(value), $signed(cleaned[16 * lane +: 16])));
+      else if (index > held && value !== unchanged[16 * lane +: 16])
+        fail("data", $sformatf("frame %0d channel %0d, processed with ENABLE clear, left as %0d, input %0d",
+                               frame, channel, $signed(value), $signed(unchanged[16 * lane +: 16])));
+      else if (value !== cleaned[16 * lane +: 16] && value !== unchanged[16 * lane +: 16])
+        fail("data", $sformatf("frame %0d channel %0d, in the stalled beat, left as %0d: input %0d, cleaned %0d",
+                               frame, channel, $signed(value), $signed(unchanged[16 * lane +: 16]),
+                               $signed(cleaned[16 * lane +: 16])));
+    end
+  end
+endtask
+
 // PLANTED FAULTS
 // The fault itself is planted by the RAM fault module, which is compiled in for these runs alone. A run without it
 // finds no fault and fails.

@@ -90,6 +90,26 @@ function automatic int case_match_mask(input int kept, input int beat, input log
   return mask;
 endfunction
 
+// A frame in flight when ENABLE is cleared may leave each channel cleaned with its set or unchanged, so with
+// channels_may_bypass set a beat also matches lane by lane against the allowed sets and set 0.
+bit channels_may_bypass = 1'b0;
+
+function automatic bit lanes_match(input int kept, input int beat, input logic [127:0] data, input int sets);
+  logic [127:0] expected;
+  bit found;
+  for (int lane = 0; lane < 8; lane++) begin
+    found = 1'b0;
+    for (int set = 0; set <= case_set_max; set++) begin
+      expected = case_expected_beat(set, kept, beat);
+      if (sets[set] && expected[16 * lane +: 16] === data[16 * lane +: 16])
+        found = 1'b1;
+    end
+    if (!found)
+      return 1'b0;
+  end
+  return 1'b1;
+endfunction
+
 function automatic bit expected_begins_with(input int index, input logic [127:0] data);
   if (expect_source[index] == SOURCE_CASE)
     return case_match_mask(expect_kept[index], 0, data) != 0;
@@ -158,6 +178,8 @@ function automatic void check_beat(input logic [127:0] data);
     out_sets &= matching;
     return;
   end
+  if (channels_may_bypass && lanes_match(expect_kept[0], out_beat, data, out_sets | 1))
+    return;
   set = lowest_set(out_sets);
   expected = case_expected_beat(set, expect_kept[0], out_beat);
   if (matching != 0)

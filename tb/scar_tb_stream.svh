@@ -211,3 +211,10 @@ function automatic void hold_ready_low(input int from, input int length);
   ready_low_from.push_back(from);
   ready_low_to.push_back(from + length);
 endfunction
+
+// Ends every stretch of low ready at the next falling edge
+function automatic void release_ready();
+  foreach (ready_low_to[index])
+    if (ready_low_to[index] > cycle + 1)
+      ready_low_to[index] = cycle + 1;
+endfunction

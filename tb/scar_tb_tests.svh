@@ -290,6 +290,43 @@ task automatic test_overrun();
   run_plain_case("overrun", 1'b0, 4);
 endtask
 
+// RIDGE written during a refit. The ridge case's first train is refitted with the RIDGE of its setup, and RIDGE is
+// written 2^40 while that refit runs, so every channel of the first set must still be solved with the setup's value.
+// The second train repeats the first one's samples, and its refit must take 2^40. The written value must equal the
+// case generator's.
+localparam logic [31:0] RIDGE_WRITTEN = 32'h5380_0000;
+localparam int RIDGE_WRITE_DELAY = 4030;
+
+task automatic test_ridge_write();
+  watchdog_ns = $realtime + 0.5e6 + 3.0 * train_gap_cycles() * clk_period_ns;
+  start_case("ridge");
+  if (case_frame_count != 10 || case_markers[0] != 4'h1 || case_markers[2] != 4'h2 || case_markers[5] != 4'h1
+      || case_markers[7] != 4'h2 || case_set_max != 2) begin
+    fail("case", "the ridge case does not hold two trains of three frames, each with two frames after it");
+    return;
+  end
+
+  // FIRST REFIT
+  // The refit starts about 1,030 cycles after the closing frame's last beat, so the write lands some 3,000
+  // cycles into it, well before its last channel.
+  drive_case(0, 2, cycle + 200);
+  wait_cycle(case_last_cycle[2] + RIDGE_WRITE_DELAY);
+  expect_status(32'h1 << STATUS_REFIT_BUSY, 32'h1 << STATUS_REFIT_BUSY, "before the RIDGE write");
+  reg_write(ADDR_RIDGE, RIDGE_WRITTEN);
+  expect_status(32'h1 << STATUS_REFIT_BUSY, 32'h1 << STATUS_REFIT_BUSY, "after the RIDGE write");
+  reg_expect(ADDR_RIDGE, 32'hFFFF_FFFF, RIDGE_WRITTEN);
+  wait_refit_count(set_count_base + 1, train_gap_cycles(), "first train");
+  drive_case(3, 4, cycle + 200);
+  wait_output_drain(4000);
+  check_coef_words(1, 1);
+
+  // SECOND REFIT
+  drive_case(5, 7, cycle + 200);
+  wait_refit_count(set_count_base + 2, train_gap_cycles(), "second train");
+  drive_case(8, 9, cycle + 200);
+  finish_case(4);
+endtask
+
 // Frame that closes the case's first train, or -1.
 function automatic int first_close();
   for (int frame = 0; frame < case_frame_count; frame++)
@@ -774,6 +811,71 @@ task automatic test_framing();
   expect_status(32'h1 << STATUS_REFIT_BUSY, 32'h0, "after clearing ENABLE");
   train_close_cycle.delete();
   wait_output_drain(2000);
+endtask
+
+// Frames cut short count in DROPPED once each, beside frames dropped by overrun, and set FRAMING but never OVERRUN,
+// also where the cut frame was not being stored. Stray beats are no frames.
+task automatic test_cut_frames();
+  watchdog_ns = $realtime + 0.3e6;
+
+  // CUT BY THE NEXT FRAME
+  send_partial(3, 1'b1);
+  send_generated(EXPECT_KEPT);
+  idle(1100);
+  wait_output_drain(1000);
+  expect_status(32'hFFFF_0F3F, (32'd1 << 16) | (32'h1 << FLAG_FRAMING), "after three beats cut by a frame");
+
+  // FRAMING CLEARED, DROPPED KEPT
+  reg_write(ADDR_STATUS, 32'h1 << FLAG_FRAMING);
+  expect_status(32'hFFFF_003F, 32'd1 << 16, "after clearing FRAMING");
+  clear_flags();
+  expect_status(32'hFFFF_003F, 32'h0, "after clearing every flag");
+
+  // STRAY BEATS
+  drive_raw(1'b1, 1'b0);
+  drive_raw(1'b1, 1'b0);
+  drive_raw(1'b0, 1'b1);
+  idle(20);
+  expect_status(32'hFFFF_003F, 32'h1 << FLAG_FRAMING, "after beats outside a frame");
+  clear_flags();
+
+  // CUTS AND OVERRUNS
+  // Two frames cut short, then two complete frames that find both halves occupied.
+  send_partial(1, 1'b1);
+  send_partial(15, 1'b1);
+  send_generated(EXPECT_KEPT);
+  send_generated(EXPECT_KEPT);
+  send_generated(EXPECT_DROPPED);
+  send_generated(EXPECT_DROPPED);
+  wait_output_drain(3000);
+  expect_status(32'hFFFF_003F, (32'd4 << 16) | (32'h1 << FLAG_OVERRUN) | (32'h1 << FLAG_FRAMING),
+                "after two cut and two overrun frames");
+  clear_flags();
+
+  // CUT WHILE NOT STORED
+  // The cut frame begins while one frame is processed and one waits. It is cut once a half is free again, so
+  // the frame that cuts it is kept.
+  send_generated(EXPECT_KEPT);
+  send_generated(EXPECT_KEPT);
+  idle(20);
+  send_partial(5, 1'b1);
+  idle(1100);
+  send_generated(EXPECT_KEPT);
+  wait_output_drain(3000);
+  expect_status(32'hFFFF_003F, (32'd1 << 16) | (32'h1 << FLAG_FRAMING), "after a frame cut while not stored");
+  clear_flags();
+
+  // CUT BY A FRAME DROPPED BY OVERRUN
+  send_generated(EXPECT_KEPT);
+  send_generated(EXPECT_KEPT);
+  idle(20);
+  send_partial(5, 1'b1);
+  send_generated(EXPECT_DROPPED);
+  wait_output_drain(3000);
+  expect_status(32'hFFFF_003F, (32'd2 << 16) | (32'h1 << FLAG_OVERRUN) | (32'h1 << FLAG_FRAMING),
+                "after a frame cut while not stored by one dropped by overrun");
+  clear_flags();
+  expect_status(32'hFFFF_0F3F, 32'h0, "at the end");
 endtask
 
 // Pulse limit: 2,048 pulses still allow the window frame after them, 2,049 do not. The pulses come in frames 16
