@@ -5,7 +5,7 @@
 # RTL, and LANES_BENCH another count for +lanes, which the bench must refuse.
 LANES_DIR ?= $(BUILD)/lanes
 LANES_COUNTS ?= 2 4
-LANES_RUNS ?= workload=1 stalls=2 gap=3 fault=5
+LANES_RUNS ?= workload=1 stalls=2 gap=3 fault=5 bist_stall=4 ridge_write=7
 LANES_RTL ?= $(RTL_FILES)
 LANES_BENCH ?=
 LANES_TOP := $(filter %/scar.v,$(LANES_RTL))
