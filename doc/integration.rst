@@ -183,7 +183,8 @@ view at −55 °C with the cells' at −40 °C, as the kit provides them. Port b
 arrival at the registers, and the timing views carry the insertion delay in their arcs, so the chip balances its tree
 to the block's pins with the views, not with an ideal clock.
 
-``rst_n`` and ``presetn`` assert asynchronously and must stay low for at least 32 clk cycles and 8 pclk cycles.
+``rst_n`` and ``presetn`` assert asynchronously. ``rst_n`` must stay low for at least 32 clk cycles, and ``presetn``
+for at least 8 pclk cycles.
 
 Software tells the releases apart by CONFIG.REVISION (bits 15 to 8), which reads 0 in release 1.0, 1 in release 1.1,
 2 in release 1.2, 3 in releases 1.3 to 1.5 and 4 in releases 1.6 to 1.8. The nine releases have the same pins, outline,

@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 150 MHz (6.6667 ns) in release 1.5, 128 MHz in releases 1.0 to 1.4
+     - core clock, 150 MHz (6.6667 ns) from release 1.5, 128 MHz in releases 1.0 to 1.4
    * - ``rst_n``
      - in
      - 1
@@ -160,17 +160,19 @@ cycle ``S + 8k``.
 Overrun and framing
 ~~~~~~~~~~~~~~~~~~~
 
-A complete frame that finds both halves of the frame buffer occupied (one being processed, one waiting) is dropped:
-its beats are ignored up to the next ``smp_in_sof``, STATUS.OVERRUN is set and STATUS.DROPPED counts it. A beat without
-``smp_in_sof`` while no frame is open is ignored and sets STATUS.FRAMING. A ``smp_in_sof`` before a frame's 16th beat
-discards that frame (a dropped frame, no output), sets FRAMING and starts the new frame.
+A frame whose first beat finds both halves of the frame buffer occupied (one being processed, one waiting) is
+dropped, even if a half is freed before its last beat. Its beats are ignored up to the next ``smp_in_sof``, and
+STATUS.OVERRUN is set and STATUS.DROPPED counts it after its last beat. A beat without ``smp_in_sof`` while no frame is
+open is ignored and sets STATUS.FRAMING. A ``smp_in_sof`` before a frame's 16th beat cuts that frame short and starts
+the new frame. The cut frame is dropped (no output) and counts in DROPPED, and it sets FRAMING, not OVERRUN.
 
 Markers
 ~~~~~~~
 
 ``stim_pulse`` and ``stim_train_end`` are one-cycle pulses. A marker belongs to the frame whose reception ends next:
 markers from the cycle after the previous frame's last beat through the cycle of a frame's last beat belong to that
-frame. Markers also belong to frames that are dropped, and the window offset counts dropped frames. Both markers may
+frame. A frame cut short ends in the cycle of the ``smp_in_sof`` that cuts it, so markers up to and including that
+cycle belong to it. Markers also belong to frames that are dropped, and the window offset counts dropped frames. Both markers may
 belong to one frame. The specification's section Windows, trains and refits gives their effect.
 
 Registers
@@ -197,14 +199,16 @@ APB addresses are byte addresses of 32-bit words. Every transfer to a core regis
      - 0
      - bit 0 REFIT_DONE, 1 OVERRUN, 2 SHORT_GAP, 3 SOLVE_FAULT, 4 PULSE_LIMIT, 5 FRAMING: sticky, write 1 to clear;
        bit 8 ACTIVE_SET, 9 SET0_VALID, 10 SET1_VALID, 11 REFIT_BUSY: read-only;
-       bits 31 to 16 DROPPED: read-only count of dropped frames, saturating at 65,535, cleared with OVERRUN
+       bits 31 to 16 DROPPED: read-only count of dropped frames (overrun and cut short), saturating at 65,535,
+       cleared with OVERRUN. REFIT_BUSY is set from the refit's start to its last coefficient write, and clear
+       while a closed train waits for its refit to start
    * - 0x008
      - IRQ_ENABLE
      - 0
      - bits 5 to 0, one for each sticky flag of STATUS
    * - 0x00C
      - CONFIG
-     - 0x100 + L
+     - 0x500 + L
      - bits 2 to 0 SOLVER_LANES, bits 15 to 8 REVISION (both read-only; see below)
    * - 0x010
      - RIDGE
@@ -213,7 +217,7 @@ APB addresses are byte addresses of 32-bit words. Every transfer to a core regis
    * - 0x014
      - WINDOW_LEN
      - 64
-     - bits 6 to 0, 1 to 64; other values are refused
+     - bits 6 to 0, 1 to 64; a write whose 32-bit value is outside 1 to 64 is refused
    * - 0x018
      - REFIT_CYCLES
      - 0
@@ -236,7 +240,7 @@ APB addresses are byte addresses of 32-bit words. Every transfer to a core regis
      - read-only view of the active set: bits 15 to 0 coefficient 2(n mod 4), bits 31 to 16 coefficient 2(n mod 4)+1,
        of channel n div 4, in Q3.12; 0 while the active set is not valid
 
-Unused bits read 0 and are ignored on writes. Coefficient i of a channel weights its neighbour x(i+1).
+Unused bits read 0 and are ignored on writes, except in WINDOW_LEN. Coefficient i of a channel weights its neighbour x(i+1).
 
 CONFIG.REVISION tells the block's releases apart:
 
@@ -250,11 +254,16 @@ Release  Field                        REVISION  CONFIG with one lane
 1.4      tie cells                    3         0x0000_0301
 1.5      tie cells                    3         0x0000_0301
 1.6      tie cells                    4         0x0000_0401
+1.7      tie cells                    4         0x0000_0401
+1.8      tie cells                    4         0x0000_0401
+1.9      tie cells                    5         0x0000_0501
 =======  ===========================  ========  =========================
 
 Releases 1.4 and 1.5 have release 1.3's function and register map on new layouts, so REVISION stays 3. Release 1.5
 is the 150 MHz grade of release 1.4, and software cannot tell the two apart by CONFIG. Release 1.6 adds the memory
-self-test and its registers, so REVISION is 4.
+self-test and its registers, so REVISION is 4, and releases 1.7 and 1.8 keep its function on new layouts. Release 1.9
+keeps the RIDGE value of a refit's start through the refit, cleans no sample with a coefficient read that a self-test
+cancelled, and counts frames cut short in DROPPED, so REVISION is 5.
 
 CONFIG reads the same after power-up, after either reset alone and after both. A write to it is refused
 (``apb_pslverr`` high) and changes nothing.
@@ -329,7 +338,8 @@ acknowledge crosses back through a synchronizer and the ``apb_pready`` register.
      - low within four cycles
    * - A CTRL write that changes IRQ_FORCE
      - takes the level that IRQ_FORCE and the flags now give within four cycles after the core performs the
-       write, and so by the rising edge at which the write completes
+       write. It has the new level after the rising edge at which the write completes, and sampled at that edge it
+       may still show the old level
    * - ``rst_n`` falls
      - low within four cycles, and low while ``rst_n`` stays low
    * - ``presetn`` low
@@ -364,9 +374,13 @@ Where requests meet
    * - A train at least G = 51,600 / L cycles after the previous train's last input beat
      - Accumulated in full; its first frame is processed with the new coefficients.
    * - CTRL.ENABLE cleared
-     - A running refit stops, the open train is discarded, both set valid flags clear, and the output equals the input.
+     - A running refit stops, the open train and any closed train whose refit has not started are discarded, both
+       set valid flags clear, and a finished set that waits for activation is not activated. Channels whose slot
+       starts after the core performs the write leave equal to their input. The channel in its slot at that moment
+       may still be cleaned.
    * - CTRL.ENABLE set
-     - Both valid flags clear; the next train begins with the next pulse.
+     - A change of ENABLE from 0 to 1 clears both valid flags, and the next train begins with the next pulse.
+       Writing 1 while it is set changes nothing.
    * - A write to RIDGE, WINDOW_LEN or EXP while frames flow
      - Takes effect for frames whose reception ends after the write completes; a running refit uses the RIDGE value
        that was set when it started.
@@ -393,8 +407,11 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` and ``presetn`` assert asynchronously and release synchronously in their own domain. Each must stay low for
-at least 32 ``clk`` cycles and 8 ``pclk`` cycles.
+``rst_n`` and ``presetn`` assert asynchronously and release synchronously in their own domain. ``rst_n`` must stay low
+for at least 32 ``clk`` cycles, and ``presetn`` for at least 8 ``pclk`` cycles. Whether an access is refused depends on
+the core's state when the APB slave takes it, at the earliest at the fifth rising ``pclk`` edge after ``presetn`` rises.
+So when both resets are released close together, an access whose setup phase began while ``rst_n`` was low is
+performed normally if the core has left reset by then.
 
 .. list-table::
    :header-rows: 1
@@ -406,9 +423,10 @@ at least 32 ``clk`` cycles and 8 ``pclk`` cycles.
      - All core state returns to its reset value: registers, tables, tags, frame buffer, both set valid flags. Input
        beats and markers are ignored and ``cln_out_valid`` is low. APB accesses complete with PSLVERR and read data 0,
        including one that was waiting when the reset asserted. CTRL.IRQ_FORCE clears, and ``irq`` falls as given
-       under Interrupt. After release, input is taken from the next ``smp_in_sof``, and the first APB access after
-       the core has left reset completes normally. The APB side learns that the core has left reset through a
-       two-flop synchronizer, so an access in the first ``pclk`` cycle after ``rst_n`` rises is still refused.
+       under Interrupt. After release, input is taken from the next ``smp_in_sof``. Beats and markers at the first two
+       rising ``clk`` edges after ``rst_n`` rises are ignored. The APB side learns that the core has left reset
+       through a two-flop synchronizer, so an access whose setup phase is sampled at one of the first three rising
+       ``pclk`` edges after ``rst_n`` rises may be refused, and later ones complete normally.
    * - APB reset (``presetn`` low)
      - The APB slave returns to idle and ``irq`` is low. The core and its registers keep running, CTRL.IRQ_FORCE
        included, so ``irq`` returns after release when IRQ_FORCE or an enabled flag is set. A write that had

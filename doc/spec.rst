@@ -262,15 +262,16 @@ Reception
 
 A frame begins with a beat that has ``smp_in_sof`` and ends with its 16th beat. After reset, input is taken from the
 next ``smp_in_sof``. A beat without ``smp_in_sof`` while no frame is open is ignored and sets STATUS.FRAMING. A
-``smp_in_sof`` before the 16th beat discards the open frame, which counts as a received and dropped frame, sets FRAMING
-and starts a new frame.
+``smp_in_sof`` before the 16th beat cuts the open frame short and starts a new frame. The cut frame counts as a
+received and dropped frame. It sets FRAMING, not OVERRUN, and counts in STATUS.DROPPED.
 
 Markers are one-cycle pulses. Those seen from the cycle after the previous frame ended through the cycle of a frame's
 last beat belong to that frame, whether it is kept or dropped.
 
-A completed frame is kept when a half is free for it. While frame F is processed and frame F+1 waits complete in the
-other half, frame F+2 is dropped, its beats are ignored until the next ``smp_in_sof``, STATUS.OVERRUN is set and
-STATUS.DROPPED counts it.
+A frame is kept when its first beat finds a half free for it. A frame whose first beat comes while frame F is
+processed and frame F+1 waits complete in the other half is dropped, even if a half is freed before its last beat.
+Its beats are ignored until the next ``smp_in_sof``, and STATUS.OVERRUN is set and STATUS.DROPPED counts it after its
+last beat.
 
 Window offset and trains
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -278,7 +279,8 @@ Window offset and trains
 The window offset *t* and the markers follow received frames, dropped ones included. A frame with a pulse has t = 0,
 every other frame has the previous t plus one, saturating at 64, and before the first pulse t = 64.
 
-A pulse outside a train opens a train. A train-end marker closes the open train after its frame, so a frame that
+A pulse outside a train opens a train. Pulses are counted by frame, so a frame with several pulses counts once. A
+train-end marker closes the open train after its frame, so a frame that
 carries both markers is the window start in the train that it closes. A train-end marker outside a train is ignored.
 
 When a frame's reception ends, it is a candidate for accumulation if a train is open (or closes with it),
@@ -310,8 +312,10 @@ The refit reads each channel's 44 sums over a 56-bit sum bus that runs past the 
 0 to 127 to the first free solver lane, and writes each result as two words into the inactive coefficient set. After
 the last write it sets STATUS.REFIT_DONE, records REFIT_CYCLES and marks the set valid and waiting for activation.
 
-Clearing CTRL.ENABLE stops a running refit, discards the open train and clears both valid flags, so the output equals
-the input until the next refit. Setting it clears both flags again, and the next train begins at the next pulse.
+Clearing CTRL.ENABLE stops a running refit, discards the open train and any closed train whose refit has not
+started, clears both valid flags and cancels the activation of a finished set that waits for it, so the output equals
+the input until the next refit. A change of ENABLE from 0 to 1 clears both valid flags, and the next train begins at
+the next pulse. Writing 1 while it is set changes nothing.
 
 Refit budget
 ~~~~~~~~~~~~
@@ -491,8 +495,9 @@ tree buffer is left without a load. Over all flops the slow corner's skew is 229
 (229 ps in release 1.7).
 
 ``rst_n`` (core) and ``presetn`` (APB) assert asynchronously and release through ``scar_reset_sync`` in their own
-domain. With ``test_mode`` high the pins control the internal resets directly. Each reset must be held low for at least
-32 clk cycles and 8 pclk cycles, long enough for both synchronizers and the handshake to return to idle. What each
+domain. With ``test_mode`` high the pins control the internal resets directly. ``rst_n`` must stay low for at least
+32 clk cycles, and ``presetn`` for at least 8 pclk cycles, long enough for both synchronizers and the handshake to
+return to idle. What each
 domain sees when the other resets alone is in *SCAR interface*, section Resets.
 
 Skew trim
@@ -716,8 +721,13 @@ constraint files (a setup or hold margin beyond the slack, a setup or hold margi
 maximum delay, no check).
 
 Hold also clears an access that the stall holds back (a subtraction read loaded at E2 and stalled from E3 on), so no
-held access is performed after the stall ends. The access is lost, which does no harm: with ENABLE clear the
-subtraction uses no coefficient, so frames that arrive during the test leave unchanged, as in bypass. No other
+held access is performed after the stall ends. A subtraction read cleared in this way also clears its slot's valid
+flag, because the read's capture register still holds the previous channel's word. That channel then uses no
+coefficient and leaves equal to its input, and the products, which start in phase 4, never mix the two words. With
+ENABLE clear every later slot uses no coefficient either, so frames that arrive during the test leave unchanged, as
+in bypass. A Gram lane's held read is lost in the same way, and the lane later writes a stale entry into its bank.
+The bank holds test patterns by then, and the next train's first accumulated frame writes every entry before a
+refit can read it. No other
 access can be pending, because a start is refused while a refit runs or ENABLE is set, and APB transfers are
 performed one at a time, so no COEF read waits at E0. With ENABLE clear no train opens and no refit starts, so
 markers during the test start nothing.
