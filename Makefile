@@ -17,7 +17,7 @@ endif
 # were, so that make still rebuilds that database. The stage takes a change file from eco/, and any
 # change to the RTL or the testbench is a patch there, applied to a copy in the build folder.
 # Release 1.3 was such a change on release 1.2's routed database; release 1.4 folded it into rtl/ and tb/, so
-# eco/ holds no patch or change file until the next change, whose base is release 1.4's routed database.
+# eco/ holds no patch or change file until the next change, whose base is the latest release's routed database.
 ECO_DIR := $(BUILD)/eco
 ECO_PATCH := $(wildcard eco/*.patch)
 ECO_CHANGES := $(wildcard eco/*_changes.txt)

@@ -3,17 +3,17 @@ SCAR integration notes
 
 SCAR is handed over as one hardened block of 2,885.27 × 1,697.22 µm with its supplies on TopMetal1. The chip places it
 with the south edge facing the front-end sequencer and the west edge facing the stimulator and the APB. These notes
-give what the chip needs beyond *SCAR interface*. Release 1.8 is release 1.7's 150 MHz block with the memory
-self-test of its twelve RAMs (Memory self-test below), with the same RTL, on a new layout with 3.6% less cell area
-and a smaller clock tree. Its outline, pins, pin order and supply straps are those of every earlier release; its
-placement, clock tree, scan chains and masks are its own. The figures below are release 1.8's, from its sign-off run
-54 (runs/), unless a figure names another run.
+give what the chip needs beyond *SCAR interface*. Release 1.9 is release 1.8's 150 MHz block with the memory
+self-test of its twelve RAMs (Memory self-test below), with three RTL repairs (a refit's RIDGE, a self-test under a
+stall, frames cut short in DROPPED) and REVISION 5, on a new layout. Its outline, pins, pin order and supply straps are
+those of every earlier release; its placement, clock tree, scan chains and masks are its own. The figures below are
+release 1.9's, from its sign-off run 59 (runs/), unless a figure names another run.
 
 Views
 -----
 
 ``make views`` writes the views of the routed block into ``build/views``. They are built, not committed. While eco/
-holds a change, they are made from the change's routed database; release 1.8 holds none, so its views come from its
+holds a change, they are made from the change's routed database; release 1.9 holds none, so its views come from its
 own routed database.
 
 .. list-table::
@@ -149,16 +149,16 @@ VDD and VSS are vertical TopMetal1 straps, 2.2 µm wide and 75.6 µm apart, over
 grid joins them from TopMetal2, which the block leaves free. The block uses every layer from Metal1 to TopMetal1 over
 its outline, so the chip routes across it on TopMetal2 only.
 
-In release 1.8 the workload of the testbench draws 39.2 mW at 150 MHz (run 54), and the block's own static drop is
-0.065% (0.78 mV) with the supply fed at every strap. The 3% per rail of the specification covers the chip's grid and the block together, so the chip's share
+In release 1.9 the workload of the testbench draws 40.8 mW at 150 MHz (run 59), and the block's own static drop is
+0.107% (1.28 mV) with the supply fed at every strap. The 3% per rail of the specification covers the chip's grid and the block together, so the chip's share
 is what remains.
 
 Clocks and resets
 -----------------
 
-Insertion delay and skew are release 1.8's, from ``make reports`` on its routed database (run 54). The register
-tree is trimmed on the routed extraction and buffers behind its root set the RAM clock offset (release 1.7:
-2.807 / 1.215 ns and 229 / 102 ps on clk, 1.029 / 0.449 ns on pclk).
+Insertion delay and skew are release 1.9's, from ``make reports`` on its routed database (run 59). The register
+tree is trimmed on the routed extraction and buffers behind its root set the RAM clock offset (release 1.8:
+2.641 / 1.158 ns and 229 / 101 ps on clk, 1.368 / 0.592 ns on pclk).
 
 .. list-table::
    :header-rows: 1
@@ -169,15 +169,15 @@ tree is trimmed on the routed extraction and buffers behind its root set the RAM
      - Skew, slow / fast
    * - ``clk``
      - 6.6667 ns
-     - 2.641 / 1.158 ns
-     - 229 / 101 ps
+     - 2.585 / 1.174 ns
+     - 242 / 91 ps
    * - ``pclk``
      - 20 ns, asynchronous to clk
-     - 1.368 / 0.592 ns
-     - 25 / 9 ps
+     - 1.202 / 0.522 ns
+     - 45 / 33 ps
 
-The RAM clock pins (``A_CLK`` and ``A_BIST_CLK`` of each RAM, on one net) are reached 1.47 to 1.55 ns (slow) and
-0.63 to 0.66 ns (fast) earlier than the registers, by design (*SCAR specification*, RAM clock offset). They hang on a tree of their own from the ``clk`` pin, which
+The RAM clock pins (``A_CLK`` and ``A_BIST_CLK`` of each RAM, on one net) are reached 1.48 to 1.50 ns (slow) and
+0.66 to 0.68 ns (fast) earlier than the registers, by design (*SCAR specification*, RAM clock offset). They hang on a tree of their own from the ``clk`` pin, which
 therefore drives two buffers, the roots of the register tree and of the RAM tree. The fast corner pairs the RAM's
 view at −55 °C with the cells' at −40 °C, as the kit provides them. Port budgets count from the mean
 arrival at the registers, and the timing views carry the insertion delay in their arcs, so the chip balances its tree
@@ -187,18 +187,21 @@ to the block's pins with the views, not with an ideal clock.
 for at least 8 pclk cycles.
 
 Software tells the releases apart by CONFIG.REVISION (bits 15 to 8), which reads 0 in release 1.0, 1 in release 1.1,
-2 in release 1.2, 3 in releases 1.3 to 1.5 and 4 in releases 1.6 to 1.8. The nine releases have the same pins, outline,
+2 in release 1.2, 3 in releases 1.3 to 1.5, 4 in releases 1.6 to 1.8 and 5 in release 1.9. The ten releases have the
+same pins, outline,
 supplies and timing views' interface. Release 1.5 differs from release 1.4 in its clock (150 MHz) alone, so CONFIG
 cannot tell them apart. From release 1.3, CTRL bit 1 (IRQ_FORCE) holds ``irq`` high for a test of the interrupt
 line; in earlier releases the bit reads 0 and a write to it has no effect. Release 1.6 adds the memory self-test and
 its registers at 0x608 to 0x614, which read as unmapped in earlier releases. Releases 1.7 and 1.8 differ from release
-1.6 in their layout and constraints alone, so CONFIG cannot tell them apart.
+1.6 in their layout and constraints alone, so CONFIG cannot tell them apart. Release 1.9 keeps a refit's RIDGE from its
+start, cleans no sample with a coefficient read that a self-test cancelled, and counts frames cut short in
+STATUS.DROPPED, where earlier releases counted overruns alone.
 
 Test
 ----
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz. Chains 0 to 14 run on clk,
-1,203 or 1,204 flops each, and chain 15 on pclk with 89 flops, 18,140 in all (releases 1.6 to 1.8). The chains hold the 264 spare flops too. ``scan_out`` is held low while ``scan_en`` is low, so the
+1,205 or 1,206 flops each, and chain 15 on pclk with 89 flops, 18,173 in all (release 1.9). The chains hold the 264 spare flops too. ``scan_out`` is held low while ``scan_en`` is low, so the
 chains are not seen at the outputs in functional mode.
 
 Memory self-test
@@ -240,4 +243,4 @@ exist can be made in metal (*SCAR specification*, Changes after release).
 Release 1.3 was the first such change, on release 1.2's database: five cells of the module ``spare_91`` gave
 CTRL.IRQ_FORCE and one tie pin moved to set REVISION 3. Release 1.4 synthesizes that logic from the RTL, so a netlist
 of release 1.4 or later needs no instance map, and all 2,376 spare cells of the 132 modules are free in releases 1.4
-to 1.8.
+to 1.9.

@@ -252,3 +252,9 @@ routed area was the same within 110 µm². Routed and extracted by the command, 
 
 Release 1.8 draws 39.201 mW on the workload against release 1.7's 41.196 mW (runs 48, 54). The clock share fell from
 15.279 to 13.587 mW with 3,647 fewer tree buffers, and the rest with the smaller netlist and fewer repair buffers.
+
+Release 1.9 draws 40.769 mW on the workload (run 59), 1.568 mW more than release 1.8 and 0.045 mW inside the goal of
+40.814 mW. The clock share rose from 13.587 to 15.221 mW: the tree builder, with release 1.8's settings, made 4,775
+buffers on the new placement against 4,230, and ``make power-units`` puts 13.371 mW in them. The rest of the block
+draws 0.07 mW less. The RTL adds 32 RIDGE flops behind a clock gate that opens once a refit and one flop for the drop
+event.

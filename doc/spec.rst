@@ -964,8 +964,8 @@ A chip team most often needs a change once the base masks exist, and such a chan
 Release 1.2 is a new implementation of release 1.1's function, through the same floorplan, outline and pin order,
 with two things designed in for that: a revision number that metal can change, and spare cells spread through the
 logic. Release 1.3 is the first change made with them (see Engineering changes). Release 1.4 folds release 1.3's
-change into the RTL and builds a new layout from it, with every spare module in place and free again; the next change
-starts from release 1.4's routed database.
+change into the RTL and builds a new layout from it, with every spare module in place and free again. Releases 1.5 to 1.9 are new
+layouts, and the next change starts from release 1.9's routed database.
 
 Revision number
 ~~~~~~~~~~~~~~~
@@ -1097,7 +1097,7 @@ configuration, is in commit ``732933c``. Release 1.3 is the first metal-only cha
 It adds CTRL.IRQ_FORCE from spare cells and sets REVISION to 3 by moving one pin from a tie-low to a tie-high cell.
 No cell is added, removed, moved or resized. Its patch, change file and sign-off configuration are in commit
 ``e939fdb``. Release 1.4 folded the patch into rtl/, tb/ and model/, so eco/ holds no change now, and the stage's
-base for the next change is release 1.4's routed database. This section describes the stage as release 1.3 used it.
+base for the next change is release 1.9's routed database. This section describes the stage as release 1.3 used it.
 
 Base
 ~~~~

@@ -2,8 +2,8 @@ Engineering changes
 ===================
 
 This folder holds the inputs of a metal-only change on a released routed database. It holds none now:
-release 1.4 folded release 1.3's change into ``rtl/``, ``tb/`` and ``model/``, and the next change's base is
-release 1.4's routed database.
+release 1.4 folded release 1.3's change into ``rtl/``, ``tb/`` and ``model/``, releases 1.5 to 1.9 are new layouts,
+and the next change's base is release 1.9's routed database.
 
 A change brings, in one commit:
 

@@ -85,6 +85,9 @@ Run  Commit       Lanes   Stage  Outline      WNS ns  TNS ns  Hold ns  Overflow 
 55   ``d1be5ac``  1       rel.   62%, frozen  +0.422  0       +0.064   (16)      0    4.90
 56   ``d1be5ac``  1       rep.   62%, frozen  n/a     n/a     n/a      n/a       n/a  4.90
 57   ``0b373fe``  1       drc    62%, frozen  n/a     n/a     n/a      n/a       0    4.90
+58a  ``59a8b72``  1       route  62%, frozen  (18)    (18)    (18)     (16)      n/a  4.90
+58b  ``ea93225``  1       route  62%, frozen  +0.354  0       +0.063   (16)      0    4.90
+59   ``b1cf7e9``  1       sign.  62%, frozen  +0.354  0       +0.063   (16)      0    4.90
 ===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
@@ -152,6 +155,9 @@ Runs 53a to 53v are release 1.8's trials, nine of them in the table, the rest in
 the router's extraction after the skew trim, but 53q's, which are the command's. (16) tracks over the adjusted
 capacity after global routing's repair: 3,513 in 52, 2,513 in 53q; all finished by detailed routing with no
 violation. (17) worktrees of ``c1b591f`` (53a to 53g) and ``8d7c105`` (53h on) with the change that the record names.
+Runs 58a and 58b are release 1.9's first layouts, 58b's slack and hold the command's; global routing's repair left
+2,205 tracks over the adjusted capacity. (18) the routing stage stopped on the skew trim's bound, before its
+checks.
 
 Runs 01 to 03 used the RTL of ``b067ec9`` and the layout scripts as they stood before commit ``4ced3cb``, which
 took in their fixes.
@@ -166,9 +172,9 @@ Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_firs
 ``37_signoff.rst``, ``38_release.rst``, ``39_slack_128mhz.rst``, ``40_extra_rules.rst``, ``41_reports.rst``,
 ``42_trial.rst`` (runs 42a to 42d), ``43_signoff.rst``, ``44_release.rst``, ``45_bist_power.rst``,
 ``46_release16_measurements.rst``, ``47_trial.rst`` (runs 47r to 47f), ``48_signoff.rst``, ``49_release.rst``,
-``50_reports.rst``, ``51_extra_rules.rst``, ``52_release17_stages.rst``, ``53_trial.rst`` (runs 53a to 53v), ``54_signoff.rst``, ``55_release.rst``, ``56_reports.rst``, ``57_extra_rules.rst``.
+``50_reports.rst``, ``51_extra_rules.rst``, ``52_release17_stages.rst``, ``53_trial.rst`` (runs 53a to 53v), ``54_signoff.rst``, ``55_release.rst``, ``56_reports.rst``, ``57_extra_rules.rst``, ``58_trial.rst`` (runs 58a and
+58b), ``59_signoff.rst``.
 ``signoff.csv`` holds the main figures written by the sign-off command's ``--record``. The rows named ``scar`` are
-release 1.8's, written by run 54 and compared by run 55; release 1.0's, 1.2's, 1.4's, 1.5's, 1.6's and 1.7's are in
-their commits. The rows named ``scar-eco`` are
+release 1.9's, written by run 59; release 1.0's, 1.2's, 1.4's, 1.5's, 1.6's, 1.7's and 1.8's are in their commits. The rows named ``scar-eco`` are
 release 1.3's, written by run 22 and no longer compared, since release 1.4 has no change configuration; release
 1.1's are in its commit.

@@ -19,21 +19,21 @@ scar,bench_workload_frames_lost,0
 scar,bench_workload_measured_cycles,39450
 scar,bench_workload_ready_low_cycles,13194
 scar,bench_workload_ready_low_percent,33.4
-scar,cell_area_um2,2.12222e+06
+scar,cell_area_um2,2.13607e+06
 scar,core_area_um2,4.72178e+06
 scar,die_area_um2,4.89694e+06
 scar,die_aspect,1.7
-scar,excepted_endpoints,16536
+scar,excepted_endpoints,16538
 scar,exceptions,10
-scar,hold_slack_ns,0.064454
+scar,hold_slack_ns,0.062568
 scar,max_delays_ns,46.6667
 scar,period_ns,6.6667
-scar,power_mw,39.2008
+scar,power_mw,40.769
 scar,refit_lane_cycles,35445
-scar,setup_slack_ns,0.422419
-scar,synth_cells,94165
-scar,timed_endpoints,94826
-scar,wire_length_um,8.02963e+06
+scar,setup_slack_ns,0.354248
+scar,synth_cells,94237
+scar,timed_endpoints,94962
+scar,wire_length_um,8.08696e+06
 scar-eco,bench_beat_latency_cycles,11
 scar-eco,bench_frame_latency_cycles,1031
 scar-eco,bench_refit_cycles,34894
