@@ -524,7 +524,9 @@ routing. It measures every register's clock and every RAM's offset on the flow's
   inputs at either corner (the repair margins and 0.05 ns for the nets routed again), in both modes, since the
   flow leaves ``scan_en`` free. Otherwise the buffer comes out again and a smaller driver is tried, and a leaf that
   neither suits is kept. A leaf that a clock gate drives is kept too, since a buffer there would move the gate's
-  clock pin.
+  clock pin. From release 1.9 a leaf that one buffer leaves more than 0.23 ns ahead gets a second one in front of
+  the first, under the same guards, because release 1.9's tree routed 0.361 ns wide and five leaves of the root's
+  branch needed 0.13 ns (run 58).
 
 The new and resized buffers are legalized with every other cell held, the nets that change are routed again, and
 ``reports/5_route_skew_trim.rpt`` gives the arrival range and offsets before and after, every leaf trimmed or kept,
