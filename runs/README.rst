@@ -89,6 +89,7 @@ Run  Commit       Lanes   Stage  Outline      WNS ns  TNS ns  Hold ns  Overflow 
 58b  ``ea93225``  1       route  62%, frozen  +0.354  0       +0.063   (16)      0    4.90
 59   ``b1cf7e9``  1       sign.  62%, frozen  +0.354  0       +0.063   (16)      0    4.90
 60   ``1bb5886``  1       rel.   62%, frozen  +0.354  0       +0.063   (16)      0    4.90
+61   ``1bb5886``  1       rep.   62%, frozen  n/a     n/a     n/a      n/a       0    4.90
 ===  ===========  ======  =====  ===========  ======  ======  =======  ========  ===  ========
 
 (1) synthesis estimates only; see the record. (2) tracks over the adjusted capacity with none short of tracks
@@ -174,7 +175,7 @@ Records: ``01_trial_synthesis.rst``, ``02_placement_three_lanes.rst``, ``03_firs
 ``42_trial.rst`` (runs 42a to 42d), ``43_signoff.rst``, ``44_release.rst``, ``45_bist_power.rst``,
 ``46_release16_measurements.rst``, ``47_trial.rst`` (runs 47r to 47f), ``48_signoff.rst``, ``49_release.rst``,
 ``50_reports.rst``, ``51_extra_rules.rst``, ``52_release17_stages.rst``, ``53_trial.rst`` (runs 53a to 53v), ``54_signoff.rst``, ``55_release.rst``, ``56_reports.rst``, ``57_extra_rules.rst``, ``58_trial.rst`` (runs 58a and
-58b), ``59_signoff.rst``, ``60_release.rst``.
+58b), ``59_signoff.rst``, ``60_release.rst``, ``61_reports.rst``.
 ``signoff.csv`` holds the main figures written by the sign-off command's ``--record``. The rows named ``scar`` are
 release 1.9's, written by run 59 and compared by run 60; release 1.0's, 1.2's, 1.4's, 1.5's, 1.6's, 1.7's and 1.8's are in their commits. The rows named ``scar-eco`` are
 release 1.3's, written by run 22 and no longer compared, since release 1.4 has no change configuration; release
